@@ -1,0 +1,187 @@
+========================
+Runner-BPR Design Review
+========================
+
+Before any design work the plan was reviewed by engineers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported each fault with its failing case (R1 to R13). A second
+reading of the plan later found six more cases (S1 to S6). Each case below
+held for the plan as written. The fixes are part of the Runner-BPR
+Specification and the Runner-BPR Interface.
+
+Testbench runs are named by their plusargs (``+test=...``), and the Murphi
+models run with ``make model``. The layout runs belong to the first full
+sign-off pass, which has not been run yet, so the rows that rest on it are
+not yet covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Admissions to queues 0, 4, 8 and releases to queues 64, 68, 72 all hit
+       bank 0 and never merge. With 8 entries in use, the admission accepted in
+       that cycle still takes the read port, so the next release finds no entry
+       and is lost.
+     - serious
+     - ``adm_req_ready`` is a flop that falls at 6 entries in use, and buffered
+       releases take idle read slots ahead of register accesses.
+     - ``+test=stall``
+   * - R2
+     - With queue = port x 8 + class and all traffic in class 0, every record
+       operation maps to bank 0 under ``q[1:0]``, and admissions fall to 0.1 to
+       0.2 per cycle.
+     - serious
+     - Folded bank index ``q[1:0] ^ q[3:2] ^ q[5:4] ^ q[7:6] ^ {0, q[8]}``,
+       address ``q[8:2]``.
+     - ``+test=workload`` (class-concentrated part)
+   * - R3
+     - A pool at limit 128 with a revoke pending and a cell in each cycle sends
+       RETURN at used 64. The cell already in A3 was precomputed against 128
+       and is admitted, so 66 cells stand on 64 of quota. RECLAIM and the
+       stepping-B bit have the same hole.
+     - serious
+     - Each limit decrease reaches A3 in the cycle it is decided, and RETURN
+       waits until free space less the pool's cells in A3 and A4 is at least 64.
+     - ``make model`` (pipeline model), ``+test=lease``, and ``+test=lease`` on
+       the stepping-B patch for the REVOKE case
+   * - R4
+     - Slice 1 sends RETURN(b) just before the reclaim timer expires. The
+       RECLAIM arrives first, the slice removes b again (its block count can
+       wrap), and the lease frees b twice and can grant it to two pools.
+     - serious
+     - RECLAIM is an order to return, answered by RETURN. A slice ignores a
+       RECLAIM for a block it no longer holds, and only a RETURN frees a block.
+     - ``make model`` (message model, crossing as counterexample),
+       ``+test=lease`` (replay)
+   * - R5
+     - With ``rst_d2d_n`` alone on one die the peer keeps sending into logic in
+       reset and never gets its credits back. A core reset alone leaves the two
+       FIFO pointer halves out of step (0 against 37 reads as 91 words).
+     - serious
+     - Ready signals in both directions, a receiver in reset drops ready and
+       discards flits, credits restart at 64, and both FIFO halves reset when
+       either domain does.
+     - ``+test=reset_d2d``, ``+test=reset_core``, ``+test=d2d``
+   * - R6
+     - Gate-level runs start the SRAMs at random data or all ones. The first
+       admission to queue 5 reads occupancy 65,535 and is dropped where the
+       model admits it.
+     - serious
+     - A clear sweep after each core reset, with ``adm_req_ready`` low and no
+       grants until it ends.
+     - ``+test=reset_core``, gate-level runs from all ones in the first full
+       sign-off pass (not yet run)
+   * - R7
+     - ASAP7 clock gates pass no edge in static timing with the test enable at
+       1, so with ``scan_en`` held by case analysis the flow times no shift path
+       behind a gate and repairs no chain hold.
+     - serious
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
+       only sign-off's mode files hold them.
+     - shift-mode hold at the fast corner, first full sign-off pass (not yet
+       run)
+   * - R8
+     - A slice pitch draws about 46 mW as sign-off counts SRAM power, and the
+       top grid would drop 2.5% to 4.7% against the 2.0% it was given.
+     - serious
+     - IR split of 0.5% per partition and 2.5% at the top, bumps fed over their
+       pad area, each SRAM clock gated by its access enables.
+     - static IR drop at every level, first full sign-off pass (not yet run)
+   * - R9
+     - The clock trunk was planned on M7 along the north rim, but M7 is
+       vertical in ASAP7 and the wire would short each M7 strap feeding the
+       rim.
+     - serious
+     - Trunk on M6 with double width and spacing and no strap on its tracks,
+       M7 drops to each partition.
+     - routing and clock checks of the top, first full sign-off pass (not yet
+       run)
+   * - R10
+     - The synchronizers need ``DFFASRHQNx1``, and no ASAP7 scan flop has an
+       asynchronous reset, so "all flops are scan flops" was false.
+     - minor
+     - The six synchronizer flops stay outside the chains and are excluded by
+       name, and the shift-mode reset bypass is a crossing of its own.
+     - scan target check in CI, crossing check in the first full sign-off pass
+       (not yet run)
+   * - R11
+     - A stacked record pair is 67.2 um tall and the ledger 42 um, which do not
+       fit on one edge of the partition.
+     - minor
+     - The ledger stands outboard of one pair with a 4 um routing channel.
+     - floorplan check in CI, first full sign-off pass (not yet run)
+   * - R12
+     - The frozen-design check reports cells added and moved but bounds
+       neither, so a 370-cell ECO would pass.
+     - minor
+     - The stepping-B configurations carry a goal of 300 on cells added plus
+       cells moved.
+     - stepping-B sign-off (not yet run)
+   * - R13
+     - The locked cell counts are twice each level's estimate, so the size
+       check allows three times the estimate.
+     - minor
+     - Not changed. The locked value is only a ceiling, because synthesis
+       settings alone move the count by half. The planned sizes are held by
+       ``N_POOLS``, our count at each synthesis and the 52% utilization.
+     - cell count at each synthesis
+   * - S1
+     - All blocks are leased and pool A holds one block with 64 cells. Its
+       revoke becomes a RECLAIM, the slice returns the block at once, and the
+       lease grants it to pool B, which admits 64 more cells. The die now holds
+       more cells than its quota, and each further RECLAIM adds 64.
+     - serious
+     - RECLAIM lowers the limit at once, and the RETURN waits until the used
+       count is within the new limit. The models also check that the die's
+       used cells stay within the quota of its leased blocks.
+     - ``make model``, ``+test=lease``
+   * - S2
+     - Only one die's ``clk_d2d`` domain is reset. Its sender has lost its
+       credits, while the peer's receiver never left ready and returns none, so
+       that direction stays silent and the peer grants from a stale estimate.
+     - serious
+     - Both senders hold zero credits while either ready is low. When both are
+       high each receiver returns credits for its whole FIFO, and ready stays
+       low for a link round trip after reset.
+     - ``+test=reset_d2d``, ``+test=d2d``
+   * - S3
+     - Sign-off's shift mode holds ``scan_en`` at 1, which stops the clock at
+       every gate, so no flop behind a gate is timed in shift. A 20 ps hold
+       violation between two gated flops of a chain would pass both modes.
+     - serious
+     - Settled in the specification. Shift mode sets the case value on the scan
+       flops' enable pins only and leaves the gates' test enables free, and a
+       shift run in which any flop has no clock fails.
+     - shift-mode sign-off, first full sign-off pass (not yet run)
+   * - S4
+     - Queue 9 holds one cell when ``rst_core_n`` alone is asserted. The sweep
+       clears its occupancy, and when the traffic manager later releases the
+       cell the occupancy wraps to 65,535 and the pool's used count is one too
+       low. Releases during the sweep were undefined.
+     - serious
+     - A core reset discards all buffered cells. The traffic manager releases
+       no cell admitted before it, and the slice ignores releases until the
+       sweep ends.
+     - ``+test=reset_core``
+   * - S5
+     - After power-up every pool holds 0 blocks and reports 0 free cells, so
+       the switch-wide estimate has no room, no die grants, and all cells are
+       dropped for good.
+     - serious
+     - Reported free space counts the die's unleased blocks at 64 cells each,
+       and the die's value is part of its estimate.
+     - ``+test=lease`` (grants from reset with no peer reports), ``+test=d2d``
+   * - S6
+     - With the release buffer at 8 and a release arriving each cycle, the
+       register starvation guard forces a read of bank 0. Nothing drains that
+       cycle, and the arriving release is lost.
+     - serious
+     - The guard holds ``adm_req_ready`` low and takes a read slot only with A1
+       empty and a free buffer entry.
+     - ``+test=stall`` (with a register read of the stalled bank)

@@ -1,0 +1,698 @@
+====================
+Runner-BPR Interface
+====================
+
+This is what Runner-BPR shows at its ports and registers. Each of the four
+slices has an admission port on the south edge and a release port
+on the north edge, both on ``clk_core``. The die-to-die link on the west edge
+runs on ``clk_d2d`` and the register port on the east edge on ``clk_reg``.
+Why the design behaves as it does, and the internal cycle rules behind these
+ports, are in the Runner-BPR Specification.
+
+Cycle n is the clock period that starts at rising edge n. An input "in cycle
+n" is sampled at the end of cycle n, and a flop loaded at the end of cycle n
+shows its new value in cycle n + 1. All outputs of ``bpr_top`` come straight
+from a flop. A field that is qualified by a valid signal carries no meaning
+while its valid is 0, and a testbench compares it only with its valid.
+
+
+Ports of bpr_top
+================
+
+The admission and release ports of the four slices are packed vectors. Slice
+i owns bit i of each one-bit signal and the i-th field of each wider one.
+
+Clocks and resets
+-----------------
+
+==============  =====  =====  ==================================================
+Port            Dir    Width  Meaning
+==============  =====  =====  ==================================================
+``clk_core``    in     1      core clock, 1.111 ns
+``clk_d2d``     in     1      link clock, 1.000 ns
+``clk_reg``     in     1      register port clock, 10.0 ns
+``rst_core_n``  in     1      core reset, active low, asserted asynchronously
+``rst_d2d_n``   in     1      link reset, active low, asserted asynchronously
+``rst_reg_n``   in     1      register port reset, active low, asserted
+                              asynchronously
+==============  =====  =====  ==================================================
+
+In the ``shift`` mode all three clocks run at 10 ns.
+
+Admission (south, clk_core)
+---------------------------
+
+===================  =====  =====  ==============================================
+Port                 Dir    Width  Meaning
+===================  =====  =====  ==============================================
+``adm_req_valid``    in     4      slice i has a request
+``adm_req_ready``    out    4      slice i accepts a request
+``adm_req_data``     in     160    slice i in ``[40*i +: 40]``
+``adm_rsp_valid``    out    4      slice i gives a response
+``adm_rsp_admit``    out    4      1 admit, 0 drop
+``adm_rsp_tag``      out    104    slice i in ``[26*i +: 26]``, the request's tag
+===================  =====  =====  ==============================================
+
+Release (north, clk_core)
+-------------------------
+
+===============  =====  =====  ===========================================
+Port             Dir    Width  Meaning
+===============  =====  =====  ===========================================
+``rel_valid``    in     4      slice i takes a release
+``rel_data``     in     64     slice i in ``[16*i +: 16]``
+===============  =====  =====  ===========================================
+
+Die-to-die link (west, clk_d2d)
+-------------------------------
+
+==================  =====  =====  ===============================================
+Port                Dir    Width  Meaning
+==================  =====  =====  ===============================================
+``d2d_tx_valid``    out    1      a flit is sent
+``d2d_tx_flit``     out    64     the flit sent
+``d2d_tx_credit``   in     1      the peer returns one credit
+``d2d_tx_ready``    in     1      the peer's receiver is ready
+``d2d_rx_valid``    in     1      the peer sends a flit
+``d2d_rx_flit``     in     64     the flit received
+``d2d_rx_credit``   out    1      one credit is returned to the peer
+``d2d_rx_ready``    out    1      this die's receiver is ready
+==================  =====  =====  ===============================================
+
+Register port (east, clk_reg)
+-----------------------------
+
+===============  =====  =====  ====================================
+Port             Dir    Width  Meaning
+===============  =====  =====  ====================================
+``reg_req``      in     1      request, four-phase handshake
+``reg_write``    in     1      1 write, 0 read
+``reg_addr``     in     16     register address
+``reg_wdata``    in     32     write data
+``reg_ack``      out    1      acknowledge
+``reg_rdata``    out    32     read data, 0 after a write
+===============  =====  =====  ====================================
+
+Test (east)
+-----------
+
+===============  =====  =====  ==================================================
+Port             Dir    Width  Meaning
+===============  =====  =====  ==================================================
+``scan_en``      in     1      scan shift enable, 0 in ``func``, 1 in ``shift``
+``test_mode``    in     1      static, 0 in ``func``, 1 in ``shift``
+``scan_in``      in     34     chain inputs
+``scan_out``     out    34     chain outputs, 0 in RTL
+===============  =====  =====  ==================================================
+
+Chain bits ``[6*i +: 6]`` belong to slice i, ``[24 +: 6]`` to the lease
+partition, bits 30 and 31 to the top's ``clk_core`` chains, bit 32 to its
+``clk_d2d`` chain and bit 33 to its ``clk_reg`` chain. The chains exist only
+in the netlist, because the flow stitches them by placement, so in RTL
+``scan_in`` is unread.
+
+
+Field layouts
+=============
+
+Admission request and release
+-----------------------------
+
+==========  ==========================  ==========  ==============================
+Admission   Field                       Release     Field
+==========  ==========================  ==========  ==============================
+[8:0]       queue                       [8:0]       queue
+[13:9]      pool                        [13:9]      pool
+[39:14]     tag, returned unchanged     [15:14]     cell count minus one (1 to 4)
+==========  ==========================  ==========  ==============================
+
+Pools at or above ``N_POOLS`` are legal values in both.
+
+Ring messages
+-------------
+
+Ring messages pass between the partitions and are seen at their ports and
+through the registers. A message is 42 bits.
+
+==========  ===========  ===========================================================
+Bits        Field        Meaning
+==========  ===========  ===========================================================
+[41:39]     kind         0 none, 1 REPORT, 2 GRANT, 3 REVOKE, 4 RECLAIM, 5 RETURN
+[38:36]     dst          station of the receiver
+[35:33]     src          station of the sender
+[32:28]     pool         pool
+[27:19]     block        block number, or the block count in a REPORT
+[18:0]      value        free cells in a REPORT, else 0
+==========  ===========  ===========================================================
+
+Station 0 is the lease partition and station i + 1 is slice i.
+
+===========  ==============  ==========================================  ========================================
+Kind         Direction       Block field                                 Value field
+===========  ==============  ==========================================  ========================================
+REPORT       slice to lease  blocks held by the pool, ``B_p[8:0]``       ``free_p`` clamped to 0 .. 2^19 - 1
+GRANT        lease to slice  block granted                               0
+REVOKE       lease to slice  block to give back when the pool can        0
+RECLAIM      lease to slice  block to give back now                      0
+RETURN       slice to lease  block given back                            0
+===========  ==============  ==========================================  ========================================
+
+Die-to-die flit
+---------------
+
+==========  ==============================================================
+Bits        Field
+==========  ==============================================================
+[63:60]     type, 4'h1 for a REPORT (no other type is sent)
+[59:57]     sending die (``die_id``)
+[56:52]     pool
+[51:18]     0
+[17:0]      free cells of the pool on the sending die, clamped to
+            0 .. 2^18 - 1, counting its unleased blocks at 64 cells each
+==========  ==============================================================
+
+A received flit is stored only if its type is REPORT and its die differs from
+this die's ``die_id``. Any other flit is dropped and counted in the lease
+error count.
+
+Storage words
+-------------
+
+A queue record is 64 bits in its bank: occupancy [15:0], peak [31:16], shift
+[35:32] (signed, -8 to 7) and drop count [63:36]. Registers show it as two
+words.
+
+=======  ===========  =========================================
+Word     Bits         Field
+=======  ===========  =========================================
+0        [31:16]      peak occupancy
+0        [15:0]       occupancy
+1        [31:28]      threshold shift, signed
+1        [27:0]       drop count
+=======  ===========  =========================================
+
+A ledger word holds two blocks, the even block 2w in [15:0] and the odd block
+2w + 1 in [31:16]. Each half is laid out as follows.
+
+=======  ====================================================
+Bits     Field
+=======  ====================================================
+[15]     held
+[14:13]  state, 0 held, 1 revoking, 2 reclaiming
+[12:8]   pool
+[7:0]    0
+=======  ====================================================
+
+A lease table entry reads as one 32-bit word. Bits [31:19] are 0.
+
+=======  ====================================================
+Bits     Field
+=======  ====================================================
+[1:0]    state, 0 free, 1 leased, 2 revoking
+[3:2]    slice
+[8:4]    pool
+[9]      link valid
+[18:10]  link, the block granted before this one to the same
+         slice and pool
+=======  ====================================================
+
+An estimate entry reads with bit 27 as valid and bits [17:0] as the peer's
+reported free cells. Its other bits are 0.
+
+
+Port timing
+===========
+
+Admission
+---------
+
+A request of slice i is accepted in cycle n0 when ``adm_req_valid[i]`` and
+``adm_req_ready[i]`` are both 1. Ready does not depend on valid, and a request
+that was not accepted may be changed or withdrawn.
+
+``adm_rsp_valid[i]`` is 1 in cycle n0 + 5, with ``adm_rsp_admit[i]`` and the
+request's tag. The admission latency is therefore exactly 5 cycles. Responses
+come in order, one for each accepted request, and are not held back.
+
+``adm_req_ready[i]`` is 1 in cycle c when all of these hold:
+
+* slice i is out of reset and its clear sweep has ended,
+* fewer than 6 entries of its coalescing buffer are in use in cycle c
+  (register 0xC01),
+* its register starvation guard is not active in cycle c.
+
+The decision itself, and when it sees the effect of grants and of limit
+decreases, is in the Runner-BPR Specification, section Admission.
+
+Release
+-------
+
+A release of slice i is taken in each cycle in which ``rel_valid[i]`` is 1.
+It has no ready and is not refused, except that releases are ignored during
+a core reset and its clear sweep (section `Resets`_). It takes its count from
+the queue's occupancy (not below 0) and from the pool's used count (not
+below 0). A release whose pool is at or above ``N_POOLS`` still lowers the
+occupancy and leaves the pool counts alone.
+
+For an admission accepted in cycle n0:
+
+* its queue's occupancy includes every release of the queue sampled in cycle
+  n0 or earlier, and none sampled later,
+* its pool's used count includes every release of the pool sampled in cycle
+  n0 + 1 or earlier.
+
+For example, if queue 5 of pool 2 holds 3 cells and a release of two cells of
+queue 5 is sampled in the same cycle as an admission of queue 5, the
+admission sees an occupancy of 1. A release sampled one cycle later is
+already counted in pool 2's used count for that admission, but not in the
+queue's occupancy.
+
+Releases that keep landing in one record bank can close ``adm_req_ready``.
+The bound is derived in the Runner-BPR Specification, section Releases and the
+coalescing buffer.
+
+Register port
+-------------
+
+The register port samples its inputs at each rising edge of ``clk_reg`` and
+uses a four-phase handshake.
+
+1. The host drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. It holds all four steady until it sees ``reg_ack`` at 1.
+2. The port raises ``reg_ack`` when the access is done. In the same cycle
+   ``reg_rdata`` shows the read data (0 after a write), and it holds that value
+   until the next access is done.
+3. The host lowers ``reg_req``.
+4. The port lowers ``reg_ack``. The host may raise ``reg_req`` again from the
+   cycle after it sees ``reg_ack`` at 0.
+
+The latency is not fixed. It contains two clock crossings, the broadcast
+chain and, for a record, the wait for a free bank slot. A host must wait for
+``reg_ack`` and not count cycles. An access is carried out once,
+except around a core reset (section `Resets`_).
+
+Die-to-die link
+---------------
+
+Credits count free entries of the receiver's 64-entry FIFO. The link is up in
+a cycle of ``clk_d2d`` in which ``d2d_rx_ready`` and ``d2d_tx_ready`` are both
+1 (``link_up``, also readable in the top registers).
+
+* ``d2d_rx_ready`` is 0 while this die's ``clk_d2d`` or ``clk_core`` domain is
+  in reset, and for 16 cycles of ``clk_d2d`` after both have left reset. It is
+  1 otherwise.
+* The receiver owes the peer one credit for each free entry of its FIFO that
+  it has not yet returned. When its link goes down, it forgets the credits it
+  had returned, so it then owes one for each free entry.
+* While the link is down, the sender holds 0 credits and sends nothing, and
+  the receiver discards the flits that arrive. Flits already in the FIFO stay
+  there for the core side.
+* While the link is up, the receiver drives ``d2d_rx_credit`` at 1 in each
+  cycle in which it owes credits, returning one credit a cycle. A flit with
+  ``d2d_rx_valid`` at 1 is written into the FIFO.
+* The sender adds one credit for each cycle with ``d2d_tx_credit`` at 1. It
+  drives ``d2d_tx_valid`` with the head of its transmit FIFO in a cycle in
+  which it holds at least one credit and has a flit, at most one flit a cycle,
+  and spends one credit for each.
+
+A peer must send no flit without a credit. The 16-cycle hold-off covers a round
+trip of the link of up to 16 cycles of ``clk_d2d``, the wires and the peer's
+pin flops included, so that a flit sent before the link went down is
+discarded rather than written. When the link comes up, each side therefore
+starts with 0 credits and receives one a cycle for each free entry of the
+peer's FIFO, and the rest as that FIFO drains.
+
+This die sends only REPORT flits, at the rate given in the Runner-BPR
+Specification, section Free-space estimate and the die-to-die link. A report
+that finds the gateway busy is skipped, and the next report of that pool
+replaces it.
+
+
+Register map
+============
+
+Bits [15:12] of the address select the target.
+
+===========  ====================================================
+Target       Registers
+===========  ====================================================
+0 to 3       slice 0 to 3, bits [11:0] as below
+4            lease partition, bits [11:0] as below
+5            top registers
+6 to 15      none, reads return 0 and writes are ignored
+===========  ====================================================
+
+Each access gets a response. A read of an address without a register returns
+0, and a write to it, or to a read-only register, is ignored. Read-only fields
+that are narrower than 32 bits read with 0 above them.
+
+Slice registers
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Address [11:0]
+     - Access
+     - Content
+   * - 0x000 to 0x3FF
+     - RW
+     - record of queue ``addr[9:1]``, word ``addr[0]`` (section `Storage words`_)
+   * - 0x400 to 0x4FF
+     - RO
+     - ledger word ``addr[7:0]``, blocks ``2*addr[7:0]`` and ``2*addr[7:0] + 1``
+   * - 0x800 + 2p
+     - RO
+     - [9:0] ``B_p``, blocks held by pool p
+   * - 0x801 + 2p
+     - RO
+     - [31] ``revoke_pending_p``, [30] ``reclaim_p``, [15:0] ``U_p``, cells used
+   * - 0xC00
+     - RO
+     - [31:16] ``N_POOLS``, [1:0] slice number
+   * - 0xC01
+     - RO
+     - [3:0] coalescing buffer entries in use, 0 to 8
+   * - 0xC02
+     - RO
+     - cells admitted since reset, 32 bits, wraps
+   * - 0xC03
+     - RO
+     - cells dropped since reset, 32 bits, wraps
+   * - 0xC04
+     - RO
+     - ring messages refused by the lease agent, 32 bits, wraps
+
+The pool registers exist for p below ``N_POOLS``. A write of record word 0
+replaces occupancy and peak with the written values, and a write of word 1
+replaces shift and drop count. A record write leaves the pool counters alone.
+After a core reset all records, ledger words and counters read 0.
+
+Lease partition registers
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - Address [11:0]
+     - Access
+     - Reset
+     - Content
+   * - 0x000 to 0x1FF
+     - RO
+     - 0
+     - lease table entry of block ``addr[8:0]``
+   * - 0x400 to 0x4FF
+     - RO
+     - 0
+     - estimate entry of die ``addr[7:5]``, pool ``addr[4:0]``
+   * - 0x800
+     - RW
+     - 64
+     - LOW, a REPORT below it asks for a grant
+   * - 0x801
+     - RW
+     - 256
+     - HIGH, a REPORT at or above it allows a revoke
+   * - 0x802
+     - RW
+     - 32
+     - FREE_LOW, revokes only while fewer blocks are free
+   * - 0x803
+     - RW
+     - 64
+     - RESERVE, grants only while the pool's estimate reaches it
+   * - 0x804
+     - RW
+     - 2048
+     - TIMEOUT, cycles before a revoke becomes a RECLAIM
+   * - 0x810
+     - RO
+     - 512
+     - [9:0] free blocks of the die
+   * - 0x811
+     - RO
+     - 0
+     - error count (unexpected RETURNs and messages, dropped flits), 32 bits, wraps
+   * - 0x812 + s
+     - RO
+     - 0
+     - [8:0] blocks held by slice s, s from 0 to 3
+
+The five thresholds are full 32-bit registers, read back as written and
+compared at full width. A revoke's age is counted in 16 bits, so a TIMEOUT of
+65,536 or more never turns a revoke into a RECLAIM. The estimate entry of this
+die's ``die_id`` is not written and reads 0.
+
+Top registers
+-------------
+
+=========  ======  =====  ==============================================
+Address    Access  Reset  Content
+=========  ======  =====  ==============================================
+0x000      RW      0      [2:0] ``die_id``, the number of this die
+0x001      RO      0      [0] ``link_up``, synchronized into ``clk_core``
+=========  ======  =====  ==============================================
+
+``die_id`` returns to 0 on each core reset, so the host writes it after each
+one (section `Resets`_).
+
+
+Partition ports
+===============
+
+Both partitions are hardened blocks. All outputs of a partition come
+straight from flops, and while its ``rst_core_n`` is 0 they are all 0.
+
+bpr_slice
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 10 40
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     - clock, synchronous reset from the top's pipeline
+   * - ``slice_id``
+     - in
+     - 2
+     - slice number, tied at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - chains
+   * - ``adm_req_valid``, ``adm_req_ready``, ``adm_req_data``
+     - in, out, in
+     - 1, 1, 40
+     - admission request
+   * - ``adm_rsp_valid``, ``adm_rsp_admit``, ``adm_rsp_tag``
+     - out
+     - 1, 1, 26
+     - admission response
+   * - ``rel_valid``, ``rel_data``
+     - in
+     - 1, 16
+     - release
+   * - ``ring_tx_valid``, ``ring_tx_msg``, ``ring_tx_ready``
+     - out, out, in
+     - 1, 42, 1
+     - message to the ring station
+   * - ``ring_rx_valid``, ``ring_rx_msg``, ``ring_rx_ready``
+     - in, in, out
+     - 1, 42, 1
+     - message from the ring station
+   * - ``cfg_req_valid``, ``cfg_req_write``, ``cfg_req_addr``, ``cfg_req_wdata``
+     - in
+     - 1, 1, 16, 32
+     - register request from the broadcast chain
+   * - ``cfg_rsp_valid``, ``cfg_rsp_rdata``
+     - out
+     - 1, 32
+     - register response to the return chain
+
+bpr_lease
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 10 40
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``, ``rst_core_n``, ``scan_en``
+     - in
+     - 1
+     - as in the slice
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 6
+     - chains
+   * - ``ring_*``, ``cfg_*``
+     -
+     -
+     - as in the slice
+   * - ``gw_tx_valid``, ``gw_tx_flit``, ``gw_tx_ready``
+     - out, out, in
+     - 1, 64, 1
+     - flit into the gateway's TX FIFO
+   * - ``gw_rx_valid``, ``gw_rx_flit``, ``gw_rx_ready``
+     - in, in, out
+     - 1, 64, 1
+     - flit out of the gateway's RX FIFO
+   * - ``die_id``
+     - in
+     - 3
+     - from the top register
+
+A ring, gateway or register transfer takes place in a cycle in which its
+valid and ready are both 1. ``cfg_req_valid`` is a one-cycle pulse for each
+request, and the addressed partition answers with a one-cycle
+``cfg_rsp_valid``. A partition that is not addressed keeps ``cfg_rsp_valid``
+and ``cfg_rsp_rdata`` at 0.
+
+
+Resets
+======
+
+Each reset pin is asserted asynchronously and released through a two-flop
+synchronizer, and a reset of one domain leaves the others running. No port
+accepts a transfer while the logic behind it is in reset. For ``rst_core_n``,
+cycle s starts at the fourth rising edge of ``clk_core`` after the pin rises,
+and the clear sweep takes cycles s to s + 255.
+
+Core reset alone
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - During reset and sweep
+     - After
+   * - ``adm_req_ready``
+     - 0 from the third rising edge after the pin falls until cycle s + 255
+     - may be 1 from cycle s + 256, by the ready rule
+   * - ``adm_rsp_valid``
+     - 0 from the third rising edge after the pin falls. An admission without a
+       response by then gets none, and its cell is discarded.
+     - responses for admissions accepted from s + 256
+   * - ``rel_valid``
+     - each release sampled from the cycle in which the pin falls to cycle
+       s + 255 is ignored
+     - taken from cycle s + 256
+   * - register port
+     - a request waits without ``reg_ack`` until the core side is out of reset,
+       then runs, during the sweep if need be, and sees the cleared value
+     - normal
+   * - die-to-die link
+     - ``d2d_rx_ready`` 0, the link is down and both FIFOs are emptied
+     - as after a link reset, once the hold-off has passed
+
+After a core reset each pool holds 0 blocks, so admissions are dropped until
+the first grants arrive. The first REPORT of pool p of each slice falls due in
+cycle s + 256 + 32p, and its GRANT follows a few tens of cycles later. The
+traffic manager never releases a cell admitted before the reset.
+
+A register access in flight when the pin falls is either done before the reset
+takes hold, and its effect may then be cleared, or carried out again after it.
+The host therefore writes ``die_id`` and any other setting again after each
+core reset. It may raise that request while ``rst_core_n`` is still low. The
+port then carries it out within the first cycles after s, long before the
+first d2d report at s + 256.
+
+Link reset alone
+----------------
+
+From the first rising edge of ``clk_d2d`` after ``rst_d2d_n`` falls,
+``d2d_rx_ready``, ``d2d_tx_valid`` and ``d2d_rx_credit`` are 0, and both
+gateway FIFOs are emptied. The peer sees the link down, clears its credits and
+discards arriving flits. ``d2d_rx_ready`` rises after the hold-off of section
+`Die-to-die link`_, and from the first cycle in which the peer's ready is also
+1 each side returns credits for its free entries. A flit that arrives in the
+first cycle after the reset ends is discarded, because the link is not yet up.
+
+The core keeps running. Admissions, releases, the ring and the register port
+are unaffected, ``link_up`` reads 0, the lease skips its d2d reports while the
+gateway is not ready, and the stored peer estimates keep their last values
+until new reports replace them.
+
+Register port reset alone
+-------------------------
+
+From the first rising edge of ``clk_reg`` after ``rst_reg_n`` falls,
+``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is not sampled. An access
+still in flight in the core runs to its end, so a write takes effect, and its
+response is discarded. A request raised in the first cycle after the reset ends
+is carried out once that earlier access has finished. Nothing else is
+affected.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - An admission and a release of one queue in one cycle
+     - The release comes first, for the occupancy and the pool count (section
+       `Release`_).
+   * - An admission and a release of different queues in one bank in one cycle
+     - The admission takes the bank's read slot and the release waits in the
+       coalescing buffer. Neither outcome changes, only ``adm_req_ready`` can.
+   * - Several releases of one queue
+     - Their counts add, and their order does not matter.
+   * - A register read of a record during traffic
+     - It returns the record with every admission and drained release that
+       entered the bank before it, and without releases still in the coalescing
+       buffer. Where it falls among the traffic between its request and its
+       response is free. Each word is read whole, but two words read one after
+       the other may straddle traffic.
+   * - A register write of a record during traffic
+     - It replaces the word when it reaches its bank. Operations already in the
+       bank are overwritten, later ones build on the written value, and where
+       it falls is free, as for a read. The pool counters do not change.
+   * - A register read of a pool register or counter during traffic
+     - It returns the value of the cycle in which the request reaches the
+       slice, which is free within the access.
+   * - RETURN and RECLAIM of one block crossing on the ring
+     - The slice ignores the RECLAIM, the lease frees the block on the RETURN,
+       and the block is returned once.
+   * - A GRANT and a REPORT for one pool
+     - A REPORT carries the pool's values of the cycle in which it is loaded. A
+       GRANT handled in that cycle or later shows only in the next REPORT of
+       the pool. The lease may therefore decide once
+       on a REPORT that does not yet count its last GRANT.
+   * - A RETURN start and a ring message for one pool in one cycle
+     - Both apply to ``B_p``.
+   * - A REVOKE for a pool with a revoke pending
+     - The slice ignores it and counts it in 0xC04. The lease never sends one.
+   * - A write of LOW, HIGH, FREE_LOW, RESERVE or TIMEOUT while the lease engine
+       decides
+     - The decision uses the old or the new value, which is free.
+   * - A received flit and the lease engine reading the estimate of its pool
+     - The engine uses the old or the new value, which is free.
+   * - A register read of a table, estimate or ledger word while its SRAM is busy
+     - The read waits for a cycle in which the SRAM is free and returns the
+       value then.
+   * - A write of ``die_id`` while reports are sent
+     - Flits loaded after the write carry the new number.
+   * - A reset of one domain
+     - Section `Resets`_.

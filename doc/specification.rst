@@ -1,0 +1,1002 @@
+========================
+Runner-BPR Specification
+========================
+
+Runner-BPR keeps the shared-buffer accounting for one die of our multi-die
+switch. Each of the die's four buffer slices decides each cycle whether
+an arriving 256-byte cell may enter its queue, and takes back one released
+cell. Buffer space is counted in pools. A pool may hold as many cells as its
+quota blocks allow (64 cells a block), and the lease partition moves blocks
+between the pools of the four slices, so that a busy pool can grow while an
+idle one shrinks. A die owns 512 blocks (32,768 cells, or 8 MiB of cell
+buffer), and its blocks never leave it. The dies exchange their free space
+over the die-to-die link, so each die grants with a view of the whole switch.
+
+The switch has eight dies with four slices each, so 32 slices carry its
+51.2 Tb/s, 1.6 Tb/s each. A cell is 2,048 bits, so one slice sees
+781.25 M cells/s, and with 15% speedup that is 898 M decisions per second.
+We therefore run ``clk_core`` at 900 MHz (1.111 ns) with one admission and one
+release per slice per cycle. The block is closed in ASAP7 at the SS corner
+(0.63 V, 100 C).
+
+Ports, field layouts, port timing, the register map and what each port does
+during a reset are given in the Runner-BPR Interface. This document explains
+the design behind them and gives the internal cycle rules that the reference
+model implements.
+
+
+Levels and instances
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 50
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (estimate)
+     - Macros
+   * - slice partition
+     - ``bpr_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 24,000 each
+     - 4 x ``fakeregfile_128x64`` (record banks), 1 x ``fakeram7_256x32`` (ledger)
+   * - lease partition
+     - ``bpr_lease``
+     - ``u_lease``
+     - 19,000
+     - 2 x ``fakeram_256x64`` (lease table), 4 x ``fakeram7_64x28`` (estimate banks)
+   * - top
+     - ``bpr_top``
+     - (the die)
+     - 10,000
+     - 2 x ``fakeregfile_64x64`` (link FIFOs)
+
+That is about 125,000 placed cells and 28 SRAMs. Both partitions are hardened
+blocks of the top. Each level has a sign-off configuration, and stepping B
+(section `Stepping B`_) adds two more, for the slice and the top.
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+``bpr_ram_record``, ``bpr_ram_ledger``, ``bpr_ram_table``,
+``bpr_ram_estimate``, ``bpr_ram_fifo``, ``bpr_clock_gate``, ``bpr_sync`` and
+``bpr_reset_sync``. The platform's Verilog models of the two regfiles have the
+wrong pins and the 64x28 has none, so we keep models of ours with the exact
+pins of the LEF views. In these models read data appears after the edge that
+samples the read and holds while the macro is not read, a write changes only
+its masked bits, and a read of an address written at the same edge returns
+the old data.
+
+The shared sizes live in the package ``bpr_pkg``.
+
+=================  =========  ==============================================
+Name               Value      Meaning
+=================  =========  ==============================================
+``N_POOLS``        16         pools per slice (8 to 20 accepted)
+``N_QUEUES``       512        queues per slice (9-bit queue number)
+``N_BLOCKS``       512        quota blocks per die (9-bit block number)
+``BLOCK_CELLS``    64         cells per block
+``N_DIES``         8          dies in the switch
+``N_SLICES``       4          slices per die
+``TAG_W``          26         admission tag width
+``RING_W``         42         ring message width
+``REC_W``          64         queue record width
+=================  =========  ==============================================
+
+``N_POOLS`` moves the size most, because the per-pool counters, limits and
+the speculative compare scale with it. Throughput stays at one admission and
+one release per slice per cycle at any value.
+
+
+Admission
+=========
+
+Decision
+--------
+
+Each slice keeps, for each pool p below ``N_POOLS``:
+
+* ``B_p``, the blocks held (10 bits, 0 to 512), giving the limit
+  ``L_p = 64 * B_p``,
+* ``U_p``, the cells used (16 bits, never below 0),
+* ``revoke_pending_p`` with ``revoke_block_p``, one outstanding revoke, and
+  ``reclaim_p``, set when that revoke became a RECLAIM.
+
+Free space is ``free_p = L_p - U_p``, a signed value that can go negative
+after a RECLAIM. Each of the 512 queues has a record holding its occupancy,
+peak occupancy, a signed threshold shift (-8 to 7) and a drop count.
+
+A cell for queue q and pool p is admitted when ``free >= 1`` and
+``occupancy < T``, where ``T = free << shift`` for a shift of 0 or more and
+``T = free >> -shift`` for a negative shift. The compare is done at full width
+without saturation. For example, with 100 free cells a queue with shift -1 is
+admitted while it holds fewer than 50 cells, and with shift 2 while it holds
+fewer than 400. A cell whose pool number is ``N_POOLS`` or more is dropped.
+
+An admit adds one to ``U_p`` and to the occupancy (saturating at 65,535) and
+sets the peak to the larger of peak and new occupancy. A drop adds one to the
+queue's drop count (saturating at 2^28 - 1), also for an out-of-range pool.
+
+Pipeline
+--------
+
+An admission accepted in cycle n0 passes five stages, each one cycle.
+
+=====  ========  ===========================================================
+Stage  Cycle     Work
+=====  ========  ===========================================================
+A1     n0 + 1    request registered, bank read issued
+A2     n0 + 2    read data merged with in-flight operations of the queue and
+                 with a buffered release of the queue, which the admission
+                 takes out of the coalescing buffer
+A3     n0 + 3    precompute of the compare
+A4     n0 + 4    decision, pool counters updated at the end of the cycle
+A5     n0 + 5    response registered at the port, record write issued
+=====  ========  ===========================================================
+
+Responses leave in order, one for each accepted request. The requirement
+allows 8 cycles, so one more stage can be added if placement needs it.
+
+What a decision sees
+--------------------
+
+The decision of one cell must be seen by the next, so A4 closes a one-cycle
+loop through the pool counters, and for back-to-back cells of one queue
+through the occupancy. Increases of free space may arrive one cycle late,
+which can only make a decision more cautious. Decreases of a limit must not
+be late, otherwise a cell could be admitted against the old limit. The table
+gives, for each event, the first A4 cycle whose decision sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Event
+     - Changes
+     - First decision that sees it
+   * - admission decided in cycle c and admitted
+     - ``U_p + 1``
+     - c + 1
+   * - GRANT popped by the lease agent in cycle m
+     - ``B_p + 1``
+     - m + 3
+   * - RECLAIM popped in cycle m and accepted
+     - ``B_p - 1``
+     - m + 2
+   * - RETURN started in cycle c (no reclaim)
+     - ``B_p - 1``
+     - c + 1
+   * - REVOKE popped in cycle m and accepted (stepping B only)
+     - limit - 64
+     - m + 2
+
+Put differently, a decision in cycle c uses the pool state as registered in
+cycle c, except that releases and grants applied at the end of cycle c - 1 are
+not yet seen. When a release reaches the pool counters and the occupancy, as
+seen from the ports, is given in the Runner-BPR Interface, section Release.
+
+The loop
+--------
+
+As first written, A4 does pool select, subtract, shift, compare and counter
+update in one cycle, and we do not expect that to meet 1.111 ns. The
+restructured version computes in A3 the compare for both outcomes of the
+decision now in A4 (same pool or not, same queue or not, admitted or not), and
+A4 only selects. The loop is then a pool-match term and a 2:1 select. Each
+decrease of a limit enters A3 combinationally in the cycle it is decided,
+which is what the table above states. Both versions must give identical port
+traces, and each restructuring is recorded with the loop's placed slack before
+and after (slow corner, scan flops, clock gates, 5% OCV and uncertainty in).
+
+
+Record banks
+============
+
+The 512 records of a slice sit in four two-port 128x64 banks. Queue q lives at
+address ``q[8:2]`` of bank ``q[1:0] ^ q[3:2] ^ q[5:4] ^ q[7:6] ^ {1'b0, q[8]}``.
+Since the bank is ``q[1:0]`` folded with bits of the address, each queue still
+has a slot of its own.
+
+The folding matters for the usual queue numbering of port times 8 plus class.
+Under ``q[1:0]`` alone, all queues of class 0 (0, 8, 16 and so on) falls in
+bank 0, and a load that is all class 0 puts all admissions and releases on one
+read port. With the folded index, ports 0 to 7 of class 0 land in banks 0, 2,
+1, 3, 2, 0, 3 and 1, and each class spreads its 64 queues 16 to a bank.
+
+Each bank has a five-stage operation pipeline of its own, with the same stage
+names as the admission. An operation is an admission, a drained release, a
+register read or write of a record, or a sweep write. An operation reads in
+A1 and writes at A5, so two operations that won the read port in different
+cycles never meet on the write port. Each operation sees the earlier
+operations of the same queue in its bank pipeline by forwarding, not stale
+data from the bank.
+
+Ordering of record operations
+-----------------------------
+
+Forwarding and the merge rules of the coalescing buffer give the operations of
+one queue a single order. An admission comes after every release of its queue
+sampled up to its acceptance cycle and before any later one, as the
+Runner-BPR Interface states in section Release. The reference model uses only
+that order, not the buffer's internals.
+
+
+Releases and the coalescing buffer
+==================================
+
+A release frees one to four cells of a queue and is never refused. A release
+sampled in cycle r is registered in cycle r + 1. At the end of r + 1 its count
+is taken from ``U_p`` (saturating at 0, and only for a pool below
+``N_POOLS``) and the release is put into the 8-entry coalescing buffer, where
+it is visible from cycle r + 2. An entry holds a queue number and a 16-bit
+count.
+
+* A release is added to a valid entry of its queue, unless that entry leaves
+  the buffer in the same cycle, either taken by an admission's A2 lookup or
+  drained. It then takes the lowest free entry, keeping its arrival order.
+* In each cycle, for each bank whose A1 slot no admission uses, the oldest
+  entry of that bank that no A2 lookup takes leaves the buffer and enters the
+  bank's A1 as a release operation.
+* A release operation sets the occupancy to ``max(0, occupancy - count)`` in
+  its A4 and writes it at its A5.
+* An admission takes a buffered entry of its queue in A2 and applies the
+  count in its write.
+
+Why 6 and 8 entries
+-------------------
+
+``adm_req_ready`` must come from a flop, because the path from ``rel_valid`` at
+the north pins to ``adm_req_ready`` at the south pins would have only about 180
+ps. The flop closes the port when 6 entries are in use (Runner-BPR Interface,
+section Admission). The worst case is all releases and admissions going to
+distinct queues of one bank. When the last admission is accepted, at most 5
+entries are in use. That admission and the one before it hold the bank's read
+port for two more cycles, in which nothing drains and two releases arrive, so
+the buffer reaches 7. The register starvation guard (below) may take one more
+read slot, which gives 8. No release is ever lost, and a ninth entry would
+never be used.
+
+Register access to records
+--------------------------
+
+A register read or write of a record enters A1 of its bank only in a cycle in
+which no admission and no drain uses that slot, so it normally waits for a
+quiet bank. After it has waited 16 cycles the starvation guard becomes active.
+The guard holds ``adm_req_ready`` low, and the register operation then enters
+A1 in the first cycle with no admission in that bank's A1 and fewer than 8
+entries in the buffer, ahead of a drain. The guard ends when the operation
+enters A1. A read returns the record as merged at its A2, and the slice
+answers in the cycle after the operation's A5. A write takes effect at its A5,
+and later operations see it by forwarding.
+
+Note that a register operation can still wait for as long as releases keep
+the buffer full in its bank, one per cycle. That wait ends as soon as the
+release traffic leaves one slot.
+
+Throughput bound
+----------------
+
+Each bank has one read port, so the admissions and the drains of one bank
+share one slot per cycle. A release costs a slot unless it merges into a
+buffered entry or is taken by an admission of its queue. Over any long
+interval, for each bank b,
+
+   (admissions to bank b) + (releases to bank b that cost a slot) <= cycles.
+
+When this is violated the buffer fills and ``adm_req_ready`` falls for the
+whole slice, not only for bank b. In steady state each admitted cell is
+released, so with all traffic on distinct queues of one bank and k cells per
+release, the admission rate a obeys ``a + a / k <= 1``, that is
+``a <= k / (k + 1)``. Single-cell releases give at most 0.5 admissions per
+cycle (450 M cells/s, 58% of the line rate), and releases of four cells give
+0.8. Uniform and class-concentrated traffic put a quarter of the load on each
+bank and run at one admission and one release per cycle.
+
+
+Clear sweep after a core reset
+==============================
+
+The SRAMs keep their contents through a reset, so each core reset is
+followed by a clear sweep. Let cycle s be the first cycle in which a
+partition's ``rst_core_n`` input is 1 after being 0. The sweep runs in cycles
+s to s + 255.
+
+* The record banks are written with zeros at address s' = cycle - s in cycles
+  s to s + 127, all four banks in parallel, through their A1 slots.
+* The ledger is written with zeros at word s' in cycles s to s + 255.
+* The lease table (both macros in parallel) is written free in s to s + 255,
+  and the estimate banks are written with zeros at addresses 0 to 63.
+
+From cycle s + 256 the slices may raise ``adm_req_ready``, take releases and
+ring messages, and their REPORT timers read 0. The lease partition uses the
+same s. It takes ring messages and flits from s + 256, and its d2d report
+timer reads 0 in s + 256. Register accesses to records enter A1 only after the
+bank's sweep writes, and accesses to the ledger, table and estimate banks wait
+for the end of the sweep, so a register read during the sweep returns the
+cleared value.
+
+A core reset discards all cells buffered before it. The traffic manager
+never releases a cell admitted before the reset, and the slice ignores each
+release sampled before s + 256. The port rules are in the Runner-BPR
+Interface, section Resets.
+
+
+Lease protocol
+==============
+
+Messages and ownership
+----------------------
+
+Five messages run on the ring. A slice sends REPORT (the free level of one
+pool) and RETURN (a block given back). The lease engine sends GRANT, REVOKE
+(give a block back when you can) and RECLAIM (give it back now). The message
+layout is in the Runner-BPR Interface, section Ring messages.
+
+A block is always in exactly one place: the engine's free list, one slice's
+ledger, or one message in flight. At most one revoke is outstanding per pool,
+and only a RETURN puts a block back on the free list. Per die, the cells used
+in all pools never exceed 64 times the blocks that are not on the free list.
+
+A slice answers a REVOKE with a RETURN once the pool can spare the block. A
+revoke that stays unanswered for TIMEOUT cycles becomes a RECLAIM. The slice
+lowers the pool's limit at once, even if free space goes negative, and admits
+nothing more to the pool until its used count has fallen within the new
+limit. Only then does it send the RETURN. The block therefore comes back only
+once its cells have left the buffer, and the engine never grants a block whose
+cells are still stored.
+
+A RETURN and a RECLAIM can cross on the ring. For example, slice 1 sends
+RETURN(b) two cycles before the engine's timer for b expires. The RETURN needs
+four hops to the lease and the RECLAIM one hop to slice 1. The slice no longer
+has b pending, so it ignores the RECLAIM. The engine frees b on the RETURN,
+and b leaves the slice exactly once. A slice ignores a RECLAIM for a block it
+does not hold as revoked, because its RETURN is already on the ring.
+
+Lease agent in the slice
+------------------------
+
+The agent keeps the slice's ledger in a 256x32 single-port SRAM, one 16-bit
+half per block (word ``b[8:1]``, half ``b[0]``). Each ledger update is a
+read-modify-write queued in a 4-entry ledger queue. Each update reads in one
+cycle and writes in the next, so updates take two cycles each, back to back.
+Register reads of the ledger use the port only when the queue is empty and no
+update is in progress. Nothing in the admission path reads the ledger.
+
+``ring_rx_ready`` is a flop, and is 1 in cycle c when the sweep has ended, no
+message was popped in cycle c - 1 and the ledger queue will have at least two
+free entries in c. A message popped in cycle m is handled in m + 1.
+
+* GRANT(b, p) with p below ``N_POOLS`` adds one to ``B_p`` at the end of
+  m + 1 and marks b held in the ledger.
+* REVOKE(b, p) with p below ``N_POOLS`` and no revoke pending sets
+  ``revoke_pending_p`` and ``revoke_block_p = b`` at the end of m + 1 and marks
+  b revoking.
+* RECLAIM(b, p) with ``revoke_pending_p`` set, ``revoke_block_p = b`` and
+  ``reclaim_p`` clear lowers ``B_p`` by one, decided in m + 1 (A3 of m + 1
+  already uses the lower limit), sets ``reclaim_p`` and marks b reclaiming.
+  Any other RECLAIM is ignored.
+* A GRANT or REVOKE that does not fit these rules, and a message of any other
+  kind, is counted in the slice's error count and otherwise ignored.
+
+A RETURN pointer visits one pool per cycle, stepping through 0 to ``N_POOLS -
+1`` from the end of the sweep on. In cycle c it starts a RETURN for the pool p
+it visits when ``revoke_pending_p`` is set, the agent's transmit register can
+be loaded in c, the ledger queue has a free entry, and one of these holds:
+
+* without a reclaim, ``free_p - k >= 64``, where ``free_p`` uses the values of
+  cycle c and k counts the admissions of pool p in A3 and A4 in cycle c. Then
+  ``B_p`` drops by one, decided in cycle c.
+* with ``reclaim_p`` set, ``U_p + k <= 64 * B_p`` (the limit is already
+  lowered).
+
+At the end of c, ``revoke_pending_p`` and ``reclaim_p`` clear, the transmit
+register takes RETURN(b, p) and the ledger entry of b is cleared. The k term
+matters because the cell in A4 is decided against the old limit. For example,
+with pool p at limit 128, used 64 and a cell of p in A3 and in A4, the slice
+waits, since both cells could be admitted and 66 cells would stand on 64 of
+quota. A RETURN start and a message for the same pool in one cycle both apply.
+
+A 5-bit REPORT timer runs from the end of the sweep and is 0 every 32 cycles.
+Each time it is 0 a REPORT falls due for the pool at the report pointer. The
+REPORT is loaded in the first cycle, that one or later, in which the transmit
+register can be loaded and no RETURN starts. It carries the pool's free space
+and block count of the loading cycle (Runner-BPR Interface, Ring messages), and
+the pointer then steps. A REPORT still waiting when the next one falls due is
+not duplicated. Each pool therefore reports every 32 x ``N_POOLS`` cycles (512
+at 16 pools).
+
+The transmit register drives ``ring_tx_valid`` and ``ring_tx_msg`` from
+flops. It can be loaded in cycle c when it is empty in c or its message is
+accepted in c.
+
+Ring
+----
+
+The ring is slotted and unidirectional, with five stations in the top and one
+message a slot. Station 0 is the lease partition and station i + 1 is slice i.
+Its order is lease, slice 1, slice 3, slice 2, slice 0 and back to the lease.
+The slices stand west to east in the order 0 to 3, so a plain order would give
+one hop from slice 3 back to the lease across four partitions. The folded
+order keeps each hop within two partitions (about 200 um, see
+`Floorplan`_).
+
+Each station has an output slot register, a 2-entry transmit FIFO and a
+receive FIFO of 4 entries at a slice and 16 at the lease. In each cycle the
+incoming slot is the previous station's output register. A valid message
+addressed to the station is pushed into the receive FIFO and the slot becomes
+free. A free slot takes the head of the transmit FIFO, and the result is
+registered as the output slot. ``ring_tx_ready`` is a flop that is 1 when the
+transmit FIFO will have a free entry. The receive FIFO head drives
+``ring_rx_valid`` and ``ring_rx_msg`` from its registers, and is popped when
+``ring_rx_ready`` is 1. A push into a full receive FIFO is an error, caught by
+an assertion, because the ring must never block.
+
+A message loaded into a partition's transmit register at the end of cycle c
+shows ``ring_tx_valid`` in c + 1, is in the station's transmit FIFO in c + 2,
+and can ride the slot registered at the end of c + 2. Each hop adds one cycle,
+and a message pushed into a receive FIFO at the end of cycle d shows
+``ring_rx_valid`` in d + 1. Slice 1 is one hop from the lease and four hops
+back to it, slice 0 the other way round.
+
+Lease engine
+------------
+
+The lease table holds 512 entries in two 256x64 single-port macros (block b
+in macro ``b[8]`` at address ``b[7:0]``). An entry holds the block's state
+(free, leased, revoking), its slice and pool, and a link to the previous block
+of the same slice and pool, so the blocks of each (slice, pool) form a list
+whose head is the newest grant. Beside the table the engine keeps, for each of
+the 4 x ``N_POOLS`` (slice, pool) pairs, the last reported free level, the list
+head, and the state of its revoke (outstanding, block, reclaimed, start time).
+It also keeps a 512-bit free map, ``free_count`` (512 after reset),
+``held_count`` per slice, and a free-running 16-bit cycle counter ``now``.
+
+The engine handles one message at a time. Its ``ring_rx_ready`` is a flop,
+1 in cycle c when the sweep has ended and the engine is idle. A message popped
+in cycle m is handled in m + 1 to m + 3.
+
+REPORT from slice s for pool p, with value v and block count B:
+
+* m + 1: the reported level of (s, p) becomes v, the four estimate banks are
+  read at ``{0, p}``, and the table entry at the list head is read.
+* m + 2: the four estimate banks are read at ``{1, p}``.
+* m + 3: the engine decides, with ``F_own(p)`` the sum of the four slices'
+  reported levels for p plus ``64 * free_count``, and ``estimate(p)`` equal to
+  ``F_own(p)`` plus the valid peer entries of pool p (the entry of this die
+  is skipped).
+
+The decision is one of three.
+
+* GRANT when p is below ``N_POOLS``, ``v < LOW``, ``free_count > 0``,
+  ``held_count[s] < 256`` and ``estimate(p) >= RESERVE``. The lowest free
+  block b is taken, and at the end of m + 3 the free map, ``free_count`` and
+  ``held_count[s]`` are updated, table entry b becomes leased with the old head
+  as its link, b becomes the head, and the transmit register takes GRANT(b, p)
+  to station s + 1.
+* Otherwise REVOKE when p is below ``N_POOLS``, ``v >= HIGH``, ``B >= 2``,
+  ``free_count < FREE_LOW``, no revoke is outstanding for (s, p) and the list is
+  not empty. The head block b is taken, the head becomes its link (read in
+  m + 1), entry b becomes revoking, the revoke state records b and ``now``,
+  and the transmit register takes REVOKE(b, p).
+* Otherwise nothing is sent.
+
+RETURN(b, p) from slice s reads table entry b in m + 1. At m + 3, if the entry
+is revoking for slice s and pool p, it becomes free, b goes back on the free
+map, ``free_count`` rises and ``held_count[s]`` falls, and if b is the
+recorded revoke of (s, p) that revoke ends. Otherwise the error count rises.
+Any other kind of message only raises the error count.
+
+If a message must be sent at m + 3 and the transmit register cannot be loaded,
+the engine waits and loads it in the first cycle it can. Its table and state
+updates still happen at the end of m + 3. The engine is idle from the cycle
+after the load, or from m + 4. All its messages share one transmit register,
+loaded at most every second cycle.
+
+A reclaim scan walks the (slice, pool) pairs (index ``s * N_POOLS + p``), one
+step in each cycle in which the engine is idle. At a pair whose revoke is
+outstanding, not yet reclaimed and older than TIMEOUT cycles
+(``(now - start) mod 2^16 >= TIMEOUT``), the scan loads RECLAIM(b, p) to
+station s + 1 and marks the revoke reclaimed, provided the transmit register
+can be loaded and no message was loaded in the previous cycle. Otherwise the
+scan waits at that pair.
+
+The policy thresholds and their defaults are registers (Runner-BPR Interface,
+Lease partition registers). With the defaults a pool with less than one block
+free is granted a block, and a pool with at least four blocks free that holds
+at least two gives one back while the die has fewer than 32 free blocks. A
+slice holds at most 256 blocks, so ``B_p`` always fits the 9-bit block field of
+a REPORT. Note that a pool gains at most one block per report period, 64 cells
+every 512 cycles at 16 pools, so traffic after a reset needs a short warm-up
+before pools have their quota.
+
+Free-space estimate and the die-to-die link
+-------------------------------------------
+
+The free space a die reports, ``F_own(p)``, counts the free cells of pool p in
+its four slices and the die's unleased blocks (64 cells each), and the die
+includes its own value in the switch-wide estimate. This is what lets a switch
+start. After power-up each pool holds 0 blocks and reports 0 free cells, but
+``F_own(p)`` is 64 x 512 = 32,768 on every die, so the first grants pass the
+estimate check. The same rule lets a die grant to a pool that is full on all
+dies while unleased blocks remain.
+
+Peer reports are stored in four 64x28 banks, peer die d and pool p at bank
+``d[1:0]``, address ``{d[2], p}``. A flit popped from the gateway waits in a
+holding register (``gw_rx_ready`` is 1 when it is empty) until it is written
+into its bank, in the first cycle in which the engine does not read the banks.
+Only REPORT flits from another die are written. Any other flit is dropped and
+counted in the lease error count.
+
+A 6-bit timer runs from the end of the sweep. When it is 0 and the gateway
+transmit register is empty, the flit for the pool at the d2d report pointer is
+loaded with its ``F_own`` (Runner-BPR Interface, Die-to-die flit), and the
+pointer steps through 0 to ``N_POOLS - 1``. If the register is busy that
+report is skipped. Each pool is reported every 64 x ``N_POOLS`` cycles (1,024
+at 16 pools), so the estimate lags by about a microsecond plus the link
+latency. Reports are
+periodic, so a lost one is replaced by the next.
+
+Protocol models
+---------------
+
+The protocol is a main job of the block, so it is model-checked in Murphi
+before the lease RTL is written, with two small models run by ``make model``.
+
+* The message model has the lease engine, two slices, two blocks and two
+  pools, and the ring as one ordered channel for each sender and receiver. A
+  message that a state does not expect is an error. A RECLAIM for a block that
+  a slice has already returned is expected and ignored, as above.
+* The pipeline model has one slice's A1 to A5, its pool counters and record
+  operations cycle by cycle, with only the stalls and bypasses stated here,
+  at two pools, two blocks and two queues of one bank, and the limit
+  decreases of RETURN, RECLAIM and the stepping-B bit.
+
+Both check ownership (each block in exactly one place), data (no pool admits
+beyond its limit after a decrease, and the die's used cells stay within the
+quota of its leased blocks), order (one RETURN per revoke, the record order
+above) and deadlock. They leave out the estimate, which becomes a free choice
+of "room" or "no room", report values beyond the two sides of LOW and HIGH,
+and all widths beyond what two blocks need. Each counterexample becomes a
+testbench run, the RETURN and RECLAIM crossing among them.
+
+
+Top
+===
+
+Register port and broadcast chain
+---------------------------------
+
+The register port sits in the east bay and uses a four-phase handshake on
+``clk_reg`` (Runner-BPR Interface, Register port). On the ``clk_reg`` side the
+pins are registered in each cycle. The request crosses to ``clk_core`` through
+``bpr_sync``. When the synchronized request is high and the core side is
+neither busy nor done, the core side captures write, address and data (held
+steady by the handshake) and drives a one-cycle request from its issue
+register.
+
+The request runs west through one register stage per channel. If the issue
+register holds it in cycle c0, stage B0 in the east bay feeds slice 3 in
+c0 + 1, B1 feeds slice 2 in c0 + 2, B2 slice 1 in c0 + 3, B3 slice 0 in
+c0 + 4, and B4 the lease partition in c0 + 5. Responses return east through an
+OR chain of registers: the lease response goes to R4, R4 or slice 0 to R3,
+R3 or slice 1 to R2, R2 or slice 2 to R1, R1 or slice 3 to R0, and the port
+reads R0. Targets 5 to 15 are answered by the port itself in the cycle after
+issue. A partition that is not addressed keeps its response at 0. Register
+accesses of a partition answer in the cycle after the request, except records
+(the cycle after the operation's A5) and SRAM words that need the macro's
+port (the cycle after the data, once the port is free).
+
+On the response the core side stores the data, sets done and clears busy.
+Done crosses back to ``clk_reg`` through ``bpr_sync`` and raises ``reg_ack``,
+and done clears once the synchronized request is low. The address and data
+buses cross without synchronizers because the handshake holds them steady.
+
+A reset of ``clk_reg`` alone must not let a late response answer a new
+request. The core side therefore also sees the synchronized ``clk_reg``
+reset. An access still in flight in the core when that reset is asserted runs
+to its end (a write takes effect), its response is discarded, and the port
+issues no new request until that response has come back.
+
+Die-to-die gateway
+------------------
+
+The gateway in the west bay holds two 64-entry two-clock FIFOs on
+``bpr_ram_fifo``, TX (core writes, link reads) and RX (link writes, core
+reads), with Gray pointers crossing through ``bpr_sync``. Both halves of both
+FIFOs reset when either domain resets, because a reset of one side alone
+would leave the pointers out of step. For example, a write pointer of 0 against
+a read pointer of 37 reads as 91 words. Each domain's reset is synchronized
+into the other for this. The core side (``gw_tx_ready``, ``gw_rx_valid``)
+stays 0 while either half is in reset.
+
+Credits count free entries of the receiver's 64-entry RX FIFO. A link is up
+when the die's receiver and the peer's receiver are both ready. While it is
+down, both senders hold zero credits and both receivers discard arriving
+flits. A receiver keeps the flits already in its RX FIFO for the core and owes
+the peer one credit for each free entry, so when both readies are high it
+returns credits for its whole FIFO, 64 in all, the last of them as the core
+drains it. We chose this over flushing the FIFO because a flush would need a
+reset across the clock crossing, and the queued reports are still good. A
+receiver keeps its ready low while its die's ``clk_d2d`` or
+``clk_core`` domain is in reset and for one link round trip after both have
+ended, so that flits still on the wire when the reset began are discarded. The
+exact rules are in the Runner-BPR Interface, section Die-to-die link.
+
+This covers a reset of one die alone. Its receiver drops ready, so the peer's
+sender clears its credits, and the peer's receiver, seeing the link down,
+discards arriving flits. When both readies are high again, each side returns
+credits for its whole FIFO to the other, and both directions restart, although the die that was
+reset had lost its credit count.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+==============  ==========  ======================  ============================
+Clock           Period      Setup / hold margin     Drives
+==============  ==========  ======================  ============================
+``clk_core``    1.111 ns    33 / 10 ps              slices, lease partition,
+                                                    ring, core side of the
+                                                    gateway and register port
+``clk_d2d``     1.000 ns    30 / 10 ps              link side of the gateway
+``clk_reg``     10.0 ns     300 / 10 ps             register port handshake
+==============  ==========  ======================  ============================
+
+The three clocks are asynchronous to each other. Setup uncertainty is 3% of
+each period. The crossings are the register port (request and done through
+``bpr_sync``, buses held by the handshake), the gateway FIFO pointers, the
+cross-synchronized resets of the gateway and register port, ``link_up`` into
+the core, and the shift-mode reset bypass.
+
+Resets
+------
+
+Each clock has an active-low reset pin (``rst_core_n``, ``rst_d2d_n``,
+``rst_reg_n``), asserted asynchronously and released through a two-flop
+``bpr_reset_sync``. All other flops use a synchronous reset, because ASAP7
+has no scan flop with an asynchronous reset. For the core, two more plain
+flops pipeline the synchronized reset to the partitions and to the top's
+core logic. In simulation the partitions therefore see ``rst_core_n`` low from
+the second rising edge of ``clk_core`` after the pin falls, and cycle s of the
+sweep starts at the fourth rising edge after the pin rises. In silicon the
+synchronizer can add one edge. The reference model holds the same
+flop chain.
+
+A reset of each domain alone does this.
+
+* ``rst_core_n`` resets both partitions and the top's core logic, and the
+  clear sweep follows. Cells in flight or buffered are discarded, all blocks
+  return to the free list, and the registers return to their defaults,
+  ``die_id`` included. The link goes down, and the register port holds a
+  request until the core is out of reset.
+* ``rst_d2d_n`` resets the link side of the gateway and both FIFOs. The link
+  goes down and comes back as described above. The core keeps running, the
+  lease skips its d2d reports while the gateway is not ready, and the stored
+  peer estimates keep their last values.
+* ``rst_reg_n`` resets the ``clk_reg`` side of the register port. The core
+  keeps running and finishes an access in flight as described above.
+
+What each port does during and after each reset is in the Runner-BPR
+Interface, section Resets.
+
+Modes
+-----
+
+=======  =================================  ===========  =============
+Mode     Clocks                             ``scan_en``  ``test_mode``
+=======  =================================  ===========  =============
+func     as above                           0            0
+shift    all three at 10 ns (100 MHz)       1            1
+=======  =================================  ===========  =============
+
+``test_mode`` is static. In shift it gives the tester direct control of the
+synchronized resets, because ``bpr_reset_sync`` passes the pin straight
+through. The flow's constraints leave ``scan_en`` and ``test_mode`` free,
+so that repair sees the shift paths through the clock gates. ASAP7 clock gates
+pass no clock edge in static timing when their test enable is held at 1, so a
+case value on ``scan_en`` would leave all flops behind a gate untimed.
+
+Only sign-off's mode files set case values. In func they hold ``scan_en`` and
+``test_mode`` at 0. In shift they hold ``test_mode`` at 1 and put the value 1
+on the scan-enable pins of the scan flops only, and leave the test-enable pins
+of the clock gates free, so each gated flop keeps its clock and its scan-in
+setup and hold are timed. A shift-mode run in which any flop has no clock
+fails.
+
+Scan and clock gating
+---------------------
+
+All flops are scan flops except the six reset-synchronizer flops, whose
+asynchronous assertion needs ``DFFASRHQNx1``. The scan target check excludes
+them by name. Chains never cross a clock domain, so no lockup latch is needed,
+no chain ends on the first stage of a synchronizer, and chains stay under about
+1,500 flops. Each partition declares its scan ports in its RTL (6 chains
+per slice, 6 in the lease partition), and the top adds 4 chains (2
+on ``clk_core``, 1 on ``clk_d2d``, 1 on ``clk_reg``), which gives 34 top scan
+ports.
+
+The top's two core chains are the tightest. By our estimate the stations hold
+about 2,000 flops (about 300 at each slice station and 800 at the lease's,
+mostly FIFO entries), the broadcast and return stages about 400, and the port
+and gateway core sides about 200. That is about 2,600 flops, or 1,300 a chain,
+which leaves little room, so new top logic on ``clk_core`` may need a third
+chain.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``bpr_clock_gate`` with
+the test enable tied to ``scan_en``. Each SRAM clock pin is gated by its
+access enables, and larger groups of flops with a common enable are gated too.
+
+
+Floorplan
+=========
+
+The die is a 6:1 strip between the ingress pipelines (south) and the traffic
+manager (north). From west to east it holds the gateway bay, the lease
+partition, the four slices in order 0 to 3 and the register bay. Each slice is
+placed over its ingress port, with its admission pins on its south edge
+and its release pins on its north edge, so cells flow north through it.
+
+::
+
+   west                              north: release                             east
+   +-----+--------+-+--------+-+--------+-+--------+-+--------+-----+
+   | gw  | lease  |c| slice0 |c| slice1 |c| slice2 |c| slice3 | reg |
+   | bay |        | |        | |        | |        | |        | bay |
+   +-----+--------+-+--------+-+--------+-+--------+-+--------+-----+
+   d2d pins                        south: admission                 register pins
+
+Sizes
+-----
+
+The partition areas below come from an estimate of 0.09 um2 per placed ASAP7
+cell, flops included, and the macro sizes of the LEF views. Utilization counts
+standard cells and macros over core area, at 52% in both partitions. These
+figures are estimates and will be replaced by the first synthesis.
+
+=========================  ==========  ===========  ==========  ===========
+Level                      Cells um2   Macros um2   Total um2   At 52% um2
+=========================  ==========  ===========  ==========  ===========
+slice                      2,160       1,475        3,635       6,990
+lease partition            1,710       1,756        3,466       6,665
+top (bays and channels)    900         468          1,368       2,631
+=========================  ==========  ===========  ==========  ===========
+
+The slice macros are four record banks of 8.36 x 33.6 um and a ledger of
+8.36 x 42.0 um. The lease partition has two tables of 16.72 x 42.0 um and four
+estimate banks of 14.63 x 6.0 um, and the top two FIFOs of 8.36 x 28.0 um.
+
+The height follows from the 6:1 outline. With bays of 30 um (gateway) and
+12 um (register), four channels of 8 um and rims of 5 um along the south and
+north edges, a partition height h gives a strip length of
+``74 + 34,624 / h`` um and a height of ``h + 10`` um. Setting the length to six
+times the height gives h = 77 um.
+
+=====================  ==============  =========================
+Item                   Size            Note
+=====================  ==============  =========================
+strip                  525 x 87 um     6.0 : 1
+partition height       77 um           tallest macro column 67.2 um
+slice                  91 x 77 um      51.9% utilization
+lease partition        87 x 77 um      51.7% utilization
+gateway bay            30 x 87 um      both FIFOs, link logic
+register bay           12 x 87 um      register port, B0, slice 3 station
+channels               8 um            at most 10 um
+rims                   5 um            at most 10 um
+=====================  ==============  =========================
+
+The stacked record pair (2 x 33.6 = 67.2 um) leaves 4.9 um above and below it
+inside the 77 um. The ledger (42 um) cannot stand on the same edge, which
+would need 109.2 um, so it stands outboard of the east pair. The macro columns
+take 29.1 um of the slice's 91 um width (three columns of 8.36 um and the
+4 um channel), which leaves about 62 um for the decision unit and the rest.
+
+Macro placement and orientation
+-------------------------------
+
+Each of our five macro types has its signal pins on its west edge (M4) in R0.
+
+* In a slice the record banks stand in two stacked pairs at the west and east
+  edges with their pins facing inward. The east pair is R0 and the west pair is
+  mirrored (MY). The decision unit sits between them.
+* The ledger stands outboard of the east pair, at the edge next to the slice's
+  ring station, in R0. A channel of 4 um between it and the pair carries its
+  pins and their hold buffers.
+* In the lease partition the two table macros stand side by side near the west
+  edge in the north part, mirrored so their pins face the engine to the east.
+  The four estimate banks stand in a column of 24 um at the west edge in the
+  south part, in R0, so their pins face the gateway.
+* In the gateway bay both FIFOs stand in one column of 56 um against the lease
+  partition's west edge, in R0, with their pins facing the gateway logic and
+  the d2d pins. The core-side wires to the lease cross the column on M6 and
+  M7.
+
+Each macro has a placement keep-out of 1 um, except on the side of the
+ledger's 4 um channel, which is left to routing and hold buffers.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 10 10
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+   * - south
+     - admission, each slice's under it
+     - 280
+     - M5
+   * - north
+     - release, each slice's over it, with ``clk_core`` and ``rst_core_n`` at the middle
+     - 70
+     - M5
+   * - west
+     - die-to-die link, ``clk_d2d`` and ``rst_d2d_n``
+     - 136
+     - M4
+   * - east
+     - register port, ``clk_reg``, ``rst_reg_n``, scan and test
+     - 155
+     - M4
+
+With pins on every fourth track (0.192 um), a slice's 70 admission pins take
+13.4 um of its 91 um, and the 155 east pins take 30 um of the 87 um edge. Each
+partition puts its ring and register pins on its east edge (171 pins on a slice,
+33 um of 77 um), its admission and release pins on its south and north edges
+and its clock pin at the middle of its north edge. The lease partition puts its
+gateway pins on its west edge.
+
+Channels and layers
+-------------------
+
+Each partition's ring station and broadcast stage stand in the channel east
+of it, and slice 3's in the register bay. The rims carry the port buffers and,
+along the north, the clock trunk. The ring hops are then at most two slice
+pitches long (about 200 um, for example the lease station to slice 1's) and
+each broadcast stage covers one pitch (about 99 um), both one register to the
+next within a cycle.
+
+Partitions route on M1 to M5 and the top on M1 to M7. Top signals cross the
+partitions on M6 and M7, and M8 and M9 carry only power. The SRAMs block M1 to
+M4, so a partition's M5 and the top's M6 and M7 pass over them.
+
+
+Clock plan
+==========
+
+``clk_core`` enters at the middle of the north edge. A trunk on M6, which is
+horizontal in ASAP7, runs along the north rim with double width and spacing
+and no power strap on its tracks. Short vertical M7 drops tap each partition's
+clock pin at the middle of its north edge, each channel and both bays. The
+trunk reaches about 262 um to each side. The top's tree is balanced against
+each partition's insertion delay from its timing view. SRAM clock pins join the
+register tree through their clock gates, not a separate macro tree, so their
+latency matches the flops that launch into them. ``clk_d2d`` enters at the
+west edge and ``clk_reg`` at the east edge, each with a local tree in its bay.
+
+Stepping B freezes the tree, so the leaf buffers near the decision unit keep
+room for about 20 more sinks.
+
+
+Power plan
+==========
+
+The partitions have rails on M1 and M2 and straps on M3 to M5, with their
+supply pins on M5. The SRAM supply pins are on M4, so the partition's M5 straps
+cross each macro. The top joins the partitions with M6 and M7 straps and
+carries a mesh on M8 and M9, fed over the pad area of each bump on the M9
+straps, with bumps at a 40 um pitch for each rail.
+
+Static IR drop may reach 3% of 0.63 V per rail (18.9 mV). Since the drop of a
+partition adds to the drop of the top grid feeding it, we share it out as
+0.5% (3.15 mV) inside each partition and 2.5% (15.75 mV) in the top grid. The
+top gets the larger share because its current travels furthest.
+
+Each SRAM is counted at 3 mW, except the 64x28 banks at 1.5 mW. Sign-off adds
+this to the power in the SRAMs' Liberty views, whose clock pins alone count
+about 2.4 mW each at 900 MHz. A slice pitch then draws about 24 mW at the
+requirement's figure (15 mW in its five SRAMs and about 9 mW of logic, an
+estimate) and about 46 mW as sign-off counts it, with nine SRAM clock pins.
+That is why each SRAM clock pin is gated by its access enables.
+
+
+Timing budgets
+==============
+
+The time left inside the die for each port follows from its clock, the delay
+outside and the setup uncertainty.
+
+======================  ==========  =========  ============  ===========
+Interface               Period ns   Outside    Uncertainty   Inside ns
+======================  ==========  =========  ============  ===========
+admission in (south)    1.111       0.500      0.033         0.578
+admission out (south)   1.111       0.450      0.033         0.628
+release in (north)      1.111       0.450      0.033         0.628
+die-to-die in and out   1.000       0.500      0.030         0.470
+register in and out     10.0        5.5        0.300         4.2
+scan in and out         10.0        3.0        0.300         6.7
+======================  ==========  =========  ============  ===========
+
+Partition outputs come straight from flops, so the top's channel stages
+can be budgeted. SLVT cells may be at most 25% of the cells, and LVT is
+free. Each timing exception has a written reason in the constraints.
+
+Hold near the loop
+------------------
+
+The decision unit's flops launch to each other through short paths, so hold
+fixing there can eat the loop's setup slack. We fix hold at the capture side,
+on the branch that only the failing endpoint uses, as "How are hold violations
+fixed with delay cells, and where should they go?" (PnR Interview Handbook,
+Technical Explanation) describes. Each hold fix is judged in one session with
+the slow and fast corners of both modes loaded, as "Hold fails in 3 of 12
+corners while setup is tight in 2 others" (PnR Interview Handbook, Technical
+Explanation) describes. An endpoint whose slow-corner setup slack is smaller
+than the delay its hold needs is a clock conflict, and goes to the tree, not to
+another buffer.
+
+
+Stepping B
+==========
+
+The stepping-B lease protocol awaits approval from the peer-die team, so the
+base revision ships without it and both revisions are delivered. While a
+pool's revoke is pending and not yet reclaimed, its admit decision treats the
+limit as one block (64 cells) lower. The base already keeps
+``revoke_pending_p`` and ``reclaim_p`` for the RETURN rule, so the ECO needs
+little new state, but its change sits on the loop itself. Setting the bit is a
+limit decrease, seen from the cycle after the REVOKE is handled, like the
+others. When the
+RETURN starts, or the RECLAIM lowers ``B_p``, the bit's effect ends in the same
+cycle, so the limit does not drop twice.
+
+The entry point is the selected pool's limit in A3, after the pool select and
+before the shift. Lowering by one block is a decrement of the selected 10-bit
+block count, so the ECO adds one decrement and one select, not one per pool.
+For this the base keeps these reserves:
+
+* A3 keeps at least 150 ps of slack at sign-off,
+* the placement near the decision unit keeps room for about 300 cells,
+* the clock leaves there keep room for about 20 more sinks.
+
+The clock tree, macros, pins and partition outlines are frozen. The ECO adds or
+moves at most 300 cells per slice master, and new flops join existing clock
+leaves and scan chains. It is a script on the frozen database with an RTL patch
+applied to a copy, and its sign-off configurations carry the same limits, a
+frozen table and a goal of 300 on cells added plus cells moved.
+
+
+Verification
+============
+
+The self-checking top-level testbench compares all output ports in each
+cycle against a reference model written from this specification and the
+Runner-BPR Interface. Its sustained workload offers one admission and one
+release per slice per cycle, once with uniform queues and once with all
+traffic in one class, and must accept at least 99% of the offered
+admissions after warm-up in both. It also measures the admission latency and
+gives the activity for power. The other runs cover the stall pattern, lease
+churn with the RETURN and RECLAIM crossing, the link with credits, register
+access under traffic, counters and fields at their limits, and each reset
+alone in mid-traffic with an access in the first cycle after it ends. Which
+run covers which finding of the review is listed in the Runner-BPR Design
+Review.
+
+
+Open points
+===========
+
+* The lease station's 16-entry receive FIFO is sized for the REPORTs of four
+  slices (one every 32 cycles each, against one message taken every 4 cycles)
+  and for RETURNs that follow their REVOKEs at the engine's pace. That holds
+  while HIGH keeps its default, because a revoked pool then has room to answer
+  within one visit of the RETURN pointer. With HIGH set far lower, revokes can
+  stay open in many pools and their RETURNs can arrive together. No run covers
+  that yet, so HIGH must not be set below its default until one does.
+* The sizes and areas in `Floorplan`_ and the flop counts in
+  `Scan and clock gating`_ are estimates until the first synthesis.

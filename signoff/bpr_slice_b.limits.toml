@@ -1,0 +1,35 @@
+# Runner-BPR slice partition, stepping B: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+macro_mw.fakeram7_256x32 = 3.0
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.010, 0.033]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[goal]]
+figure = "bench_admit_rate_pct"
+min = 99.0
+
+[[goal]]
+figure = "bench_admit_latency_cycles"
+max = 8
