@@ -1,0 +1,533 @@
+// Lease engine. We take one ring message at a time and handle it in three
+// cycles: read the table and the estimate banks, gather what they return, then
+// decide and write. A REPORT can end in a GRANT or a REVOKE, and a RETURN puts
+// a revoked block back on the free map. In idle cycles a scan pointer walks the
+// (slice, pool) pairs and turns overdue revokes into RECLAIM messages.
+module bpr_lease_engine
+  import bpr_pkg::*;
+(
+  input  logic                                           clk,
+  input  logic                                           rst_n,
+  input  logic                                           sweep_active,
+  input  logic                                           sweep_last,
+
+  output logic                                           ring_tx_valid,
+  output logic [RING_W-1:0]                              ring_tx_msg,
+  input  logic                                           ring_tx_ready,
+  input  logic                                           ring_rx_valid,
+  input  logic [RING_W-1:0]                              ring_rx_msg,
+  output logic                                           ring_rx_ready,
+
+  output logic [1:0]                                     table_enable,
+  output logic                                           table_write,
+  output logic [7:0]                                     table_addr,
+  output logic [63:0]                                    table_write_data,
+  input  logic [1:0][63:0]                               table_read_data,
+
+  output logic                                           estimate_read,
+  output logic [5:0]                                     estimate_addr,
+  input  logic [3:0][27:0]                               estimate_read_data,
+
+  input  logic [BLOCK_W-1:0]                             lowest_free,
+  output logic                                           map_update,
+  output logic                                           map_set,
+  output logic [BLOCK_W-1:0]                             map_block,
+
+  input  logic [2:0]                                     die_id,
+  input  logic [31:0]                                    low_level,
+  input  logic [31:0]                                    high_level,
+  input  logic [31:0]                                    free_low,
+  input  logic [31:0]                                    reserve,
+  input  logic [31:0]                                    timeout,
+
+  output logic [9:0]                                     free_count,
+  output logic [N_SLICES-1:0][8:0]                       held_count,
+  output logic [N_SLICES-1:0][N_POOLS-1:0][VALUE_W-1:0]  reported_free,
+  output logic                                           engine_error
+);
+
+  localparam int PEER_W = 18;
+  localparam int OWN_W = 22;
+
+  localparam logic [1:0] ENTRY_LEASED = 2'd1;
+  localparam logic [1:0] ENTRY_REVOKING = 2'd2;
+
+  typedef enum logic [2:0] {
+    ENGINE_IDLE,
+    ENGINE_READ,
+    ENGINE_GATHER,
+    ENGINE_DECIDE,
+    ENGINE_WAIT
+  } engine_state_e;
+
+  // Low 19 bits of a table word
+  typedef struct packed {
+    logic [BLOCK_W-1:0] prev_block;
+    logic               prev_valid;
+    logic [POOL_W-1:0]  pool;
+    logic [1:0]         slice;
+    logic [1:0]         state;
+  } entry_t;
+
+  function automatic logic [PEER_W-1:0] peer_value(
+    input logic              valid,
+    input logic [PEER_W-1:0] value,
+    input logic [2:0]        die,
+    input logic [2:0]        own_die
+  );
+    peer_value = (valid && die != own_die) ? value : '0;
+  endfunction
+
+  engine_state_e state;
+  engine_state_e state_next;
+
+  // per (slice, pool) state
+  logic [N_SLICES-1:0][N_POOLS-1:0]                head_valid;
+  logic [N_SLICES-1:0][N_POOLS-1:0][BLOCK_W-1:0]   head_block;
+  logic [N_SLICES-1:0][N_POOLS-1:0]                revoke_out;
+  logic [N_SLICES-1:0][N_POOLS-1:0][BLOCK_W-1:0]   revoke_block;
+  logic [N_SLICES-1:0][N_POOLS-1:0]                reclaimed;
+  logic [N_SLICES-1:0][N_POOLS-1:0][15:0]          revoke_start;
+
+  logic [15:0] now;
+
+  // message being handled
+  ring_msg_t          rx_msg;
+  logic               pop;
+  logic               msg_report;
+  logic               msg_return;
+  logic               msg_src_ok;
+  logic [1:0]         msg_slice;
+  logic [POOL_W-1:0]  msg_pool;
+  logic [BLOCK_W-1:0] msg_block;
+  logic [VALUE_W-1:0] msg_value;
+  logic               msg_pool_ok;
+  logic               msg_pair_ok;
+
+  logic [N_SLICES-1:0][N_POOLS-1:0] pair_hit;
+  logic [N_SLICES-1:0][N_POOLS-1:0] scan_hit;
+
+  logic               sel_head_valid;
+  logic [BLOCK_W-1:0] sel_head_block;
+  logic               sel_revoke_out;
+  logic [BLOCK_W-1:0] sel_revoke_block;
+  logic [8:0]         sel_held_count;
+
+  logic [N_SLICES-1:0][VALUE_W-1:0] slice_free;
+  logic [OWN_W-1:0]   own_free;
+  logic [OWN_W-1:0]   peer_low_sum;
+
+  logic               read_macro;
+  logic               read_macro_q;
+  entry_t             entry_q;
+  logic [OWN_W-1:0]   partial_q;
+
+  logic [3:0][PEER_W-1:0] peer_high;
+  logic [32:0]        estimate_margin;
+  logic               estimate_ok;
+
+  logic               decide;
+  logic               grant_ready;
+  logic               grant;
+  logic               revoke_ready;
+  logic               revoke;
+  logic               return_ok;
+  logic               return_clear;
+  logic               send;
+
+  logic               read_request;
+  logic [BLOCK_W-1:0] read_block;
+  logic               write_request;
+  logic [BLOCK_W-1:0] write_block;
+  logic [BLOCK_W-1:0] access_block;
+  entry_t             write_entry;
+
+  // reclaim scan
+  logic [1:0]         scan_slice;
+  logic [POOL_W-1:0]  scan_pool;
+  logic               scan_revoke_out;
+  logic               scan_reclaimed;
+  logic [BLOCK_W-1:0] scan_revoke_block;
+  logic [15:0]        scan_revoke_start;
+  logic [15:0]        elapsed;
+  logic               overdue;
+  logic               scan_active;
+  logic               reclaim_load;
+  logic               scan_step;
+
+  // tx register
+  logic               tx_free;
+  logic               tx_loaded_q;
+  logic               decide_load;
+  logic               wait_load;
+  logic               tx_load;
+  ring_msg_t          decide_msg;
+  ring_msg_t          reclaim_msg;
+  ring_msg_t          pending_msg;
+  ring_msg_t          tx_next;
+
+  // message capture
+  assign rx_msg = ring_msg_t'(ring_rx_msg);
+  assign pop = ring_rx_valid & ring_rx_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      msg_report <= 1'b0;
+      msg_return <= 1'b0;
+      msg_src_ok <= 1'b0;
+      msg_slice <= '0;
+      msg_pool <= '0;
+      msg_block <= '0;
+      msg_value <= '0;
+    end else if (pop) begin
+      msg_report <= rx_msg.kind == MSG_REPORT;
+      msg_return <= rx_msg.kind == MSG_RETURN;
+      msg_src_ok <= rx_msg.src >= 3'd1 && rx_msg.src <= 3'd4;
+      msg_slice <= 2'(rx_msg.src - 3'd1);
+      msg_pool <= rx_msg.pool;
+      msg_block <= rx_msg.block;
+      msg_value <= rx_msg.value;
+    end
+  end
+
+  assign msg_pool_ok = msg_pool < POOL_W'(N_POOLS);
+  assign msg_pair_ok = msg_src_ok & msg_pool_ok;
+
+  // pair decode
+  always_comb begin
+    for (int s = 0; s < N_SLICES; s++) begin
+      for (int p = 0; p < N_POOLS; p++) begin
+        pair_hit[s][p] = msg_src_ok && msg_slice == 2'(s) && msg_pool == POOL_W'(p);
+        scan_hit[s][p] = scan_slice == 2'(s) && scan_pool == POOL_W'(p);
+      end
+    end
+  end
+
+  // pair state of the message and of the scan pointer
+  always_comb begin
+    sel_head_valid = 1'b0;
+    sel_head_block = '0;
+    sel_revoke_out = 1'b0;
+    sel_revoke_block = '0;
+    scan_revoke_out = 1'b0;
+    scan_reclaimed = 1'b0;
+    scan_revoke_block = '0;
+    scan_revoke_start = '0;
+    for (int s = 0; s < N_SLICES; s++) begin
+      for (int p = 0; p < N_POOLS; p++) begin
+        sel_head_valid |= head_valid[s][p] & pair_hit[s][p];
+        sel_head_block |= head_block[s][p] & {BLOCK_W{pair_hit[s][p]}};
+        sel_revoke_out |= revoke_out[s][p] & pair_hit[s][p];
+        sel_revoke_block |= revoke_block[s][p] & {BLOCK_W{pair_hit[s][p]}};
+        scan_revoke_out |= revoke_out[s][p] & scan_hit[s][p];
+        scan_reclaimed |= reclaimed[s][p] & scan_hit[s][p];
+        scan_revoke_block |= revoke_block[s][p] & {BLOCK_W{scan_hit[s][p]}};
+        scan_revoke_start |= revoke_start[s][p] & {16{scan_hit[s][p]}};
+      end
+    end
+  end
+
+  assign sel_held_count = held_count[msg_slice];
+
+  // own free level of the message pool
+  always_comb begin
+    for (int s = 0; s < N_SLICES; s++) begin
+      slice_free[s] = '0;
+      for (int p = 0; p < N_POOLS; p++) begin
+        slice_free[s] |= reported_free[s][p] & {VALUE_W{msg_pool == POOL_W'(p)}};
+      end
+    end
+  end
+
+  assign own_free = OWN_W'({free_count, 6'b0})
+                  + OWN_W'(slice_free[0])
+                  + OWN_W'(slice_free[1])
+                  + OWN_W'(slice_free[2])
+                  + OWN_W'(slice_free[3]);
+
+  // peers 0 to 3 arrive in the gather cycle, peers 4 to 7 in the decide cycle
+  always_comb begin
+    peer_low_sum = '0;
+    for (int d = 0; d < 4; d++) begin
+      peer_low_sum += OWN_W'(peer_value(estimate_read_data[d][27], estimate_read_data[d][PEER_W-1:0], {1'b0, 2'(d)}, die_id));
+      peer_high[d] = peer_value(estimate_read_data[d][27], estimate_read_data[d][PEER_W-1:0], {1'b1, 2'(d)}, die_id);
+    end
+  end
+
+  // engine state
+  always_comb begin
+    state_next = state;
+    case (state)
+      ENGINE_IDLE: begin
+        if (pop) begin
+          state_next = ENGINE_READ;
+        end
+      end
+      ENGINE_READ: begin
+        state_next = ENGINE_GATHER;
+      end
+      ENGINE_GATHER: begin
+        state_next = ENGINE_DECIDE;
+      end
+      ENGINE_DECIDE: begin
+        if (send && !tx_free) begin
+          state_next = ENGINE_WAIT;
+        end else begin
+          state_next = ENGINE_IDLE;
+        end
+      end
+      ENGINE_WAIT: begin
+        if (tx_free) begin
+          state_next = ENGINE_IDLE;
+        end
+      end
+      default: begin
+        state_next = ENGINE_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= ENGINE_IDLE;
+      ring_rx_ready <= 1'b0;
+      now <= '0;
+    end else begin
+      state <= state_next;
+      ring_rx_ready <= (!sweep_active || sweep_last) && state_next == ENGINE_IDLE;
+      now <= now + 16'd1;
+    end
+  end
+
+  // gather: table entry and the partial estimate
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_macro_q <= 1'b0;
+      entry_q <= '0;
+      partial_q <= '0;
+    end else begin
+      if (state == ENGINE_READ) begin
+        read_macro_q <= read_macro;
+      end
+      if (state == ENGINE_GATHER) begin
+        entry_q <= entry_t'(table_read_data[read_macro_q][18:0]);
+        partial_q <= own_free + peer_low_sum;
+      end
+    end
+  end
+
+  // RESERVE is folded into the adder tree, so only one carry chain follows
+  // the bank data of the decide cycle. Bit 32 is set when estimate >= RESERVE.
+  assign estimate_margin = 33'(partial_q)
+                         + 33'(peer_high[0])
+                         + 33'(peer_high[1])
+                         + 33'(peer_high[2])
+                         + 33'(peer_high[3])
+                         + {1'b0, ~reserve}
+                         + 33'd1;
+  assign estimate_ok = estimate_margin[32];
+
+  // decision
+  assign decide = state == ENGINE_DECIDE;
+
+  assign grant_ready = decide
+                     & msg_report
+                     & msg_pair_ok
+                     & (32'(msg_value) < low_level)
+                     & (free_count != 10'd0)
+                     & (sel_held_count < 9'd256);
+  assign grant = grant_ready & estimate_ok;
+
+  assign revoke_ready = decide
+                      & msg_report
+                      & msg_pair_ok
+                      & (32'(msg_value) >= high_level)
+                      & (msg_block >= 9'd2)
+                      & (32'(free_count) < free_low)
+                      & !sel_revoke_out
+                      & sel_head_valid;
+  assign revoke = revoke_ready & !grant;
+
+  assign return_ok = decide
+                   & msg_return
+                   & msg_pair_ok
+                   & entry_q.state == ENTRY_REVOKING
+                   & entry_q.slice == msg_slice
+                   & entry_q.pool == msg_pool;
+  assign return_clear = return_ok & sel_revoke_block == msg_block;
+
+  assign send = grant | revoke;
+  assign engine_error = decide & !(msg_report & msg_src_ok) & !return_ok;
+
+  // table port
+  assign read_request = state == ENGINE_READ && ((msg_report && msg_pair_ok) || msg_return);
+  assign read_block = msg_return ? msg_block : sel_head_block;
+  assign read_macro = read_block[8];
+
+  assign write_request = grant | revoke | return_ok;
+  assign write_block = grant ? lowest_free : (revoke ? sel_head_block : msg_block);
+
+  assign access_block = state == ENGINE_READ ? read_block : write_block;
+
+  always_comb begin
+    write_entry = '0;
+    if (grant) begin
+      write_entry.prev_block = sel_head_block;
+      write_entry.prev_valid = sel_head_valid;
+      write_entry.pool = msg_pool;
+      write_entry.slice = msg_slice;
+      write_entry.state = ENTRY_LEASED;
+    end else if (revoke) begin
+      write_entry.pool = msg_pool;
+      write_entry.slice = msg_slice;
+      write_entry.state = ENTRY_REVOKING;
+    end
+  end
+
+  assign table_enable[0] = (read_request | write_request) & !access_block[8];
+  assign table_enable[1] = (read_request | write_request) & access_block[8];
+  assign table_write = write_request;
+  assign table_addr = access_block[7:0];
+  assign table_write_data = 64'(write_entry);
+
+  // estimate banks: {0, pool} in the read cycle, {1, pool} in the gather cycle
+  assign estimate_read = msg_report && (state == ENGINE_READ || state == ENGINE_GATHER);
+  assign estimate_addr = {state == ENGINE_GATHER, msg_pool};
+
+  // free map, applied one cycle later inside the map
+  assign map_update = grant | return_ok;
+  assign map_set = return_ok;
+  assign map_block = grant ? lowest_free : msg_block;
+
+  // block counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 10'(N_BLOCKS);
+      held_count <= '0;
+    end else begin
+      if (grant) begin
+        free_count <= free_count - 10'd1;
+        held_count[msg_slice] <= sel_held_count + 9'd1;
+      end else if (return_ok) begin
+        free_count <= free_count + 10'd1;
+        held_count[msg_slice] <= sel_held_count - 9'd1;
+      end
+    end
+  end
+
+  // pair state updates
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reported_free <= '0;
+      head_valid <= '0;
+      head_block <= '0;
+      revoke_out <= '0;
+      revoke_block <= '0;
+      reclaimed <= '0;
+      revoke_start <= '0;
+    end else begin
+      for (int s = 0; s < N_SLICES; s++) begin
+        for (int p = 0; p < N_POOLS; p++) begin
+          if (state == ENGINE_READ && msg_report && pair_hit[s][p]) begin
+            reported_free[s][p] <= msg_value;
+          end
+
+          if (grant && pair_hit[s][p]) begin
+            head_valid[s][p] <= 1'b1;
+            head_block[s][p] <= lowest_free;
+          end
+
+          if (revoke && pair_hit[s][p]) begin
+            head_valid[s][p] <= entry_q.prev_valid;
+            head_block[s][p] <= entry_q.prev_block;
+            revoke_out[s][p] <= 1'b1;
+            revoke_block[s][p] <= sel_head_block;
+            revoke_start[s][p] <= now;
+          end
+
+          if ((revoke || return_clear) && pair_hit[s][p]) begin
+            reclaimed[s][p] <= 1'b0;
+          end else if (reclaim_load && scan_hit[s][p]) begin
+            reclaimed[s][p] <= 1'b1;
+          end
+
+          if (return_clear && pair_hit[s][p]) begin
+            revoke_out[s][p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // reclaim scan
+  assign elapsed = now - scan_revoke_start;
+  assign overdue = scan_revoke_out & !scan_reclaimed & (32'(elapsed) >= timeout);
+  assign scan_active = state == ENGINE_IDLE && !sweep_active;
+  assign reclaim_load = scan_active & overdue & tx_free & !tx_loaded_q;
+  assign scan_step = scan_active & (!overdue | reclaim_load);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_slice <= '0;
+      scan_pool <= '0;
+    end else if (scan_step) begin
+      if (scan_pool == POOL_W'(N_POOLS - 1)) begin
+        scan_pool <= '0;
+        scan_slice <= scan_slice + 2'd1;
+      end else begin
+        scan_pool <= scan_pool + POOL_W'(1);
+      end
+    end
+  end
+
+  // outgoing messages
+  always_comb begin
+    decide_msg.kind = grant ? MSG_GRANT : MSG_REVOKE;
+    decide_msg.dst = {1'b0, msg_slice} + 3'd1;
+    decide_msg.src = STATION_LEASE;
+    decide_msg.pool = msg_pool;
+    decide_msg.block = grant ? lowest_free : sel_head_block;
+    decide_msg.value = '0;
+
+    reclaim_msg.kind = MSG_RECLAIM;
+    reclaim_msg.dst = {1'b0, scan_slice} + 3'd1;
+    reclaim_msg.src = STATION_LEASE;
+    reclaim_msg.pool = scan_pool;
+    reclaim_msg.block = scan_revoke_block;
+    reclaim_msg.value = '0;
+  end
+
+  assign tx_free = !ring_tx_valid | ring_tx_ready;
+  assign decide_load = decide & send & tx_free;
+  assign wait_load = state == ENGINE_WAIT && tx_free;
+  assign tx_load = decide_load | wait_load | reclaim_load;
+
+  always_comb begin
+    if (decide) begin
+      tx_next = decide_msg;
+    end else if (state == ENGINE_WAIT) begin
+      tx_next = pending_msg;
+    end else begin
+      tx_next = reclaim_msg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ring_tx_valid <= 1'b0;
+      ring_tx_msg <= '0;
+      tx_loaded_q <= 1'b0;
+      pending_msg <= '0;
+    end else begin
+      ring_tx_valid <= tx_load | (ring_tx_valid & !ring_tx_ready);
+      if (tx_load) begin
+        ring_tx_msg <= tx_next;
+      end
+      tx_loaded_q <= tx_load;
+      if (decide) begin
+        pending_msg <= decide_msg;
+      end
+    end
+  end
+
+endmodule
