@@ -1,0 +1,6 @@
+# bpr_lease in functional mode, for sign-off
+
+# Mission mode: scan enable is held low by the tester interface.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] bpr_lease.sdc]

@@ -1,0 +1,8 @@
+# bpr_top in functional mode, for sign-off
+
+# Mission mode: scan enable is held low by the tester interface.
+set_case_analysis 0 [get_ports scan_en]
+# Mission mode: the synchronized resets are used, not the reset pins directly.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] bpr_top.sdc]

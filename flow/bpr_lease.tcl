@@ -1,0 +1,46 @@
+# bpr_lease settings by stage
+
+# Views
+set macro_masters {fakeram_256x64 fakeram7_64x28}
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQN*}
+
+# Floorplan
+# Partitions start at 52% and are about 87 um tall, which puts the strip near 6:1 at
+# the planned sizes.
+set utilization 0.52
+set die_height 87.0
+set core_margin 0.54
+set macro_keepout 1.0
+set table_channel 6.0
+set gateway_channel 6.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set pin_strap_clearance 0.15
+
+# Routing
+# M1 carries the cells' pins and rails only, and the top owns M6 and above.
+set signal_layers M2-M5
+set clock_layers M4-M5
+
+# Power grid
+# Straps are given as {width spacing pitch offset}, offsets from the core's lower left.
+set rail_width 0.018
+set m3_straps {0.090 0.144 10.8 2.7}
+set m4_straps {0.12 0.192 10.8 2.7}
+set m5_straps {0.12 0.072 5.4 0.3}
+
+# Scan
+# Chains start at the edge that holds the scan ports.
+set scan_chains 6
+set scan_entry_edge east
+set scan_column_width 5.0
+set scan_exclude {}
+
+# Placement
+set place_density 0.60
+
+# Reports
+set loop_from {}
+set loop_to {}

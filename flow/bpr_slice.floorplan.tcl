@@ -1,0 +1,61 @@
+# bpr_slice macros and pins
+
+# Macros by master
+set banks [instances_of fakeregfile_128x64]
+set ledgers [instances_of fakeram7_256x32]
+if {[llength $banks] != 4 || [llength $ledgers] != 1} {
+  error "expected four record banks and one ledger, found [llength $banks] and [llength $ledgers]"
+}
+set ledger [lindex $ledgers 0]
+lassign [size_of fakeregfile_128x64] bank_width bank_height
+lassign [size_of fakeram7_256x32] ledger_width ledger_height
+
+# Record banks
+# Two stacked pairs at the west and east sides with all pins facing the decision unit
+# between them. The regfile's pins are on its west side, so the west pair is mirrored.
+# The ledger and its channel stand east of the east pair.
+set pair_y [snap [expr {$core_y0 + ($core_height - 2 * $bank_height) / 2}] $row_height $core_y0]
+set upper_y [snap [expr {$pair_y + $bank_height}] $row_height $core_y0 ceil]
+set ledger_x [snap [expr {$core_x1 - $ledger_width}] $site_width $core_x0 floor]
+set west_x $core_x0
+set east_x [snap [expr {$ledger_x - $ledger_channel - $bank_width}] $site_width $core_x0 floor]
+place_macro -macro_name [lindex $banks 0] -location [list $west_x $pair_y] -orientation MY
+place_macro -macro_name [lindex $banks 1] -location [list $west_x $upper_y] -orientation MY
+place_macro -macro_name [lindex $banks 2] -location [list $east_x $pair_y] -orientation R0
+place_macro -macro_name [lindex $banks 3] -location [list $east_x $upper_y] -orientation R0
+
+# Ledger
+# It stands flush with the east core edge, beside the slice's ring station in the channel
+# east of the slice. Its pins face the channel between it and the east pair, which is
+# left open for their wires and hold buffers.
+set ledger_y [snap [expr {$core_y0 + ($core_height - $ledger_height) / 2}] $row_height $core_y0]
+place_macro -macro_name $ledger -location [list $ledger_x $ledger_y] -orientation R0
+fix_macros [concat $banks $ledger]
+set open_sides [list [list $ledger west]]
+
+# Pins
+proc spread_pins {names edge from to} {
+  global die_height
+  set tracks [strap_free_tracks $from $to]
+  set count [llength $names]
+  set y [expr {$edge eq "south" ? 0 : $die_height}]
+  for {set index 0} {$index < $count} {incr index} {
+    set track [expr {$count == 1 ? [llength $tracks] / 2 : round($index * ([llength $tracks] - 1.0) / ($count - 1))}]
+    place_pin -pin_name [lindex $names $index] -layer M5 -location [list [lindex $tracks $track] $y] -force_to_die_boundary
+  }
+}
+
+# Admission on the south edge and release on the north edge, spread over the span
+# between the record pairs, where the admission logic sits
+set logic_x0 [expr {$west_x + $bank_width + $macro_keepout}]
+set logic_x1 [expr {$east_x - $macro_keepout}]
+spread_pins [ports adm_*] south $logic_x0 $logic_x1
+spread_pins [ports rel_*] north $logic_x0 $logic_x1
+
+# Ring station above the ledger, register broadcast, reset and scan below it
+set ledger_top [expr {$ledger_y + $ledger_height + $macro_keepout}]
+set ledger_bottom [expr {$ledger_y - $macro_keepout}]
+set_io_pin_constraint -pin_names [ports ring_*] -region right:$ledger_top-$core_y1
+set_io_pin_constraint -pin_names [concat [ports cfg_*] [ports scan_*] [ports slice_id*] rst_core_n] \
+  -region right:$core_y0-$ledger_bottom
+place_pins -hor_layers M4 -ver_layers M5

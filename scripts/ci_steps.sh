@@ -1,0 +1,62 @@
+#!/bin/bash
+# Runs each CI step, keeps going after a failure, and closes with a count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s)"
+    tail -25 "$log_dir/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off verdict of PARTIAL or OPEN exits 0; FAIL and ERROR do not
+signoff_only() {
+  local level=$1 only=$2
+  signoff run "signoff/$level.toml" --only "$only" --out "$log_dir/signoff_$level"
+}
+
+signoff_early() {
+  local level=$1 database=$2
+  signoff run "signoff/$level.toml" --early "$database" --out "$log_dir/early_$level"
+}
+
+step docs python3 -m docutils --halt=warning doc/specification.rst /dev/null
+step docs_interface python3 -m docutils --halt=warning doc/interface.rst /dev/null
+step docs_review python3 -m docutils --halt=warning doc/design_review.rst /dev/null
+
+step bench_top signoff_only bpr_top lock,design,bench
+step bench_slice signoff_only bpr_slice lock,design,bench
+step bench_lease signoff_only bpr_lease lock,design,bench
+
+step place_slice make ci-place
+step equiv_slice make equiv
+step targets_slice make check-targets-bpr_slice CHECK_STAGE=4_global_place
+step slvt_slice make check-slvt-bpr_slice CHECK_STAGE=4_global_place
+step xcheck make check-xcheck
+step check_cases make check-cases
+
+step synth_lease make synth-bpr_lease
+step synth_top make synth-bpr_top
+step early_slice signoff_early bpr_slice build/bpr_slice/4_global_place.def
+step early_lease signoff_early bpr_lease build/bpr_lease/synth/bpr_lease.v
+step early_top signoff_early bpr_top build/bpr_top/synth/bpr_top.v
+
+echo
+[ $failed -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,30 @@
+include = "signoff/bpr_lease.limits.toml"
+design = "designs/bpr_lease.json"
+
+[files]
+synth = "build/bpr_lease/synth/bpr_lease.v"
+def = "build/bpr_lease/final.def"
+gds = "build/bpr_lease/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpr_lease.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpr_lease.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/macros/fakeram7_64x28.v"]
+
+# Scan is stitched after placement, so the RTL carries the ports alone
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
