@@ -14,6 +14,21 @@ sdc = ["constraints/bpr_lease.func.sdc"]
 name = "shift"
 sdc = ["constraints/bpr_lease.shift.sdc"]
 
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["models/macros/fakeram_256x64.v"]

@@ -14,6 +14,38 @@ sdc = ["constraints/bpr_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/bpr_slice.shift.sdc"]
 
+# Partition budgets: the top's admission and release budgets plus 60 ps for the
+# top's port buffer and rim wiring, and 40% of the period for each channel stage
+[[timing.port]]
+name = "adm_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.51]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rel_*"
+modes = ["func"]
+input_ns = [0.0, 0.51]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/macros/fakeregfile_128x64.v"]
