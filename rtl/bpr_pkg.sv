@@ -1,7 +1,7 @@
 package bpr_pkg;
 
   // sizing
-  localparam int N_POOLS = 16;
+  localparam int N_POOLS = 20;
   localparam int POOL_W = 5;
   localparam int QUEUE_W = 9;
   localparam int N_QUEUES = 512;
@@ -87,5 +87,13 @@ package bpr_pkg;
   function automatic logic [1:0] bank_of(input logic [QUEUE_W-1:0] queue);
     bank_of = queue[1:0] ^ queue[3:2] ^ queue[5:4] ^ queue[7:6] ^ {1'b0, queue[8]};
   endfunction
+
+  // slice record operations, used only inside bpr_slice
+  typedef enum logic [1:0] {
+    OP_ADMIT   = 2'd0,
+    OP_RELEASE = 2'd1,
+    OP_READ    = 2'd2,
+    OP_WRITE   = 2'd3
+  } record_op_e;
 
 endpackage
