@@ -15,11 +15,11 @@ module bpr_admit_input
   output logic [1:0]         a1_bank,
   output logic               a2_valid,
   output logic [QUEUE_W-1:0] a2_queue,
+  output logic [POOL_W-1:0]  a2_pool,
   output logic               a3_valid,
   output logic [POOL_W-1:0]  a3_pool,
   output logic [1:0]         a3_bank,
   output logic               a4_valid,
-  output logic [POOL_W-1:0]  a4_pool,
 
   output logic               adm_rsp_valid,
   output logic [TAG_W-1:0]   adm_rsp_tag
@@ -33,7 +33,6 @@ module bpr_admit_input
   logic [POOL_W-1:0] a1_pool;
   logic [TAG_W-1:0] a1_tag;
   logic [1:0] a2_bank;
-  logic [POOL_W-1:0] a2_pool;
   logic [TAG_W-1:0] a2_tag;
   logic [TAG_W-1:0] a3_tag;
   logic [TAG_W-1:0] a4_tag;
@@ -83,7 +82,6 @@ module bpr_admit_input
       a3_pool <= '0;
       a3_tag <= '0;
       a4_valid <= 1'b0;
-      a4_pool <= '0;
       a4_tag <= '0;
     end else begin
       a2_valid <= a1_valid;
@@ -96,7 +94,6 @@ module bpr_admit_input
       a3_pool <= a2_pool;
       a3_tag <= a2_tag;
       a4_valid <= a3_valid;
-      a4_pool <= a3_pool;
       a4_tag <= a3_tag;
     end
   end

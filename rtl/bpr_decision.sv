@@ -1,14 +1,16 @@
-// Pool counters and the admit decision. A4 selects the pool from registered copies
-// of the counters as the decision must see them, forms the free space, scales it by
-// the queue's shift, compares it with the occupancy and updates the counters, all in
-// one cycle. The copies hold the limit less the decreases decided last cycle and the
-// used count without last cycle's releases.
+// Pool counters and the admit decision. The pool's counters are picked from their
+// next-state values in A2, so A3 starts from registers. A3 applies the limit
+// decreases decided in its own cycle and evaluates the threshold compare twice: as if
+// the admission then in A4 is admitted, and as if it is dropped. A4 picks one of the
+// two registered results with the decision of the cycle before, so the loop through
+// the pool counter is a single 2:1 select.
 module bpr_decision
   import bpr_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
 
+  input  logic [POOL_W-1:0]             a2_pool,
   input  logic                          a3_valid,
   input  logic [POOL_W-1:0]             a3_pool,
   input  logic [OCC_W-1:0]              a3_occupancy_if_admitted,
@@ -24,26 +26,27 @@ module bpr_decision
   input  logic [N_POOLS-1:0]            grant,
   input  logic [N_POOLS-1:0]            decrease,
   output logic [N_POOLS-1:0][BLOCK_W:0] blocks,
-  output logic [N_POOLS-1:0][OCC_W-1:0] used
+  output logic [N_POOLS-1:0][OCC_W-1:0] used,
+  output logic [N_POOLS-1:0][BLOCK_W:0] blocks_next,
+  output logic [N_POOLS-1:0][OCC_W-1:0] used_next
 );
 
-  logic [N_POOLS-1:0][BLOCK_W:0] blocks_seen;
-  logic [N_POOLS-1:0][OCC_W-1:0] used_seen;
-  logic [N_POOLS-1:0][OCC_W-1:0] used_next;
+  logic [BLOCK_W:0] preselected_blocks;
+  logic [OCC_W-1:0] preselected_used;
+  logic pool_in_range;
+  logic [BLOCK_W:0] selected_blocks;
+  logic selected_decrease;
+  logic [OCC_W-1:0] selected_used;
+  logic [OCC_W-1:0] selected_limit;
+  logic same_pool_ahead;
+  logic [OCC_W:0] used_if_admitted;
+  logic signed [OCC_W+1:0] free_if_admitted;
+  logic signed [OCC_W+1:0] free_if_dropped;
 
   logic a4_valid;
   logic [POOL_W-1:0] a4_pool;
-  logic [OCC_W-1:0] a4_occupancy_if_admitted;
-  logic [OCC_W-1:0] a4_occupancy_if_dropped;
-  logic [SHIFT_W-1:0] a4_shift;
-
-  logic [OCC_W-1:0] occupancy;
-  logic [SHIFT_W-1:0] shift;
-  logic pool_in_range;
-  logic [BLOCK_W:0] selected_blocks;
-  logic [OCC_W-1:0] selected_used;
-  logic [OCC_W-1:0] selected_limit;
-  logic signed [OCC_W+1:0] free;
+  logic a4_admit_if_admitted;
+  logic a4_admit_if_dropped;
 
   function automatic logic below_threshold(
     input logic signed [OCC_W+1:0] free_cells,
@@ -59,45 +62,65 @@ module bpr_decision
     below_threshold = (free_cells > 0) && ({7'b0, occupancy_cells} < threshold);
   endfunction
 
-  // A3 capture
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      a4_valid <= 1'b0;
-      a4_pool <= '0;
-      a4_occupancy_if_admitted <= '0;
-      a4_occupancy_if_dropped <= '0;
-      a4_shift <= '0;
-    end else begin
-      a4_valid <= a3_valid;
-      a4_pool <= a3_pool;
-      a4_occupancy_if_admitted <= a3_occupancy_if_admitted;
-      a4_occupancy_if_dropped <= a3_occupancy_if_dropped;
-      a4_shift <= a3_shift;
-    end
-  end
-
-  // A4 record of the queue
-  assign occupancy = admitted ? a4_occupancy_if_admitted : a4_occupancy_if_dropped;
-  assign shift = a4_shift;
-
-  // A4 pool select
-  assign pool_in_range = {1'b0, a4_pool} < (POOL_W + 1)'(N_POOLS);
-
+  // A2 pool select, the counters as they will be in A3
   always_comb begin
-    selected_blocks = '0;
-    selected_used = '0;
+    preselected_blocks = '0;
+    preselected_used = '0;
     for (int p = 0; p < N_POOLS; p++) begin
-      if (a4_pool == POOL_W'(p)) begin
-        selected_blocks = blocks_seen[p];
-        selected_used = used_seen[p];
+      if (a2_pool == POOL_W'(p)) begin
+        preselected_blocks = blocks_next[p];
+        preselected_used = used_next[p];
       end
     end
   end
 
-  // A4 free space, shift and compare
-  assign selected_limit = {selected_blocks, 6'b0};
-  assign free = signed'({2'b0, selected_limit}) - signed'({2'b0, selected_used});
-  assign admit = a4_valid & pool_in_range & below_threshold(free, occupancy, shift);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      selected_blocks <= '0;
+      selected_used <= '0;
+    end else begin
+      selected_blocks <= preselected_blocks;
+      selected_used <= preselected_used;
+    end
+  end
+
+  // A3 decrease decided in this cycle
+  assign pool_in_range = {1'b0, a3_pool} < (POOL_W + 1)'(N_POOLS);
+
+  always_comb begin
+    selected_decrease = 1'b0;
+    for (int p = 0; p < N_POOLS; p++) begin
+      if (a3_pool == POOL_W'(p)) begin
+        selected_decrease = decrease[p];
+      end
+    end
+  end
+
+  // A3 selected limit, ahead of the subtract and the shift
+  assign selected_limit = {selected_blocks - (BLOCK_W + 1)'(selected_decrease), 6'b0};
+
+  // A3 free space for both outcomes of the admission in A4
+  assign same_pool_ahead = a4_valid & (a4_pool == a3_pool);
+  assign used_if_admitted = {1'b0, selected_used} + (OCC_W + 1)'(same_pool_ahead);
+  assign free_if_admitted = signed'({2'b0, selected_limit}) - signed'({1'b0, used_if_admitted});
+  assign free_if_dropped = signed'({2'b0, selected_limit}) - signed'({2'b0, selected_used});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a4_valid <= 1'b0;
+      a4_pool <= '0;
+      a4_admit_if_admitted <= 1'b0;
+      a4_admit_if_dropped <= 1'b0;
+    end else begin
+      a4_valid <= a3_valid;
+      a4_pool <= a3_pool;
+      a4_admit_if_admitted <= a3_valid & pool_in_range & below_threshold(free_if_admitted, a3_occupancy_if_admitted, a3_shift);
+      a4_admit_if_dropped <= a3_valid & pool_in_range & below_threshold(free_if_dropped, a3_occupancy_if_dropped, a3_shift);
+    end
+  end
+
+  // A4 select
+  assign admit = admitted ? a4_admit_if_admitted : a4_admit_if_dropped;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +130,8 @@ module bpr_decision
     end
   end
 
-  // counters, the admission before last cycle's releases
+  // Counters. A release and the admission of one cycle are summed before the
+  // clamp at zero, so the admission counts first.
   always_comb begin
     for (int p = 0; p < N_POOLS; p++) begin
       logic signed [OCC_W+1:0] sum;
@@ -119,6 +143,7 @@ module bpr_decision
         sum = sum - signed'({{(OCC_W - 1){1'b0}}, release_count});
       end
       used_next[p] = (sum < 0) ? '0 : sum[OCC_W-1:0];
+      blocks_next[p] = blocks[p] + (BLOCK_W + 1)'(grant[p]) - (BLOCK_W + 1)'(decrease[p]);
     end
   end
 
@@ -126,15 +151,9 @@ module bpr_decision
     if (!rst_n) begin
       blocks <= '0;
       used <= '0;
-      blocks_seen <= '0;
-      used_seen <= '0;
     end else begin
-      for (int p = 0; p < N_POOLS; p++) begin
-        blocks[p] <= blocks[p] + (BLOCK_W + 1)'(grant[p]) - (BLOCK_W + 1)'(decrease[p]);
-        used[p] <= used_next[p];
-        blocks_seen[p] <= blocks[p] - (BLOCK_W + 1)'(decrease[p]);
-        used_seen[p] <= used[p] + OCC_W'(admit && (a4_pool == POOL_W'(p)));
-      end
+      blocks <= blocks_next;
+      used <= used_next;
     end
   end
 

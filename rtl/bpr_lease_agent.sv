@@ -1,9 +1,8 @@
 // Lease agent of the slice. A message popped from the ring is handled in the next
-// cycle: GRANT adds a block to its pool, REVOKE marks one block of the pool for
-// return and RECLAIM removes it at once. A return pointer visits one pool per cycle
-// and sends RETURN once the pool can spare the block, and a timer sends one REPORT
-// every 32 cycles. Ledger changes queue up and are done as read-modify-writes on the
-// single-port ledger, two cycles each.
+// cycle: GRANT adds a block to its pool, REVOKE marks a block for return and RECLAIM
+// removes it at once. A return pointer visits one pool per cycle and sends RETURN
+// once the pool can spare the block, and a timer sends a REPORT every 32 cycles.
+// Ledger changes are queued and done as two-cycle read-modify-writes on the ledger.
 module bpr_lease_agent
   import bpr_pkg::*;
 (
@@ -26,10 +25,12 @@ module bpr_lease_agent
 
   input  logic [N_POOLS-1:0][BLOCK_W:0] blocks,
   input  logic [N_POOLS-1:0][OCC_W-1:0] used,
+  input  logic [N_POOLS-1:0][BLOCK_W:0] blocks_next,
+  input  logic [N_POOLS-1:0][OCC_W-1:0] used_next,
+  input  logic                          a2_valid,
+  input  logic [POOL_W-1:0]             a2_pool,
   input  logic                          a3_valid,
   input  logic [POOL_W-1:0]             a3_pool,
-  input  logic                          a4_valid,
-  input  logic [POOL_W-1:0]             a4_pool,
   output logic [N_POOLS-1:0]            grant,
   output logic [N_POOLS-1:0]            decrease,
 
@@ -52,32 +53,40 @@ module bpr_lease_agent
 
   // message register
   logic popped;
-  logic message_valid;
   ring_msg_t received;
+  logic received_pool_in_range;
+  logic received_pending;
+  logic received_reclaim;
+  logic [BLOCK_W-1:0] received_revoke_block;
+  logic message_valid;
   msg_type_e message_kind;
   logic [POOL_W-1:0] message_pool;
   logic [BLOCK_W-1:0] message_block;
-  logic message_pool_in_range;
-  logic message_pending;
-  logic message_reclaim;
-  logic [BLOCK_W-1:0] message_revoke_block;
+  logic message_grant_ok;
+  logic message_revoke_ok;
+  logic message_reclaim_ok;
   logic grant_accepted;
   logic revoke_accepted;
   logic reclaim_accepted;
   logic message_error;
   logic message_enqueue;
-  logic [15:0] message_entry;
+  logic [7:0] message_entry;
 
-  // return pointer
+  // revoke state and return pointer
+  logic [N_POOLS-1:0] revoke_pending_next;
+  logic [N_POOLS-1:0] reclaim_next;
+  logic [N_POOLS-1:0][BLOCK_W-1:0] revoke_block_next;
   logic [POOL_W-1:0] return_pool;
-  logic return_pending;
+  logic [POOL_W-1:0] return_pool_next;
+  logic next_pending;
+  logic next_reclaim;
+  logic [BLOCK_W:0] next_blocks;
+  logic [OCC_W-1:0] next_used;
+  logic [1:0] next_in_flight;
+  logic [OCC_W+1:0] next_needed;
+  logic return_ready;
   logic return_reclaim;
   logic [BLOCK_W-1:0] return_block;
-  logic [BLOCK_W:0] return_blocks;
-  logic [OCC_W-1:0] return_used;
-  logic [1:0] return_in_flight;
-  logic [OCC_W+1:0] return_needed;
-  logic return_fits;
   logic ledger_room;
   logic return_start;
 
@@ -99,7 +108,7 @@ module bpr_lease_agent
 
   // ledger queue and read-modify-write engine
   logic [QUEUE_DEPTH-1:0][BLOCK_W-1:0] queue_block;
-  logic [QUEUE_DEPTH-1:0][15:0] queue_entry;
+  logic [QUEUE_DEPTH-1:0][7:0] queue_entry;
   logic [1:0] queue_head;
   logic [2:0] queue_count;
   logic [2:0] queue_count_next;
@@ -108,7 +117,7 @@ module bpr_lease_agent
   logic rmw_read;
   logic rmw_write;
   logic [BLOCK_W-1:0] rmw_block;
-  logic [15:0] rmw_entry;
+  logic [7:0] rmw_entry;
   logic ledger_enable;
   logic ledger_write;
   logic [7:0] ledger_addr;
@@ -119,81 +128,145 @@ module bpr_lease_agent
   assign popped = ring_rx_valid & ring_rx_ready;
   assign received = ring_msg_t'(ring_rx_msg);
 
-  // message register
+  // Message register. Whether the message will be accepted is judged at the pop
+  // from the revoke state as it will be in the handling cycle, so that a RECLAIM
+  // reaches A3 early in that cycle.
+  assign received_pool_in_range = {1'b0, received.pool} < (POOL_W + 1)'(N_POOLS);
+
+  always_comb begin
+    received_pending = 1'b0;
+    received_reclaim = 1'b0;
+    received_revoke_block = '0;
+    for (int p = 0; p < N_POOLS; p++) begin
+      if (received.pool == POOL_W'(p)) begin
+        received_pending = revoke_pending_next[p];
+        received_reclaim = reclaim_next[p];
+        received_revoke_block = revoke_block_next[p];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       message_valid <= 1'b0;
       message_kind <= MSG_NONE;
       message_pool <= '0;
       message_block <= '0;
+      message_grant_ok <= 1'b0;
+      message_revoke_ok <= 1'b0;
+      message_reclaim_ok <= 1'b0;
     end else begin
       message_valid <= popped;
       if (popped) begin
         message_kind <= received.kind;
         message_pool <= received.pool;
         message_block <= received.block;
+        message_grant_ok <= (received.kind == MSG_GRANT) & received_pool_in_range;
+        message_revoke_ok <= (received.kind == MSG_REVOKE) & received_pool_in_range & ~received_pending;
+        message_reclaim_ok <= (received.kind == MSG_RECLAIM) & received_pool_in_range & received_pending & ~received_reclaim & (received_revoke_block == received.block);
       end
     end
   end
 
   // message handling
-  assign message_pool_in_range = {1'b0, message_pool} < (POOL_W + 1)'(N_POOLS);
-
-  always_comb begin
-    message_pending = 1'b0;
-    message_reclaim = 1'b0;
-    message_revoke_block = '0;
-    for (int p = 0; p < N_POOLS; p++) begin
-      if (message_pool == POOL_W'(p)) begin
-        message_pending = revoke_pending[p];
-        message_reclaim = reclaim[p];
-        message_revoke_block = revoke_block[p];
-      end
-    end
-  end
-
-  assign grant_accepted = message_valid & (message_kind == MSG_GRANT) & message_pool_in_range;
-  assign revoke_accepted = message_valid & (message_kind == MSG_REVOKE) & message_pool_in_range & ~message_pending;
-  assign reclaim_accepted = message_valid & (message_kind == MSG_RECLAIM) & message_pool_in_range & message_pending & ~message_reclaim & (message_revoke_block == message_block);
+  assign grant_accepted = message_valid & message_grant_ok;
+  assign revoke_accepted = message_valid & message_revoke_ok;
+  assign reclaim_accepted = message_valid & message_reclaim_ok;
   assign message_error = message_valid & ~grant_accepted & ~revoke_accepted & (message_kind != MSG_RECLAIM);
   assign message_enqueue = grant_accepted | revoke_accepted | reclaim_accepted;
 
   always_comb begin
-    message_entry = {1'b1, LEDGER_HELD, message_pool, 8'b0};
+    message_entry = {1'b1, LEDGER_HELD, message_pool};
     if (revoke_accepted) begin
-      message_entry = {1'b1, LEDGER_REVOKING, message_pool, 8'b0};
+      message_entry = {1'b1, LEDGER_REVOKING, message_pool};
     end else if (reclaim_accepted) begin
-      message_entry = {1'b1, LEDGER_RECLAIMING, message_pool, 8'b0};
+      message_entry = {1'b1, LEDGER_RECLAIMING, message_pool};
     end
   end
 
-  // return check for the pool under the pointer
+  // revoke state
   always_comb begin
-    return_pending = 1'b0;
-    return_reclaim = 1'b0;
-    return_block = '0;
-    return_blocks = '0;
-    return_used = '0;
+    revoke_pending_next = revoke_pending;
+    reclaim_next = reclaim;
+    revoke_block_next = revoke_block;
     for (int p = 0; p < N_POOLS; p++) begin
-      if (return_pool == POOL_W'(p)) begin
-        return_pending = revoke_pending[p];
-        return_reclaim = reclaim[p];
-        return_block = revoke_block[p];
-        return_blocks = blocks[p];
-        return_used = used[p];
+      if (revoke_accepted && (message_pool == POOL_W'(p))) begin
+        revoke_pending_next[p] = 1'b1;
+        revoke_block_next[p] = message_block;
+      end
+      if (reclaim_accepted && (message_pool == POOL_W'(p))) begin
+        reclaim_next[p] = 1'b1;
+      end
+      if (return_start && (return_pool == POOL_W'(p))) begin
+        revoke_pending_next[p] = 1'b0;
+        reclaim_next[p] = 1'b0;
       end
     end
   end
 
-  assign return_in_flight = {1'b0, a3_valid & (a3_pool == return_pool)} + {1'b0, a4_valid & (a4_pool == return_pool)};
-  assign return_needed = {2'b0, return_used} + {{OCC_W{1'b0}}, return_in_flight} + (return_reclaim ? '0 : (OCC_W + 2)'(BLOCK_CELLS));
-  assign return_fits = return_needed <= {2'b0, return_blocks, 6'b0};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      revoke_pending <= '0;
+      reclaim <= '0;
+      revoke_block <= '0;
+    end else begin
+      revoke_pending <= revoke_pending_next;
+      reclaim <= reclaim_next;
+      revoke_block <= revoke_block_next;
+    end
+  end
+
+  // The space check for RETURN is made a cycle ahead for the pool under the next
+  // pointer, from next-state values, because a RETURN lowers the limit that A3 uses
+  // in its own cycle. The admissions now in A2 and A3 are those in A3 and A4 then.
+  assign return_pool_next = !sweep_done ? return_pool : (return_pool == POOL_W'(N_POOLS - 1)) ? '0 : return_pool + 1'b1;
+
+  always_comb begin
+    next_pending = 1'b0;
+    next_reclaim = 1'b0;
+    next_blocks = '0;
+    next_used = '0;
+    for (int p = 0; p < N_POOLS; p++) begin
+      if (return_pool_next == POOL_W'(p)) begin
+        next_pending = revoke_pending_next[p];
+        next_reclaim = reclaim_next[p];
+        next_blocks = blocks_next[p];
+        next_used = used_next[p];
+      end
+    end
+  end
+
+  assign next_in_flight = {1'b0, a2_valid & (a2_pool == return_pool_next)} + {1'b0, a3_valid & (a3_pool == return_pool_next)};
+  assign next_needed = {2'b0, next_used} + {{OCC_W{1'b0}}, next_in_flight} + (next_reclaim ? '0 : (OCC_W + 2)'(BLOCK_CELLS));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      return_pool <= '0;
+      return_ready <= 1'b0;
+    end else begin
+      return_pool <= return_pool_next;
+      return_ready <= next_pending & (next_needed <= {2'b0, next_blocks, 6'b0});
+    end
+  end
+
+  // RETURN start, the pointer is 0 in the first cycle after the sweep
+  always_comb begin
+    return_reclaim = 1'b0;
+    return_block = '0;
+    for (int p = 0; p < N_POOLS; p++) begin
+      if (return_pool == POOL_W'(p)) begin
+        return_reclaim = reclaim[p];
+        return_block = revoke_block[p];
+      end
+    end
+  end
+
   assign tx_free = ~ring_tx_valid | ring_tx_ready;
   assign ledger_room = (queue_count + {2'b0, message_enqueue}) < 3'(QUEUE_DEPTH);
 
   // A RECLAIM accepted for this pool in the same cycle already removes the block,
   // so the RETURN waits for the reclaim branch one pointer round later.
-  assign return_start = sweep_done & return_pending & return_fits & tx_free & ledger_room & ~(reclaim_accepted & (message_pool == return_pool));
+  assign return_start = sweep_done & return_ready & tx_free & ledger_room & ~(reclaim_accepted & (message_pool == return_pool));
 
   always_comb begin
     for (int p = 0; p < N_POOLS; p++) begin
@@ -202,36 +275,11 @@ module bpr_lease_agent
     end
   end
 
-  // revoke state
+  // report timer runs from the end of the sweep
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      revoke_pending <= '0;
-      reclaim <= '0;
-      revoke_block <= '0;
-    end else begin
-      for (int p = 0; p < N_POOLS; p++) begin
-        if (revoke_accepted && (message_pool == POOL_W'(p))) begin
-          revoke_pending[p] <= 1'b1;
-          revoke_block[p] <= message_block;
-        end
-        if (reclaim_accepted && (message_pool == POOL_W'(p))) begin
-          reclaim[p] <= 1'b1;
-        end
-        if (return_start && (return_pool == POOL_W'(p))) begin
-          revoke_pending[p] <= 1'b0;
-          reclaim[p] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // return pointer and report timer run from the end of the sweep
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      return_pool <= '0;
       report_timer <= '0;
     end else if (sweep_done) begin
-      return_pool <= (return_pool == POOL_W'(N_POOLS - 1)) ? '0 : return_pool + 1'b1;
       report_timer <= report_timer + 1'b1;
     end
   end
@@ -305,7 +353,8 @@ module bpr_lease_agent
     end
   end
 
-  // ledger queue, message update ahead of the RETURN update
+  // Ledger queue, the message's update ahead of the RETURN's. An entry holds the
+  // upper byte of the ledger half {held, state, pool, 8'b0}.
   assign queue_tail = queue_head + queue_count[1:0];
   assign return_slot = queue_tail + {1'b0, message_enqueue};
   assign rmw_read = sweep_done & (queue_count != '0) & ~rmw_write;
@@ -361,9 +410,9 @@ module bpr_lease_agent
     end else if (rmw_write) begin
       ledger_addr = rmw_block[BLOCK_W-1:1];
       if (rmw_block[0]) begin
-        ledger_wdata = {rmw_entry, ledger_rdata[15:0]};
+        ledger_wdata = {rmw_entry, 8'b0, ledger_rdata[15:0]};
       end else begin
-        ledger_wdata = {ledger_rdata[31:16], rmw_entry};
+        ledger_wdata = {ledger_rdata[31:16], rmw_entry, 8'b0};
       end
     end else if (rmw_read) begin
       ledger_addr = queue_block[queue_head][BLOCK_W-1:1];

@@ -54,14 +54,16 @@ module bpr_record_pipe
   record_t a3_if_dropped;
   record_t a3_released_if_admitted;
   record_t a3_released_if_dropped;
+  record_t a3_selected;
+  logic [OCC_W-1:0] a3_occupancy_plus;
 
   logic a4_valid;
   record_op_e a4_op;
   logic [BANK_ADDR_W-1:0] a4_addr;
   record_t a4_record;
+  logic [OCC_W-1:0] a4_occupancy_plus;
   record_t a4_result_admitted;
   record_t a4_result_dropped;
-  logic [OCC_W-1:0] a4_occupancy_plus;
   logic [DROP_W-1:0] a4_drop_plus;
 
   logic a5_valid;
@@ -129,8 +131,11 @@ module bpr_record_pipe
   assign a3_occupancy_if_dropped = a3_released_if_dropped.occupancy;
   assign a3_shift = a3_released_if_dropped.shift;
 
+  // A4 input, with the increment an admit would need
+  assign a3_selected = admit ? a3_released_if_admitted : a3_released_if_dropped;
+  assign a3_occupancy_plus = (&a3_selected.occupancy) ? a3_selected.occupancy : a3_selected.occupancy + 1'b1;
+
   // A4 apply
-  assign a4_occupancy_plus = (&a4_record.occupancy) ? a4_record.occupancy : a4_record.occupancy + 1'b1;
   assign a4_drop_plus = (&a4_record.drop) ? a4_record.drop : a4_record.drop + 1'b1;
 
   always_comb begin
@@ -175,6 +180,7 @@ module bpr_record_pipe
       a4_op <= OP_ADMIT;
       a4_addr <= '0;
       a4_record <= '0;
+      a4_occupancy_plus <= '0;
       a5_valid <= 1'b0;
       a5_op <= OP_ADMIT;
       a5_addr <= '0;
@@ -195,7 +201,8 @@ module bpr_record_pipe
       a4_valid <= a3_valid;
       a4_op <= a3_op;
       a4_addr <= a3_addr;
-      a4_record <= admit ? a3_released_if_admitted : a3_released_if_dropped;
+      a4_record <= a3_selected;
+      a4_occupancy_plus <= a3_occupancy_plus;
       a5_valid <= a4_valid;
       a5_op <= a4_op;
       a5_addr <= a4_addr;

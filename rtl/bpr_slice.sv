@@ -55,11 +55,11 @@ module bpr_slice
   logic [1:0] a1_bank;
   logic a2_valid;
   logic [QUEUE_W-1:0] a2_queue;
+  logic [POOL_W-1:0] a2_pool;
   logic a3_valid;
   logic [POOL_W-1:0] a3_pool;
   logic [1:0] a3_bank;
   logic a4_valid;
-  logic [POOL_W-1:0] a4_pool;
 
   // decision and pool state
   logic admit;
@@ -69,6 +69,8 @@ module bpr_slice
   logic [SHIFT_W-1:0] shift;
   logic [N_POOLS-1:0][BLOCK_W:0] blocks;
   logic [N_POOLS-1:0][OCC_W-1:0] used;
+  logic [N_POOLS-1:0][BLOCK_W:0] blocks_next;
+  logic [N_POOLS-1:0][OCC_W-1:0] used_next;
   logic [N_POOLS-1:0] grant;
   logic [N_POOLS-1:0] decrease;
   logic [N_POOLS-1:0] revoke_pending;
@@ -153,11 +155,11 @@ module bpr_slice
     .a1_bank       (a1_bank),
     .a2_valid      (a2_valid),
     .a2_queue      (a2_queue),
+    .a2_pool       (a2_pool),
     .a3_valid      (a3_valid),
     .a3_pool       (a3_pool),
     .a3_bank       (a3_bank),
     .a4_valid      (a4_valid),
-    .a4_pool       (a4_pool),
     .adm_rsp_valid (adm_rsp_valid),
     .adm_rsp_tag   (adm_rsp_tag)
   );
@@ -243,6 +245,7 @@ module bpr_slice
   bpr_decision u_decision (
     .clk                      (clk_core),
     .rst_n                    (rst_core_n),
+    .a2_pool                  (a2_pool),
     .a3_valid                 (a3_valid),
     .a3_pool                  (a3_pool),
     .a3_occupancy_if_admitted (occupancy_if_admitted),
@@ -256,7 +259,9 @@ module bpr_slice
     .grant                    (grant),
     .decrease                 (decrease),
     .blocks                   (blocks),
-    .used                     (used)
+    .used                     (used),
+    .blocks_next              (blocks_next),
+    .used_next                (used_next)
   );
 
   assign adm_rsp_admit = admitted;
@@ -278,10 +283,12 @@ module bpr_slice
     .ring_rx_ready       (ring_rx_ready),
     .blocks              (blocks),
     .used                (used),
+    .blocks_next         (blocks_next),
+    .used_next           (used_next),
+    .a2_valid            (a2_valid),
+    .a2_pool             (a2_pool),
     .a3_valid            (a3_valid),
     .a3_pool             (a3_pool),
-    .a4_valid            (a4_valid),
-    .a4_pool             (a4_pool),
     .grant               (grant),
     .decrease            (decrease),
     .revoke_pending      (revoke_pending),
