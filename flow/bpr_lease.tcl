@@ -42,5 +42,4 @@ set scan_exclude {}
 set place_density 0.60
 
 # Reports
-set loop_from {}
-set loop_to {}
+set loop_unit ""

@@ -41,7 +41,6 @@ set scan_exclude {}
 set place_density 0.60
 
 # Reports
-# The admission loop starts at the copies of the pool counters that A4 reads and at the
-# decision flop that selects the queue's record, and ends at the pool counters.
-set loop_from {u_decision.used_seen* u_decision.blocks_seen* u_decision.admitted*}
-set loop_to {u_decision.used*}
+# The admission loop is timed between the decision unit's own registers, which holds the
+# pool counters and the A4 decision in both the first-written and the restructured unit.
+set loop_unit "u_decision.*"

@@ -54,7 +54,7 @@ proc save_stage {stage} {
 
 # Placed timing at SS with ideal clocks
 proc report_placed_timing {stage} {
-  global report_dir loop_from loop_to
+  global report_dir loop_unit
   estimate_parasitics -placement
   set file $report_dir/$stage.timing.rpt
   report_wns -digits 1 > $file
@@ -63,8 +63,14 @@ proc report_placed_timing {stage} {
   report_checks -path_delay max -group_path_count 200 -format end -digits 1 > $report_dir/$stage.endpoints.rpt
   report_design_area > $report_dir/$stage.area.rpt
   report_cell_usage -verbose >> $report_dir/$stage.area.rpt
-  if {[llength $loop_from]} {
-    report_checks -path_delay max -from [get_cells $loop_from] -to [get_cells $loop_to] \
+  if {$loop_unit ne ""} {
+    set loop_registers {}
+    foreach register [all_registers -cells] {
+      if {[string match $loop_unit [get_full_name $register]]} {
+        lappend loop_registers $register
+      }
+    }
+    report_checks -path_delay max -from $loop_registers -to $loop_registers \
       -fields {slew cap fanout} -digits 1 > $report_dir/$stage.loop.rpt
   }
-}
+}}
