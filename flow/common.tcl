@@ -73,4 +73,4 @@ proc report_placed_timing {stage} {
     report_checks -path_delay max -from $loop_registers -to $loop_registers \
       -fields {slew cap fanout} -digits 1 > $report_dir/$stage.loop.rpt
   }
-}}
+}
