@@ -13,7 +13,7 @@ include checks/checks.mk
 
 RTL := rtl/bpr_pkg.sv $(filter-out rtl/bpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-all: $(addprefix place-,$(PLACED_LEVELS)) synth-bpr_top
+all: $(addprefix place-,$(PLACED_LEVELS)) abstracts place-bpr_top
 
 # Content stamps
 # A stage depends on the checksums of its inputs, not on their dates, so it is redone
@@ -81,3 +81,4 @@ clean:
 .PHONY: all ci clean ci-place equiv FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(PLACED_LEVELS)) \
   $(addprefix global-place-,$(PLACED_LEVELS)) $(addprefix place-,$(PLACED_LEVELS))
+include flow/top/top.mk

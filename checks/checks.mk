@@ -55,7 +55,7 @@ check-xcheck:
 
 # Channels and rims of the placed top
 TOP_PLACED_DEF ?= $(BUILD)/bpr_top/6_detail_place.def
-TOP_BLOCK_LEF ?= $(BUILD)/bpr_top/abstract/bpr_lease.lef $(BUILD)/bpr_top/abstract/bpr_slice.lef
+TOP_BLOCK_LEF ?= $(BUILD)/bpr_lease/abstract/bpr_lease.lef $(BUILD)/bpr_slice/abstract/bpr_slice.lef
 
 check-channels:
 	$(PYTHON) checks/check_channels.py $(TOP_PLACED_DEF) --lef $(TOP_BLOCK_LEF)

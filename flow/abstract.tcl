@@ -2,12 +2,12 @@
 set design $::env(DESIGN)
 set corner $::env(CORNER)
 set stage $::env(ABSTRACT_STAGE)
-set out_dir $::env(ABSTRACT_DIR)
+set out_dir build/$design/abstract
 file mkdir $out_dir
 source flow/$design.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set library_corner [dict get {slow SS fast FF} $corner]
+set library_corner [dict get {slow SS fast FF typical TT} $corner]
 
 # Views of this corner only
 # With two corners loaded the fast model takes the slow clock-to-output, which would hide
@@ -37,7 +37,7 @@ read_db build/$design/$stage.odb
 set source [open constraints/$design.sdc]
 set lines [split [read $source] \n]
 close $source
-set sdc_file $out_dir/$design.$corner.sdc
+set sdc_file $out_dir/${design}_$corner.sdc
 set copy [open $sdc_file w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $copy
@@ -49,4 +49,4 @@ estimate_parasitics -placement
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $out_dir/${design}_$corner.lib

@@ -1,0 +1,188 @@
+# Floorplan: the strip from the partitions' abstracts, partitions, FIFOs, pins, taps
+source flow/top/common.tcl
+
+read_views
+read_verilog $::env(TOP_NETLIST)
+link_design $design
+read_timing
+set block [ord::get_db_block]
+
+# Partitions and FIFOs by query
+foreach name $partition_order {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+    error "partition $name is not a block instance of the netlist"
+  }
+  dict set partition_size $name [list [microns [[$inst getMaster] getWidth]] [microns [[$inst getMaster] getHeight]]]
+}
+set fifos [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  $inst getName
+}]]
+if {[llength $fifos] != 2} {
+  error "expected two FIFO macros, found [llength $fifos]"
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite asap7sc7p5t]
+  if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+lassign $partition_grid grid_x grid_y
+
+# Height
+# The south rim is the planned width rounded so that the partitions stand on the
+# partition grid, and the north rim takes the same width.
+set partition_height [tcl::mathfunc::max {*}[lmap size [dict values $partition_size] { lindex $size 1 }]]
+set partition_y [snap [expr {$core_margin + $rim}] $grid_y 0]
+set rim_south [expr {$partition_y - $core_margin}]
+set core_y1 [snap [expr {$partition_y + $partition_height + $rim_south}] $row_height $core_margin ceil]
+set rim_north [expr {$core_y1 - $partition_y - $partition_height}]
+set die_height [expr {$core_y1 + $core_margin}]
+
+# Length
+# The aspect ratio of the outline fixes the length.
+set sites [expr {round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
+set core_x1 [expr {$core_margin + $sites * $site_width}]
+set die_width [expr {$core_x1 + $core_margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# Partitions
+# The slices stand from the register bay westwards, and the lease partition one channel
+# further. The gateway bay takes what is left of the length.
+lassign [dict get $partition_size u_slice0] slice_width
+lassign [dict get $partition_size u_lease] lease_width
+set slice_pitch [snap [expr {$slice_width + $channel}] $grid_x 0 ceil]
+set slice3_x [snap [expr {$core_x1 - $register_bay_min - $slice_width}] $grid_x 0 floor]
+foreach index {0 1 2 3} {
+  dict set partition_x u_slice$index [expr {$slice3_x - (3 - $index) * $slice_pitch}]
+}
+dict set partition_x u_lease [snap [expr {[dict get $partition_x u_slice0] - $channel - $lease_width}] $grid_x 0 floor]
+foreach name $partition_order {
+  place_macro -macro_name $name -location [list [dict get $partition_x $name] $partition_y] -orientation R0
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+set gateway_bay [expr {[dict get $partition_x u_lease] - $core_margin}]
+set register_bay [expr {$core_x1 - $slice3_x - $slice_width}]
+if {$gateway_bay < $gateway_bay_min} {
+  error "gateway bay of $gateway_bay um is under $gateway_bay_min um"
+}
+foreach west [lrange $partition_order 0 end-1] east [lrange $partition_order 1 end] {
+  set width [expr {[dict get $partition_x $east] - [dict get $partition_x $west] - [lindex [dict get $partition_size $west] 0]}]
+  if {$width > $channel_max} {
+    error "channel between $west and $east of $width um is over $channel_max um"
+  }
+  dict set channels "$west $east" $width
+}
+
+# Standard cells stay off the partitions and out of a halo round them.
+foreach name $partition_order {
+  set box [[$block findInst $name] getBBox]
+  create_blockage -region [list \
+    [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+    [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+}
+
+# FIFOs
+# One column in the gateway bay, a channel west of the lease partition for the core
+# side of the gateway. The regfile's pins are on its west side, so both are mirrored to
+# face east, towards the lease partition's gateway pins.
+set fifo_master [[ord::get_db] findMaster fakeregfile_64x64]
+set fifo_width [microns [$fifo_master getWidth]]
+set fifo_height [microns [$fifo_master getHeight]]
+set fifo_x [snap [expr {[dict get $partition_x u_lease] - $fifo_channel - $fifo_width}] $site_width 0 floor]
+set fifo_y [snap [expr {$partition_y + ($partition_height - 2 * $fifo_height) / 2}] $grid_y 0]
+foreach name $fifos {
+  place_macro -macro_name $name -location [list $fifo_x $fifo_y] -orientation MY
+  [$block findInst $name] setPlacementStatus FIRM
+  set fifo_y [snap [expr {$fifo_y + $fifo_height}] $grid_y 0 ceil]
+}
+
+# Admission and release pins
+# Each port stands under or over the slice pin that it feeds or that drives it, on the
+# same M5 track where the top's straps and the other pins leave it free, else on the
+# nearest free track. Pins keep one free track between them.
+set straps [m5_pattern]
+lassign [vertical_tracks M5] track_origin track_pitch
+set taken {}
+proc free_track {x} {
+  global straps taken track_origin track_pitch
+  set x [snap $x $track_pitch $track_origin]
+  for {set step 0} {1} {incr step} {
+    foreach candidate [list [expr {$x + $step * $track_pitch}] [expr {$x - $step * $track_pitch}]] {
+      set clear [clear_of_straps $candidate $straps]
+      foreach other $taken {
+        if {abs($other - $candidate) < 1.5 * $track_pitch} { set clear 0 }
+      }
+      if {!$clear} continue
+      lappend taken $candidate
+      return $candidate
+    }
+  }
+}
+
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^(adm|rel)_} $port -> interface]} continue
+  set slice_pin {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "bpr_slice"} { set slice_pin $iterm }
+  }
+  if {$slice_pin eq ""} {
+    error "port $port reaches no slice pin"
+  }
+  set box [$slice_pin getBBox]
+  set x [free_track [microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+  set y [expr {$interface eq "adm" ? 0 : $die_height}]
+  place_pin -pin_name $port -layer M5 -location [list $x $y] -force_to_die_boundary
+}
+
+# Core clock and reset at the middle of the north edge
+foreach port {clk_core rst_core_n} {
+  set x [free_track [expr {$die_width / 2}]]
+  place_pin -pin_name $port -layer M5 -location [list $x $die_height] -force_to_die_boundary
+}
+
+# Link, register port and test pins
+# The two local clocks enter at the middle of their edges.
+place_pin -pin_name clk_d2d -layer M4 -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
+place_pin -pin_name clk_reg -layer M4 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
+set west_ports {}
+set east_ports {}
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {[regexp {^(d2d_|rst_d2d_n$)} $port]} { lappend west_ports $port }
+  if {[regexp {^(reg_|scan_|rst_reg_n$|test_mode$)} $port]} { lappend east_ports $port }
+}
+set_io_pin_constraint -pin_names $west_ports -region left:*
+set_io_pin_constraint -pin_names $east_ports -region right:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance [expr {$rim_south + $core_margin}]
+
+# Taps
+# Rows are cut around the partitions and FIFOs by the halo.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Outline report
+set outline [open $report_dir/1_floorplan.outline.rpt w]
+puts $outline [format "die             %8.3f x %.3f um, %.2f : 1" $die_width $die_height [expr {$die_width / $die_height}]]
+puts $outline [format "core            %8.3f x %.3f um" [expr {$core_x1 - $core_margin}] [expr {$core_y1 - $core_margin}]]
+puts $outline [format "rims            %8.3f um south, %.3f um north" $rim_south $rim_north]
+puts $outline [format "gateway bay     %8.3f um" $gateway_bay]
+puts $outline [format "register bay    %8.3f um" $register_bay]
+dict for {pair width} $channels {
+  puts $outline [format "channel         %8.3f um  %s" $width [join $pair " | "]]
+}
+foreach name $partition_order {
+  lassign [dict get $partition_size $name] width height
+  puts $outline [format "%-15s %8.3f %8.3f  %.3f x %.3f um" $name [dict get $partition_x $name] $partition_y $width $height]
+}
+puts $outline [format "M5 straps       %.3f wide, %.3f apart, pitch %.3f, offset %.3f um" {*}$straps]
+close $outline
+
+save_stage 1_floorplan
