@@ -12,7 +12,7 @@ import layout
 # Targets of the Runner-BPR Specification, sections Floorplan and Scan and clock gating
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
-PARTITION_HEIGHT = 77.0
+PARTITION_HEIGHT = 82.0
 PARTITION_HEIGHT_TOLERANCE = 1.0
 KEEP_OUT = 1.0
 LEDGER_CHANNEL = 4.0

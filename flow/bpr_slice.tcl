@@ -5,10 +5,11 @@ set macro_masters {fakeregfile_128x64 fakeram7_256x32}
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQN*}
 
 # Floorplan
-# Partitions start at 52% and are about 87 um tall, which puts the strip near 6:1 at
-# the planned sizes.
+# Partitions start at 52%. Their height, 82 um, is what makes the strip 6:1 with the
+# synthesized areas, 30 and 12 um bays, 8 um channels and 6 um rims (see the
+# specification's floorplan sizes).
 set utilization 0.52
-set die_height 87.0
+set die_height 82.0
 set core_margin 0.54
 set macro_keepout 1.0
 set ledger_channel 4.0
