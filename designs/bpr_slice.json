@@ -65,8 +65,11 @@
       "+test=limits",
       "+test=reset_core",
       "+test=reset_d2d",
-      "+test=reset_reg"
-    ]
+      "+test=reset_reg",
+      "+test=mixed +seed=11",
+      "+test=mixed +seed=23"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/bpr_model.sv",

@@ -1,0 +1,2440 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of Runner-BPR
+module bpr_tb;
+  import bpr_pkg::*;
+
+  localparam int SLICES = N_SLICES;
+  localparam int LATENCY = 5;
+  localparam int LINK_CREDITS = 64;
+  localparam int OCC_MAX = 65535;
+  localparam int DROP_MAX = (1 << DROP_W) - 1;
+  localparam int HELD_ORDER_SIZE = 4096;
+  localparam int REG_TIMEOUT = 600;
+  localparam int SWEEP_CYCLES = 256;
+  localparam int REPORT_ROUND = N_POOLS * 32;
+  localparam int WINDOW_CYCLES = 1500;
+
+  // register map
+  localparam int LEASE_BASE = 'h4000;
+  localparam int TOP_BASE = 'h5000;
+  localparam int LEASE_LOW = LEASE_BASE + 'h800;
+  localparam int LEASE_HIGH = LEASE_BASE + 'h801;
+  localparam int LEASE_FREE_LOW = LEASE_BASE + 'h802;
+  localparam int LEASE_RESERVE = LEASE_BASE + 'h803;
+  localparam int LEASE_TIMEOUT = LEASE_BASE + 'h804;
+  localparam int LEASE_FREE_COUNT = LEASE_BASE + 'h810;
+  localparam int LEASE_ERRORS = LEASE_BASE + 'h811;
+  localparam int LEASE_HELD = LEASE_BASE + 'h812;
+  localparam int SLICE_STATUS = 'hC00;
+  localparam int SLICE_BUFFERED = 'hC01;
+  localparam int SLICE_ADMITTED = 'hC02;
+  localparam int SLICE_DROPPED = 'hC03;
+  localparam int SLICE_ERRORS = 'hC04;
+
+  // traffic patterns
+  localparam int REQUEST_IDLE = 0;
+  localparam int REQUEST_UNIFORM = 1;
+  localparam int REQUEST_CLASS = 2;
+  localparam int REQUEST_LIST = 3;
+  localparam int RELEASE_IDLE = 0;
+  localparam int RELEASE_OLDEST = 1;
+  localparam int RELEASE_LIST = 2;
+  localparam int RELEASE_ALL = 3;
+  localparam int PEER_IDLE = 0;
+  localparam int PEER_PERIODIC = 1;
+  localparam int CONSUME_FAST = 0;
+  localparam int CONSUME_STALL = 1;
+  localparam int CONSUME_SLOW = 2;
+
+  // run control
+  string test_name = "workload";
+  int unsigned seed = 1;
+  real core_period = 1.111;
+  real d2d_period = 1.0;
+  real reg_period = 10.0;
+  bit judge = 1'b0;
+  bit run_over = 1'b0;
+  int error_count = 0;
+  int mismatch_count = 0;
+  int fail_countdown = 40;
+
+  function automatic void fail(input string message);
+    error_count++;
+    if (error_count <= 12)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // clocks, with unrelated phases
+  logic clk_core = 1'b0;
+  logic clk_d2d = 1'b0;
+  logic clk_reg = 1'b0;
+
+  initial begin
+    real high_ns = 0.5;
+    #0.311;
+    high_ns = $floor(core_period * 500.0 + 0.5) / 1000.0;
+    forever begin
+      clk_core = 1'b1;
+      #(high_ns);
+      clk_core = 1'b0;
+      #(core_period - high_ns);
+    end
+  end
+
+  initial begin
+    #0.173;
+    forever begin
+      clk_d2d = 1'b1;
+      #(d2d_period / 2.0);
+      clk_d2d = 1'b0;
+      #(d2d_period / 2.0);
+    end
+  end
+
+  initial begin
+    #2.917;
+    forever begin
+      clk_reg = 1'b1;
+      #(reg_period / 2.0);
+      clk_reg = 1'b0;
+      #(reg_period / 2.0);
+    end
+  end
+
+  // stimulus
+  logic rst_core_n = 1'b1;
+  logic rst_d2d_n = 1'b1;
+  logic rst_reg_n = 1'b1;
+  logic [SLICES-1:0] adm_req_valid = '0;
+  logic [SLICES*ADM_W-1:0] adm_req_data = '0;
+  logic [SLICES-1:0] rel_valid = '0;
+  logic [SLICES*REL_W-1:0] rel_data = '0;
+  logic d2d_tx_credit = 1'b0;
+  logic d2d_tx_ready = 1'b0;
+  logic d2d_rx_valid = 1'b0;
+  logic [FLIT_W-1:0] d2d_rx_flit = '0;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [CFG_ADDR_W-1:0] reg_addr = '0;
+  logic [CFG_DATA_W-1:0] reg_wdata = '0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [N_SCAN-1:0] scan_in = '0;
+
+  // design outputs
+  wire [SLICES-1:0] dut_adm_req_ready;
+  wire [SLICES-1:0] dut_adm_rsp_valid;
+  wire [SLICES-1:0] dut_adm_rsp_admit;
+  wire [SLICES*TAG_W-1:0] dut_adm_rsp_tag;
+  wire dut_d2d_tx_valid;
+  wire [FLIT_W-1:0] dut_d2d_tx_flit;
+  wire dut_d2d_rx_credit;
+  wire dut_d2d_rx_ready;
+  wire dut_reg_ack;
+  wire [CFG_DATA_W-1:0] dut_reg_rdata;
+  wire [N_SCAN-1:0] dut_scan_out;
+
+  // model outputs
+  wire [SLICES-1:0] model_adm_req_ready;
+  wire [SLICES-1:0] model_adm_rsp_valid;
+  wire [SLICES-1:0] model_adm_rsp_admit;
+  wire [SLICES*TAG_W-1:0] model_adm_rsp_tag;
+  wire model_d2d_tx_valid;
+  wire [FLIT_W-1:0] model_d2d_tx_flit;
+  wire model_d2d_rx_credit;
+  wire model_d2d_rx_ready;
+  wire model_reg_ack;
+  wire [CFG_DATA_W-1:0] model_reg_rdata;
+  wire [N_SCAN-1:0] model_scan_out;
+
+  bpr_top dut (
+    .clk_core      (clk_core),
+    .clk_d2d       (clk_d2d),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_d2d_n     (rst_d2d_n),
+    .rst_reg_n     (rst_reg_n),
+    .adm_req_valid (adm_req_valid),
+    .adm_req_ready (dut_adm_req_ready),
+    .adm_req_data  (adm_req_data),
+    .adm_rsp_valid (dut_adm_rsp_valid),
+    .adm_rsp_admit (dut_adm_rsp_admit),
+    .adm_rsp_tag   (dut_adm_rsp_tag),
+    .rel_valid     (rel_valid),
+    .rel_data      (rel_data),
+    .d2d_tx_valid  (dut_d2d_tx_valid),
+    .d2d_tx_flit   (dut_d2d_tx_flit),
+    .d2d_tx_credit (d2d_tx_credit),
+    .d2d_tx_ready  (d2d_tx_ready),
+    .d2d_rx_valid  (d2d_rx_valid),
+    .d2d_rx_flit   (d2d_rx_flit),
+    .d2d_rx_credit (dut_d2d_rx_credit),
+    .d2d_rx_ready  (dut_d2d_rx_ready),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (dut_reg_ack),
+    .reg_rdata     (dut_reg_rdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (dut_scan_out)
+  );
+
+  bpr_model model (
+    .clk_core      (clk_core),
+    .clk_d2d       (clk_d2d),
+    .clk_reg       (clk_reg),
+    .rst_core_n    (rst_core_n),
+    .rst_d2d_n     (rst_d2d_n),
+    .rst_reg_n     (rst_reg_n),
+    .adm_req_valid (adm_req_valid),
+    .adm_req_ready (model_adm_req_ready),
+    .adm_req_data  (adm_req_data),
+    .adm_rsp_valid (model_adm_rsp_valid),
+    .adm_rsp_admit (model_adm_rsp_admit),
+    .adm_rsp_tag   (model_adm_rsp_tag),
+    .rel_valid     (rel_valid),
+    .rel_data      (rel_data),
+    .d2d_tx_valid  (model_d2d_tx_valid),
+    .d2d_tx_flit   (model_d2d_tx_flit),
+    .d2d_tx_credit (d2d_tx_credit),
+    .d2d_tx_ready  (d2d_tx_ready),
+    .d2d_rx_valid  (d2d_rx_valid),
+    .d2d_rx_flit   (d2d_rx_flit),
+    .d2d_rx_credit (model_d2d_rx_credit),
+    .d2d_rx_ready  (model_d2d_rx_ready),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (model_reg_ack),
+    .reg_rdata     (model_reg_rdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (model_scan_out)
+  );
+
+  // -------------------------------------------------------------------------
+  // Output sampling and comparison
+
+  // Outputs are sampled and inputs are changed in the middle of each cycle
+  // of their own clock, so that nothing races with the edge that samples them.
+  logic [SLICES-1:0] seen_ready = '0;
+  logic [SLICES-1:0] seen_rsp_valid = '0;
+  logic [SLICES-1:0] seen_rsp_admit = '0;
+  logic [SLICES*TAG_W-1:0] seen_rsp_tag = '0;
+  logic seen_tx_valid = 1'b0;
+  logic [FLIT_W-1:0] seen_tx_flit = '0;
+  logic seen_rx_credit = 1'b0;
+  logic seen_rx_ready = 1'b0;
+  logic seen_reg_ack = 1'b0;
+  logic [CFG_DATA_W-1:0] seen_reg_rdata = '0;
+
+  longint core_cycle = 0;
+  longint d2d_cycle = 0;
+  longint reg_cycle = 0;
+
+  // inputs for the next cycle, computed at the rising edge
+  logic [SLICES-1:0] next_adm_valid = '0;
+  logic [SLICES*ADM_W-1:0] next_adm_data = '0;
+  logic [SLICES-1:0] next_release_valid = '0;
+  logic [SLICES*REL_W-1:0] next_release_data = '0;
+  logic next_tx_ready = 1'b0;
+  logic next_tx_credit = 1'b0;
+  logic next_rx_valid = 1'b0;
+  logic [FLIT_W-1:0] next_rx_flit = '0;
+
+  // first mismatch of each port
+  bit port_reported [string];
+
+  function automatic void compare_port(input string domain, input longint cycle, input string name,
+                                       input logic [159:0] dut_value, input logic [159:0] model_value);
+    if (dut_value !== model_value) begin
+      mismatch_count++;
+      if (!port_reported.exists(name)) begin
+        port_reported[name] = 1'b1;
+        $display("MISMATCH at %0.3f ns (%s cycle %0d): %s dut %0h model %0h",
+                 $realtime, domain, cycle, name, dut_value, model_value);
+      end
+    end
+    if ($isunknown(dut_value))
+      fail($sformatf("%s is unknown after reset (%0h)", name, dut_value));
+  endfunction
+
+  always @(negedge clk_core) begin
+    seen_ready = dut_adm_req_ready;
+    seen_rsp_valid = dut_adm_rsp_valid;
+    seen_rsp_admit = dut_adm_rsp_admit;
+    seen_rsp_tag = dut_adm_rsp_tag;
+    if (judge) begin
+      compare_port("clk_core", core_cycle, "adm_req_ready", 160'(dut_adm_req_ready), 160'(model_adm_req_ready));
+      compare_port("clk_core", core_cycle, "adm_rsp_valid", 160'(dut_adm_rsp_valid), 160'(model_adm_rsp_valid));
+      compare_port("clk_core", core_cycle, "adm_rsp_admit", 160'(dut_adm_rsp_admit), 160'(model_adm_rsp_admit));
+      compare_port("clk_core", core_cycle, "adm_rsp_tag", 160'(dut_adm_rsp_tag), 160'(model_adm_rsp_tag));
+    end
+    adm_req_valid = next_adm_valid;
+    adm_req_data = next_adm_data;
+    rel_valid = next_release_valid;
+    rel_data = next_release_data;
+    if ((error_count > 0 || mismatch_count > 0) && !run_over) begin
+      if (fail_countdown == 0)
+        end_run();
+      fail_countdown--;
+    end
+  end
+
+  always @(negedge clk_d2d) begin
+    seen_tx_valid = dut_d2d_tx_valid;
+    seen_tx_flit = dut_d2d_tx_flit;
+    seen_rx_credit = dut_d2d_rx_credit;
+    seen_rx_ready = dut_d2d_rx_ready;
+    if (judge) begin
+      compare_port("clk_d2d", d2d_cycle, "d2d_tx_valid", 160'(dut_d2d_tx_valid), 160'(model_d2d_tx_valid));
+      compare_port("clk_d2d", d2d_cycle, "d2d_tx_flit", 160'(dut_d2d_tx_flit), 160'(model_d2d_tx_flit));
+      compare_port("clk_d2d", d2d_cycle, "d2d_rx_credit", 160'(dut_d2d_rx_credit), 160'(model_d2d_rx_credit));
+      compare_port("clk_d2d", d2d_cycle, "d2d_rx_ready", 160'(dut_d2d_rx_ready), 160'(model_d2d_rx_ready));
+    end
+    d2d_tx_ready = next_tx_ready;
+    d2d_tx_credit = next_tx_credit;
+    d2d_rx_valid = next_rx_valid;
+    d2d_rx_flit = next_rx_flit;
+  end
+
+  always @(negedge clk_reg) begin
+    seen_reg_ack = dut_reg_ack;
+    seen_reg_rdata = dut_reg_rdata;
+    if (judge) begin
+      compare_port("clk_reg", reg_cycle, "reg_ack", 160'(dut_reg_ack), 160'(model_reg_ack));
+      compare_port("clk_reg", reg_cycle, "reg_rdata", 160'(dut_reg_rdata), 160'(model_reg_rdata));
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Core domain state
+
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit core_window = 1'b1;
+
+  // admission generator
+  int request_pattern [SLICES];
+  int request_load [SLICES];
+  int request_class = 0;
+  int list_queue [SLICES][N_QUEUES];
+  int list_length [SLICES];
+  int list_position [SLICES];
+  bit list_random [SLICES];
+  int bogus_pool_percent = 0;
+  int traffic_pools = N_POOLS;
+  bit reserved [SLICES][N_QUEUES];
+
+  // request on the port
+  bit drive_valid [SLICES];
+  logic [ADM_W-1:0] drive_data [SLICES];
+  int offered_queue [SLICES];
+  int offered_pool [SLICES];
+  int offered_tag [SLICES];
+  bit offered_directed [SLICES];
+  int tag_next [SLICES];
+  bit was_accepted [SLICES];
+
+  // directed requests from the test sequence
+  bit directed_pending [SLICES];
+  int directed_queue [SLICES];
+  int directed_pool [SLICES];
+  bit directed_done [SLICES];
+  bit directed_admit [SLICES];
+  bit directed_release_pending [SLICES];
+  int directed_release_queue [SLICES];
+  int directed_release_pool [SLICES];
+  int directed_release_count [SLICES];
+  bit directed_release_held [SLICES];
+  bit release_after_reset = 1'b0;
+  int after_reset_queue [SLICES];
+
+  // accepted admissions waiting for their response
+  longint pending_cycle [SLICES][16];
+  int pending_tag [SLICES][16];
+  int pending_queue [SLICES][16];
+  int pending_pool [SLICES][16];
+  bit pending_directed [SLICES][16];
+  bit pending_volatile [SLICES][16];
+  int pending_head [SLICES];
+  int pending_count [SLICES];
+
+  // sampled releases, applied in acceptance order
+  longint released_cycle [SLICES][16];
+  int released_queue [SLICES][16];
+  int released_pool [SLICES][16];
+  int released_count [SLICES][16];
+  int released_head [SLICES];
+  int released_entries [SLICES];
+
+  // traffic manager, holding admitted cells until they are released
+  int release_pattern [SLICES];
+  int release_depth [SLICES];
+  int release_multi_percent = 10;
+  int release_list [SLICES][64];
+  int release_list_length [SLICES];
+  int release_list_position [SLICES];
+  int held [SLICES][N_QUEUES];
+  int held_pool [SLICES][N_QUEUES];
+  int skip [SLICES][N_QUEUES];
+  int held_order [SLICES][HELD_ORDER_SIZE];
+  int held_order_head [SLICES];
+  int held_order_entries [SLICES];
+  int held_cells [SLICES];
+  bit drive_release_valid [SLICES];
+  logic [REL_W-1:0] drive_release_data [SLICES];
+
+  // expected records, pool counters and status counters
+  int expected_occupancy [SLICES][N_QUEUES];
+  int expected_peak [SLICES][N_QUEUES];
+  int expected_drops [SLICES][N_QUEUES];
+  int expected_shift [SLICES][N_QUEUES];
+  int expected_used [SLICES][32];
+  int unsigned expected_admitted [SLICES];
+  int unsigned expected_dropped [SLICES];
+
+  // statistics
+  bit window_open = 1'b0;
+  longint window_accepted = 0;
+  longint window_releases = 0;
+  longint window_cycles = 0;
+  int max_latency = 0;
+  longint admits_seen = 0;
+  int ready_low_cycles [SLICES];
+
+  // coalescing-buffer predictor for the stall pattern
+  bit predict_enable [SLICES];
+  bit predicted_valid [SLICES];
+  bit predicted_ready [SLICES];
+  int buffer_queue [SLICES][16];
+  int buffer_entries [SLICES];
+  int buffer_peak [SLICES];
+  bit accepted_history [SLICES][8];
+  int accepted_queue_history [SLICES][8];
+  bit release_history [SLICES][8];
+  int release_queue_history [SLICES][8];
+
+  function automatic int bank_index(input int queue);
+    return (queue & 3) ^ ((queue >> 2) & 3) ^ ((queue >> 4) & 3) ^ ((queue >> 6) & 3) ^ ((queue >> 8) & 1);
+  endfunction
+
+  function automatic int min_int(input int a, input int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  function automatic int max_int(input int a, input int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic void clear_slice_state(input int s);
+    pending_head[s] = 0;
+    pending_count[s] = 0;
+    released_head[s] = 0;
+    released_entries[s] = 0;
+    held_order_head[s] = 0;
+    held_order_entries[s] = 0;
+    held_cells[s] = 0;
+    expected_admitted[s] = 0;
+    expected_dropped[s] = 0;
+    predict_enable[s] = 1'b0;
+    predicted_valid[s] = 1'b0;
+    buffer_entries[s] = 0;
+    for (int q = 0; q < N_QUEUES; q++) begin
+      held[s][q] = 0;
+      held_pool[s][q] = 0;
+      skip[s][q] = 0;
+      expected_occupancy[s][q] = 0;
+      expected_peak[s][q] = 0;
+      expected_drops[s][q] = 0;
+      expected_shift[s][q] = 0;
+    end
+    for (int p = 0; p < 32; p++)
+      expected_used[s][p] = 0;
+    for (int i = 0; i < 8; i++) begin
+      accepted_history[s][i] = 1'b0;
+      accepted_queue_history[s][i] = 0;
+      release_history[s][i] = 1'b0;
+      release_queue_history[s][i] = 0;
+    end
+  endfunction
+
+  function automatic void init_core_state();
+    for (int s = 0; s < SLICES; s++) begin
+      request_pattern[s] = REQUEST_IDLE;
+      request_load[s] = 0;
+      list_length[s] = 0;
+      list_position[s] = 0;
+      list_random[s] = 1'b0;
+      drive_valid[s] = 1'b0;
+      drive_data[s] = '0;
+      offered_queue[s] = 0;
+      offered_pool[s] = 0;
+      offered_tag[s] = 0;
+      offered_directed[s] = 1'b0;
+      tag_next[s] = 0;
+      was_accepted[s] = 1'b0;
+      directed_pending[s] = 1'b0;
+      directed_queue[s] = 0;
+      directed_pool[s] = 0;
+      directed_done[s] = 1'b0;
+      directed_admit[s] = 1'b0;
+      directed_release_pending[s] = 1'b0;
+      directed_release_queue[s] = 0;
+      directed_release_pool[s] = 0;
+      directed_release_count[s] = 1;
+      directed_release_held[s] = 1'b0;
+      after_reset_queue[s] = 0;
+      release_pattern[s] = RELEASE_IDLE;
+      release_depth[s] = 0;
+      release_list_length[s] = 0;
+      release_list_position[s] = 0;
+      drive_release_valid[s] = 1'b0;
+      drive_release_data[s] = '0;
+      ready_low_cycles[s] = 0;
+      buffer_peak[s] = 0;
+      predicted_ready[s] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        pending_cycle[s][i] = 0;
+        pending_tag[s][i] = 0;
+        pending_queue[s][i] = 0;
+        pending_pool[s][i] = 0;
+        pending_directed[s][i] = 1'b0;
+        pending_volatile[s][i] = 1'b0;
+        released_cycle[s][i] = 0;
+        released_queue[s][i] = 0;
+        released_pool[s][i] = 0;
+        released_count[s][i] = 0;
+        buffer_queue[s][i] = 0;
+      end
+      for (int i = 0; i < 64; i++)
+        release_list[s][i] = 0;
+      for (int q = 0; q < N_QUEUES; q++) begin
+        list_queue[s][q] = 0;
+        reserved[s][q] = 1'b0;
+      end
+      for (int i = 0; i < HELD_ORDER_SIZE; i++)
+        held_order[s][i] = 0;
+      clear_slice_state(s);
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Core domain reset tracking
+
+  function automatic void core_reset_begin();
+    for (int s = 0; s < SLICES; s++)
+      for (int i = 0; i < 16; i++)
+        pending_volatile[s][i] = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      predict_enable[s] = 1'b0;
+      predicted_valid[s] = 1'b0;
+    end
+    core_window = 1'b1;
+  endfunction
+
+  // The traffic manager forgets every cell admitted before a core reset and
+  // never releases it, and the sweep leaves every record and counter at zero.
+  function automatic void core_reset_end();
+    for (int s = 0; s < SLICES; s++) begin
+      clear_slice_state(s);
+      if (release_after_reset) begin
+        directed_release_pending[s] = 1'b1;
+        directed_release_queue[s] = after_reset_queue[s];
+        directed_release_pool[s] = after_reset_queue[s] % traffic_pools;
+        directed_release_count[s] = 1;
+        directed_release_held[s] = 1'b0;
+      end
+    end
+    release_after_reset = 1'b0;
+  endfunction
+
+  function automatic void core_reset_step();
+    if (!rst_core_n) begin
+      if (core_low_edges == 0)
+        core_reset_begin();
+      core_low_edges++;
+      core_high_edges = 0;
+    end else begin
+      if (core_low_edges > 0)
+        core_reset_end();
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+    if (judge && core_window && rst_core_n && seen_ready != '0) begin
+      if (core_high_edges < SWEEP_CYCLES)
+        fail($sformatf("adm_req_ready rose %0d cycles after rst_core_n, before the clear sweep could end",
+                       core_high_edges));
+      core_window = 1'b0;
+    end
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Core domain scoreboard and expected state
+
+  function automatic void pending_push(input int s, input longint cycle);
+    int slot;
+    if (pending_count[s] >= 16) begin
+      fail($sformatf("slice %0d: more than 16 admissions outstanding", s));
+      return;
+    end
+    slot = (pending_head[s] + pending_count[s]) % 16;
+    pending_cycle[s][slot] = cycle;
+    pending_tag[s][slot] = offered_tag[s];
+    pending_queue[s][slot] = offered_queue[s];
+    pending_pool[s][slot] = offered_pool[s];
+    pending_directed[s][slot] = offered_directed[s];
+    pending_volatile[s][slot] = core_window;
+    pending_count[s]++;
+  endfunction
+
+  function automatic void pending_pop(input int s);
+    pending_head[s] = (pending_head[s] + 1) % 16;
+    pending_count[s]--;
+  endfunction
+
+  function automatic void held_order_push(input int s, input int queue);
+    held_order[s][(held_order_head[s] + held_order_entries[s]) % HELD_ORDER_SIZE] = queue;
+    held_order_entries[s]++;
+  endfunction
+
+  function automatic void held_order_pop(input int s);
+    held_order_head[s] = (held_order_head[s] + 1) % HELD_ORDER_SIZE;
+    held_order_entries[s]--;
+  endfunction
+
+  function automatic void resolve(input int s, input int slot, input bit admit);
+    int queue;
+    int pool;
+    queue = pending_queue[s][slot];
+    pool = pending_pool[s][slot];
+    if (admit) begin
+      admits_seen++;
+      if (pool >= N_POOLS)
+        fail($sformatf("slice %0d: queue %0d admitted to pool %0d, which does not exist", s, queue, pool));
+      expected_occupancy[s][queue] = min_int(expected_occupancy[s][queue] + 1, OCC_MAX);
+      expected_peak[s][queue] = max_int(expected_peak[s][queue], expected_occupancy[s][queue]);
+      expected_used[s][pool]++;
+      expected_admitted[s]++;
+      if (held[s][queue] > 0 && held_pool[s][queue] != pool)
+        fail($sformatf("bench: slice %0d queue %0d holds cells of pools %0d and %0d", s, queue,
+                       held_pool[s][queue], pool));
+      if (held_order_entries[s] < HELD_ORDER_SIZE) begin
+        held[s][queue]++;
+        held_pool[s][queue] = pool;
+        held_order_push(s, queue);
+        held_cells[s]++;
+      end
+    end else begin
+      expected_drops[s][queue] = min_int(expected_drops[s][queue] + 1, DROP_MAX);
+      expected_dropped[s]++;
+    end
+    if (pending_directed[s][slot]) begin
+      directed_done[s] = 1'b1;
+      directed_admit[s] = admit;
+    end
+  endfunction
+
+  function automatic void check_response(input int s, input longint cycle);
+    int slot;
+    logic [TAG_W-1:0] tag;
+    tag = seen_rsp_tag[TAG_W*s +: TAG_W];
+    slot = pending_head[s];
+    if (seen_rsp_valid[s]) begin
+      if (pending_count[s] == 0) begin
+        fail($sformatf("slice %0d: response (tag %0h) without an accepted admission", s, tag));
+      end else begin
+        if (pending_cycle[s][slot] != cycle - LATENCY)
+          fail($sformatf("slice %0d: response %0d cycles after acceptance, expected %0d", s,
+                         cycle - pending_cycle[s][slot], LATENCY));
+        else if (tag != TAG_W'(pending_tag[s][slot]))
+          fail($sformatf("slice %0d: response tag %0h, expected %0h", s, tag, pending_tag[s][slot]));
+        if (window_open)
+          max_latency = max_int(max_latency, int'(cycle - pending_cycle[s][slot]));
+        if (!pending_volatile[s][slot])
+          resolve(s, slot, seen_rsp_admit[s]);
+        else if (pending_directed[s][slot])
+          directed_done[s] = 1'b1;
+        pending_pop(s);
+      end
+    end else if (pending_count[s] > 0 && pending_cycle[s][slot] <= cycle - LATENCY) begin
+      if (!pending_volatile[s][slot])
+        fail($sformatf("slice %0d: no response %0d cycles after the admission of tag %0h", s, LATENCY,
+                       pending_tag[s][slot]));
+      if (pending_directed[s][slot])
+        directed_done[s] = 1'b1;
+      pending_pop(s);
+    end
+  endfunction
+
+  function automatic void push_release(input int s, input longint cycle, input logic [REL_W-1:0] data);
+    int slot;
+    slot = (released_head[s] + released_entries[s]) % 16;
+    released_cycle[s][slot] = cycle;
+    released_queue[s][slot] = int'(data[QUEUE_W-1:0]);
+    released_pool[s][slot] = int'(data[QUEUE_W +: POOL_W]);
+    released_count[s][slot] = int'(data[REL_W-1 -: 2]) + 1;
+    released_entries[s]++;
+  endfunction
+
+  // A release sampled in cycle r comes before an admission accepted in cycle
+  // r or later, so it is applied once no admission accepted before r waits.
+  function automatic void apply_releases(input int s, input longint up_to);
+    int slot;
+    int queue;
+    int pool;
+    while (released_entries[s] > 0 && released_cycle[s][released_head[s]] <= up_to) begin
+      slot = released_head[s];
+      queue = released_queue[s][slot];
+      pool = released_pool[s][slot];
+      expected_occupancy[s][queue] = max_int(expected_occupancy[s][queue] - released_count[s][slot], 0);
+      if (pool < N_POOLS)
+        expected_used[s][pool] = max_int(expected_used[s][pool] - released_count[s][slot], 0);
+      released_head[s] = (released_head[s] + 1) % 16;
+      released_entries[s]--;
+    end
+  endfunction
+
+  // Coalescing buffer for traffic whose admissions and releases never share
+  // a queue. Entries arrive two cycles after their release is sampled, and
+  // each bank whose A1 slot is free drains its oldest entry.
+  function automatic void predict_step(input int s, input longint cycle);
+    bit leaving [16];
+    bit drained [4];
+    int kept;
+    int taken_queue;
+    int busy_bank;
+    int arriving;
+    if (predicted_valid[s] && seen_ready[s] != predicted_ready[s])
+      fail($sformatf("slice %0d: adm_req_ready %0b with %0d releases buffered, expected %0b", s,
+                     seen_ready[s], buffer_entries[s], predicted_ready[s]));
+    taken_queue = accepted_history[s][(cycle - 2) % 8] ? accepted_queue_history[s][(cycle - 2) % 8] : -1;
+    busy_bank = accepted_history[s][(cycle - 1) % 8] ? bank_index(accepted_queue_history[s][(cycle - 1) % 8]) : -1;
+    for (int b = 0; b < 4; b++)
+      drained[b] = (b == busy_bank);
+    for (int i = 0; i < buffer_entries[s]; i++) begin
+      leaving[i] = (buffer_queue[s][i] == taken_queue);
+      if (!leaving[i] && !drained[bank_index(buffer_queue[s][i])]) begin
+        leaving[i] = 1'b1;
+        drained[bank_index(buffer_queue[s][i])] = 1'b1;
+      end
+    end
+    kept = 0;
+    for (int i = 0; i < buffer_entries[s]; i++)
+      if (!leaving[i]) begin
+        buffer_queue[s][kept] = buffer_queue[s][i];
+        kept++;
+      end
+    arriving = release_history[s][(cycle - 1) % 8] ? release_queue_history[s][(cycle - 1) % 8] : -1;
+    if (arriving >= 0) begin
+      for (int i = 0; i < kept; i++)
+        if (buffer_queue[s][i] == arriving)
+          predict_enable[s] = 1'b0;
+      if (kept >= 8)
+        fail($sformatf("slice %0d: release of queue %0d arrives at a full coalescing buffer", s, arriving));
+      else begin
+        buffer_queue[s][kept] = arriving;
+        kept++;
+      end
+    end
+    buffer_entries[s] = kept;
+    buffer_peak[s] = max_int(buffer_peak[s], kept);
+    predicted_ready[s] = (kept < 6);
+    predicted_valid[s] = 1'b1;
+  endfunction
+
+  function automatic void slice_monitor(input int s, input longint cycle);
+    logic [REL_W-1:0] release_data;
+    bit accepted;
+    release_data = rel_data[REL_W*s +: REL_W];
+    release_history[s][cycle % 8] = rel_valid[s] && !core_window;
+    release_queue_history[s][cycle % 8] = int'(release_data[QUEUE_W-1:0]);
+    if (rel_valid[s] && !core_window)
+      push_release(s, cycle, release_data);
+    if (rel_valid[s] && window_open)
+      window_releases++;
+
+    accepted = adm_req_valid[s] && seen_ready[s];
+    was_accepted[s] = accepted;
+    accepted_history[s][cycle % 8] = accepted;
+    accepted_queue_history[s][cycle % 8] = offered_queue[s];
+    if (accepted) begin
+      pending_push(s, cycle);
+      if (window_open)
+        window_accepted++;
+    end
+    if (adm_req_valid[s] && !seen_ready[s])
+      ready_low_cycles[s]++;
+
+    apply_releases(s, cycle - LATENCY);
+    check_response(s, cycle);
+    if (predict_enable[s])
+      predict_step(s, cycle);
+
+    if (!rst_core_n && core_low_edges >= 4 && (seen_ready[s] || seen_rsp_valid[s]))
+      fail($sformatf("slice %0d: admission port active while rst_core_n is asserted", s));
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Core domain request generator and traffic manager
+
+  function automatic int pick_queue(input int s);
+    int queue;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      case (request_pattern[s])
+        REQUEST_UNIFORM: queue = int'($urandom % N_QUEUES);
+        REQUEST_CLASS: queue = 8 * int'($urandom % 64) + request_class;
+        default: begin
+          if (list_length[s] == 0)
+            return -1;
+          if (list_random[s])
+            queue = list_queue[s][$urandom % list_length[s]];
+          else begin
+            queue = list_queue[s][list_position[s]];
+            list_position[s] = (list_position[s] + 1) % list_length[s];
+          end
+        end
+      endcase
+      if (!reserved[s][queue])
+        return queue;
+    end
+    return -1;
+  endfunction
+
+  function automatic void new_request(input int s);
+    int queue;
+    int pool;
+    bit direct;
+    queue = -1;
+    pool = 0;
+    direct = 1'b0;
+    if (directed_pending[s]) begin
+      queue = directed_queue[s];
+      pool = directed_pool[s];
+      direct = 1'b1;
+      directed_pending[s] = 1'b0;
+    end else if (request_pattern[s] != REQUEST_IDLE && int'($urandom % 100) < request_load[s]) begin
+      queue = pick_queue(s);
+      if (queue >= 0 && int'($urandom % 100) < bogus_pool_percent)
+        pool = N_POOLS + int'($urandom % (32 - N_POOLS));
+      else if (queue >= 0)
+        pool = (held[s][queue] > 0) ? held_pool[s][queue] : queue % traffic_pools;
+    end
+    drive_valid[s] = (queue >= 0);
+    if (queue >= 0) begin
+      tag_next[s] = (tag_next[s] + 1) % (1 << 24);
+      offered_tag[s] = (s << 24) | tag_next[s];
+      offered_queue[s] = queue;
+      offered_pool[s] = pool;
+      offered_directed[s] = direct;
+      drive_data[s] = {TAG_W'(offered_tag[s]), POOL_W'(pool), QUEUE_W'(queue)};
+    end
+  endfunction
+
+  // oldest held cell outside the reserved queues
+  function automatic int take_oldest_cell(input int s);
+    int queue;
+    int rotations;
+    rotations = 0;
+    while (held_order_entries[s] > 0) begin
+      queue = held_order[s][held_order_head[s]];
+      if (skip[s][queue] > 0) begin
+        skip[s][queue]--;
+        held_order_pop(s);
+      end else if (reserved[s][queue]) begin
+        if (rotations >= held_order_entries[s])
+          return -1;
+        held_order_pop(s);
+        held_order_push(s, queue);
+        rotations++;
+      end else begin
+        held_order_pop(s);
+        return queue;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void issue_release(input int s, input int queue, input int pool, input int count,
+                                        input bit from_held);
+    if (from_held) begin
+      if (held[s][queue] < count)
+        fail($sformatf("bench: slice %0d releases %0d cells of queue %0d, which holds %0d", s, count, queue,
+                       held[s][queue]));
+      held[s][queue] -= count;
+      held_cells[s] -= count;
+    end
+    drive_release_valid[s] = 1'b1;
+    drive_release_data[s] = {2'(count - 1), POOL_W'(pool), QUEUE_W'(queue)};
+  endfunction
+
+  function automatic void release_step(input int s);
+    int queue;
+    int count;
+    drive_release_valid[s] = 1'b0;
+    if (directed_release_pending[s]) begin
+      if (directed_release_held[s])
+        skip[s][directed_release_queue[s]] += directed_release_count[s];
+      issue_release(s, directed_release_queue[s], directed_release_pool[s], directed_release_count[s],
+                    directed_release_held[s]);
+      directed_release_pending[s] = 1'b0;
+      return;
+    end
+    if (core_window)
+      return;
+    case (release_pattern[s])
+      RELEASE_OLDEST, RELEASE_ALL: begin
+        if (held_cells[s] > ((release_pattern[s] == RELEASE_ALL) ? 0 : release_depth[s])) begin
+          queue = take_oldest_cell(s);
+          if (queue >= 0) begin
+            count = 1;
+            if (release_pattern[s] == RELEASE_ALL)
+              count = min_int(4, held[s][queue]);
+            else if (int'($urandom % 100) < release_multi_percent)
+              count = 1 + int'($urandom % min_int(4, held[s][queue]));
+            skip[s][queue] += count - 1;
+            issue_release(s, queue, held_pool[s][queue], count, 1'b1);
+          end
+        end
+      end
+      RELEASE_LIST: begin
+        for (int i = 0; i < release_list_length[s]; i++) begin
+          queue = release_list[s][release_list_position[s]];
+          release_list_position[s] = (release_list_position[s] + 1) % release_list_length[s];
+          if (held[s][queue] > 0 && !reserved[s][queue]) begin
+            skip[s][queue]++;
+            issue_release(s, queue, held_pool[s][queue], 1, 1'b1);
+            break;
+          end
+        end
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void slice_drive(input int s);
+    if (!adm_req_valid[s] || was_accepted[s])
+      new_request(s);
+    else if (!offered_directed[s] && (request_pattern[s] == REQUEST_IDLE || reserved[s][offered_queue[s]]))
+      drive_valid[s] = 1'b0;
+    release_step(s);
+  endfunction
+
+  always @(posedge clk_core) begin
+    longint cycle;
+    cycle = core_cycle;
+    core_cycle = core_cycle + 1;
+    core_reset_step();
+    if (window_open)
+      window_cycles++;
+    for (int s = 0; s < SLICES; s++) begin
+      if (judge) begin
+        slice_monitor(s, cycle);
+        slice_drive(s);
+      end
+      next_adm_valid[s] = drive_valid[s];
+      next_adm_data[ADM_W*s +: ADM_W] = drive_data[s];
+      next_release_valid[s] = drive_release_valid[s];
+      next_release_data[REL_W*s +: REL_W] = drive_release_data[s];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Die-to-die peer, a die that is never reset
+
+  bit peer_ready_en = 1'b1;
+  int peer_mode = PEER_IDLE;
+  int peer_period = 8;
+  int peer_timer = 0;
+  int peer_consume = CONSUME_FAST;
+  logic [FLIT_W-1:0] peer_queue [256];
+  int peer_queue_head = 0;
+  int peer_queue_count = 0;
+  int peer_rx_count = 0;
+  int peer_owed = LINK_CREDITS;
+  int peer_credits = 0;
+  int peer_given = 0;
+  int peer_sent = 0;
+  int dut_credits = 0;
+  int dut_flits_since_up = 0;
+  int peer_given_since_up = 0;
+  int link_ups = 0;
+  bit link_previous = 1'b0;
+  bit link_before_previous = 1'b0;
+  int d2d_low_edges = 0;
+  int d2d_high_edges = 0;
+  int core_low_d2d_edges = 0;
+  int core_high_d2d_edges = 0;
+  int report_pool_next = -1;
+  int expected_die = 0;
+  longint die_changed_cycle = 0;
+  int estimate_value [8][32];
+  bit estimate_uncertain [8][32];
+  longint estimate_cycle [8][32];
+  bit force_pending = 1'b0;
+  logic [FLIT_W-1:0] force_flit = '0;
+  bit rx_ready_previous = 1'b0;
+  bit drop_pending = 1'b0;
+  bit hold_low = 1'b0;
+
+  function automatic logic [FLIT_W-1:0] report_flit(input int die, input int pool, input int value);
+    return {4'h1, 3'(die), 5'(pool), 34'd0, 18'(value)};
+  endfunction
+
+  function automatic void peer_push(input logic [FLIT_W-1:0] flit);
+    if (peer_queue_count < 256) begin
+      peer_queue[(peer_queue_head + peer_queue_count) % 256] = flit;
+      peer_queue_count++;
+    end
+  endfunction
+
+  function automatic void init_peer_state();
+    for (int d = 0; d < 8; d++)
+      for (int p = 0; p < 32; p++) begin
+        estimate_value[d][p] = -1;
+        estimate_uncertain[d][p] = 1'b0;
+        estimate_cycle[d][p] = 0;
+      end
+    for (int i = 0; i < 256; i++)
+      peer_queue[i] = '0;
+  endfunction
+
+  // Flits in a gateway FIFO are lost when either of its domains resets, and
+  // a core reset also clears the estimate banks.
+  function automatic void forget_estimates(input bit core_reset);
+    for (int d = 0; d < 8; d++)
+      for (int p = 0; p < 32; p++)
+        if (core_reset) begin
+          estimate_value[d][p] = -1;
+          estimate_uncertain[d][p] = 1'b0;
+        end else if (estimate_cycle[d][p] + 400 > d2d_cycle) begin
+          estimate_uncertain[d][p] = 1'b1;
+        end
+  endfunction
+
+  function automatic void check_dut_flit(input logic [FLIT_W-1:0] flit);
+    int pool;
+    pool = int'(flit[56:52]);
+    if (flit[63:60] != 4'h1 || flit[51:18] != '0)
+      fail($sformatf("d2d flit %h from the design is not a REPORT", flit));
+    if (pool >= N_POOLS)
+      fail($sformatf("d2d report for pool %0d", pool));
+    if (d2d_cycle > die_changed_cycle + 400 && int'(flit[59:57]) != expected_die)
+      fail($sformatf("d2d report names die %0d, die_id is %0d", flit[59:57], expected_die));
+    if (report_pool_next >= 0 && pool != report_pool_next)
+      fail($sformatf("d2d report for pool %0d, expected pool %0d next", pool, report_pool_next));
+    report_pool_next = (pool + 1) % N_POOLS;
+  endfunction
+
+  function automatic void d2d_reset_step();
+    if (!rst_d2d_n) begin
+      if (d2d_low_edges == 0) begin
+        report_pool_next = -1;
+        forget_estimates(1'b0);
+        drop_pending = 1'b1;
+        hold_low = 1'b1;
+      end
+      d2d_low_edges++;
+      d2d_high_edges = 0;
+    end else begin
+      d2d_low_edges = 0;
+      d2d_high_edges++;
+    end
+    if (!rst_core_n) begin
+      if (core_low_d2d_edges == 0) begin
+        report_pool_next = -1;
+        expected_die = 0;
+        die_changed_cycle = d2d_cycle;
+        forget_estimates(1'b1);
+        drop_pending = 1'b1;
+        hold_low = 1'b1;
+      end
+      core_low_d2d_edges++;
+      core_high_d2d_edges = 0;
+    end else begin
+      core_low_d2d_edges = 0;
+      core_high_d2d_edges++;
+    end
+  endfunction
+
+  function automatic void d2d_checks(input bit link);
+    bit active;
+    active = seen_tx_valid || seen_rx_credit || seen_rx_ready;
+    if (!rst_d2d_n && d2d_low_edges >= 3 && active)
+      fail("d2d port active while rst_d2d_n is asserted");
+    if (!rst_core_n && core_low_d2d_edges >= 10 && active)
+      fail("d2d port active while rst_core_n is asserted");
+
+    // A reset of either domain must drop d2d_rx_ready, which then stays low
+    // until 16 cycles after both reset pins are released.
+    if (!seen_rx_ready)
+      drop_pending = 1'b0;
+    if (drop_pending && d2d_high_edges >= 12 && core_high_d2d_edges >= 12) begin
+      fail("d2d_rx_ready did not fall for a reset");
+      drop_pending = 1'b0;
+    end
+    if (hold_low && seen_rx_ready && !rx_ready_previous && (d2d_high_edges <= 16 || core_high_d2d_edges <= 16))
+      fail($sformatf("d2d_rx_ready rose %0d cycles after the reset pins were released",
+                     min_int(d2d_high_edges, core_high_d2d_edges)));
+    if (d2d_high_edges > 16 && core_high_d2d_edges > 16)
+      hold_low = 1'b0;
+    rx_ready_previous = seen_rx_ready;
+    if (seen_tx_valid && !link && !link_previous && !link_before_previous)
+      fail("d2d_tx_valid while the link has been down for three cycles");
+    if (seen_rx_credit && !link && !link_previous)
+      fail("d2d_rx_credit while the link has been down for two cycles");
+  endfunction
+
+  function automatic void d2d_accounting(input bit link);
+    int die;
+    int pool;
+    if (!link) begin
+      if (seen_tx_valid)
+        report_pool_next = -1;
+      dut_credits = 0;
+      peer_credits = 0;
+      peer_given = 0;
+      peer_sent = 0;
+      peer_rx_count = 0;
+      peer_owed = LINK_CREDITS;
+      return;
+    end
+    if (!link_previous) begin
+      link_ups++;
+      dut_flits_since_up = 0;
+      peer_given_since_up = 0;
+    end
+
+    // flits from the design against the credits we gave
+    if (seen_tx_valid) begin
+      if (dut_credits <= 0)
+        fail("d2d flit from the design without a credit");
+      else
+        dut_credits--;
+      if (peer_rx_count >= LINK_CREDITS)
+        fail("d2d flit from the design overruns the peer receive FIFO");
+      else
+        peer_rx_count++;
+      check_dut_flit(seen_tx_flit);
+      dut_flits_since_up++;
+    end
+    if (d2d_tx_credit)
+      dut_credits++;
+
+    // our flits against the credits the design gave
+    if (d2d_rx_valid) begin
+      peer_sent++;
+      die = int'(d2d_rx_flit[59:57]);
+      pool = int'(d2d_rx_flit[56:52]);
+      if (d2d_rx_flit[63:60] == 4'h1 && die != expected_die) begin
+        estimate_value[die][pool] = int'(d2d_rx_flit[17:0]);
+        estimate_uncertain[die][pool] = 1'b0;
+        estimate_cycle[die][pool] = d2d_cycle;
+      end
+    end
+    if (seen_rx_credit) begin
+      peer_credits++;
+      peer_given++;
+      peer_given_since_up++;
+      if (peer_given > LINK_CREDITS + peer_sent)
+        fail($sformatf("design returned %0d credits for %0d flits", peer_given, peer_sent));
+    end
+
+    // peer receiver frees entries
+    if (peer_rx_count > 0
+        && (peer_consume == CONSUME_FAST || (peer_consume == CONSUME_SLOW && d2d_cycle % 8 == 0))) begin
+      peer_rx_count--;
+      peer_owed++;
+    end
+  endfunction
+
+  always @(posedge clk_d2d) begin
+    bit link;
+    int die;
+    d2d_cycle = d2d_cycle + 1;
+    d2d_reset_step();
+    link = d2d_tx_ready && seen_rx_ready;
+    if (judge) begin
+      d2d_checks(link);
+      d2d_accounting(link);
+    end
+
+    // periodic peer reports for pools in use
+    if (peer_mode == PEER_PERIODIC) begin
+      peer_timer++;
+      if (peer_timer >= peer_period) begin
+        peer_timer = 0;
+        die = int'($urandom % 8);
+        if (die == expected_die)
+          die = (die + 1) % 8;
+        peer_push(report_flit(die, int'($urandom % N_POOLS), int'($urandom % 4096)));
+      end
+    end
+
+    next_rx_valid = 1'b0;
+    next_tx_credit = 1'b0;
+    if (force_pending && rst_d2d_n && d2d_high_edges == 1) begin
+      next_rx_valid = 1'b1;
+      next_rx_flit = force_flit;
+      force_pending = 1'b0;
+    end else if (judge && link && peer_credits > 0 && peer_queue_count > 0) begin
+      next_rx_valid = 1'b1;
+      next_rx_flit = peer_queue[peer_queue_head];
+      peer_queue_head = (peer_queue_head + 1) % 256;
+      peer_queue_count--;
+      peer_credits--;
+    end
+    if (judge && link && peer_owed > 0) begin
+      next_tx_credit = 1'b1;
+      peer_owed--;
+    end
+    next_tx_ready = peer_ready_en;
+    link_before_previous = link_previous;
+    link_previous = link;
+  end
+
+  // -------------------------------------------------------------------------
+  // Register port handshake checks and master
+
+  int reg_low_edges = 0;
+  int reg_high_edges = 0;
+  logic ack_previous = 1'b0;
+  logic [CFG_DATA_W-1:0] rdata_previous = '0;
+  int req_high_edges = 0;
+  int req_low_edges = 0;
+
+  always @(posedge clk_reg) begin
+    reg_cycle = reg_cycle + 1;
+    if (!rst_reg_n) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+    end else begin
+      reg_low_edges = 0;
+      reg_high_edges++;
+    end
+    if (judge) begin
+      if (!rst_reg_n && reg_low_edges >= 2 && seen_reg_ack)
+        fail("reg_ack high while rst_reg_n is asserted");
+      // Each direction passes a two-flop synchronizer and a register, so
+      // reg_ack can follow a change of reg_req no sooner than three cycles.
+      if (rst_reg_n && reg_high_edges > 1) begin
+        if (seen_reg_ack && !ack_previous && req_high_edges < 3)
+          fail($sformatf("reg_ack rose %0d cycles after reg_req", req_high_edges));
+        if (!seen_reg_ack && ack_previous && req_low_edges < 3)
+          fail($sformatf("reg_ack fell %0d cycles after reg_req", req_low_edges));
+        if (seen_reg_ack && ack_previous && seen_reg_rdata !== rdata_previous)
+          fail("reg_rdata changed while reg_ack was high");
+      end
+    end
+    ack_previous = seen_reg_ack;
+    rdata_previous = seen_reg_rdata;
+    req_high_edges = (reg_req && rst_reg_n) ? req_high_edges + 1 : 0;
+    req_low_edges = (!reg_req && rst_reg_n) ? req_low_edges + 1 : 0;
+  end
+
+  // The register master works on falling edges. A reset of the register
+  // domain aborts the access in progress, which is then repeated from the
+  // first cycle after the reset ends.
+  task automatic reg_access(input bit write, input int address, input logic [31:0] wdata,
+                            output logic [31:0] rdata);
+    int waited;
+    bit done;
+    done = 1'b0;
+    rdata = '0;
+    while (!done) begin
+      @(negedge clk_reg);
+      if (!rst_reg_n)
+        continue;
+      reg_write = write;
+      reg_addr = CFG_ADDR_W'(address);
+      reg_wdata = wdata;
+      reg_req = 1'b1;
+      waited = 0;
+      forever begin
+        @(negedge clk_reg);
+        if (!rst_reg_n || dut_reg_ack || waited > REG_TIMEOUT)
+          break;
+        waited++;
+      end
+      rdata = dut_reg_rdata;
+      reg_req = 1'b0;
+      if (!rst_reg_n) begin
+        wait (rst_reg_n);
+        continue;
+      end
+      done = 1'b1;
+      if (!dut_reg_ack) begin
+        fail($sformatf("register access to 0x%04h not acknowledged", address));
+        continue;
+      end
+      waited = 0;
+      forever begin
+        @(negedge clk_reg);
+        if (!rst_reg_n || !dut_reg_ack)
+          break;
+        waited++;
+        if (waited > REG_TIMEOUT) begin
+          fail($sformatf("reg_ack for 0x%04h stays high after the request ended", address));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic reg_read(input int address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_write_word(input int address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic expect_reg(input int address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register 0x%04h reads 0x%08h, expected 0x%08h", what, address, data, expected));
+  endtask
+
+  // -------------------------------------------------------------------------
+  // Test sequence helpers
+
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic d2d_wait(input int cycles);
+    repeat (cycles) @(negedge clk_d2d);
+  endtask
+
+  task automatic reg_wait(input int cycles);
+    repeat (cycles) @(negedge clk_reg);
+  endtask
+
+  function automatic int record_address(input int s, input int queue, input int word);
+    return (s << 12) | (queue << 1) | word;
+  endfunction
+
+  function automatic int pool_address(input int s, input int pool, input int word);
+    return (s << 12) | 'h800 | (2 * pool + word);
+  endfunction
+
+  function automatic longint threshold(input int free, input int shift);
+    if (shift >= 0)
+      return longint'(free) << shift;
+    return longint'(free) >>> (-shift);
+  endfunction
+
+  function automatic real fraction();
+    return 0.2 + 0.6 * real'($urandom % 1000) / 1000.0;
+  endfunction
+
+  task automatic wait_sweep();
+    int waited;
+    waited = 0;
+    while (core_window && waited < SWEEP_CYCLES + 300) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (core_window)
+      fail("adm_req_ready did not rise after the clear sweep");
+  endtask
+
+  task automatic power_up();
+    #80.0;
+    judge = 1'b1;
+    @(posedge clk_reg);
+    #(reg_period * fraction());
+    rst_reg_n = 1'b1;
+    @(posedge clk_d2d);
+    #(d2d_period * fraction());
+    rst_d2d_n = 1'b1;
+    @(posedge clk_core);
+    #(core_period * fraction());
+    rst_core_n = 1'b1;
+    wait_sweep();
+  endtask
+
+  task automatic pulse_core_reset(input int cycles);
+    @(posedge clk_core);
+    #(core_period * fraction());
+    rst_core_n = 1'b0;
+    repeat (cycles) @(posedge clk_core);
+    #(core_period * fraction());
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic pulse_d2d_reset(input int cycles);
+    @(posedge clk_d2d);
+    #(d2d_period * fraction());
+    rst_d2d_n = 1'b0;
+    repeat (cycles) @(posedge clk_d2d);
+    #(d2d_period * fraction());
+    rst_d2d_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(input int cycles);
+    @(posedge clk_reg);
+    #(reg_period * fraction());
+    rst_reg_n = 1'b0;
+    repeat (cycles) @(posedge clk_reg);
+    #(reg_period * fraction());
+    rst_reg_n = 1'b1;
+  endtask
+
+  task automatic set_die(input int die);
+    die_changed_cycle = d2d_cycle;
+    reg_write_word(TOP_BASE, die);
+    @(negedge clk_d2d);
+    expected_die = die;
+    die_changed_cycle = d2d_cycle;
+  endtask
+
+  task automatic set_traffic(input int requests, input int load, input int releases, input int depth);
+    @(negedge clk_core);
+    for (int s = 0; s < SLICES; s++) begin
+      request_pattern[s] = requests;
+      request_load[s] = load;
+      release_pattern[s] = releases;
+      release_depth[s] = depth;
+    end
+  endtask
+
+  task automatic quiesce();
+    int waited;
+    bit busy;
+    @(negedge clk_core);
+    for (int s = 0; s < SLICES; s++) begin
+      request_pattern[s] = REQUEST_IDLE;
+      release_pattern[s] = RELEASE_IDLE;
+    end
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      busy = (adm_req_valid != '0);
+      for (int s = 0; s < SLICES; s++)
+        busy = busy || pending_count[s] > 0 || released_entries[s] > 0 || directed_pending[s]
+               || directed_release_pending[s];
+    end while (busy && waited < 3000);
+    if (busy)
+      fail("traffic did not drain");
+    core_wait(24);
+  endtask
+
+  task automatic reserve(input int s, input int queue);
+    @(negedge clk_core);
+    reserved[s][queue] = 1'b1;
+  endtask
+
+  task automatic admit_direct(input int s, input int queue, input int pool, output bit admitted);
+    int waited;
+    @(negedge clk_core);
+    directed_queue[s] = queue;
+    directed_pool[s] = pool;
+    directed_done[s] = 1'b0;
+    directed_pending[s] = 1'b1;
+    waited = 0;
+    while (!directed_done[s] && waited < 3000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (!directed_done[s])
+      fail($sformatf("slice %0d: admission to queue %0d never answered", s, queue));
+    admitted = directed_admit[s];
+  endtask
+
+  task automatic release_direct(input int s, input int queue, input int pool, input int count, input bit from_held);
+    @(negedge clk_core);
+    directed_release_queue[s] = queue;
+    directed_release_pool[s] = pool;
+    directed_release_count[s] = count;
+    directed_release_held[s] = from_held;
+    directed_release_pending[s] = 1'b1;
+    while (directed_release_pending[s])
+      @(negedge clk_core);
+  endtask
+
+  // Record writes are made only to quiet queues, so their effect is known.
+  task automatic write_record(input int s, input int queue, input int occupancy, input int peak, input int shift,
+                              input int drop);
+    reg_write_word(record_address(s, queue, 0), {16'(peak), 16'(occupancy)});
+    reg_write_word(record_address(s, queue, 1), {4'(shift), 28'(drop)});
+    @(negedge clk_core);
+    expected_occupancy[s][queue] = occupancy;
+    expected_peak[s][queue] = peak;
+    expected_shift[s][queue] = shift;
+    expected_drops[s][queue] = drop;
+  endtask
+
+  task automatic check_record(input int s, input int queue, input bit both_words);
+    logic [31:0] data;
+    reg_read(record_address(s, queue, 0), data);
+    if (data[15:0] != 16'(expected_occupancy[s][queue]) || data[31:16] != 16'(expected_peak[s][queue]))
+      fail($sformatf("slice %0d queue %0d: occupancy %0d peak %0d, expected %0d and %0d", s, queue,
+                     data[15:0], data[31:16], expected_occupancy[s][queue], expected_peak[s][queue]));
+    if (both_words) begin
+      reg_read(record_address(s, queue, 1), data);
+      if (data[31:28] != 4'(expected_shift[s][queue]) || data[27:0] != 28'(expected_drops[s][queue]))
+        fail($sformatf("slice %0d queue %0d: shift %0d drops %0d, expected %0d and %0d", s, queue,
+                       $signed(data[31:28]), data[27:0], expected_shift[s][queue], expected_drops[s][queue]));
+    end
+  endtask
+
+  task automatic check_used(input int s, input int pool, output int blocks, output logic [31:0] used_word);
+    logic [31:0] data;
+    reg_read(pool_address(s, pool, 0), data);
+    blocks = int'(data);
+    reg_read(pool_address(s, pool, 1), used_word);
+    if (int'(used_word[15:0]) != expected_used[s][pool])
+      fail($sformatf("slice %0d pool %0d: %0d cells in use, expected %0d", s, pool, used_word[15:0],
+                     expected_used[s][pool]));
+  endtask
+
+  task automatic check_used_count(input int s, input int pool);
+    logic [31:0] data;
+    reg_read(pool_address(s, pool, 1), data);
+    if (int'(data[15:0]) != expected_used[s][pool])
+      fail($sformatf("slice %0d pool %0d: %0d cells in use, expected %0d", s, pool, data[15:0],
+                     expected_used[s][pool]));
+  endtask
+
+  task automatic check_counters(input int s);
+    expect_reg((s << 12) | SLICE_BUFFERED, 0, $sformatf("slice %0d buffered releases", s));
+    expect_reg((s << 12) | SLICE_ADMITTED, expected_admitted[s], $sformatf("slice %0d admitted cells", s));
+    expect_reg((s << 12) | SLICE_DROPPED, expected_dropped[s], $sformatf("slice %0d dropped cells", s));
+  endtask
+
+  // busiest queues of a slice
+  task automatic check_busiest(input int s, input int count);
+    bit picked [N_QUEUES];
+    int best;
+    for (int q = 0; q < N_QUEUES; q++)
+      picked[q] = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      best = -1;
+      for (int q = 0; q < N_QUEUES; q++)
+        if (!picked[q] && (best < 0 || held[s][q] > held[s][best]))
+          best = q;
+      picked[best] = 1'b1;
+      check_record(s, best, 1'b1);
+    end
+  endtask
+
+  function automatic int total_used();
+    int total;
+    total = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < N_POOLS; p++)
+        total += expected_used[s][p];
+    return total;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // Runs
+
+  task automatic check_estimate(input int die, input int pool);
+    logic [31:0] expected;
+    if (estimate_uncertain[die][pool])
+      fail($sformatf("bench: estimate of die %0d pool %0d is not known after a link reset", die, pool));
+    expected = (estimate_value[die][pool] >= 0) ? ((32'd1 << 27) | 32'(estimate_value[die][pool])) : 32'd0;
+    expect_reg(LEASE_BASE + 'h400 + die * 32 + pool, expected, $sformatf("estimate of die %0d pool %0d", die, pool));
+  endtask
+
+  task automatic check_link_recovered(input string what, input int ups_before);
+    if (link_ups <= ups_before)
+      fail($sformatf("link did not come up again after %s", what));
+    if (peer_given_since_up < LINK_CREDITS)
+      fail($sformatf("design returned %0d of %0d credits after %s", peer_given_since_up, LINK_CREDITS, what));
+    if (dut_flits_since_up == 0)
+      fail($sformatf("no report from the design after %s", what));
+  endtask
+
+  task automatic set_lists_by_pool(input int s, input int first_pool, input int pools);
+    @(negedge clk_core);
+    list_length[s] = 0;
+    list_position[s] = 0;
+    list_random[s] = 1'b1;
+    for (int q = 0; q < N_QUEUES; q++)
+      if (q % traffic_pools >= first_pool && q % traffic_pools < first_pool + pools && !reserved[s][q]) begin
+        list_queue[s][list_length[s]] = q;
+        list_length[s]++;
+      end
+  endtask
+
+  task automatic lease_snapshot(input int s, input int first_pool, input int pools);
+    logic [31:0] free_count;
+    logic [31:0] used_word;
+    int blocks;
+    int allowed;
+    quiesce();
+    reg_read(LEASE_FREE_COUNT, free_count);
+    if (total_used() > BLOCK_CELLS * (N_BLOCKS - int'(free_count)))
+      fail($sformatf("%0d cells in use against %0d leased blocks", total_used(), N_BLOCKS - int'(free_count)));
+    for (int p = first_pool; p < first_pool + pools; p++) begin
+      check_used(s, p, blocks, used_word);
+      allowed = BLOCK_CELLS * (blocks + (used_word[30] ? 1 : 0));
+      if (int'(used_word[15:0]) > allowed)
+        fail($sformatf("slice %0d pool %0d: %0d cells in use over %0d blocks (reclaim %0b)", s, p,
+                       used_word[15:0], blocks, used_word[30]));
+    end
+  endtask
+
+  task automatic run_workload();
+    power_up();
+    set_die(3);
+    peer_mode = PEER_PERIODIC;
+    peer_period = 8;
+    set_traffic(REQUEST_UNIFORM, 50, RELEASE_OLDEST, 24);
+    core_wait(REPORT_ROUND + 64);
+
+    // measured window, uniform queues then one class
+    release_multi_percent = 0;
+    set_traffic(REQUEST_UNIFORM, 100, RELEASE_OLDEST, 24);
+    core_wait(64);
+    window_accepted = 0;
+    window_releases = 0;
+    window_cycles = 0;
+    max_latency = 0;
+    window_open = 1'b1;
+    $display("FIGURE window_start_ns %0.0f", $realtime);
+    core_wait(WINDOW_CYCLES);
+    request_class = 5;
+    for (int s = 0; s < SLICES; s++)
+      request_pattern[s] = REQUEST_CLASS;
+    core_wait(WINDOW_CYCLES);
+    window_open = 1'b0;
+    $display("FIGURE window_end_ns %0.0f", $realtime);
+    $display("FIGURE admit_rate_pct %0.2f", 100.0 * real'(window_accepted) / real'(SLICES * window_cycles));
+    $display("FIGURE release_rate_pct %0.2f", 100.0 * real'(window_releases) / real'(SLICES * window_cycles));
+    $display("FIGURE admit_latency_cycles %0d", max_latency);
+    if (admits_seen == 0)
+      fail("no cell was admitted");
+
+    // A lost release leaves its pool counter high.
+    quiesce();
+    for (int s = 0; s < SLICES; s++) begin
+      check_counters(s);
+      for (int p = 0; p < N_POOLS; p++)
+        check_used_count(s, p);
+    end
+    check_busiest(0, 3);
+    check_busiest(3, 3);
+  endtask
+
+  // Admissions and releases to distinct queues of bank 0 fill the buffer.
+  // Ready falls at six entries, and no release may be lost.
+  int stall_admit_queues [16];
+  int stall_release_queues [16];
+  int stall_quiet_queues [2];
+
+  function automatic int stall_cells(input int s);
+    int cells;
+    cells = 0;
+    for (int i = 0; i < 16; i++)
+      cells += held[s][stall_release_queues[i]];
+    return cells;
+  endfunction
+
+  task automatic stall_fill();
+    int waited;
+    bit full;
+    @(negedge clk_core);
+    for (int s = 0; s < SLICES; s++) begin
+      list_length[s] = 16;
+      list_position[s] = 0;
+      list_random[s] = 1'b0;
+      for (int i = 0; i < 16; i++)
+        list_queue[s][i] = stall_release_queues[i];
+      request_pattern[s] = REQUEST_LIST;
+      request_load[s] = 100;
+      release_pattern[s] = RELEASE_IDLE;
+    end
+    waited = 0;
+    do begin
+      core_wait(16);
+      waited += 16;
+      full = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        full = full && stall_cells(s) >= 96;
+    end while (!full && waited < 600);
+    for (int s = 0; s < SLICES; s++)
+      request_pattern[s] = REQUEST_IDLE;
+    core_wait(16);
+  endtask
+
+  task automatic stall_start();
+    @(negedge clk_core);
+    for (int s = 0; s < SLICES; s++) begin
+      list_length[s] = 16;
+      list_position[s] = 0;
+      for (int i = 0; i < 16; i++)
+        list_queue[s][i] = stall_admit_queues[i];
+      request_pattern[s] = REQUEST_LIST;
+      release_list_length[s] = 16;
+      release_list_position[s] = 0;
+      for (int i = 0; i < 16; i++)
+        release_list[s][i] = stall_release_queues[i];
+      release_pattern[s] = RELEASE_LIST;
+    end
+  endtask
+
+  task automatic stall_drain();
+    int waited;
+    bit left;
+    waited = 0;
+    do begin
+      core_wait(8);
+      waited += 8;
+      left = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        left = left || stall_cells(s) > 0;
+    end while (left && waited < 2000);
+    core_wait(32);
+  endtask
+
+  task automatic run_stall();
+    int count;
+    power_up();
+    core_wait(REPORT_ROUND + 64);
+    count = 0;
+    for (int q = 0; q < N_QUEUES && count < 34; q++)
+      if (bank_index(q) == 0) begin
+        if (count < 16)
+          stall_admit_queues[count] = q;
+        else if (count < 32)
+          stall_release_queues[count - 16] = q;
+        else
+          stall_quiet_queues[count - 32] = q;
+        count++;
+      end
+    for (int s = 0; s < SLICES; s++) begin
+      reserve(s, stall_quiet_queues[0]);
+      reserve(s, stall_quiet_queues[1]);
+    end
+
+    // ready against the predicted buffer fill
+    stall_fill();
+    for (int s = 0; s < SLICES; s++) begin
+      buffer_entries[s] = 0;
+      buffer_peak[s] = 0;
+      predicted_valid[s] = 1'b0;
+      ready_low_cycles[s] = 0;
+      predict_enable[s] = 1'b1;
+    end
+    stall_start();
+    stall_drain();
+    for (int s = 0; s < SLICES; s++) begin
+      if (!predict_enable[s])
+        fail($sformatf("slice %0d: stall pattern merged releases, buffer not predicted", s));
+      predict_enable[s] = 1'b0;
+      if (buffer_peak[s] < 7 || ready_low_cycles[s] == 0)
+        fail($sformatf("slice %0d: stall pattern filled only %0d buffer entries", s, buffer_peak[s]));
+    end
+
+    // a register access to bank 0 while the buffer is full
+    stall_fill();
+    stall_start();
+    core_wait(40);
+    write_record(0, stall_quiet_queues[0], 3, 5, 1, 2);
+    check_record(0, stall_quiet_queues[0], 1'b1);
+    check_record(0, stall_quiet_queues[1], 1'b1);
+    stall_drain();
+
+    quiesce();
+    for (int s = 0; s < SLICES; s++)
+      expect_reg((s << 12) | SLICE_BUFFERED, 0, $sformatf("slice %0d buffered releases", s));
+    for (int i = 0; i < 16; i++) begin
+      check_record(0, stall_admit_queues[i], 1'b0);
+      check_record(0, stall_release_queues[i], 1'b0);
+      check_record(2, stall_release_queues[i], 1'b0);
+    end
+    check_counters(0);
+  endtask
+
+  // Grant, revoke, return and reclaim churn on two hot pools per slice, with
+  // the revoke time-out short enough that RETURN and RECLAIM cross.
+  task automatic run_lease();
+    int timeouts [3];
+    int blocks;
+    int held_total;
+    int block_sum;
+    logic [31:0] data;
+    logic [31:0] used_word;
+    timeouts[0] = 2;
+    timeouts[1] = 8;
+    timeouts[2] = 20;
+    power_up();
+    reg_write_word(LEASE_HIGH, BLOCK_CELLS);
+    reg_write_word(LEASE_FREE_LOW, 1023);
+    for (int s = 0; s < SLICES; s++)
+      set_lists_by_pool(s, 2 * s, 2);
+    for (int phase = 0; phase < 3; phase++) begin
+      reg_write_word(LEASE_TIMEOUT, timeouts[phase]);
+      set_traffic(REQUEST_LIST, 100, RELEASE_OLDEST, 20);
+      for (int step = 0; step < 30; step++) begin
+        release_depth[step % SLICES] = 20 + 25 * (step % 10);
+        core_wait(60);
+      end
+      lease_snapshot(phase, 2 * phase, 2);
+    end
+
+    // Pool 2 of slice 1 grows and fills, then every pool with two blocks is
+    // revoked. Its RETURN cannot start, the time-out turns the revoke into a
+    // RECLAIM, and the pool stays over its lowered limit until cells leave.
+    reg_write_word(LEASE_LOW, 'h7FFFF);
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    set_traffic(REQUEST_IDLE, 0, RELEASE_ALL, 0);
+    set_lists_by_pool(1, 2, 1);
+    @(negedge clk_core);
+    request_pattern[1] = REQUEST_LIST;
+    request_load[1] = 100;
+    release_pattern[1] = RELEASE_IDLE;
+    core_wait(3 * REPORT_ROUND);
+    reg_write_word(LEASE_TIMEOUT, 16);
+    reg_write_word(LEASE_LOW, 0);
+    reg_write_word(LEASE_HIGH, 0);
+    core_wait(REPORT_ROUND + 200);
+    lease_snapshot(1, 2, 1);
+    reg_read(pool_address(1, 2, 0), data);
+    if (expected_used[1][2] <= BLOCK_CELLS * int'(data))
+      fail($sformatf("slice 1 pool 2: %0d cells against %0d blocks, the reclaim case was not reached",
+                     expected_used[1][2], data));
+
+    // no more grants or revokes, then everything goes back
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    set_traffic(REQUEST_IDLE, 0, RELEASE_ALL, 0);
+    core_wait(800);
+    quiesce();
+    reg_read(LEASE_FREE_COUNT, data);
+    held_total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(LEASE_HELD + s, used_word);
+      held_total += int'(used_word);
+      expect_reg((s << 12) | SLICE_ERRORS, 0, $sformatf("slice %0d message errors", s));
+      if (s == 2) begin
+        block_sum = 0;
+        for (int p = 0; p < N_POOLS; p++) begin
+          check_used(s, p, blocks, data);
+          block_sum += blocks;
+        end
+        if (block_sum != int'(used_word))
+          fail($sformatf("slice 2 pools hold %0d blocks, the lease table %0d", block_sum, used_word));
+      end
+    end
+    reg_read(LEASE_FREE_COUNT, data);
+    if (held_total + int'(data) != N_BLOCKS)
+      fail($sformatf("%0d blocks held and %0d free", held_total, data));
+    expect_reg(LEASE_ERRORS, 0, "lease message errors");
+  endtask
+
+  task automatic run_d2d();
+    int link_ups_before;
+    int blocks;
+    int blocks_six;
+    int blocks_seven;
+    int waited;
+    logic [31:0] used_word;
+    peer_ready_en = 1'b0;
+    power_up();
+
+    // first grants come without any report from a peer
+    set_traffic(REQUEST_UNIFORM, 40, RELEASE_OLDEST, 16);
+    core_wait(REPORT_ROUND + 100);
+    if (admits_seen == 0)
+      fail("no cell admitted after power-up without peer reports");
+    expect_reg(TOP_BASE + 1, 0, "link_up while the peer is not ready");
+    set_die(2);
+    link_ups_before = link_ups;
+    peer_ready_en = 1'b1;
+    d2d_wait(300);
+    check_link_recovered("the peer became ready", link_ups_before);
+    expect_reg(TOP_BASE + 1, 1, "link_up");
+
+    // peer reports, and flits that must not be stored
+    peer_push(report_flit(1, 0, 1234));
+    peer_push(report_flit(3, 5, 77));
+    peer_push(report_flit(7, 15, 200000));
+    peer_push(report_flit(4, 20, 31337));
+    peer_push(report_flit(2, 4, 999));
+    peer_push({4'h2, 3'd6, 5'd1, 34'd0, 18'd555});
+    d2d_wait(300);
+    check_estimate(1, 0);
+    check_estimate(3, 5);
+    check_estimate(7, 15);
+    check_estimate(4, 20);
+    check_estimate(2, 4);
+    check_estimate(6, 1);
+
+    // a burst at the full credit rate, then a peer that stops reading
+    for (int i = 0; i < 160; i++)
+      peer_push(report_flit(5, 21 + i % 11, int'($urandom % 262144)));
+    waited = 0;
+    while (peer_queue_count > 0 && waited < 3000) begin
+      d2d_wait(10);
+      waited += 10;
+    end
+    if (peer_queue_count > 0)
+      fail("design stopped returning credits during a burst");
+    peer_consume = CONSUME_STALL;
+    d2d_wait(700);
+    peer_consume = CONSUME_SLOW;
+    d2d_wait(200);
+    peer_consume = CONSUME_FAST;
+    check_estimate(5, 21);
+
+    // Above the reserve only the pool that peers report as free may grow.
+    // Both pools are filled to their limit, so each report asks for a block.
+    peer_mode = PEER_IDLE;
+    peer_push(report_flit(1, 6, 120000));
+    peer_push(report_flit(3, 6, 120000));
+    reg_write_word(LEASE_RESERVE, 100000);
+    quiesce();
+    check_used(0, 6, blocks_six, used_word);
+    check_used(0, 7, blocks_seven, used_word);
+    set_lists_by_pool(0, 6, 2);
+    @(negedge clk_core);
+    request_pattern[0] = REQUEST_LIST;
+    request_load[0] = 100;
+    release_pattern[0] = RELEASE_OLDEST;
+    release_depth[0] = 2 * BLOCK_CELLS * (blocks_six + blocks_seven) + 100;
+    core_wait(2 * REPORT_ROUND + 200);
+    quiesce();
+    check_used(0, 6, blocks, used_word);
+    if (blocks <= blocks_six)
+      fail($sformatf("pool 6 stays at %0d blocks although peers report room", blocks));
+    check_used(0, 7, blocks, used_word);
+    if (blocks != blocks_seven)
+      fail($sformatf("pool 7 went from %0d to %0d blocks with the estimate below the reserve", blocks_seven,
+                     blocks));
+
+    // the peer drops its ready for a while
+    link_ups_before = link_ups;
+    @(negedge clk_d2d);
+    peer_ready_en = 1'b0;
+    d2d_wait(12);
+    peer_ready_en = 1'b1;
+    d2d_wait(300);
+    check_link_recovered("the peer dropped its ready", link_ups_before);
+    check_counters(0);
+  endtask
+
+  task automatic run_regs();
+    int quiet [SLICES];
+    int blocks;
+    logic [31:0] used_word;
+    power_up();
+    set_traffic(REQUEST_UNIFORM, 30, RELEASE_OLDEST, 16);
+    core_wait(REPORT_ROUND + 64);
+
+    // reset values and read-only registers
+    expect_reg(LEASE_LOW, 64, "LOW");
+    expect_reg(LEASE_HIGH, 256, "HIGH");
+    expect_reg(LEASE_FREE_LOW, 32, "FREE_LOW");
+    expect_reg(LEASE_RESERVE, 64, "RESERVE");
+    expect_reg(LEASE_TIMEOUT, 2048, "TIMEOUT");
+    for (int s = 0; s < SLICES; s++)
+      expect_reg((s << 12) | SLICE_STATUS, {16'(N_POOLS), 14'd0, 2'(s)}, $sformatf("slice %0d status", s));
+    expect_reg(TOP_BASE, 0, "die_id");
+    expect_reg((2 << 12) | 'hC07, 0, "unused slice register");
+    expect_reg((3 << 12) | 'h900, 0, "unused slice register");
+    expect_reg('h6000, 0, "unused target");
+    expect_reg('hF123, 0, "unused target");
+    reg_write_word((1 << 12) | SLICE_STATUS, 32'hFFFF_FFFF);
+    expect_reg((1 << 12) | SLICE_STATUS, {16'(N_POOLS), 14'd0, 2'd1}, "slice 1 status after a write");
+    set_die(6);
+    expect_reg(TOP_BASE, 6, "die_id");
+    reg_write_word(TOP_BASE, 'hFE);
+    expect_reg(TOP_BASE, 6, "die_id is three bits");
+    reg_write_word(LEASE_LOW, 100);
+    expect_reg(LEASE_LOW, 100, "LOW");
+    reg_write_word(LEASE_LOW, 64);
+
+    // record writes and reads under full traffic
+    set_traffic(REQUEST_UNIFORM, 100, RELEASE_OLDEST, 32);
+    for (int s = 0; s < SLICES; s++) begin
+      quiet[s] = 200;
+      while (bank_index(quiet[s]) != s)
+        quiet[s]++;
+      reserve(s, quiet[s]);
+    end
+    core_wait(32);
+    for (int s = 0; s < SLICES; s++) begin
+      write_record(s, quiet[s], 20 + s, 50 + s, 2 - s, 1000 + s);
+      check_record(s, quiet[s], 1'b1);
+    end
+
+    // Slice 1 admits only to bank 1, so a read of bank 1 must raise its
+    // starvation guard. Slice 2 admits only to bank 0 and must not stall.
+    @(negedge clk_core);
+    list_length[1] = 0;
+    list_length[2] = 0;
+    for (int q = 0; q < N_QUEUES; q++) begin
+      if (bank_index(q) == 1 && !reserved[1][q]) begin
+        list_queue[1][list_length[1]] = q;
+        list_length[1]++;
+      end
+      if (bank_index(q) == 0 && !reserved[2][q]) begin
+        list_queue[2][list_length[2]] = q;
+        list_length[2]++;
+      end
+    end
+    for (int s = 1; s <= 2; s++) begin
+      list_random[s] = 1'b1;
+      request_pattern[s] = REQUEST_LIST;
+      release_pattern[s] = RELEASE_IDLE;
+    end
+    core_wait(16);
+    ready_low_cycles[1] = 0;
+    ready_low_cycles[2] = 0;
+    check_record(1, quiet[1], 1'b0);
+    check_record(2, quiet[2], 1'b0);
+    if (ready_low_cycles[1] == 0)
+      fail("slice 1: a starved register read never held adm_req_ready low");
+    if (ready_low_cycles[2] != 0)
+      fail($sformatf("slice 2: adm_req_ready low for %0d cycles for a read of an idle bank", ready_low_cycles[2]));
+    for (int s = 0; s < SLICES; s++)
+      reserved[s][quiet[s]] = 1'b0;
+    set_traffic(REQUEST_UNIFORM, 100, RELEASE_OLDEST, 32);
+    core_wait(500);
+
+    // pool and status registers
+    quiesce();
+    for (int p = 0; p < N_POOLS; p++) begin
+      check_used(3, p, blocks, used_word);
+      if (blocks < 1)
+        fail($sformatf("slice 3 pool %0d holds no block after the first reports", p));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      check_counters(s);
+      check_record(s, quiet[s], 1'b1);
+    end
+    check_busiest(0, 2);
+  endtask
+
+  task automatic run_limits();
+    int idle_pool;
+    int blocks;
+    int last_blocks;
+    int free;
+    int occupancy;
+    int admitted_count;
+    int shift_queue [16];
+    int empty_queue;
+    int saturate_queue;
+    int range_queue;
+    int bogus_queue;
+    longint limit;
+    bit admitted;
+    bit expected;
+    logic [31:0] used_word;
+    power_up();
+    idle_pool = N_POOLS - 1;
+    traffic_pools = N_POOLS - 1;
+    empty_queue = 430;
+    saturate_queue = 420;
+    range_queue = 421;
+    bogus_queue = 440;
+    for (int i = 0; i < 16; i++)
+      shift_queue[i] = 400 + i;
+    for (int s = 0; s < SLICES; s++) begin
+      reserve(s, empty_queue);
+      reserve(s, bogus_queue);
+    end
+    for (int i = 0; i < 16; i++)
+      reserve(0, shift_queue[i]);
+    reserve(0, saturate_queue);
+    reserve(0, range_queue);
+
+    // every report is granted until the blocks run out
+    reg_write_word(LEASE_LOW, 'h7FFFF);
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    bogus_pool_percent = 5;
+    release_multi_percent = 30;
+    set_traffic(REQUEST_UNIFORM, 60, RELEASE_OLDEST, 32);
+    core_wait(REPORT_ROUND);
+
+    // pools that do not exist
+    admit_direct(0, range_queue, N_POOLS, admitted);
+    admit_direct(0, range_queue, 31, admitted);
+
+    // releases to empty queues, and a release that names no pool
+    for (int s = 0; s < SLICES; s++) begin
+      release_direct(s, empty_queue, idle_pool, 3, 1'b0);
+      release_direct(s, empty_queue, 25, 4, 1'b0);
+    end
+    admitted_count = 0;
+    for (int i = 0; i < 3; i++) begin
+      admit_direct(1, bogus_queue, bogus_queue % traffic_pools, admitted);
+      admitted_count += admitted;
+    end
+    if (admitted_count > 0)
+      release_direct(1, bogus_queue, 20, 1, 1'b1);
+
+    // drop counter at its top
+    write_record(0, saturate_queue, OCC_MAX, OCC_MAX, -8, DROP_MAX - 2);
+    for (int i = 0; i < 4; i++) begin
+      admit_direct(0, saturate_queue, saturate_queue % traffic_pools, admitted);
+      if (admitted)
+        fail("admission with occupancy 65535 and shift -8 was admitted");
+    end
+    check_record(0, saturate_queue, 1'b1);
+
+    // let the idle pool collect its blocks, then stop the lease engine
+    last_blocks = -1;
+    for (int round = 0; round < 12; round++) begin
+      reg_read(pool_address(0, idle_pool, 0), used_word);
+      blocks = int'(used_word);
+      if (blocks >= 8 || (blocks == last_blocks && round > 8))
+        break;
+      last_blocks = blocks;
+      core_wait(REPORT_ROUND);
+    end
+    reg_write_word(LEASE_LOW, 0);
+    core_wait(300);
+    quiesce();
+    check_used(0, idle_pool, blocks, used_word);
+    free = BLOCK_CELLS * blocks - expected_used[0][idle_pool];
+    if (free < 512)
+      $display("NOTE idle pool has %0d free cells, occupancy saturation not reached", free);
+
+    // every shift value, just below and at its threshold
+    for (int i = 0; i < 16; i++) begin
+      limit = threshold(free, i - 8);
+      occupancy = (limit >= 1) ? int'((limit - 1 > OCC_MAX) ? OCC_MAX : limit - 1) : 0;
+      write_record(0, shift_queue[i], occupancy, occupancy, i - 8, 0);
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        expected = free >= 1 && longint'(occupancy) < threshold(free, i - 8);
+        admit_direct(0, shift_queue[i], idle_pool, admitted);
+        if (admitted != expected)
+          fail($sformatf("shift %0d, occupancy %0d, free %0d: admit %0b, expected %0b", i - 8, occupancy, free,
+                         admitted, expected));
+        if (admitted) begin
+          free--;
+          occupancy = min_int(occupancy + 1, OCC_MAX);
+        end
+      end
+    end
+    check_record(0, shift_queue[0], 1'b1);
+    check_record(0, shift_queue[8], 1'b1);
+    check_record(0, shift_queue[15], 1'b1);
+
+    for (int s = 0; s < SLICES; s++)
+      check_record(s, empty_queue, 1'b1);
+    check_record(0, range_queue, 1'b1);
+    check_record(1, bogus_queue, 1'b1);
+    check_used(1, bogus_queue % traffic_pools, blocks, used_word);
+    for (int s = 1; s < SLICES; s++)
+      check_used(s, idle_pool, blocks, used_word);
+    check_counters(0);
+    check_counters(1);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [31:0] used_word;
+    bit admitted;
+    int admitted_count;
+    int blocks;
+    int link_ups_before;
+    power_up();
+    set_die(3);
+    peer_mode = PEER_PERIODIC;
+    peer_period = 8;
+    set_traffic(REQUEST_UNIFORM, 80, RELEASE_OLDEST, 24);
+    core_wait(REPORT_ROUND + 64);
+
+    // cells of queue 9 admitted before the reset are never released
+    reserve(0, 9);
+    for (int i = 0; i < 3; i++)
+      admit_direct(0, 9, 9 % traffic_pools, admitted);
+    set_traffic(REQUEST_UNIFORM, 100, RELEASE_OLDEST, 24);
+    core_wait(40);
+
+    // reset in mid-traffic with a register read in flight, then a release
+    // and an admission in the first cycle after it
+    for (int s = 0; s < SLICES; s++)
+      after_reset_queue[s] = 9 + 64 * s;
+    release_after_reset = 1'b1;
+    link_ups_before = link_ups;
+    fork
+      begin
+        reg_read(TOP_BASE, data);
+        if (data != 3 && data != 0)
+          fail($sformatf("die_id read across a core reset gave %0d", data));
+      end
+      begin
+        reg_wait(2);
+        pulse_core_reset(5);
+      end
+    join
+    core_wait(20);
+    release_direct(0, 9, 9 % traffic_pools, 2, 1'b0);
+    core_wait(100);
+    release_direct(0, 9, 9 % traffic_pools, 1, 1'b0);
+    wait_sweep();
+    expect_reg(TOP_BASE, 0, "die_id after a core reset");
+    set_die(3);
+    d2d_wait(600);
+    check_link_recovered("rst_core_n", link_ups_before);
+    core_wait(REPORT_ROUND + 64);
+
+    admitted_count = 0;
+    for (int i = 0; i < 3; i++) begin
+      admit_direct(0, 9, 9 % traffic_pools, admitted);
+      admitted_count += admitted;
+    end
+    if (admitted_count == 0)
+      fail("queue 9 admitted nothing after the core reset");
+    quiesce();
+    check_record(0, 9, 1'b1);
+    check_used(0, 9 % traffic_pools, blocks, used_word);
+    for (int s = 0; s < SLICES; s++)
+      check_counters(s);
+    check_busiest(2, 2);
+  endtask
+
+  task automatic run_reset_d2d();
+    int link_ups_before;
+    power_up();
+    set_die(3);
+    peer_mode = PEER_PERIODIC;
+    peer_period = 4;
+    set_traffic(REQUEST_UNIFORM, 80, RELEASE_OLDEST, 24);
+    core_wait(REPORT_ROUND / 2);
+    peer_push(report_flit(5, 25, 1111));
+    d2d_wait(500);
+    check_estimate(5, 25);
+
+    // the peer tries a flit in the first cycle after the reset ends
+    force_flit = report_flit(5, 25, 4242);
+    force_pending = 1'b1;
+    link_ups_before = link_ups;
+    pulse_d2d_reset(4);
+    d2d_wait(400);
+    check_link_recovered("rst_d2d_n", link_ups_before);
+    peer_push(report_flit(6, 26, 5555));
+    d2d_wait(300);
+    check_estimate(5, 25);
+    check_estimate(6, 26);
+
+    // a short reset with the peer quiet
+    peer_mode = PEER_IDLE;
+    link_ups_before = link_ups;
+    pulse_d2d_reset(2);
+    d2d_wait(400);
+    check_link_recovered("a short rst_d2d_n", link_ups_before);
+
+    quiesce();
+    for (int s = 0; s < SLICES; s++)
+      check_counters(s);
+    check_busiest(1, 2);
+  endtask
+
+  task automatic run_reset_reg();
+    int queue;
+    power_up();
+    set_die(4);
+    peer_mode = PEER_PERIODIC;
+    peer_period = 16;
+    set_traffic(REQUEST_UNIFORM, 80, RELEASE_OLDEST, 24);
+    core_wait(REPORT_ROUND / 2);
+    queue = 77;
+    reserve(2, queue);
+    core_wait(16);
+    write_record(2, queue, 7, 9, 1, 42);
+
+    // reset while a read waits for its acknowledge
+    fork
+      check_record(2, queue, 1'b1);
+      begin
+        reg_wait(2);
+        pulse_reg_reset(3);
+      end
+    join
+
+    // a request in the first cycle after the reset ends
+    fork
+      pulse_reg_reset(2);
+      begin
+        @(negedge clk_reg);
+        wait (!rst_reg_n);
+        expect_reg(TOP_BASE, 4, "die_id after a register-port reset");
+      end
+    join
+
+    quiesce();
+    for (int s = 0; s < SLICES; s++)
+      check_counters(s);
+    check_record(2, queue, 1'b1);
+    check_busiest(3, 2);
+  endtask
+
+  function automatic int pick(input int a, input int b, input int c, input int d);
+    case ($urandom % 4)
+      0: return a;
+      1: return b;
+      2: return c;
+      default: return d;
+    endcase
+  endfunction
+
+  // Random phases of traffic, lease settings, record accesses and link events.
+  task automatic run_mixed();
+    int quiet_slice;
+    int quiet_queue;
+    int choice;
+    int ups;
+    int held_total;
+    logic [31:0] data;
+    power_up();
+    set_die(int'($urandom % 8));
+    peer_mode = PEER_PERIODIC;
+    peer_period = pick(4, 8, 16, 32);
+    reg_write_word(LEASE_TIMEOUT, pick(4, 16, 64, 2048));
+    reg_write_word(LEASE_HIGH, pick(64, 128, 256, 256));
+    reg_write_word(LEASE_FREE_LOW, pick(32, 300, 1023, 1023));
+    set_traffic(REQUEST_UNIFORM, 60, RELEASE_OLDEST, 24);
+    core_wait(REPORT_ROUND);
+
+    for (int phase = 0; phase < 8; phase++) begin
+      @(negedge clk_core);
+      bogus_pool_percent = pick(0, 0, 2, 5);
+      release_multi_percent = pick(0, 10, 30, 50);
+      request_class = int'($urandom % 8);
+      for (int s = 0; s < SLICES; s++) begin
+        choice = int'($urandom % 4);
+        request_pattern[s] = (choice == 0) ? REQUEST_CLASS : REQUEST_UNIFORM;
+        request_load[s] = pick(50, 80, 100, 100);
+        release_pattern[s] = RELEASE_OLDEST;
+        release_depth[s] = pick(8, 32, 100, 200);
+      end
+      // one slice on the queues of a single pool
+      if ($urandom % 4 == 1) begin
+        choice = int'($urandom % SLICES);
+        set_lists_by_pool(choice, int'($urandom % traffic_pools), 1);
+        request_pattern[choice] = REQUEST_LIST;
+      end
+      peer_consume = pick(CONSUME_FAST, CONSUME_FAST, CONSUME_SLOW, CONSUME_STALL);
+      core_wait(300);
+
+      // a record written and read back under traffic
+      quiet_slice = int'($urandom % SLICES);
+      quiet_queue = int'($urandom % N_QUEUES);
+      if (!reserved[quiet_slice][quiet_queue] && held[quiet_slice][quiet_queue] == 0) begin
+        reserve(quiet_slice, quiet_queue);
+        core_wait(32);
+        write_record(quiet_slice, quiet_queue, int'($urandom % 64), 64 + int'($urandom % 64),
+                     int'($urandom % 16) - 8, int'($urandom % 5000));
+        check_record(quiet_slice, quiet_queue, 1'b1);
+        reserved[quiet_slice][quiet_queue] = 1'b0;
+      end
+
+      // now and then the link or the register port is reset
+      choice = int'($urandom % 6);
+      if (choice == 0) begin
+        ups = link_ups;
+        pulse_d2d_reset(2 + int'($urandom % 4));
+        d2d_wait(300);
+        check_link_recovered("rst_d2d_n", ups);
+      end else if (choice == 1) begin
+        pulse_reg_reset(1 + int'($urandom % 3));
+      end else if (choice == 2) begin
+        ups = link_ups;
+        @(negedge clk_d2d);
+        peer_ready_en = 1'b0;
+        d2d_wait(4 + int'($urandom % 20));
+        peer_ready_en = 1'b1;
+        d2d_wait(300);
+        check_link_recovered("the peer dropped its ready", ups);
+      end
+      peer_consume = CONSUME_FAST;
+      core_wait(300);
+    end
+
+    quiesce();
+    reg_read(LEASE_FREE_COUNT, data);
+    if (total_used() > BLOCK_CELLS * (N_BLOCKS - int'(data)))
+      fail($sformatf("%0d cells in use against %0d leased blocks", total_used(), N_BLOCKS - int'(data)));
+    for (int s = 0; s < SLICES; s++) begin
+      check_counters(s);
+      check_busiest(s, 2);
+      expect_reg((s << 12) | SLICE_ERRORS, 0, $sformatf("slice %0d message errors", s));
+    end
+    for (int p = 0; p < N_POOLS; p++)
+      check_used_count(int'(seed % SLICES), p);
+
+    // stop the lease engine and give every cell back
+    reg_write_word(LEASE_LOW, 0);
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    reg_write_word(LEASE_TIMEOUT, 4);
+    set_traffic(REQUEST_IDLE, 0, RELEASE_ALL, 0);
+    core_wait(600);
+    quiesce();
+    held_total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      reg_read(LEASE_HELD + s, data);
+      held_total += int'(data);
+    end
+    reg_read(LEASE_FREE_COUNT, data);
+    if (held_total + int'(data) != N_BLOCKS)
+      fail($sformatf("%0d blocks held and %0d free", held_total, data));
+    expect_reg(LEASE_ERRORS, 0, "lease message errors");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.111;
+    void'($urandom(seed));
+    init_core_state();
+    init_peer_state();
+    #0.05;
+    rst_core_n = 1'b0;
+    rst_d2d_n = 1'b0;
+    rst_reg_n = 1'b0;
+    case (test_name)
+      "workload": run_workload();
+      "stall": run_stall();
+      "lease": run_lease();
+      "d2d": run_d2d();
+      "regs": run_regs();
+      "limits": run_limits();
+      "reset_core": run_reset_core();
+      "reset_d2d": run_reset_d2d();
+      "reset_reg": run_reset_reg();
+      "mixed": run_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    end_run();
+  end
+
+  initial begin
+    #60000.0;
+    fail("watchdog: the run did not finish");
+    end_run();
+  end
+
+  task automatic end_run();
+    if (run_over)
+      return;
+    run_over = 1'b1;
+    $display("FIGURE cycles %0d", core_cycle);
+    if (error_count == 0 && mismatch_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d check errors, %0d port mismatches", error_count, mismatch_count);
+    $finish;
+  endtask
+
+endmodule
