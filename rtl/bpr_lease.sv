@@ -39,6 +39,7 @@ module bpr_lease
   logic        sweep_active;
   logic        sweep_last;
   logic [7:0]  sweep_count;
+  logic [2:0]  die_q;
 
   logic [1:0]        engine_table_enable;
   logic              engine_table_write;
@@ -70,11 +71,25 @@ module bpr_lease
   logic [9:0]                                     free_count;
   logic [N_SLICES-1:0][8:0]                       held_count;
   logic [N_SLICES-1:0][N_POOLS-1:0][VALUE_W-1:0]  reported_free;
+  logic                                           reported_write;
+  logic [1:0]                                     reported_slice;
+  logic [POOL_W-1:0]                              reported_pool;
+  logic [VALUE_W-1:0]                             reported_value;
   logic                                           engine_error;
   logic                                           flit_dropped;
 
   // Chains are stitched by the flow
   assign scan_out = '0;
+
+  // The die number comes from a top register at the far end of the strip, so
+  // it is registered here and nothing else reads the port.
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      die_q <= '0;
+    end else begin
+      die_q <= die_id;
+    end
+  end
 
   // clear sweep, the first 256 cycles after reset
   always_ff @(posedge clk_core) begin
@@ -114,7 +129,7 @@ module bpr_lease
     .map_update         (map_update),
     .map_set            (map_set),
     .map_block          (map_block),
-    .die_id             (die_id),
+    .die_id             (die_q),
     .low_level          (low_level),
     .high_level         (high_level),
     .free_low           (free_low),
@@ -123,6 +138,10 @@ module bpr_lease
     .free_count         (free_count),
     .held_count         (held_count),
     .reported_free      (reported_free),
+    .reported_write     (reported_write),
+    .reported_slice     (reported_slice),
+    .reported_pool      (reported_pool),
+    .reported_value     (reported_value),
     .engine_error       (engine_error)
   );
 
@@ -157,7 +176,7 @@ module bpr_lease
     .sweep_active  (sweep_active),
     .sweep_last    (sweep_last),
     .sweep_count   (sweep_count),
-    .die_id        (die_id),
+    .die_id        (die_q),
     .gw_rx_valid   (gw_rx_valid),
     .gw_rx_flit    (gw_rx_flit),
     .gw_rx_ready   (gw_rx_ready),
@@ -171,15 +190,19 @@ module bpr_lease
   );
 
   bpr_lease_report u_report (
-    .clk           (clk_core),
-    .rst_n         (rst_core_n),
-    .sweep_active  (sweep_active),
-    .die_id        (die_id),
-    .reported_free (reported_free),
-    .free_count    (free_count),
-    .gw_tx_valid   (gw_tx_valid),
-    .gw_tx_flit    (gw_tx_flit),
-    .gw_tx_ready   (gw_tx_ready)
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .sweep_active   (sweep_active),
+    .die_id         (die_q),
+    .reported_free  (reported_free),
+    .reported_write (reported_write),
+    .reported_slice (reported_slice),
+    .reported_pool  (reported_pool),
+    .reported_value (reported_value),
+    .free_count     (free_count),
+    .gw_tx_valid    (gw_tx_valid),
+    .gw_tx_flit     (gw_tx_flit),
+    .gw_tx_ready    (gw_tx_ready)
   );
 
   bpr_lease_regs u_regs (

@@ -43,11 +43,17 @@ module bpr_lease_engine
   output logic [9:0]                                     free_count,
   output logic [N_SLICES-1:0][8:0]                       held_count,
   output logic [N_SLICES-1:0][N_POOLS-1:0][VALUE_W-1:0]  reported_free,
+  output logic                                           reported_write,
+  output logic [1:0]                                     reported_slice,
+  output logic [POOL_W-1:0]                              reported_pool,
+  output logic [VALUE_W-1:0]                             reported_value,
   output logic                                           engine_error
 );
 
   localparam int PEER_W = 18;
   localparam int OWN_W = 22;
+  localparam int GAP_W = 21;
+  localparam int N_PAIRS = N_SLICES * N_POOLS;
 
   localparam logic [1:0] ENTRY_LEASED = 2'd1;
   localparam logic [1:0] ENTRY_REVOKING = 2'd2;
@@ -97,34 +103,42 @@ module bpr_lease_engine
   logic               msg_report;
   logic               msg_return;
   logic               msg_src_ok;
+  logic               msg_pair_ok;
   logic [1:0]         msg_slice;
   logic [POOL_W-1:0]  msg_pool;
   logic [BLOCK_W-1:0] msg_block;
   logic [VALUE_W-1:0] msg_value;
-  logic               msg_pool_ok;
-  logic               msg_pair_ok;
+  logic [N_SLICES-1:0][N_POOLS-1:0] pair_select;
+  logic [N_POOLS-1:0]               pool_select;
 
-  logic [N_SLICES-1:0][N_POOLS-1:0] pair_hit;
-  logic [N_SLICES-1:0][N_POOLS-1:0] scan_hit;
-
+  // pair state of the message, taken in the read cycle
   logic               sel_head_valid;
   logic [BLOCK_W-1:0] sel_head_block;
   logic               sel_revoke_out;
   logic [BLOCK_W-1:0] sel_revoke_block;
+  logic               head_valid_q;
+  logic [BLOCK_W-1:0] head_block_q;
+  logic               revoke_out_q;
+  logic               revoke_match_q;
   logic [8:0]         sel_held_count;
 
+  // estimate
   logic [N_SLICES-1:0][VALUE_W-1:0] slice_free;
-  logic [OWN_W-1:0]   own_free;
-  logic [OWN_W-1:0]   peer_low_sum;
+  logic [OWN_W-1:0]         own_free;
+  logic [OWN_W-1:0]         own_q;
+  logic [3:0][PEER_W-1:0]   peer_low;
+  logic [3:0][PEER_W-1:0]   peer_high;
+  logic [OWN_W-1:0]         partial_q;
+  logic [33:0]              gap;
+  logic                     covered;
+  logic                     out_of_reach;
+  logic [GAP_W:0]           high_margin;
+  logic                     estimate_ok;
 
   logic               read_macro;
   logic               read_macro_q;
   entry_t             entry_q;
-  logic [OWN_W-1:0]   partial_q;
-
-  logic [3:0][PEER_W-1:0] peer_high;
-  logic [32:0]        estimate_margin;
-  logic               estimate_ok;
+  logic [BLOCK_W-1:0] grant_block_q;
 
   logic               decide;
   logic               grant_ready;
@@ -138,13 +152,29 @@ module bpr_lease_engine
   logic               read_request;
   logic [BLOCK_W-1:0] read_block;
   logic               write_request;
+  logic [BLOCK_W-1:0] other_block;
   logic [BLOCK_W-1:0] write_block;
   logic [BLOCK_W-1:0] access_block;
   entry_t             write_entry;
 
+  // pair update, one cycle after the decision
+  logic               apply_head;
+  logic               apply_revoke;
+  logic               apply_clear;
+  logic               grant_q;
+  logic [15:0]        decide_time_q;
+  logic               new_head_valid;
+  logic [BLOCK_W-1:0] new_head_block;
+
   // reclaim scan
   logic [1:0]         scan_slice;
   logic [POOL_W-1:0]  scan_pool;
+  logic [N_PAIRS-1:0] scan_select;
+  logic               sel_scan_revoke_out;
+  logic               sel_scan_reclaimed;
+  logic [BLOCK_W-1:0] sel_scan_revoke_block;
+  logic [15:0]        sel_scan_revoke_start;
+  logic               scan_on_update;
   logic               scan_revoke_out;
   logic               scan_reclaimed;
   logic [BLOCK_W-1:0] scan_revoke_block;
@@ -161,12 +191,12 @@ module bpr_lease_engine
   logic               decide_load;
   logic               wait_load;
   logic               tx_load;
-  ring_msg_t          decide_msg;
+  logic               send_grant;
+  ring_msg_t          engine_msg;
   ring_msg_t          reclaim_msg;
-  ring_msg_t          pending_msg;
   ring_msg_t          tx_next;
 
-  // message capture
+  // message capture, with the pair and pool decoded on the way in
   assign rx_msg = ring_msg_t'(ring_rx_msg);
   assign pop = ring_rx_valid & ring_rx_ready;
 
@@ -175,66 +205,59 @@ module bpr_lease_engine
       msg_report <= 1'b0;
       msg_return <= 1'b0;
       msg_src_ok <= 1'b0;
+      msg_pair_ok <= 1'b0;
       msg_slice <= '0;
       msg_pool <= '0;
       msg_block <= '0;
       msg_value <= '0;
+      pair_select <= '0;
+      pool_select <= '0;
     end else if (pop) begin
       msg_report <= rx_msg.kind == MSG_REPORT;
       msg_return <= rx_msg.kind == MSG_RETURN;
       msg_src_ok <= rx_msg.src >= 3'd1 && rx_msg.src <= 3'd4;
+      msg_pair_ok <= rx_msg.src >= 3'd1 && rx_msg.src <= 3'd4 && rx_msg.pool < POOL_W'(N_POOLS);
       msg_slice <= 2'(rx_msg.src - 3'd1);
       msg_pool <= rx_msg.pool;
       msg_block <= rx_msg.block;
       msg_value <= rx_msg.value;
-    end
-  end
-
-  assign msg_pool_ok = msg_pool < POOL_W'(N_POOLS);
-  assign msg_pair_ok = msg_src_ok & msg_pool_ok;
-
-  // pair decode
-  always_comb begin
-    for (int s = 0; s < N_SLICES; s++) begin
       for (int p = 0; p < N_POOLS; p++) begin
-        pair_hit[s][p] = msg_src_ok && msg_slice == 2'(s) && msg_pool == POOL_W'(p);
-        scan_hit[s][p] = scan_slice == 2'(s) && scan_pool == POOL_W'(p);
+        pool_select[p] <= rx_msg.pool == POOL_W'(p);
+        for (int s = 0; s < N_SLICES; s++) begin
+          pair_select[s][p] <= rx_msg.src == 3'(s + 1) && rx_msg.pool == POOL_W'(p);
+        end
       end
     end
   end
 
-  // pair state of the message and of the scan pointer
+  // pair state of the message
   always_comb begin
     sel_head_valid = 1'b0;
     sel_head_block = '0;
     sel_revoke_out = 1'b0;
     sel_revoke_block = '0;
-    scan_revoke_out = 1'b0;
-    scan_reclaimed = 1'b0;
-    scan_revoke_block = '0;
-    scan_revoke_start = '0;
     for (int s = 0; s < N_SLICES; s++) begin
       for (int p = 0; p < N_POOLS; p++) begin
-        sel_head_valid |= head_valid[s][p] & pair_hit[s][p];
-        sel_head_block |= head_block[s][p] & {BLOCK_W{pair_hit[s][p]}};
-        sel_revoke_out |= revoke_out[s][p] & pair_hit[s][p];
-        sel_revoke_block |= revoke_block[s][p] & {BLOCK_W{pair_hit[s][p]}};
-        scan_revoke_out |= revoke_out[s][p] & scan_hit[s][p];
-        scan_reclaimed |= reclaimed[s][p] & scan_hit[s][p];
-        scan_revoke_block |= revoke_block[s][p] & {BLOCK_W{scan_hit[s][p]}};
-        scan_revoke_start |= revoke_start[s][p] & {16{scan_hit[s][p]}};
+        sel_head_valid |= head_valid[s][p] & pair_select[s][p];
+        sel_head_block |= head_block[s][p] & {BLOCK_W{pair_select[s][p]}};
+        sel_revoke_out |= revoke_out[s][p] & pair_select[s][p];
+        sel_revoke_block |= revoke_block[s][p] & {BLOCK_W{pair_select[s][p]}};
       end
     end
   end
 
   assign sel_held_count = held_count[msg_slice];
 
-  // own free level of the message pool
+  // Own free level of the message pool, summed in the read cycle. The slice
+  // that sent the REPORT counts with the value written at the end of it.
   always_comb begin
     for (int s = 0; s < N_SLICES; s++) begin
       slice_free[s] = '0;
       for (int p = 0; p < N_POOLS; p++) begin
-        slice_free[s] |= reported_free[s][p] & {VALUE_W{msg_pool == POOL_W'(p)}};
+        slice_free[s] |= reported_free[s][p] & {VALUE_W{pool_select[p]}};
+      end
+      if (reported_write && msg_slice == 2'(s)) begin
+        slice_free[s] = msg_value;
       end
     end
   end
@@ -247,9 +270,8 @@ module bpr_lease_engine
 
   // peers 0 to 3 arrive in the gather cycle, peers 4 to 7 in the decide cycle
   always_comb begin
-    peer_low_sum = '0;
     for (int d = 0; d < 4; d++) begin
-      peer_low_sum += OWN_W'(peer_value(estimate_read_data[d][27], estimate_read_data[d][PEER_W-1:0], {1'b0, 2'(d)}, die_id));
+      peer_low[d] = peer_value(estimate_read_data[d][27], estimate_read_data[d][PEER_W-1:0], {1'b0, 2'(d)}, die_id);
       peer_high[d] = peer_value(estimate_read_data[d][27], estimate_read_data[d][PEER_W-1:0], {1'b1, 2'(d)}, die_id);
     end
   end
@@ -299,33 +321,57 @@ module bpr_lease_engine
     end
   end
 
-  // gather: table entry and the partial estimate
+  // Gather. The pair state, the counts and the lowest free block stay as they
+  // are from the read cycle to the decision, because only the decision and
+  // the pair update in the cycle after it change them, and the next message
+  // is popped in that cycle at the earliest. Registers written by the port
+  // are read in the decide cycle itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_macro_q <= 1'b0;
+      own_q <= '0;
+      head_valid_q <= 1'b0;
+      head_block_q <= '0;
+      revoke_out_q <= 1'b0;
+      revoke_match_q <= 1'b0;
       entry_q <= '0;
       partial_q <= '0;
+      grant_block_q <= '0;
     end else begin
       if (state == ENGINE_READ) begin
         read_macro_q <= read_macro;
+        own_q <= own_free;
+        head_valid_q <= sel_head_valid;
+        head_block_q <= sel_head_block;
+        revoke_out_q <= sel_revoke_out;
+        revoke_match_q <= sel_revoke_block == msg_block;
       end
       if (state == ENGINE_GATHER) begin
         entry_q <= entry_t'(table_read_data[read_macro_q][18:0]);
-        partial_q <= own_free + peer_low_sum;
+        partial_q <= own_q
+                   + OWN_W'(peer_low[0])
+                   + OWN_W'(peer_low[1])
+                   + OWN_W'(peer_low[2])
+                   + OWN_W'(peer_low[3]);
+        grant_block_q <= lowest_free;
       end
     end
   end
 
-  // RESERVE is folded into the adder tree, so only one carry chain follows
-  // the bank data of the decide cycle. Bit 32 is set when estimate >= RESERVE.
-  assign estimate_margin = 33'(partial_q)
-                         + 33'(peer_high[0])
-                         + 33'(peer_high[1])
-                         + 33'(peer_high[2])
-                         + 33'(peer_high[3])
-                         + {1'b0, ~reserve}
-                         + 33'd1;
-  assign estimate_ok = estimate_margin[32];
+  // The gap is RESERVE less the partial estimate less one, and it is formed
+  // from registers while the banks are read. The high peers then cover it
+  // when their sum minus the gap minus one is not negative, one short adder
+  // behind the bank data. They can never cover a gap of 2^21 or more.
+  assign gap = 34'(reserve) - 34'(partial_q) - 34'd1;
+  assign covered = gap[33];
+  assign out_of_reach = !gap[33] && gap[32:GAP_W] != '0;
+
+  assign high_margin = (GAP_W + 1)'(peer_high[0])
+                     + (GAP_W + 1)'(peer_high[1])
+                     + (GAP_W + 1)'(peer_high[2])
+                     + (GAP_W + 1)'(peer_high[3])
+                     + ~(GAP_W + 1)'(gap[GAP_W-1:0]);
+  assign estimate_ok = covered | (!out_of_reach & !high_margin[GAP_W]);
 
   // decision
   assign decide = state == ENGINE_DECIDE;
@@ -344,8 +390,8 @@ module bpr_lease_engine
                       & (32'(msg_value) >= high_level)
                       & (msg_block >= 9'd2)
                       & (32'(free_count) < free_low)
-                      & !sel_revoke_out
-                      & sel_head_valid;
+                      & !revoke_out_q
+                      & head_valid_q;
   assign revoke = revoke_ready & !grant;
 
   assign return_ok = decide
@@ -354,7 +400,7 @@ module bpr_lease_engine
                    & entry_q.state == ENTRY_REVOKING
                    & entry_q.slice == msg_slice
                    & entry_q.pool == msg_pool;
-  assign return_clear = return_ok & sel_revoke_block == msg_block;
+  assign return_clear = return_ok & revoke_match_q;
 
   assign send = grant | revoke;
   assign engine_error = decide & !(msg_report & msg_src_ok) & !return_ok;
@@ -365,15 +411,16 @@ module bpr_lease_engine
   assign read_macro = read_block[8];
 
   assign write_request = grant | revoke | return_ok;
-  assign write_block = grant ? lowest_free : (revoke ? sel_head_block : msg_block);
+  assign other_block = msg_report ? head_block_q : msg_block;
+  assign write_block = grant ? grant_block_q : other_block;
 
   assign access_block = state == ENGINE_READ ? read_block : write_block;
 
   always_comb begin
     write_entry = '0;
     if (grant) begin
-      write_entry.prev_block = sel_head_block;
-      write_entry.prev_valid = sel_head_valid;
+      write_entry.prev_block = head_block_q;
+      write_entry.prev_valid = head_valid_q;
       write_entry.pool = msg_pool;
       write_entry.slice = msg_slice;
       write_entry.state = ENTRY_LEASED;
@@ -397,7 +444,7 @@ module bpr_lease_engine
   // free map, applied one cycle later inside the map
   assign map_update = grant | return_ok;
   assign map_set = return_ok;
-  assign map_block = grant ? lowest_free : msg_block;
+  assign map_block = grant ? grant_block_q : msg_block;
 
   // block counts
   always_ff @(posedge clk) begin
@@ -415,10 +462,52 @@ module bpr_lease_engine
     end
   end
 
-  // pair state updates
+  // reported free levels, written in the read cycle of a REPORT
+  assign reported_write = state == ENGINE_READ && msg_report && msg_pair_ok;
+  assign reported_slice = msg_slice;
+  assign reported_pool = msg_pool;
+  assign reported_value = msg_value;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reported_free <= '0;
+    end else begin
+      for (int s = 0; s < N_SLICES; s++) begin
+        for (int p = 0; p < N_POOLS; p++) begin
+          if (reported_write && pair_select[s][p]) begin
+            reported_free[s][p] <= msg_value;
+          end
+        end
+      end
+    end
+  end
+
+  // The pair registers take the decision in the cycle after it, so that the
+  // late estimate drives a few flops instead of all 80 pairs. Only the reclaim
+  // scan can look at a pair in that cycle, and it is bypassed below.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_head <= 1'b0;
+      apply_revoke <= 1'b0;
+      apply_clear <= 1'b0;
+      grant_q <= 1'b0;
+      decide_time_q <= '0;
+    end else begin
+      apply_head <= grant | revoke;
+      apply_revoke <= revoke;
+      apply_clear <= return_clear;
+      if (decide) begin
+        grant_q <= grant;
+        decide_time_q <= now;
+      end
+    end
+  end
+
+  assign new_head_valid = grant_q | entry_q.prev_valid;
+  assign new_head_block = grant_q ? grant_block_q : entry_q.prev_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       head_valid <= '0;
       head_block <= '0;
       revoke_out <= '0;
@@ -428,30 +517,24 @@ module bpr_lease_engine
     end else begin
       for (int s = 0; s < N_SLICES; s++) begin
         for (int p = 0; p < N_POOLS; p++) begin
-          if (state == ENGINE_READ && msg_report && pair_hit[s][p]) begin
-            reported_free[s][p] <= msg_value;
+          if (apply_head && pair_select[s][p]) begin
+            head_valid[s][p] <= new_head_valid;
+            head_block[s][p] <= new_head_block;
           end
 
-          if (grant && pair_hit[s][p]) begin
-            head_valid[s][p] <= 1'b1;
-            head_block[s][p] <= lowest_free;
-          end
-
-          if (revoke && pair_hit[s][p]) begin
-            head_valid[s][p] <= entry_q.prev_valid;
-            head_block[s][p] <= entry_q.prev_block;
+          if (apply_revoke && pair_select[s][p]) begin
             revoke_out[s][p] <= 1'b1;
-            revoke_block[s][p] <= sel_head_block;
-            revoke_start[s][p] <= now;
+            revoke_block[s][p] <= head_block_q;
+            revoke_start[s][p] <= decide_time_q;
           end
 
-          if ((revoke || return_clear) && pair_hit[s][p]) begin
+          if ((apply_revoke || apply_clear) && pair_select[s][p]) begin
             reclaimed[s][p] <= 1'b0;
-          end else if (reclaim_load && scan_hit[s][p]) begin
+          end else if (reclaim_load && scan_select[s * N_POOLS + p]) begin
             reclaimed[s][p] <= 1'b1;
           end
 
-          if (return_clear && pair_hit[s][p]) begin
+          if (apply_clear && pair_select[s][p]) begin
             revoke_out[s][p] <= 1'b0;
           end
         end
@@ -459,7 +542,41 @@ module bpr_lease_engine
     end
   end
 
-  // reclaim scan
+  // reclaim scan, with the pointer kept both one-hot and as slice and pool
+  always_comb begin
+    sel_scan_revoke_out = 1'b0;
+    sel_scan_reclaimed = 1'b0;
+    sel_scan_revoke_block = '0;
+    sel_scan_revoke_start = '0;
+    for (int s = 0; s < N_SLICES; s++) begin
+      for (int p = 0; p < N_POOLS; p++) begin
+        sel_scan_revoke_out |= revoke_out[s][p] & scan_select[s * N_POOLS + p];
+        sel_scan_reclaimed |= reclaimed[s][p] & scan_select[s * N_POOLS + p];
+        sel_scan_revoke_block |= revoke_block[s][p] & {BLOCK_W{scan_select[s * N_POOLS + p]}};
+        sel_scan_revoke_start |= revoke_start[s][p] & {16{scan_select[s * N_POOLS + p]}};
+      end
+    end
+  end
+
+  // a pair update still on its way wins over the registers
+  assign scan_on_update = msg_pair_ok && scan_slice == msg_slice && scan_pool == msg_pool;
+
+  always_comb begin
+    scan_revoke_out = sel_scan_revoke_out;
+    scan_reclaimed = sel_scan_reclaimed;
+    scan_revoke_block = sel_scan_revoke_block;
+    scan_revoke_start = sel_scan_revoke_start;
+    if (scan_on_update && apply_revoke) begin
+      scan_revoke_out = 1'b1;
+      scan_reclaimed = 1'b0;
+      scan_revoke_block = head_block_q;
+      scan_revoke_start = decide_time_q;
+    end else if (scan_on_update && apply_clear) begin
+      scan_revoke_out = 1'b0;
+      scan_reclaimed = 1'b0;
+    end
+  end
+
   assign elapsed = now - scan_revoke_start;
   assign overdue = scan_revoke_out & !scan_reclaimed & (32'(elapsed) >= timeout);
   assign scan_active = state == ENGINE_IDLE && !sweep_active;
@@ -470,7 +587,9 @@ module bpr_lease_engine
     if (!rst_n) begin
       scan_slice <= '0;
       scan_pool <= '0;
+      scan_select <= N_PAIRS'(1);
     end else if (scan_step) begin
+      scan_select <= {scan_select[N_PAIRS-2:0], scan_select[N_PAIRS-1]};
       if (scan_pool == POOL_W'(N_POOLS - 1)) begin
         scan_pool <= '0;
         scan_slice <= scan_slice + 2'd1;
@@ -481,13 +600,15 @@ module bpr_lease_engine
   end
 
   // outgoing messages
+  assign send_grant = decide ? grant : grant_q;
+
   always_comb begin
-    decide_msg.kind = grant ? MSG_GRANT : MSG_REVOKE;
-    decide_msg.dst = {1'b0, msg_slice} + 3'd1;
-    decide_msg.src = STATION_LEASE;
-    decide_msg.pool = msg_pool;
-    decide_msg.block = grant ? lowest_free : sel_head_block;
-    decide_msg.value = '0;
+    engine_msg.kind = send_grant ? MSG_GRANT : MSG_REVOKE;
+    engine_msg.dst = {1'b0, msg_slice} + 3'd1;
+    engine_msg.src = STATION_LEASE;
+    engine_msg.pool = msg_pool;
+    engine_msg.block = send_grant ? grant_block_q : head_block_q;
+    engine_msg.value = '0;
 
     reclaim_msg.kind = MSG_RECLAIM;
     reclaim_msg.dst = {1'b0, scan_slice} + 3'd1;
@@ -501,32 +622,19 @@ module bpr_lease_engine
   assign decide_load = decide & send & tx_free;
   assign wait_load = state == ENGINE_WAIT && tx_free;
   assign tx_load = decide_load | wait_load | reclaim_load;
-
-  always_comb begin
-    if (decide) begin
-      tx_next = decide_msg;
-    end else if (state == ENGINE_WAIT) begin
-      tx_next = pending_msg;
-    end else begin
-      tx_next = reclaim_msg;
-    end
-  end
+  assign tx_next = (decide || state == ENGINE_WAIT) ? engine_msg : reclaim_msg;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_tx_valid <= 1'b0;
       ring_tx_msg <= '0;
       tx_loaded_q <= 1'b0;
-      pending_msg <= '0;
     end else begin
       ring_tx_valid <= tx_load | (ring_tx_valid & !ring_tx_ready);
       if (tx_load) begin
         ring_tx_msg <= tx_next;
       end
       tx_loaded_q <= tx_load;
-      if (decide) begin
-        pending_msg <= decide_msg;
-      end
     end
   end
 
