@@ -6,3 +6,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] bpr_top.sdc]
+
+# With scan_en at 0, scan_out only follows the last flop of each chain and nothing
+# samples it. The tester reads it while shifting, which the shift mode times.
+set_false_path -to [get_ports scan_out*]

@@ -40,7 +40,6 @@
       "rtl/bpr_slice.sv",
       "rtl/bpr_sync.sv",
       "rtl/bpr_reset_sync.sv",
-      "rtl/bpr_reset_handshake.sv",
       "rtl/bpr_ram_fifo.sv",
       "rtl/bpr_shift_fifo.sv",
       "rtl/bpr_async_fifo.sv",

@@ -23,7 +23,6 @@
     "rtl/bpr_lease.sv",
     "rtl/bpr_sync.sv",
     "rtl/bpr_reset_sync.sv",
-    "rtl/bpr_reset_handshake.sv",
     "rtl/bpr_ram_fifo.sv",
     "rtl/bpr_shift_fifo.sv",
     "rtl/bpr_async_fifo.sv",

@@ -74,3 +74,14 @@ proc report_placed_timing {stage} {
       -fields {slew cap fanout} -digits 1 > $report_dir/$stage.loop.rpt
   }
 }
+
+# Flops that stay off the scan chains, by name pattern
+proc excluded_from_scan {name} {
+  global scan_exclude
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -17,7 +17,7 @@ proc output_net {inst pin} {
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  if {[lsearch -glob $scan_exclude [$inst getName]] >= 0} continue
+  if {[excluded_from_scan [$inst getName]]} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y]
 }

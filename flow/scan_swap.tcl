@@ -16,7 +16,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} [$master getName] -> size vt]} continue
   set name [$inst getName]
-  if {[lsearch -glob $scan_exclude $name] >= 0} continue
+  if {[excluded_from_scan $name]} continue
 
   set connections {}
   foreach iterm [$inst getITerms] {

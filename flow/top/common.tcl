@@ -5,7 +5,8 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set sdc_file $::env(TOP_SDC)
+# The flow's own constraints follow the level's and change only what the flow needs.
+set sdc_files [list $::env(TOP_SDC) $::env(TOP_FLOW_SDC)]
 
 source flow/top/settings.tcl
 
@@ -38,8 +39,10 @@ proc read_views {} {
 }
 
 proc read_timing {} {
-  global platform sdc_file barred_cells
-  read_sdc $sdc_file
+  global platform sdc_files barred_cells
+  foreach sdc $sdc_files {
+    read_sdc $sdc
+  }
   source $platform/setRC.tcl
   set_dont_use $barred_cells
 }
@@ -144,4 +147,13 @@ proc clear_of_straps {x pattern} {
   lassign $pattern width spacing pitch offset
   set span [expr {2 * $width + $spacing + 2 * $strap_clearance}]
   return [expr {[fmod_positive [expr {$x - $offset + $strap_clearance}] $pitch] >= $span}]
+}
+
+# True for the reset synchronizer flops, which stay out of the scan chains
+proc scan_excluded {name} {
+  global scan_exclude
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
 }

@@ -31,47 +31,60 @@ set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 lassign $partition_grid grid_x grid_y
 
-# Height
-# The south rim is the planned width rounded so that the partitions stand on the
-# partition grid, and the north rim takes the same width.
-set partition_height [tcl::mathfunc::max {*}[lmap size [dict values $partition_size] { lindex $size 1 }]]
-set partition_y [snap [expr {$core_margin + $rim}] $grid_y 0]
-set rim_south [expr {$partition_y - $core_margin}]
-set core_y1 [snap [expr {$partition_y + $partition_height + $rim_south}] $row_height $core_margin ceil]
-set rim_north [expr {$core_y1 - $partition_y - $partition_height}]
-set die_height [expr {$core_y1 + $core_margin}]
-
 # Length
-# The aspect ratio of the outline fixes the length.
-set sites [expr {round(($aspect_ratio * $die_height - 2 * $core_margin) / $site_width)}]
-set core_x1 [expr {$core_margin + $sites * $site_width}]
+# West to east: the gateway bay, the lease partition, the four slices and the register
+# bay, with a channel after each partition. Partition origins stand on the partition
+# grid, so channels come out a little over the setting.
+lassign [dict get $partition_size u_lease] lease_width
+lassign [dict get $partition_size u_slice0] slice_width
+set lease_x [snap [expr {$core_margin + $gateway_bay}] $grid_x 0 ceil]
+set slice_x [snap [expr {$lease_x + $lease_width + $channel}] $grid_x 0 ceil]
+set slice_pitch [snap [expr {$slice_width + $channel}] $grid_x 0 ceil]
+dict set partition_x u_lease $lease_x
+foreach index {0 1 2 3} {
+  dict set partition_x u_slice$index [expr {$slice_x + $index * $slice_pitch}]
+}
+set slice3_x1 [expr {[dict get $partition_x u_slice3] + $slice_width}]
+set core_x1 [snap [expr {$slice3_x1 + $register_bay}] $site_width $core_margin ceil]
 set die_width [expr {$core_x1 + $core_margin}]
+
+# Height
+# The aspect ratio gives the height, and the rims share what is left over the partitions.
+# The partitions stand on the partition grid, so of the two nearest positions we take the
+# one that splits the rims more evenly within their limits.
+set partition_height [tcl::mathfunc::max {*}[lmap size [dict values $partition_size] { lindex $size 1 }]]
+set core_y1 [snap [expr {$die_width / $aspect_ratio - $core_margin}] $row_height $core_margin]
+set die_height [expr {$core_y1 + $core_margin}]
+set rims [expr {$core_y1 - $core_margin - $partition_height}]
+set partition_y ""
+foreach round {floor ceil} {
+  set y [snap [expr {$core_margin + $rims / 2}] $grid_y 0 $round]
+  set south [expr {$y - $core_margin}]
+  set north [expr {$rims - $south}]
+  if {min($south, $north) < $rim_min || max($south, $north) > $channel_max} continue
+  if {$partition_y eq "" || abs($south - $north) < abs($rim_south - $rim_north)} {
+    set partition_y $y
+    set rim_south $south
+    set rim_north $north
+  }
+}
+if {$partition_y eq ""} {
+  error [format "rims of %.3f um in all cannot be split between %.1f and %.1f um a side" $rims $rim_min $channel_max]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_x1 $core_y1]
 source $platform/openRoad/make_tracks.tcl
 
 # Partitions
-# The slices stand from the register bay westwards, and the lease partition one channel
-# further. The gateway bay takes what is left of the length.
-lassign [dict get $partition_size u_slice0] slice_width
-lassign [dict get $partition_size u_lease] lease_width
-set slice_pitch [snap [expr {$slice_width + $channel}] $grid_x 0 ceil]
-set slice3_x [snap [expr {$core_x1 - $register_bay_min - $slice_width}] $grid_x 0 floor]
-foreach index {0 1 2 3} {
-  dict set partition_x u_slice$index [expr {$slice3_x - (3 - $index) * $slice_pitch}]
-}
-dict set partition_x u_lease [snap [expr {[dict get $partition_x u_slice0] - $channel - $lease_width}] $grid_x 0 floor]
 foreach name $partition_order {
   place_macro -macro_name $name -location [list [dict get $partition_x $name] $partition_y] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-set gateway_bay [expr {[dict get $partition_x u_lease] - $core_margin}]
-set register_bay [expr {$core_x1 - $slice3_x - $slice_width}]
-if {$gateway_bay < $gateway_bay_min} {
-  error "gateway bay of $gateway_bay um is under $gateway_bay_min um"
-}
+set gateway_bay [expr {$lease_x - $core_margin}]
+set register_bay [expr {$core_x1 - $slice3_x1}]
 foreach west [lrange $partition_order 0 end-1] east [lrange $partition_order 1 end] {
   set width [expr {[dict get $partition_x $east] - [dict get $partition_x $west] - [lindex [dict get $partition_size $west] 0]}]
   if {$width > $channel_max} {

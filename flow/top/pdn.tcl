@@ -102,11 +102,23 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
+# The points of one strap under one pad share a line.
 set toml [open $report_dir/power_sources.toml w]
 puts $toml "\[power\]"
 dict for {net points} $sources {
+  set lines {}
+  set line {}
+  foreach point $points {
+    if {[llength $line] && [lindex $point 0] != $strap_x} {
+      lappend lines [join $line ", "]
+      set line {}
+    }
+    set strap_x [lindex $point 0]
+    lappend line [format {["M9", %.3f, %.3f]} {*}$point]
+  }
+  lappend lines [join $line ", "]
   puts $toml "sources.$net = \["
-  puts $toml [join [lmap point $points { format {  ["M9", %.3f, %.3f]} {*}$point }] ",\n"]
+  puts $toml "  [join $lines ",\n  "],"
   puts $toml "\]"
 }
 close $toml

@@ -1,13 +1,17 @@
 # Placement of the top's own cells in the channels, rims and bays, repair, placed timing
 source flow/top/common.tcl
-load_stage 2_pdn
+load_stage 3_scan_swap
 set block [ord::get_db_block]
 
 # Global placement
 # The blockages of the floorplan keep every cell off the partitions, so the ring stations,
 # broadcast and return stages and port buffers settle in the channels and rims next to
-# the partition pins that they serve.
-global_placement -timing_driven -density $place_density
+# the partition pins that they serve. A first pass places the scan flops for stitching,
+# and the timing-driven pass starts from it.
+global_placement -density $place_density
+source flow/top/scan_stitch.tcl
+global_placement -timing_driven -skip_initial_place -density $place_density
+global_connect
 save_stage 4_global_place
 
 # Electrical repair
@@ -35,20 +39,28 @@ report_design_area > $report_dir/6_detail_place.area.rpt
 report_cell_usage -verbose >> $report_dir/6_detail_place.area.rpt
 
 # Setup by path group: the three clocks, the bounded crossings between them and the
-# recovery of the reset synchronizers
-set groups [open $report_dir/6_detail_place.clocks.rpt w]
-puts $groups [format "%-14s %10s %12s %10s" group "WNS (ps)" "TNS (ps)" failing]
-foreach group {clk_core clk_d2d clk_reg {path delay} asynchronous} {
-  set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1]
-  set failing [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 100000 \
+# recovery of the reset synchronizers. The paths of the test controls and scan ports
+# belong to those groups, and get lines of their own as well.
+proc summarize {report label args} {
+  set worst [find_timing_paths -path_delay max {*}$args -group_path_count 1]
+  set failing [find_timing_paths -path_delay max {*}$args -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max 0]
   set total 0.0
   foreach path $failing {
     set total [expr {$total + [get_property $path slack]}]
   }
   set slack [expr {[llength $worst] ? [format %.1f [get_property [lindex $worst 0] slack]] : "-"}]
-  puts $groups [format "%-14s %10s %12.1f %10d" $group $slack $total [llength $failing]]
+  puts $report [format "%-18s %10s %12.1f %10d" $label $slack $total [llength $failing]]
 }
+
+set groups [open $report_dir/6_detail_place.clocks.rpt w]
+puts $groups [format "%-18s %10s %12s %10s" group "WNS (ps)" "TNS (ps)" failing]
+foreach group {clk_core clk_d2d clk_reg {path delay} asynchronous} {
+  summarize $groups $group -path_group [list $group]
+}
+summarize $groups "scan_en, test_mode" -from [get_ports {scan_en test_mode}]
+summarize $groups "scan_in" -from [get_ports scan_in*]
+summarize $groups "scan_out" -to [get_ports scan_out*]
 close $groups
 
 # Channels and rims as placed

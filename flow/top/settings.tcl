@@ -6,15 +6,17 @@ set macro_masters {fakeregfile_64x64}
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # Floorplan
-# Partitions from west to east, between the gateway bay and the register bay
+# Partitions from west to east, between the gateway bay and the register bay. The bays
+# and channels fix the length, and the rims take what the aspect ratio leaves of the
+# height, so they must come out between rim_min and channel_max.
 set partition_order {u_lease u_slice0 u_slice1 u_slice2 u_slice3}
 set aspect_ratio 6.0
 set core_margin 0.54
-set rim 5.0
+set gateway_bay 30.0
+set register_bay 12.0
 set channel 8.0
 set channel_max 10.0
-set register_bay_min 12.0
-set gateway_bay_min 30.0
+set rim_min 5.0
 set fifo_channel 6.0
 set macro_halo 0.54
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -52,6 +54,16 @@ set clock_trunk_band 1.0
 set bump_pitch 40.0
 set bump_pad 16.0
 set feed_step 2.0
+
+# Scan
+# The partitions bring their own chains to the top ports from the first bit named here.
+# The top's own chains are stitched by clock, and start and end at the east edge.
+set partition_chains {u_slice0 0 u_slice1 6 u_slice2 12 u_slice3 18 u_lease 24}
+set chains_per_partition 6
+set top_chains {clk_core {30 31} clk_d2d {32} clk_reg {33}}
+set chain_limit 1500
+set scan_column_width 5.0
+set scan_exclude {u_core_reset_sync.* u_d2d_reset_sync.* u_reg_reset_sync.*}
 
 # Placement
 set place_density 0.60
