@@ -3,13 +3,15 @@
 // removes it at once. A return pointer visits one pool per cycle and sends RETURN
 // once the pool can spare the block, and a timer sends a REPORT every 32 cycles.
 // Ledger changes are queued and done as two-cycle read-modify-writes on the ledger.
+// RETURN and REPORT load the tx register only while it is empty, so no decision
+// here waits for the ring's ready in the same cycle.
 module bpr_lease_agent
   import bpr_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          test_enable,
-  input  logic [1:0]                    slice_id,
+  input  logic [1:0]                    slice_number,
 
   input  logic                          sweep_done,
   input  logic                          sweep_done_next,
@@ -33,6 +35,7 @@ module bpr_lease_agent
   input  logic [POOL_W-1:0]             a3_pool,
   output logic [N_POOLS-1:0]            grant,
   output logic [N_POOLS-1:0]            decrease,
+  output logic                          a3_decrease,
 
   output logic [N_POOLS-1:0]            revoke_pending,
   output logic [N_POOLS-1:0]            reclaim,
@@ -58,6 +61,10 @@ module bpr_lease_agent
   logic received_pending;
   logic received_reclaim;
   logic [BLOCK_W-1:0] received_revoke_block;
+  logic received_grant_ok;
+  logic received_revoke_ok;
+  logic received_reclaim_ok;
+  logic received_update;
   logic message_valid;
   msg_type_e message_kind;
   logic [POOL_W-1:0] message_pool;
@@ -65,10 +72,13 @@ module bpr_lease_agent
   logic message_grant_ok;
   logic message_revoke_ok;
   logic message_reclaim_ok;
+  logic reclaim_a3;
   logic grant_accepted;
   logic revoke_accepted;
   logic reclaim_accepted;
+  logic reclaim_taken;
   logic message_error;
+  logic message_update;
   logic message_enqueue;
   logic [7:0] message_entry;
 
@@ -85,9 +95,11 @@ module bpr_lease_agent
   logic [1:0] next_in_flight;
   logic [OCC_W+1:0] next_needed;
   logic return_ready;
-  logic return_reclaim;
+  logic return_lowers;
+  logic return_lowers_a3;
   logic [BLOCK_W-1:0] return_block;
   logic ledger_room;
+  logic ledger_room_next;
   logic return_start;
 
   // report timer
@@ -124,7 +136,7 @@ module bpr_lease_agent
   logic [31:0] ledger_wdata;
   logic [31:0] ledger_rdata;
 
-  assign station = {1'b0, slice_id} + 3'd1;
+  assign station = {1'b0, slice_number} + 3'd1;
   assign popped = ring_rx_valid & ring_rx_ready;
   assign received = ring_msg_t'(ring_rx_msg);
 
@@ -146,6 +158,12 @@ module bpr_lease_agent
     end
   end
 
+  assign received_grant_ok = (received.kind == MSG_GRANT) & received_pool_in_range;
+  assign received_revoke_ok = (received.kind == MSG_REVOKE) & received_pool_in_range & ~received_pending;
+  assign received_reclaim_ok = (received.kind == MSG_RECLAIM) & received_pool_in_range & received_pending & ~received_reclaim & (received_revoke_block == received.block);
+  assign received_update = popped & (received_grant_ok | received_revoke_ok | received_reclaim_ok);
+
+  // A RECLAIM that lowers the pool of the admission in A3 is marked as it is popped.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       message_valid <= 1'b0;
@@ -155,15 +173,17 @@ module bpr_lease_agent
       message_grant_ok <= 1'b0;
       message_revoke_ok <= 1'b0;
       message_reclaim_ok <= 1'b0;
+      reclaim_a3 <= 1'b0;
     end else begin
       message_valid <= popped;
+      reclaim_a3 <= popped & received_reclaim_ok & (received.pool == a2_pool);
       if (popped) begin
         message_kind <= received.kind;
         message_pool <= received.pool;
         message_block <= received.block;
-        message_grant_ok <= (received.kind == MSG_GRANT) & received_pool_in_range;
-        message_revoke_ok <= (received.kind == MSG_REVOKE) & received_pool_in_range & ~received_pending;
-        message_reclaim_ok <= (received.kind == MSG_RECLAIM) & received_pool_in_range & received_pending & ~received_reclaim & (received_revoke_block == received.block);
+        message_grant_ok <= received_grant_ok;
+        message_revoke_ok <= received_revoke_ok;
+        message_reclaim_ok <= received_reclaim_ok;
       end
     end
   end
@@ -173,7 +193,12 @@ module bpr_lease_agent
   assign revoke_accepted = message_valid & message_revoke_ok;
   assign reclaim_accepted = message_valid & message_reclaim_ok;
   assign message_error = message_valid & ~grant_accepted & ~revoke_accepted & (message_kind != MSG_RECLAIM);
-  assign message_enqueue = grant_accepted | revoke_accepted | reclaim_accepted;
+  assign message_update = grant_accepted | revoke_accepted | reclaim_accepted;
+
+  // A RECLAIM of the pool whose RETURN starts in the same cycle is dropped, because
+  // that RETURN already gives the block back. Applying both would lower B twice.
+  assign reclaim_taken = reclaim_accepted & ~(return_start & (return_pool == message_pool));
+  assign message_enqueue = grant_accepted | revoke_accepted | reclaim_taken;
 
   always_comb begin
     message_entry = {1'b1, LEDGER_HELD, message_pool};
@@ -194,7 +219,7 @@ module bpr_lease_agent
         revoke_pending_next[p] = 1'b1;
         revoke_block_next[p] = message_block;
       end
-      if (reclaim_accepted && (message_pool == POOL_W'(p))) begin
+      if (reclaim_taken && (message_pool == POOL_W'(p))) begin
         reclaim_next[p] = 1'b1;
       end
       if (return_start && (return_pool == POOL_W'(p))) begin
@@ -239,41 +264,58 @@ module bpr_lease_agent
   assign next_in_flight = {1'b0, a2_valid & (a2_pool == return_pool_next)} + {1'b0, a3_valid & (a3_pool == return_pool_next)};
   assign next_needed = {2'b0, next_used} + {{OCC_W{1'b0}}, next_in_flight} + (next_reclaim ? '0 : (OCC_W + 2)'(BLOCK_CELLS));
 
+  // Whether the RETURN lowers B, and whether it lowers the pool then in A3, are
+  // registered with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       return_pool <= '0;
       return_ready <= 1'b0;
+      return_lowers <= 1'b0;
+      return_lowers_a3 <= 1'b0;
     end else begin
       return_pool <= return_pool_next;
-      return_ready <= next_pending & (next_needed <= {2'b0, next_blocks, 6'b0});
+      return_ready <= sweep_done_next & next_pending & (next_needed <= {2'b0, next_blocks, 6'b0});
+      return_lowers <= ~next_reclaim;
+      return_lowers_a3 <= ~next_reclaim & (return_pool_next == a2_pool);
     end
   end
 
   // RETURN start, the pointer is 0 in the first cycle after the sweep
   always_comb begin
-    return_reclaim = 1'b0;
     return_block = '0;
     for (int p = 0; p < N_POOLS; p++) begin
       if (return_pool == POOL_W'(p)) begin
-        return_reclaim = reclaim[p];
         return_block = revoke_block[p];
       end
     end
   end
 
-  assign tx_free = ~ring_tx_valid | ring_tx_ready;
-  assign ledger_room = (queue_count + {2'b0, message_enqueue}) < 3'(QUEUE_DEPTH);
+  assign tx_free = ~ring_tx_valid;
 
-  // A RECLAIM accepted for this pool in the same cycle already removes the block,
-  // so the RETURN waits for the reclaim branch one pointer round later.
-  assign return_start = sweep_done & return_ready & tx_free & ledger_room & ~(reclaim_accepted & (message_pool == return_pool));
+  // The room check is registered, and counts a RECLAIM that the RETURN will drop, to
+  // keep the RETURN off the message path.
+  assign ledger_room_next = (queue_count_next + {2'b0, received_update}) < 3'(QUEUE_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ledger_room <= 1'b1;
+    end else begin
+      ledger_room <= ledger_room_next;
+    end
+  end
+
+  assign return_start = return_ready & tx_free & ledger_room;
 
   always_comb begin
     for (int p = 0; p < N_POOLS; p++) begin
       grant[p] = grant_accepted & (message_pool == POOL_W'(p));
-      decrease[p] = (reclaim_accepted & (message_pool == POOL_W'(p))) | (return_start & ~return_reclaim & (return_pool == POOL_W'(p)));
+      decrease[p] = (reclaim_taken & (message_pool == POOL_W'(p))) | (return_start & return_lowers & (return_pool == POOL_W'(p)));
     end
   end
+
+  // Decrease of the pool in A3, from registered pool matches. A RECLAIM that a RETURN
+  // drops may show here, which is harmless because that RETURN lowers the same pool.
+  assign a3_decrease = reclaim_a3 | (return_start & return_lowers_a3);
 
   // report timer runs from the end of the sweep
   always_ff @(posedge clk) begin
@@ -440,11 +482,27 @@ module bpr_lease_agent
     end
   end
 
+  // The checks wait for the first reset, because no flop holds a known value before
+  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
-  ledger_queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) queue_count_next <= 3'(QUEUE_DEPTH))
+  ledger_room_registered: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    ledger_room == ((queue_count + {2'b0, message_update}) < 3'(QUEUE_DEPTH)))
+    else $error("registered ledger room differs from the queue");
+
+  ledger_queue_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) queue_count_next <= 3'(QUEUE_DEPTH))
     else $error("ledger update queue overflow");
 
-  sweep_owns_ledger: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_write && (rmw_read || rmw_write || ledger_read_issue)))
+  sweep_owns_ledger: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(sweep_write && (rmw_read || rmw_write || ledger_read_issue)))
     else $error("ledger accessed during its sweep");
 
 endmodule

@@ -1,8 +1,11 @@
 // Operation pipeline of one record bank. Each operation reads its record in A1 and
 // writes it back in A5. A2 and A3 merge the results of earlier operations on the
-// same address, so no operation ever uses stale bank data. A3 prepares the record
-// for both outcomes of the admission then in A4, and that admission's decision
-// picks one as the A4 register is loaded.
+// same address, so no operation ever uses stale bank data. A2 takes the result of
+// the operation then in A4 and releases the count from it. The release from the
+// operation then in A3 is made in A2 too, for both outcomes of its admission, so
+// A3 only selects, and the decision of the admission in A4 picks one outcome as the
+// A4 register is loaded. The drop count is kept out of that one-cycle forward: an
+// operation carries a base and a pending drop, which the A4 to A5 step adds up.
 module bpr_record_pipe
   import bpr_pkg::*;
 (
@@ -42,29 +45,46 @@ module bpr_record_pipe
   record_op_e a2_op;
   logic [BANK_ADDR_W-1:0] a2_addr;
   logic [OCC_W-1:0] a2_count;
+  logic [OCC_W-1:0] a2_release;
   record_t a2_record;
+  record_t a2_merged;
+  record_t a4_result;
 
   logic a3_valid;
   record_op_e a3_op;
   logic [BANK_ADDR_W-1:0] a3_addr;
-  logic [OCC_W-1:0] a3_count;
   record_t a3_record;
-  record_t a3_base;
+  logic [OCC_W-1:0] a3_left;
+  logic [OCC_W-1:0] a3_plus;
+  logic a3_after_a4;
+  logic a3_after_a5;
+  logic [OCC_W-1:0] a3_left_kept;
+  logic [OCC_W-1:0] a3_left_added;
+  logic [OCC_W-1:0] a3_plus_kept;
+  logic [OCC_W-1:0] a3_plus_added;
+  logic [OCC_W-1:0] a3_plus_selected;
   record_t a3_if_admitted;
   record_t a3_if_dropped;
-  record_t a3_released_if_admitted;
-  record_t a3_released_if_dropped;
+  logic [OCC_W-1:0] a3_left_if_admitted;
+  logic [OCC_W-1:0] a3_left_if_dropped;
+  logic [OCC_W-1:0] a3_plus_if_admitted;
+  logic [OCC_W-1:0] a3_plus_if_dropped;
+  logic [DROP_W-1:0] a3_drop_base;
+  logic a3_drop_pending;
   record_t a3_selected;
-  logic [OCC_W-1:0] a3_occupancy_plus;
+  logic a3_sets_drop;
 
   logic a4_valid;
   record_op_e a4_op;
   logic [BANK_ADDR_W-1:0] a4_addr;
   record_t a4_record;
   logic [OCC_W-1:0] a4_occupancy_plus;
+  logic a4_drop_pending;
+  logic a4_sets_drop;
+  logic [DROP_W-1:0] a4_drop_kept;
+  logic [DROP_W-1:0] a4_drop_plus;
   record_t a4_result_admitted;
   record_t a4_result_dropped;
-  logic [DROP_W-1:0] a4_drop_plus;
 
   logic a5_valid;
   record_op_e a5_op;
@@ -74,13 +94,28 @@ module bpr_record_pipe
   logic [BANK_ADDR_W-1:0] written_addr;
   record_t written_record;
 
-  function automatic record_t release_cells(input record_t record, input logic [OCC_W-1:0] count);
-    release_cells = record;
-    if (record.occupancy > count) begin
-      release_cells.occupancy = record.occupancy - count;
+  function automatic logic [OCC_W-1:0] cells_left(input logic [OCC_W-1:0] occupancy, input logic [OCC_W-1:0] count);
+    cells_left = (occupancy > count) ? occupancy - count : '0;
+  endfunction
+
+  // The occupancy after a release and one admit, in one subtract beside the release's
+  // own so that the two do not add up in the forward path.
+  function automatic logic [OCC_W-1:0] cells_plus(input logic [OCC_W-1:0] occupancy, input logic [OCC_W-1:0] count);
+    logic [OCC_W:0] sum;
+    sum = {1'b0, occupancy} - {1'b0, count} + 1'b1;
+    if (occupancy <= count) begin
+      cells_plus = 1;
+    end else if (sum[OCC_W]) begin
+      cells_plus = '1;
     end else begin
-      release_cells.occupancy = '0;
+      cells_plus = sum[OCC_W-1:0];
     end
+  endfunction
+
+  function automatic logic [DROP_W-1:0] drops_added(input logic [DROP_W-1:0] base, input logic [1:0] amount);
+    logic [DROP_W:0] sum;
+    sum = {1'b0, base} + (DROP_W + 1)'(amount);
+    drops_added = sum[DROP_W] ? '1 : sum[DROP_W-1:0];
   endfunction
 
   // bank
@@ -111,57 +146,81 @@ module bpr_record_pipe
     end
   end
 
-  // A3 merge, and both outcomes of the admission in A4
-  assign a3_base = (a5_valid && (a5_addr == a3_addr)) ? a5_record : a3_record;
+  // A2 takes the result of the operation in A4, which is in A5 when this one is in
+  // A3, and releases its count from the merged record.
+  assign a2_release = (a2_op == OP_ADMIT) ? take_count : a2_count;
+  assign a4_result = admit ? a4_result_admitted : a4_result_dropped;
+  assign a2_merged = (a4_valid && (a4_addr == a2_addr)) ? a4_result : a2_record;
 
+  // A3 merge with the operation in A4, whose releases A2 made as it was loaded
   always_comb begin
-    if (a4_valid && (a4_addr == a3_addr)) begin
+    a3_if_admitted = a3_record;
+    a3_if_dropped = a3_record;
+    a3_left_if_admitted = a3_left;
+    a3_left_if_dropped = a3_left;
+    a3_plus_if_admitted = a3_plus;
+    a3_plus_if_dropped = a3_plus;
+    if (a3_after_a4) begin
       a3_if_admitted = a4_result_admitted;
       a3_if_dropped = a4_result_dropped;
-    end else begin
-      a3_if_admitted = a3_base;
-      a3_if_dropped = a3_base;
+      a3_left_if_admitted = (a4_op == OP_ADMIT) ? a3_left_added : a3_left_kept;
+      a3_left_if_dropped = a3_left_kept;
+      a3_plus_if_admitted = (a4_op == OP_ADMIT) ? a3_plus_added : a3_plus_kept;
+      a3_plus_if_dropped = a3_plus_kept;
     end
   end
 
-  assign a3_released_if_admitted = release_cells(a3_if_admitted, a3_count);
-  assign a3_released_if_dropped = release_cells(a3_if_dropped, a3_count);
+  assign a3_occupancy_if_admitted = a3_left_if_admitted;
+  assign a3_occupancy_if_dropped = a3_left_if_dropped;
+  assign a3_shift = a3_if_dropped.shift;
 
-  assign a3_occupancy_if_admitted = a3_released_if_admitted.occupancy;
-  assign a3_occupancy_if_dropped = a3_released_if_dropped.occupancy;
-  assign a3_shift = a3_released_if_dropped.shift;
+  // A3 drop count. Behind an operation in A4 that does not write the count, the base
+  // is the count as that operation found it, which is already in A5 when its own
+  // predecessor was the same record. The drop of the admission in A4 stays pending.
+  always_comb begin
+    a3_drop_base = a3_record.drop;
+    if (a3_after_a4 && (a4_sets_drop || !a3_after_a5)) begin
+      a3_drop_base = a4_record.drop;
+    end
+  end
 
-  // A4 input, with the increment an admit would need
-  assign a3_selected = admit ? a3_released_if_admitted : a3_released_if_dropped;
-  assign a3_occupancy_plus = (&a3_selected.occupancy) ? a3_selected.occupancy : a3_selected.occupancy + 1'b1;
+  assign a3_drop_pending = a3_after_a4 & (a4_op == OP_ADMIT) & ~admit;
+
+  // A4 input, picked by the decision of the admission in A4, with a register write
+  // applied
+  assign a3_sets_drop = (a3_op == OP_WRITE) & register_word;
+  assign a3_plus_selected = admit ? a3_plus_if_admitted : a3_plus_if_dropped;
+
+  always_comb begin
+    a3_selected = admit ? a3_if_admitted : a3_if_dropped;
+    a3_selected.occupancy = admit ? a3_left_if_admitted : a3_left_if_dropped;
+    a3_selected.drop = a3_drop_base;
+    if (a3_op == OP_WRITE) begin
+      if (register_word) begin
+        a3_selected.shift = register_wdata[31:28];
+        a3_selected.drop = register_wdata[27:0];
+      end else begin
+        a3_selected.peak = register_wdata[31:16];
+        a3_selected.occupancy = register_wdata[15:0];
+      end
+    end
+  end
 
   // A4 apply
-  assign a4_drop_plus = (&a4_record.drop) ? a4_record.drop : a4_record.drop + 1'b1;
+  assign a4_drop_kept = drops_added(a4_record.drop, {1'b0, a4_drop_pending});
+  assign a4_drop_plus = drops_added(a4_record.drop, {a4_drop_pending, ~a4_drop_pending});
 
   always_comb begin
     a4_result_admitted = a4_record;
-    a4_result_dropped = a4_record;
-    case (a4_op)
-      OP_ADMIT: begin
-        a4_result_admitted.occupancy = a4_occupancy_plus;
-        if (a4_occupancy_plus > a4_record.peak) begin
-          a4_result_admitted.peak = a4_occupancy_plus;
-        end
-        a4_result_dropped.drop = a4_drop_plus;
+    a4_result_admitted.drop = a4_drop_kept;
+    a4_result_dropped = a4_result_admitted;
+    if (a4_op == OP_ADMIT) begin
+      a4_result_admitted.occupancy = a4_occupancy_plus;
+      if (a4_occupancy_plus > a4_record.peak) begin
+        a4_result_admitted.peak = a4_occupancy_plus;
       end
-      OP_WRITE: begin
-        if (register_word) begin
-          a4_result_admitted.shift = register_wdata[31:28];
-          a4_result_admitted.drop = register_wdata[27:0];
-        end else begin
-          a4_result_admitted.peak = register_wdata[31:16];
-          a4_result_admitted.occupancy = register_wdata[15:0];
-        end
-        a4_result_dropped = a4_result_admitted;
-      end
-      default: begin
-      end
-    endcase
+      a4_result_dropped.drop = a4_drop_plus;
+    end
   end
 
   // stage registers
@@ -174,13 +233,22 @@ module bpr_record_pipe
       a3_valid <= 1'b0;
       a3_op <= OP_ADMIT;
       a3_addr <= '0;
-      a3_count <= '0;
       a3_record <= '0;
+      a3_left <= '0;
+      a3_plus <= '0;
+      a3_left_kept <= '0;
+      a3_left_added <= '0;
+      a3_plus_kept <= '0;
+      a3_plus_added <= '0;
+      a3_after_a4 <= 1'b0;
+      a3_after_a5 <= 1'b0;
       a4_valid <= 1'b0;
       a4_op <= OP_ADMIT;
       a4_addr <= '0;
       a4_record <= '0;
       a4_occupancy_plus <= '0;
+      a4_drop_pending <= 1'b0;
+      a4_sets_drop <= 1'b0;
       a5_valid <= 1'b0;
       a5_op <= OP_ADMIT;
       a5_addr <= '0;
@@ -196,17 +264,26 @@ module bpr_record_pipe
       a3_valid <= a2_valid;
       a3_op <= a2_op;
       a3_addr <= a2_addr;
-      a3_count <= (a2_op == OP_ADMIT) ? take_count : a2_count;
-      a3_record <= a2_record;
+      a3_record <= a2_merged;
+      a3_left <= cells_left(a2_merged.occupancy, a2_release);
+      a3_plus <= cells_plus(a2_merged.occupancy, a2_release);
+      a3_left_kept <= cells_left(a3_selected.occupancy, a2_release);
+      a3_left_added <= cells_left(a3_plus_selected, a2_release);
+      a3_plus_kept <= cells_plus(a3_selected.occupancy, a2_release);
+      a3_plus_added <= cells_plus(a3_plus_selected, a2_release);
+      a3_after_a4 <= a3_valid & (a3_addr == a2_addr);
+      a3_after_a5 <= a4_valid & (a4_addr == a2_addr);
       a4_valid <= a3_valid;
       a4_op <= a3_op;
       a4_addr <= a3_addr;
       a4_record <= a3_selected;
-      a4_occupancy_plus <= a3_occupancy_plus;
+      a4_occupancy_plus <= a3_plus_selected;
+      a4_drop_pending <= a3_drop_pending & ~a3_sets_drop;
+      a4_sets_drop <= a3_sets_drop;
       a5_valid <= a4_valid;
       a5_op <= a4_op;
       a5_addr <= a4_addr;
-      a5_record <= admit ? a4_result_admitted : a4_result_dropped;
+      a5_record <= a4_result;
       written_valid <= a5_valid;
       written_addr <= a5_addr;
       written_record <= a5_record;
@@ -215,8 +292,20 @@ module bpr_record_pipe
 
   assign a5_register = a5_valid & ((a5_op == OP_READ) | (a5_op == OP_WRITE));
 
+  // The checks wait for the first reset, because no flop holds a known value before
+  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
-  sweep_owns_write_port: assert property (@(posedge clk) disable iff (!rst_n) !(sweep_write && a5_valid))
+  sweep_owns_write_port: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(sweep_write && a5_valid))
     else $error("record bank written by the sweep and an operation in one cycle");
 
 endmodule

@@ -178,11 +178,23 @@ module bpr_release_buffer
     end
   end
 
+  // The checks wait for the first reset, because no flop holds a known value before
+  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
-  never_overflows: assert property (@(posedge clk) disable iff (!rst_n) !(release_valid && !(|merge) && !(|usable)))
+  never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(release_valid && !(|merge) && !(|usable)))
     else $error("release buffer full, release lost");
 
-  one_entry_per_queue: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(merge))
+  one_entry_per_queue: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) $onehot0(merge))
     else $error("two buffer entries hold one queue");
 
 endmodule

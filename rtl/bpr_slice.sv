@@ -41,6 +41,8 @@ module bpr_slice
   localparam int BUFFER_ENTRIES = 8;
   localparam int READY_ENTRIES = 6;
 
+  logic [1:0] slice_number;
+
   // clear sweep
   logic [7:0] sweep_count;
   logic sweep_done;
@@ -73,6 +75,7 @@ module bpr_slice
   logic [N_POOLS-1:0][OCC_W-1:0] used_next;
   logic [N_POOLS-1:0] grant;
   logic [N_POOLS-1:0] decrease;
+  logic a3_decrease;
   logic [N_POOLS-1:0] revoke_pending;
   logic [N_POOLS-1:0] reclaim;
   logic [CFG_DATA_W-1:0] error_count;
@@ -122,6 +125,13 @@ module bpr_slice
 
   // Chains are stitched in the layout flow.
   assign scan_out = '0;
+
+  // The static slice_id is taken into a flop that loads every cycle and has no reset,
+  // so that no path starts at the port and the value is right in the first cycle
+  // after a reset.
+  always_ff @(posedge clk_core) begin
+    slice_number <= slice_id;
+  end
 
   // clear sweep, banks in the first 128 cycles and the ledger in all 256
   always_ff @(posedge clk_core) begin
@@ -258,6 +268,7 @@ module bpr_slice
     .release_count            (release_count),
     .grant                    (grant),
     .decrease                 (decrease),
+    .a3_decrease              (a3_decrease),
     .blocks                   (blocks),
     .used                     (used),
     .blocks_next              (blocks_next),
@@ -270,7 +281,7 @@ module bpr_slice
     .clk                 (clk_core),
     .rst_n               (rst_core_n),
     .test_enable         (scan_en),
-    .slice_id            (slice_id),
+    .slice_number        (slice_number),
     .sweep_done          (sweep_done),
     .sweep_done_next     (sweep_done_next),
     .sweep_write         (ledger_sweep),
@@ -291,6 +302,7 @@ module bpr_slice
     .a3_pool             (a3_pool),
     .grant               (grant),
     .decrease            (decrease),
+    .a3_decrease         (a3_decrease),
     .revoke_pending      (revoke_pending),
     .reclaim             (reclaim),
     .error_count         (error_count),
@@ -303,7 +315,7 @@ module bpr_slice
   bpr_slice_regs u_regs (
     .clk                 (clk_core),
     .rst_n               (rst_core_n),
-    .slice_id            (slice_id),
+    .slice_number        (slice_number),
     .sweep_done          (sweep_done),
     .cfg_req_valid       (cfg_req_valid),
     .cfg_req_write       (cfg_req_write),

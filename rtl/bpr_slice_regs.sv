@@ -6,7 +6,7 @@ module bpr_slice_regs
 (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic [1:0]                    slice_id,
+  input  logic [1:0]                    slice_number,
   input  logic                          sweep_done,
 
   input  logic                          cfg_req_valid,
@@ -54,7 +54,11 @@ module bpr_slice_regs
   logic record_request;
   logic ledger_request;
   logic direct_request;
-  logic [CFG_DATA_W-1:0] direct_data;
+  logic pool_read;
+  logic status_read;
+  logic [CFG_DATA_W-1:0] pool_data;
+  logic [CFG_DATA_W-1:0] status_data;
+  logic [CFG_DATA_W-1:0] response_data;
 
   logic [4:0] wait_count;
   logic [4:0] wait_next;
@@ -69,7 +73,7 @@ module bpr_slice_regs
 
   // decode
   assign offset = cfg_req_addr[11:0];
-  assign addressed = cfg_req_valid & (cfg_req_addr[15:12] == {2'b00, slice_id});
+  assign addressed = cfg_req_valid & (cfg_req_addr[15:12] == {2'b00, slice_number});
   assign is_record = offset[11:10] == 2'b00;
   assign is_ledger = offset[11:8] == 4'h4;
   assign pool_index = offset[5:1];
@@ -78,32 +82,33 @@ module bpr_slice_regs
   assign ledger_request = addressed & is_ledger & ~cfg_req_write;
   assign direct_request = addressed & ~record_request & ~ledger_request;
 
-  // direct reads
+  // Direct reads. The data are picked by the low address bits alone while the rest of
+  // the address is decoded beside them, because the request arrives late in its cycle.
+  assign pool_read = direct_request & is_pool & ~cfg_req_write;
+  assign status_read = direct_request & (offset[11:3] == 9'h180) & ~cfg_req_write;
+
   always_comb begin
-    direct_data = '0;
-    if (is_pool) begin
-      for (int p = 0; p < N_POOLS; p++) begin
-        if (pool_index == POOL_W'(p)) begin
-          if (offset[0]) begin
-            direct_data = {revoke_pending[p], reclaim[p], 14'b0, used[p]};
-          end else begin
-            direct_data = {{(CFG_DATA_W - BLOCK_W - 1){1'b0}}, blocks[p]};
-          end
+    pool_data = '0;
+    for (int p = 0; p < N_POOLS; p++) begin
+      if (pool_index == POOL_W'(p)) begin
+        if (offset[0]) begin
+          pool_data = {revoke_pending[p], reclaim[p], 14'b0, used[p]};
+        end else begin
+          pool_data = {{(CFG_DATA_W - BLOCK_W - 1){1'b0}}, blocks[p]};
         end
       end
-    end else begin
-      case (offset)
-        12'hC00: direct_data = {16'(N_POOLS), 14'b0, slice_id};
-        12'hC01: direct_data = {28'b0, entries_in_use};
-        12'hC02: direct_data = admitted_cells;
-        12'hC03: direct_data = dropped_cells;
-        12'hC04: direct_data = error_count;
-        default: direct_data = '0;
-      endcase
     end
-    if (cfg_req_write) begin
-      direct_data = '0;
-    end
+  end
+
+  always_comb begin
+    case (offset[2:0])
+      3'd0: status_data = {16'(N_POOLS), 14'b0, slice_number};
+      3'd1: status_data = {28'b0, entries_in_use};
+      3'd2: status_data = admitted_cells;
+      3'd3: status_data = dropped_cells;
+      3'd4: status_data = error_count;
+      default: status_data = '0;
+    endcase
   end
 
   // record access, waiting for a slot
@@ -170,22 +175,19 @@ module bpr_slice_regs
     end
   end
 
-  // response, data zero when idle
+  // Response, data zero when idle. At most one source is active in a cycle.
+  assign response_data = ({CFG_DATA_W{pool_read}} & pool_data)
+                       | ({CFG_DATA_W{status_read}} & status_data)
+                       | ({CFG_DATA_W{record_done & ~record_write}} & record_data)
+                       | ({CFG_DATA_W{ledger_data_phase}} & ledger_read_data);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_rsp_valid <= 1'b0;
       cfg_rsp_rdata <= '0;
     end else begin
       cfg_rsp_valid <= direct_request | record_done | ledger_data_phase;
-      if (direct_request) begin
-        cfg_rsp_rdata <= direct_data;
-      end else if (record_done) begin
-        cfg_rsp_rdata <= record_write ? '0 : record_data;
-      end else if (ledger_data_phase) begin
-        cfg_rsp_rdata <= ledger_read_data;
-      end else begin
-        cfg_rsp_rdata <= '0;
-      end
+      cfg_rsp_rdata <= response_data;
     end
   end
 
@@ -203,12 +205,24 @@ module bpr_slice_regs
     end
   end
 
+  // The checks wait for the first reset, because no flop holds a known value before
+  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
-  one_request_at_a_time: assert property (@(posedge clk) disable iff (!rst_n)
+  one_request_at_a_time: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     !(addressed && (record_pending || ledger_read_request || ledger_data_phase || record_done)))
     else $error("slice register request while another is outstanding");
 
-  one_response_per_cycle: assert property (@(posedge clk) disable iff (!rst_n)
+  one_response_per_cycle: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
     $onehot0({direct_request, record_done, ledger_data_phase}))
     else $error("two register responses in one cycle");
 
