@@ -74,3 +74,12 @@ set_input_delay {*}$core_clock -max $scan_port_delay $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max $scan_port_delay $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
+
+# Stepping-B reserve
+# The stepping-B revision adds a subtract and a select after the pool select in A3, so
+# the A3 compare registers are held to the period less 150 ps. In shift mode the clock
+# runs at 10 ns and the bound is left out.
+set eco_reserve 150
+if {![info exists shift_mode]} {
+  set_max_delay [expr {$core_period - $eco_reserve}] -to [get_cells {u_decision.a4_admit_if_*}]
+}
