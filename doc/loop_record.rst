@@ -1,0 +1,118 @@
+=====================
+Admission loop record
+=====================
+
+The admission loop is the path by which one cell's admit decision reaches the
+pool counters in time for the next cell's decision. It closes in one
+``clk_core`` cycle, so every restructuring of it is recorded here with the
+loop's slack before and after. All figures are setup slack at SS (0.63 V,
+100 C) from placed timing after detailed placement, with scan flops, clock
+gates, 5% derates, 33 ps of uncertainty and ideal clocks, from ``make
+place-bpr_slice`` at ``N_POOLS`` = 20. The loop figure is the worst path
+between two registers of the decision unit (``.loop.rpt``), the A3 figure the
+worst path into the A3 compare registers (``u_decision.a4_admit_if_*``), and
+WNS the worst endpoint of the slice.
+
+Placement moves slack by up to about 40 ps from one RTL change to the next,
+so a step is judged by the path that it changes, not only by the slice's WNS.
+
+Summary
+=======
+
+================================  =========  ==========  ==========  ==========  ========
+Step                              Commit     Loop (ps)   A3 (ps)     WNS (ps)    Height
+================================  =========  ==========  ==========  ==========  ========
+As first written                  836965a    +41.8       (in loop)   -2.5        87 um
+A3 precomputes, A4 selects        7bdb608    +70.4       -99.6       -99.6       87 um
+Same RTL, 82 um partition         7bdb608    +62.8       -107.5      -107.5      82 um
+Second round, final               77a57ac    +132.5      +108.4      +45.9       82 um
+A3 held to the period less 150    da1a477    +93.2       +223.6      +22.6       82 um
+================================  =========  ==========  ==========  ==========  ========
+
+As first written
+================
+
+A4 selects the pool's registered counters, forms the free space (blocks times
+64 less used), shifts it by the queue's threshold shift, compares it with the
+occupancy and updates the counter, all in one cycle. The loop ran from the A4
+pool register through the select, subtract, shift and compare into the counter
+of the selected pool, 994 ps of logic, nearly all of it in SLVT cells::
+
+   Startpoint: u_decision.a4_pool[1]$_SDFF_PP0_
+   Endpoint: u_decision.used[174]$_SDFF_PP0_
+                               994.4   data arrival time
+                              1036.3   data required time
+                                41.8   slack (MET)
+
+It met placed timing only because repair had swapped the whole path to SLVT,
+and left no room for the stepping-B subtract on that path.
+
+A3 precomputes both outcomes
+============================
+
+A2 now loads the selected pool's counters from their next-state values, A3
+computes the compare for both outcomes of the admission in A4 (same pool and
+same queue, admitted or not), and A4 is a pool-match compare and a 2:1 select.
+The loop itself gained 28.6 ps (+41.8 to +70.4 ps), but the slice's WNS fell
+to -99.6 ps, because a new path appeared: the ``ring_tx_ready`` input decided
+whether a RETURN could start in the same cycle, and a RETURN lowers the limit
+that A3 uses in that cycle::
+
+   Startpoint: ring_tx_ready (input port clocked by clk_core)
+   Endpoint: u_decision.a4_admit_if_admitted$_SDFF_PP0_
+                             -99.6   slack (VIOLATED)
+
+The record pipeline's A4 pick, which the restructuring added, missed by 62 ps.
+
+Second round
+============
+
+Three rule changes and six RTL steps, each placed on its own:
+
+==  ====================================================================  ========  ========  ========
+#   Change                                                                Loop      A3        WNS
+==  ====================================================================  ========  ========  ========
+0   start (7bdb608 at 82 um)                                              62.8      -107.5    -107.5
+1   tx register loads only when empty, a RECLAIM in the cycle of its      130.1     38.1      -28.9
+    pool's RETURN is ignored, slice_id registered
+2   RECLAIM and RETURN pool matches registered against the A3 pool        96.6      50.3      met
+3   A3 forms the free space with and without the decrease                 63.8      63.8      met
+4   drop count carried as base plus a pending drop, forward matches       30.1      30.1      met
+    registered in A2
+5   A2 merges the A4 operation's result and releases                      101.0     101.0     met
+6   A2 also applies the releases after the A3 operation, so A3 only       141.7     239.3     -44.7
+    selects; the compare shifts the occupancy instead of the free space
+7   slice register read response as a flat AND-OR                         132.5     108.4     +45.9
+==  ====================================================================  ========  ========  ========
+
+The first rule change removed the input path: a message accepted in cycle c
+leaves the tx register empty in c+1, so no RETURN or REPORT decision depends
+on ``ring_tx_ready`` in its own cycle. Shifting the occupancy instead of the
+free space gives the same result for every operand (checked exhaustively over
+all occupancies, 284 free values and all 16 shifts) and takes the shifter off
+the counter path. The path through ``selected_limit``, where stepping B will
+insert its subtract and select, had 238.6 ps after step 7.
+
+Stepping-B reserve
+==================
+
+Steps 6 and 7 show that synthesis and repair spend whatever slack the A3
+compare has, so its reserve is set as a constraint: the A3 compare registers
+are held to the period less 150 ps in the functional constraints. With that
+bound the A3 compare keeps 223.6 ps of setup slack (73.6 ps against the bound),
+the loop 93.2 ps, and the slice meets
+timing with +22.6 ps. The loop's worst path now runs from the A4 decision
+through the used counter's next state into the A2 pool select of the next
+operation::
+
+   Startpoint: u_decision.a4_admit_if_dropped$_SDFF_PP0_
+   Endpoint: u_decision.selected_used[3]$_SDFF_PP0_
+                               952.0   data arrival time
+                                93.2   slack (MET)
+
+Not yet measured
+================
+
+These are placed figures with ideal clocks. The loop's slack after the clock
+tree, after routing with extracted parasitics, and at sign-off is still to be
+recorded, and hold near the loop has not been fixed yet.
