@@ -159,25 +159,31 @@ module bpr_decision
     end
   end
 
-  // The checks wait for the first reset, because no flop holds a known value before
-  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  // The checks start one edge after the first reset is seen, because no flop holds a known
+  // value before it and a property samples the values from before the edge that sets the
+  // flag. The start values serve simulation alone and the flags have no load in a netlist.
   logic reset_seen;
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    checks_on <= reset_seen;
   end
 
   // invariants
-  a3_decrease_is_its_pools: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+  a3_decrease_is_its_pools: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     a3_decrease == |(decrease & (N_POOLS'(1) << a3_pool)))
     else $error("A3 decrease differs from the decrease of pool %0d", a3_pool);
 
   for (genvar p = 0; p < N_POOLS; p++) begin : g_check
-    blocks_stay_in_range: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+    blocks_stay_in_range: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
       !(decrease[p] && !grant[p] && (blocks[p] == '0)) && !(grant[p] && !decrease[p] && (blocks[p] == (BLOCK_W + 1)'(N_BLOCKS))))
       else $error("blocks held of pool %0d leave 0..%0d", p, N_BLOCKS);
   end

@@ -482,27 +482,33 @@ module bpr_lease_agent
     end
   end
 
-  // The checks wait for the first reset, because no flop holds a known value before
-  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  // The checks start one edge after the first reset is seen, because no flop holds a known
+  // value before it and a property samples the values from before the edge that sets the
+  // flag. The start values serve simulation alone and the flags have no load in a netlist.
   logic reset_seen;
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    checks_on <= reset_seen;
   end
 
   // invariants
-  ledger_room_registered: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+  ledger_room_registered: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     ledger_room == ((queue_count + {2'b0, message_update}) < 3'(QUEUE_DEPTH)))
     else $error("registered ledger room differs from the queue");
 
-  ledger_queue_never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) queue_count_next <= 3'(QUEUE_DEPTH))
+  ledger_queue_never_overflows: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) queue_count_next <= 3'(QUEUE_DEPTH))
     else $error("ledger update queue overflow");
 
-  sweep_owns_ledger: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(sweep_write && (rmw_read || rmw_write || ledger_read_issue)))
+  sweep_owns_ledger: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) !(sweep_write && (rmw_read || rmw_write || ledger_read_issue)))
     else $error("ledger accessed during its sweep");
 
 endmodule

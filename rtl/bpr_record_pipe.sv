@@ -292,20 +292,26 @@ module bpr_record_pipe
 
   assign a5_register = a5_valid & ((a5_op == OP_READ) | (a5_op == OP_WRITE));
 
-  // The checks wait for the first reset, because no flop holds a known value before
-  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  // The checks start one edge after the first reset is seen, because no flop holds a known
+  // value before it and a property samples the values from before the edge that sets the
+  // flag. The start values serve simulation alone and the flags have no load in a netlist.
   logic reset_seen;
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    checks_on <= reset_seen;
   end
 
   // invariants
-  sweep_owns_write_port: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(sweep_write && a5_valid))
+  sweep_owns_write_port: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) !(sweep_write && a5_valid))
     else $error("record bank written by the sweep and an operation in one cycle");
 
 endmodule

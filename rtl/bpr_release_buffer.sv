@@ -178,23 +178,29 @@ module bpr_release_buffer
     end
   end
 
-  // The checks wait for the first reset, because no flop holds a known value before
-  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  // The checks start one edge after the first reset is seen, because no flop holds a known
+  // value before it and a property samples the values from before the edge that sets the
+  // flag. The start values serve simulation alone and the flags have no load in a netlist.
   logic reset_seen;
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    checks_on <= reset_seen;
   end
 
   // invariants
-  never_overflows: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) !(release_valid && !(|merge) && !(|usable)))
+  never_overflows: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) !(release_valid && !(|merge) && !(|usable)))
     else $error("release buffer full, release lost");
 
-  one_entry_per_queue: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n) $onehot0(merge))
+  one_entry_per_queue: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) $onehot0(merge))
     else $error("two buffer entries hold one queue");
 
 endmodule

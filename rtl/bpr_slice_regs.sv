@@ -205,24 +205,30 @@ module bpr_slice_regs
     end
   end
 
-  // The checks wait for the first reset, because no flop holds a known value before
-  // it. The start value serves simulation alone and the flop has no load in a netlist.
+  // The checks start one edge after the first reset is seen, because no flop holds a known
+  // value before it and a property samples the values from before the edge that sets the
+  // flag. The start values serve simulation alone and the flags have no load in a netlist.
   logic reset_seen;
+  logic checks_on;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen = 1'b0;
+    checks_on = 1'b0;
+  end
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
+    checks_on <= reset_seen;
   end
 
   // invariants
-  one_request_at_a_time: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+  one_request_at_a_time: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     !(addressed && (record_pending || ledger_read_request || ledger_data_phase || record_done)))
     else $error("slice register request while another is outstanding");
 
-  one_response_per_cycle: assert property (@(posedge clk) disable iff (!reset_seen || !rst_n)
+  one_response_per_cycle: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
     $onehot0({direct_request, record_done, ledger_data_phase}))
     else $error("two register responses in one cycle");
 
