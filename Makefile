@@ -71,6 +71,13 @@ ci-place: $(BUILD)/bpr_slice/4_global_place.odb
 equiv: $(BUILD)/bpr_slice/4_global_place.odb
 	$(call equivalence,bpr_slice,$(BUILD)/bpr_slice/4_global_place.v,$(BUILD)/bpr_slice/synth,$(BUILD)/bpr_slice/equiv,$(RTL))
 
+# Layout picture of the top for the README, drawn by OpenROAD from the DEF
+PICTURE_DEF ?= $(BUILD)/bpr_top/6_detail_place.def
+picture: $(PICTURE_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=doc/images/bpr_top.png \
+	  LEFS="$(BUILD)/bpr_slice/abstract/bpr_slice.lef $(BUILD)/bpr_lease/abstract/bpr_lease.lef" \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1
+
 # The test command of the README: everything that CI runs on a landing
 ci:
 	scripts/ci_steps.sh
@@ -78,7 +85,7 @@ ci:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(STAMPS)
 
-.PHONY: all ci clean ci-place equiv FORCE \
+.PHONY: all ci clean picture ci-place equiv FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(PLACED_LEVELS)) \
   $(addprefix global-place-,$(PLACED_LEVELS)) $(addprefix place-,$(PLACED_LEVELS))
 include flow/top/top.mk
