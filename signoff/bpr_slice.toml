@@ -54,6 +54,21 @@ model = ["models/macros/fakeregfile_128x64.v"]
 name = "fakeram7_256x32"
 model = ["models/macros/fakeram7_256x32.v"]
 
+# Used by the rest of the die in the top's bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/macros/fakeram_256x64.v"]
+
+# Used by the rest of the die in the top's bench
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/macros/fakeram7_64x28.v"]
+
+# Used by the rest of the die in the top's bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/macros/fakeregfile_64x64.v"]
+
 # Scan is stitched after placement, so the RTL carries the ports alone
 [[inserted]]
 hold = { scan_en = 0 }
