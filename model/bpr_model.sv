@@ -40,15 +40,18 @@ package bpr_model_pkg;
   // Timing choices that the specification leaves open. The model follows these
   // values, so a difference from the RTL is aligned here and nowhere else.
 
-  // A register request seen in cycle c first competes for a memory port in c+1.
+  // A register request seen in cycle c first competes for a memory port of the
+  // slice in c+1, and for one of the lease partition in c itself.
   localparam bit REG_PORT_NEXT_CYCLE = 1;
+  localparam bit LEASE_PORT_NEXT_CYCLE = 0;
   // The starvation guard rises once a record op has waited this many cycles.
   localparam int GUARD_WAIT = 16;
   // Sweep windows in cycles from the first cycle out of reset. Record register
-  // ops may use a bank once its sweep writes are done, and the other memories
-  // take register reads from the end of the sweep.
+  // ops may use a bank once its sweep writes are done, and so may estimate
+  // reads. The other memories take register reads from the end of the sweep.
   localparam int SWEEP_CYCLES = 256;
   localparam int RECORD_SWEEP_CYCLES = 128;
+  localparam int ESTIMATE_SWEEP_CYCLES = 64;
   // A memory read in cycle x gives cfg_rsp_valid in x + MEM_READ_RSP_DELAY.
   localparam int MEM_READ_RSP_DELAY = 2;
   // A release never merges into an entry that drains in the same cycle; it takes a
@@ -65,12 +68,8 @@ package bpr_model_pkg;
   localparam bit COUNT_DROPPED_FLITS = 1;
   // A skipped d2d report keeps its pool for the next period.
   localparam bit D2D_SKIP_KEEPS_POOL = 1;
-  // Stored widths of the lease thresholds.
-  localparam int LOW_W = 19;
-  localparam int HIGH_W = 19;
-  localparam int FREE_LOW_W = 10;
-  localparam int RESERVE_W = 22;
-  localparam int TIMEOUT_W = 16;
+  // A write of a lease threshold is seen by the engine from the next cycle on.
+  localparam bit THRESHOLD_NEXT_CYCLE = 1;
   // Targets 5 to 15 answer in the register port this many cycles after issue.
   localparam int LOCAL_RSP_DELAY = 1;
   // The core side of the register port drops the response of an access that was
@@ -596,8 +595,9 @@ module bpr_model_slice
       endcase
     end
 
-    // RETURN start for the pool under the return pointer
-    tx_can_load = !tx_valid || ring_tx_ready;
+    // RETURN start for the pool under the return pointer. The tx register takes
+    // a message only in a cycle in which it is empty.
+    tx_can_load = !tx_valid;
     return_start = 1'b0;
     return_pool = return_pointer;
     return_lowers = !reclaim[return_pool];
@@ -777,9 +777,17 @@ module bpr_model_slice
     cfg_rsp_rdata <= cfg_data;
   endtask
 
+  // Nothing is modelled before the first reset, when the design's flops hold
+  // whatever they started with.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk_core) begin
-    if (!rst_core_n) reset_state();
-    else step();
+    if (!rst_core_n) begin
+      reset_state();
+      reset_seen = 1'b1;
+    end else if (reset_seen) begin
+      step();
+    end
   end
 
 endmodule
@@ -828,12 +836,13 @@ module bpr_model_lease
   logic [15:0] now;
   logic [31:0] error_total;
 
-  // thresholds
-  logic [LOW_W-1:0]      low;
-  logic [HIGH_W-1:0]     high;
-  logic [FREE_LOW_W-1:0] free_low;
-  logic [RESERVE_W-1:0]  reserve;
-  logic [TIMEOUT_W-1:0]  timeout;
+  // thresholds, and die_id as registered on entry
+  logic [31:0] low;
+  logic [31:0] high;
+  logic [31:0] free_low;
+  logic [31:0] reserve;
+  logic [31:0] timeout;
+  logic [2:0]  die_q;
 
   // per (slice, pool)
   logic [18:0] reported_free [N_SLICES][N_POOLS];
@@ -889,7 +898,7 @@ module bpr_model_lease
     for (int bank = 0; bank < 4; bank++) begin
       logic [27:0] word;
       word = estimates[bank][{upper, pool}];
-      if (word[27] && {upper, 2'(bank)} != die_id) sum += longint'(word[17:0]);
+      if (word[27] && {upper, 2'(bank)} != die_q) sum += longint'(word[17:0]);
     end
     return sum;
   endfunction
@@ -907,6 +916,17 @@ module bpr_model_lease
     endcase
     if (int'(address) >= 'h812 && int'(address) < 'h812 + N_SLICES) return 32'(held_count[int'(address) - 'h812]);
     return 32'd0;
+  endfunction
+
+  function automatic void write_threshold(input logic [11:0] address, input logic [31:0] data);
+    case (address)
+      12'h800: low = data;
+      12'h801: high = data;
+      12'h802: free_low = data;
+      12'h803: reserve = data;
+      12'h804: timeout = data;
+      default: ;
+    endcase
   endfunction
 
   task automatic reset_state();
@@ -936,11 +956,12 @@ module bpr_model_lease
     sweep_count = 0;
     now = '0;
     error_total = '0;
-    low = LOW_W'(64);
-    high = HIGH_W'(256);
-    free_low = FREE_LOW_W'(32);
-    reserve = RESERVE_W'(64);
-    timeout = TIMEOUT_W'(2048);
+    low = 32'd64;
+    high = 32'd256;
+    free_low = 32'd32;
+    reserve = 32'd64;
+    timeout = 32'd2048;
+    die_q = '0;
     stage = STAGE_IDLE;
     message = '0;
     entry_read = '0;
@@ -977,9 +998,13 @@ module bpr_model_lease
     bit          tx_can_load;
     bit          load;
     ring_msg_t   load_msg;
-    bit          table_busy;
+    bit [1:0]    table_busy;
     bit          banks_busy;
+    bit          threshold_write;
+    logic [11:0] threshold_address;
+    logic [31:0] threshold_data;
     bit          hold_write;
+    int          hold_bank;
     bit          popped;
     bit          gw_popped;
     bit          flit_empty;
@@ -995,6 +1020,9 @@ module bpr_model_lease
     load_msg = '0;
     cfg_valid = 1'b0;
     cfg_data = '0;
+    threshold_write = 1'b0;
+    threshold_address = '0;
+    threshold_data = '0;
     slice = int'(message.src) - 1;
     pool = int'(message.pool);
 
@@ -1002,26 +1030,21 @@ module bpr_model_lease
     if (cfg_req_valid && cfg_req_addr[15:12] == CFG_TARGET_LEASE) begin
       if (cfg_req_addr[11:9] == 3'b000 && !cfg_req_write) begin
         table_read_waiting = 1'b1;
-        table_read_eligible = !REG_PORT_NEXT_CYCLE;
+        table_read_eligible = !LEASE_PORT_NEXT_CYCLE;
         table_read_block = cfg_req_addr[8:0];
       end else if (cfg_req_addr[11:8] == 4'h4 && !cfg_req_write) begin
         estimate_read_waiting = 1'b1;
-        estimate_read_eligible = !REG_PORT_NEXT_CYCLE;
+        estimate_read_eligible = !LEASE_PORT_NEXT_CYCLE;
         estimate_read_index = cfg_req_addr[7:0];
       end else begin
         cfg_valid = 1'b1;
         cfg_data = cfg_req_write ? 32'd0 : direct_read(cfg_req_addr[11:0]);
-        if (cfg_req_write)
-          case (cfg_req_addr[11:0])
-            12'h800: low = cfg_req_wdata[LOW_W-1:0];
-            12'h801: high = cfg_req_wdata[HIGH_W-1:0];
-            12'h802: free_low = cfg_req_wdata[FREE_LOW_W-1:0];
-            12'h803: reserve = cfg_req_wdata[RESERVE_W-1:0];
-            12'h804: timeout = cfg_req_wdata[TIMEOUT_W-1:0];
-            default: ;
-          endcase
+        threshold_write = cfg_req_write;
+        threshold_address = cfg_req_addr[11:0];
+        threshold_data = cfg_req_wdata;
       end
     end
+    if (threshold_write && !THRESHOLD_NEXT_CYCLE) write_threshold(threshold_address, threshold_data);
 
     // periodic d2d report, skipped while the register is still full
     flit_empty = !flit_valid;
@@ -1034,7 +1057,7 @@ module bpr_model_lease
         flit_valid = 1'b1;
         flit = '0;
         flit[63:60] = FLIT_REPORT;
-        flit[59:57] = die_id;
+        flit[59:57] = die_q;
         flit[56:52] = 5'(d2d_pointer);
         flit[17:0] = 18'(value);
         d2d_pointer = (d2d_pointer + 1) % N_POOLS;
@@ -1044,8 +1067,14 @@ module bpr_model_lease
     end
     if (sweep_done) d2d_timer += 1;
 
-    // memory port use of the engine in this cycle
-    table_busy = (stage == 1 && (message.kind == MSG_REPORT || message.kind == MSG_RETURN));
+    // Memory port use of the engine in this cycle. The table is read in one
+    // macro for a RETURN or a REPORT of an existing pair, even where the head
+    // is not valid, and written in the decide cycle in the macro of its block.
+    table_busy = '0;
+    if (stage == 1 && message.kind == MSG_RETURN)
+      table_busy[message.block[8]] = 1'b1;
+    if (stage == 1 && message.kind == MSG_REPORT && slice >= 0 && slice < N_SLICES && pool < N_POOLS)
+      table_busy[head_block[slice][pool][8]] = 1'b1;
     banks_busy = (stage == 1 || stage == 2) && message.kind == MSG_REPORT;
 
     // engine
@@ -1091,7 +1120,7 @@ module bpr_model_lease
               head_block[slice][pool] = 9'(block);
               send = 1'b1;
               send_msg = make_msg(MSG_GRANT, slice + 1, 0, pool, block, 0);
-              table_busy = 1'b1;
+              table_busy[block / 256] = 1'b1;
             end else if (value >= longint'(high) && message.block >= 2 && longint'(free_count) < longint'(free_low)
                          && !revoke_out[slice][pool] && head_valid[slice][pool]) begin
               block = int'(head_block[slice][pool]);
@@ -1104,7 +1133,7 @@ module bpr_model_lease
               revoke_start[slice][pool] = now;
               send = 1'b1;
               send_msg = make_msg(MSG_REVOKE, slice + 1, 0, pool, block, 0);
-              table_busy = 1'b1;
+              table_busy[block / 256] = 1'b1;
             end
           end
         end else if (message.kind == MSG_RETURN) begin
@@ -1118,7 +1147,7 @@ module bpr_model_lease
               revoke_out[slice][pool] = 1'b0;
               reclaimed[slice][pool] = 1'b0;
             end
-            table_busy = 1'b1;
+            table_busy[message.block[8]] = 1'b1;
           end else begin
             error_total += 1;
           end
@@ -1184,13 +1213,16 @@ module bpr_model_lease
 
     // peer estimate input
     hold_write = hold_valid && !banks_busy;
+    hold_bank = -1;
     if (hold_write) begin
       logic [2:0] die;
       die = hold_flit[59:57];
-      if (hold_flit[63:60] == FLIT_REPORT && die != die_id)
+      if (hold_flit[63:60] == FLIT_REPORT && die != die_q) begin
         estimates[die[1:0]][{die[2], hold_flit[56:52]}] = {1'b1, 9'b0, hold_flit[17:0]};
-      else if (COUNT_DROPPED_FLITS)
+        hold_bank = int'(die[1:0]);
+      end else if (COUNT_DROPPED_FLITS) begin
         error_total += 1;
+      end
       hold_valid = 1'b0;
     end
     gw_popped = gw_rx_valid && gw_rx_ready;
@@ -1205,12 +1237,13 @@ module bpr_model_lease
       read_line_data[i] = read_line_data[i-1];
     end
     read_line_valid[0] = 1'b0;
-    if (table_read_waiting && table_read_eligible && sweep_done && !table_busy) begin
+    if (table_read_waiting && table_read_eligible && sweep_done && !table_busy[table_read_block[8]]) begin
       read_line_valid[0] = 1'b1;
       read_line_data[0] = lease_table[table_read_block][31:0];
       table_read_waiting = 1'b0;
     end
-    if (estimate_read_waiting && estimate_read_eligible && sweep_done && !banks_busy && !hold_write) begin
+    if (estimate_read_waiting && estimate_read_eligible && sweep_count >= ESTIMATE_SWEEP_CYCLES && !banks_busy
+        && hold_bank != int'(estimate_read_index[6:5])) begin
       read_line_valid[0] = 1'b1;
       read_line_data[0] = 32'(estimates[estimate_read_index[6:5]][{estimate_read_index[7], estimate_read_index[4:0]}]);
       estimate_read_waiting = 1'b0;
@@ -1222,6 +1255,8 @@ module bpr_model_lease
     table_read_eligible = table_read_waiting;
     estimate_read_eligible = estimate_read_waiting;
 
+    if (threshold_write && THRESHOLD_NEXT_CYCLE) write_threshold(threshold_address, threshold_data);
+    die_q = die_id;
     now += 1;
     if (sweep_count < SWEEP_CYCLES) sweep_count += 1;
     sweep_done = sweep_count >= SWEEP_CYCLES;
@@ -1236,9 +1271,17 @@ module bpr_model_lease
     gw_rx_ready <= sweep_done && !hold_valid;
   endtask
 
+  // Nothing is modelled before the first reset, when the design's flops hold
+  // whatever they started with.
+  bit reset_seen = 1'b0;
+
   always @(posedge clk_core) begin
-    if (!rst_core_n) reset_state();
-    else step();
+    if (!rst_core_n) begin
+      reset_state();
+      reset_seen = 1'b1;
+    end else if (reset_seen) begin
+      step();
+    end
   end
 
 endmodule
@@ -1557,9 +1600,11 @@ module bpr_model
   int                    tx_count [N_STATIONS];
   logic [RING_W-1:0]     rx_fifo [N_STATIONS][16];
   int                    rx_count [N_STATIONS];
+  bit                    stations_reset_seen = 1'b0;
 
   always @(posedge clk_core) begin
     if (!rst_core_pipe_n) begin
+      stations_reset_seen = 1'b1;
       for (int st = 0; st < N_STATIONS; st++) begin
         slot_valid[st] = 1'b0;
         slot_msg[st] = '0;
@@ -1571,7 +1616,7 @@ module bpr_model
         station_rx_valid[st] <= 1'b0;
         station_rx_msg[st] <= '0;
       end
-    end else begin
+    end else if (stations_reset_seen) begin
       logic              incoming_valid [N_STATIONS];
       logic [RING_W-1:0] incoming_msg [N_STATIONS];
       for (int st = 0; st < N_STATIONS; st++) begin
@@ -1653,6 +1698,12 @@ module bpr_model
   logic              tx_valid_q;
   logic [FLIT_W-1:0] tx_flit_q;
   logic              credit_q;
+  logic              tx_head_valid;
+  logic [FLIT_W-1:0] tx_head_flit;
+  logic              rx_valid_in;
+  logic [FLIT_W-1:0] rx_flit_in;
+  logic              tx_credit_in;
+  logic              tx_ready_in;
 
   assign gateway_core_active = rst_core_pipe_n && d2d_reset_in_core[1];
   assign gateway_d2d_active = rst_d2d_sync_n && core_reset_in_d2d[1];
@@ -1732,9 +1783,14 @@ module bpr_model
       tx_flit_q <= '0;
       credit_q <= 1'b0;
       link_up_q <= 1'b0;
+      tx_head_valid <= 1'b0;
+      rx_valid_in <= 1'b0;
+      tx_credit_in <= 1'b0;
+      tx_ready_in <= 1'b0;
     end else begin
       bit link_up;
       bit send;
+      bit fetch;
       bit write;
       bit pulse;
       logic [6:0] read_next;
@@ -1743,28 +1799,38 @@ module bpr_model
       int freed;
       int holdoff_next;
 
-      link_up = rx_ready_q && d2d_tx_ready;
+      // link inputs, registered at the pins
+      rx_valid_in <= d2d_rx_valid;
+      rx_flit_in <= d2d_rx_flit;
+      tx_credit_in <= d2d_tx_credit;
+      tx_ready_in <= d2d_tx_ready;
+
+      link_up = rx_ready_q && tx_ready_in;
       link_up_q <= link_up;
 
-      // sender
-      send = link_up && credits > 0 && tx_read_pointer != from_gray(tx_write_gray_sync[1]);
-      read_next = tx_read_pointer + 7'(send);
+      // sender, with the TX FIFO head fetched one cycle ahead into the
+      // macro's output register
+      send = link_up && credits > 0 && tx_head_valid;
+      fetch = tx_read_pointer != from_gray(tx_write_gray_sync[1]) && (!tx_head_valid || send);
+      read_next = tx_read_pointer + 7'(fetch);
+      if (fetch) tx_head_flit <= tx_memory[tx_read_pointer[5:0]];
+      tx_head_valid <= fetch || (tx_head_valid && !send);
       tx_valid_q <= send;
-      if (send) tx_flit_q <= tx_memory[tx_read_pointer[5:0]];
+      if (send) tx_flit_q <= tx_head_flit;
       else if (ZERO_WHEN_IDLE) tx_flit_q <= '0;
       tx_read_pointer <= read_next;
       tx_read_gray <= to_gray(read_next);
       tx_write_gray_sync[0] <= tx_write_gray;
       tx_write_gray_sync[1] <= tx_write_gray_sync[0];
-      credits <= link_up ? credits + int'(d2d_tx_credit) - int'(send) : 0;
+      credits <= link_up ? credits + int'(tx_credit_in) - int'(send) : 0;
 
       // receiver
-      write = d2d_rx_valid && link_up;
+      write = rx_valid_in && link_up;
       write_next = rx_write_pointer;
       if (write) begin
         if (7'(rx_write_pointer - from_gray(rx_read_gray_sync[1])) == 7'(FIFO_DEPTH))
           $error("bpr_model: d2d receive FIFO overflow");
-        rx_memory[rx_write_pointer[5:0]] <= d2d_rx_flit;
+        rx_memory[rx_write_pointer[5:0]] <= rx_flit_in;
         write_next = rx_write_pointer + 7'd1;
       end
       rx_write_pointer <= write_next;

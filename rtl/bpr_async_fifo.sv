@@ -117,7 +117,26 @@ module bpr_async_fifo
     .read_data    (read_data)
   );
 
+  // The checks start one cycle after the first reset has been seen, because
+  // no flop holds a known value before it, and a simulator may judge the
+  // disable condition after the flags of that edge have moved. The start
+  // values serve simulation alone, and neither flop has a load in a netlist.
+  logic write_reset_seen_q;
+  logic write_checks_on_q;
+
+  initial begin
+    write_reset_seen_q = 1'b0;
+    write_checks_on_q = 1'b0;
+  end
+
+  always @(posedge write_clk) begin
+    if (!write_active) begin
+      write_reset_seen_q <= 1'b1;
+    end
+    write_checks_on_q <= write_reset_seen_q;
+  end
+
   // the writer must never run past the reader
-  assert property (@(posedge write_clk) disable iff (!write_active) !(write_valid && write_full));
+  assert property (@(posedge write_clk) disable iff (!write_checks_on_q || !write_active) !(write_valid && write_full));
 
 endmodule

@@ -46,6 +46,11 @@ module bpr_gateway
   logic              send;
   logic [6:0]        credits_q;
 
+  logic              rx_valid_q;
+  logic [FLIT_W-1:0] rx_flit_q;
+  logic              tx_credit_q;
+  logic              tx_ready_q;
+
   logic              link_up;
   logic              link_up_q;
   logic [4:0]        hold_off_q;
@@ -99,8 +104,26 @@ module bpr_gateway
     .read_ready     (send)
   );
 
+  // The link inputs are registered at the pins, so that the delay outside
+  // leaves the whole period to the flop and none to logic.
+  always_ff @(posedge clk_d2d) begin
+    if (!d2d_active) begin
+      rx_valid_q <= 1'b0;
+      tx_credit_q <= 1'b0;
+      tx_ready_q <= 1'b0;
+    end else begin
+      rx_valid_q <= d2d_rx_valid;
+      tx_credit_q <= d2d_tx_credit;
+      tx_ready_q <= d2d_tx_ready;
+    end
+  end
+
+  always_ff @(posedge clk_d2d) begin
+    rx_flit_q <= d2d_rx_flit;
+  end
+
   // sender
-  assign link_up = d2d_rx_ready & d2d_tx_ready;
+  assign link_up = d2d_rx_ready & tx_ready_q;
   assign send = link_up & (credits_q != 7'd0) & tx_head_valid;
 
   always_ff @(posedge clk_d2d) begin
@@ -112,7 +135,7 @@ module bpr_gateway
       if (!link_up) begin
         credits_q <= '0;
       end else begin
-        credits_q <= credits_q - {6'd0, send} + {6'd0, d2d_tx_credit};
+        credits_q <= credits_q - {6'd0, send} + {6'd0, tx_credit_q};
       end
       d2d_tx_valid <= send;
       d2d_tx_flit <= send ? tx_head_flit : '0;
@@ -142,14 +165,14 @@ module bpr_gateway
   );
 
   // receive FIFO, flushed on the core side while the link is down
-  assign rx_write = link_up & d2d_rx_valid & !rx_full;
+  assign rx_write = link_up & rx_valid_q & !rx_full;
 
   bpr_async_fifo u_rx_fifo (
     .test_enable    (scan_en),
     .write_clk      (clk_d2d),
     .write_active   (d2d_active),
     .write_valid    (rx_write),
-    .write_data     (d2d_rx_flit),
+    .write_data     (rx_flit_q),
     .write_full     (rx_full),
     .read_gray_seen (rx_read_gray_seen),
     .read_clk       (clk_core),
@@ -189,8 +212,27 @@ module bpr_gateway
     end
   end
 
+  // The checks start one cycle after the first reset has been seen, because
+  // no flop holds a known value before it, and a simulator may judge the
+  // disable condition after the flags of that edge have moved. The start
+  // values serve simulation alone, and neither flop has a load in a netlist.
+  logic d2d_reset_seen_q;
+  logic d2d_checks_on_q;
+
+  initial begin
+    d2d_reset_seen_q = 1'b0;
+    d2d_checks_on_q = 1'b0;
+  end
+
+  always @(posedge clk_d2d) begin
+    if (!d2d_active) begin
+      d2d_reset_seen_q <= 1'b1;
+    end
+    d2d_checks_on_q <= d2d_reset_seen_q;
+  end
+
   // credit accounting of both ends
-  assert property (@(posedge clk_d2d) disable iff (!d2d_active) credits_q <= 7'd64);
-  assert property (@(posedge clk_d2d) disable iff (!d2d_active) !(d2d_rx_valid && link_up && rx_full));
+  assert property (@(posedge clk_d2d) disable iff (!d2d_checks_on_q || !d2d_active) credits_q <= 7'd64);
+  assert property (@(posedge clk_d2d) disable iff (!d2d_checks_on_q || !d2d_active) !(rx_valid_q && link_up && rx_full));
 
 endmodule

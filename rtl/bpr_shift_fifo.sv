@@ -64,8 +64,27 @@ module bpr_shift_fifo #(
   assign head_valid = used_q[0];
   assign head_data = entry_q[0];
 
+  // The checks start one cycle after the first reset has been seen, because
+  // no flop holds a known value before it, and a simulator may judge the
+  // disable condition after the flags of that edge have moved. The start
+  // values serve simulation alone, and neither flop has a load in a netlist.
+  logic reset_seen_q;
+  logic checks_on_q;
+
+  initial begin
+    reset_seen_q = 1'b0;
+    checks_on_q = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen_q <= 1'b1;
+    end
+    checks_on_q <= reset_seen_q;
+  end
+
   // overflow and underflow
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && used_q[DEPTH-1] && !pop));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !used_q[0]));
+  assert property (@(posedge clk) disable iff (!checks_on_q || !rst_n) !(push && used_q[DEPTH-1] && !pop));
+  assert property (@(posedge clk) disable iff (!checks_on_q || !rst_n) !(pop && !used_q[0]));
 
 endmodule

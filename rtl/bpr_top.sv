@@ -65,11 +65,16 @@ module bpr_top
     logic [RING_W-1:0] msg;
   } ring_slot_t;
 
-  logic rst_core_sync_n;
-  logic rst_core_stage_q;
-  logic rst_core_pipe_n;
-  logic rst_d2d_sync_n;
-  logic rst_reg_sync_n;
+  logic                rst_core_sync_n;
+  logic                rst_core_stage_q;
+  logic [N_SLICES-1:0] rst_slice_n;
+  logic                rst_lease_n;
+  logic [N_SLICES-1:0] rst_slice_channel_n;
+  logic                rst_lease_channel_n;
+  logic                rst_port_n;
+  logic                rst_gateway_n;
+  logic                rst_d2d_sync_n;
+  logic                rst_reg_sync_n;
 
   cfg_req_t cfg_issue;
   cfg_req_t cfg_stage_req [5];
@@ -124,11 +129,18 @@ module bpr_top
     .rst_out_n (rst_reg_sync_n)
   );
 
-  // These two flops carry the core reset along the strip, so they have no
-  // reset of their own and simply shift in the synchronized value.
+  // Core reset pipeline. These flops have no reset of their own and shift in
+  // the synchronized value. The second stage is copied for each partition, for
+  // the station and broadcast stage beside each partition, for the register
+  // port and for the gateway, so that every copy can be placed near its loads.
   always_ff @(posedge clk_core) begin
     rst_core_stage_q <= rst_core_sync_n;
-    rst_core_pipe_n <= rst_core_stage_q;
+    rst_slice_n <= {N_SLICES{rst_core_stage_q}};
+    rst_lease_n <= rst_core_stage_q;
+    rst_slice_channel_n <= {N_SLICES{rst_core_stage_q}};
+    rst_lease_channel_n <= rst_core_stage_q;
+    rst_port_n <= rst_core_stage_q;
+    rst_gateway_n <= rst_core_stage_q;
   end
 
   // register port
@@ -136,7 +148,7 @@ module bpr_top
     .clk_reg       (clk_reg),
     .rst_reg_n     (rst_reg_sync_n),
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_pipe_n),
+    .rst_core_n    (rst_port_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -160,6 +172,7 @@ module bpr_top
   for (genvar k = 0; k < 5; k++) begin : gen_cfg
     cfg_req_t req_in;
     cfg_rsp_t part_rsp;
+    logic     stage_rst_n;
 
     if (k == 0) begin : gen_from_port
       assign req_in = cfg_issue;
@@ -169,13 +182,15 @@ module bpr_top
 
     if (k == 4) begin : gen_lease_rsp
       assign part_rsp = lease_rsp;
+      assign stage_rst_n = rst_lease_channel_n;
     end else begin : gen_slice_rsp
       assign part_rsp = slice_rsp[3-k];
+      assign stage_rst_n = rst_slice_channel_n[3-k];
     end
 
     bpr_cfg_stage u_cfg_stage (
       .clk_core       (clk_core),
-      .rst_core_n     (rst_core_pipe_n),
+      .rst_core_n     (stage_rst_n),
       .req_in_valid   (req_in.valid),
       .req_in_write   (req_in.write),
       .req_in_addr    (req_in.addr),
@@ -200,7 +215,7 @@ module bpr_top
     .RX_DEPTH   (LEASE_RX_DEPTH)
   ) u_station_lease (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_pipe_n),
+    .rst_core_n     (rst_lease_channel_n),
     .slot_in_valid  (slice_slot[0].valid),
     .slot_in_msg    (slice_slot[0].msg),
     .slot_out_valid (lease_slot.valid),
@@ -218,7 +233,7 @@ module bpr_top
     .RX_DEPTH   (SLICE_RX_DEPTH)
   ) u_station_slice1 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_pipe_n),
+    .rst_core_n     (rst_slice_channel_n[1]),
     .slot_in_valid  (lease_slot.valid),
     .slot_in_msg    (lease_slot.msg),
     .slot_out_valid (slice_slot[1].valid),
@@ -236,7 +251,7 @@ module bpr_top
     .RX_DEPTH   (SLICE_RX_DEPTH)
   ) u_station_slice3 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_pipe_n),
+    .rst_core_n     (rst_slice_channel_n[3]),
     .slot_in_valid  (slice_slot[1].valid),
     .slot_in_msg    (slice_slot[1].msg),
     .slot_out_valid (slice_slot[3].valid),
@@ -254,7 +269,7 @@ module bpr_top
     .RX_DEPTH   (SLICE_RX_DEPTH)
   ) u_station_slice2 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_pipe_n),
+    .rst_core_n     (rst_slice_channel_n[2]),
     .slot_in_valid  (slice_slot[3].valid),
     .slot_in_msg    (slice_slot[3].msg),
     .slot_out_valid (slice_slot[2].valid),
@@ -272,7 +287,7 @@ module bpr_top
     .RX_DEPTH   (SLICE_RX_DEPTH)
   ) u_station_slice0 (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_pipe_n),
+    .rst_core_n     (rst_slice_channel_n[0]),
     .slot_in_valid  (slice_slot[2].valid),
     .slot_in_msg    (slice_slot[2].msg),
     .slot_out_valid (slice_slot[0].valid),
@@ -288,7 +303,7 @@ module bpr_top
   // slices
   bpr_slice u_slice0 (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_pipe_n),
+    .rst_core_n    (rst_slice_n[0]),
     .slice_id      (2'd0),
     .scan_en       (scan_en),
     .scan_in       (scan_in[0 +: SLICE_CHAINS]),
@@ -317,7 +332,7 @@ module bpr_top
 
   bpr_slice u_slice1 (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_pipe_n),
+    .rst_core_n    (rst_slice_n[1]),
     .slice_id      (2'd1),
     .scan_en       (scan_en),
     .scan_in       (scan_in[SLICE_CHAINS +: SLICE_CHAINS]),
@@ -346,7 +361,7 @@ module bpr_top
 
   bpr_slice u_slice2 (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_pipe_n),
+    .rst_core_n    (rst_slice_n[2]),
     .slice_id      (2'd2),
     .scan_en       (scan_en),
     .scan_in       (scan_in[2*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -375,7 +390,7 @@ module bpr_top
 
   bpr_slice u_slice3 (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_pipe_n),
+    .rst_core_n    (rst_slice_n[3]),
     .slice_id      (2'd3),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -405,7 +420,7 @@ module bpr_top
   // lease partition
   bpr_lease u_lease (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_pipe_n),
+    .rst_core_n    (rst_lease_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[LEASE_SCAN +: LEASE_CHAINS]),
     .scan_out      (scan_out[LEASE_SCAN +: LEASE_CHAINS]),
@@ -433,7 +448,7 @@ module bpr_top
   // die-to-die gateway
   bpr_gateway u_gateway (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_pipe_n),
+    .rst_core_n    (rst_gateway_n),
     .clk_d2d       (clk_d2d),
     .rst_d2d_n     (rst_d2d_sync_n),
     .scan_en       (scan_en),
