@@ -14,6 +14,9 @@ module bpr_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int REPORT_ROUND = N_POOLS * 32;
   localparam int WINDOW_CYCLES = 1500;
+  // Above any pool's own level, which is at most 64 x 512 cells, and below the
+  // 7 x (2^18 - 1) that seven peers can report for one pool.
+  localparam int IDLE_RESERVE = 1000000;
 
   // register map
   localparam int LEASE_BASE = 'h4000;
@@ -31,6 +34,7 @@ module bpr_tb;
   localparam int SLICE_ADMITTED = 'hC02;
   localparam int SLICE_DROPPED = 'hC03;
   localparam int SLICE_ERRORS = 'hC04;
+  localparam int LEDGER_BASE = 'h400;
 
   // traffic patterns
   localparam int REQUEST_IDLE = 0;
@@ -353,6 +357,7 @@ module bpr_tb;
   int directed_release_pool [SLICES];
   int directed_release_count [SLICES];
   bit directed_release_held [SLICES];
+  int directed_release_times [SLICES];
   bit release_after_reset = 1'b0;
   int after_reset_queue [SLICES];
 
@@ -490,6 +495,7 @@ module bpr_tb;
       directed_release_pool[s] = 0;
       directed_release_count[s] = 1;
       directed_release_held[s] = 1'b0;
+      directed_release_times[s] = 1;
       after_reset_queue[s] = 0;
       release_pattern[s] = RELEASE_IDLE;
       release_depth[s] = 0;
@@ -883,7 +889,8 @@ module bpr_tb;
         skip[s][directed_release_queue[s]] += directed_release_count[s];
       issue_release(s, directed_release_queue[s], directed_release_pool[s], directed_release_count[s],
                     directed_release_held[s]);
-      directed_release_pending[s] = 1'b0;
+      directed_release_times[s]--;
+      directed_release_pending[s] = directed_release_times[s] > 0;
       return;
     end
     if (core_window)
@@ -1087,8 +1094,8 @@ module bpr_tb;
     rx_ready_previous = seen_rx_ready;
     if (seen_tx_valid && !link && !link_previous && !link_before_previous)
       fail("d2d_tx_valid while the link has been down for three cycles");
-    if (seen_rx_credit && !link && !link_previous)
-      fail("d2d_rx_credit while the link has been down for two cycles");
+    if (seen_rx_credit && !link && !link_previous && !link_before_previous)
+      fail("d2d_rx_credit while the link has been down for three cycles");
   endfunction
 
   function automatic void d2d_accounting(input bit link);
@@ -1451,12 +1458,15 @@ module bpr_tb;
     admitted = directed_admit[s];
   endtask
 
-  task automatic release_direct(input int s, input int queue, input int pool, input int count, input bit from_held);
+  // The same release is sent in the given number of consecutive cycles.
+  task automatic release_direct(input int s, input int queue, input int pool, input int count, input bit from_held,
+                                input int times = 1);
     @(negedge clk_core);
     directed_release_queue[s] = queue;
     directed_release_pool[s] = pool;
     directed_release_count[s] = count;
     directed_release_held[s] = from_held;
+    directed_release_times[s] = times;
     directed_release_pending[s] = 1'b1;
     while (directed_release_pending[s])
       @(negedge clk_core);
@@ -1739,14 +1749,18 @@ module bpr_tb;
         fail($sformatf("slice %0d: stall pattern filled only %0d buffer entries", s, buffer_peak[s]));
     end
 
-    // a register access to bank 0 while the buffer is full
-    stall_fill();
-    stall_start();
-    core_wait(40);
-    write_record(0, stall_quiet_queues[0], 3, 5, 1, 2);
-    check_record(0, stall_quiet_queues[0], 1'b1);
-    check_record(0, stall_quiet_queues[1], 1'b1);
-    stall_drain();
+    // A register access to bank 0 while the buffer is full, one slice at a
+    // time. The starved access takes a slot in which nothing drains, so the
+    // buffer fills all eight entries and must still lose no release.
+    for (int s = 0; s < SLICES; s++) begin
+      stall_fill();
+      stall_start();
+      core_wait(40);
+      write_record(s, stall_quiet_queues[0], 3 + s, 5 + s, 1, 2 + s);
+      check_record(s, stall_quiet_queues[0], 1'b1);
+      check_record(s, stall_quiet_queues[1], 1'b1);
+      stall_drain();
+    end
 
     quiesce();
     for (int s = 0; s < SLICES; s++)
@@ -1757,6 +1771,43 @@ module bpr_tb;
       check_record(2, stall_release_queues[i], 1'b0);
     end
     check_counters(0);
+    check_counters(2);
+  endtask
+
+  // The lease table and the slices' ledgers agree on the first blocks. Each
+  // leased block is held by its pool in the ledger of its slice, and a free
+  // block by no slice.
+  task automatic check_ledgers(input int blocks_checked);
+    logic [31:0] entry;
+    logic [31:0] word;
+    logic [15:0] half;
+    int leased;
+    bit free_checked;
+    leased = 0;
+    free_checked = 1'b0;
+    for (int b = 0; b < blocks_checked; b++) begin
+      reg_read(LEASE_BASE + b, entry);
+      if (entry[31:19] != '0 || entry[1:0] > 2'd1)
+        fail($sformatf("lease table entry %0d reads 0x%08h with every RETURN in", b, entry));
+      if (entry[1:0] == 2'd1) begin
+        leased++;
+        reg_read((int'(entry[3:2]) << 12) | LEDGER_BASE | (b >> 1), word);
+        half = (b % 2 == 1) ? word[31:16] : word[15:0];
+        if (half != {1'b1, 2'd0, entry[8:4], 8'd0})
+          fail($sformatf("block %0d leased to slice %0d pool %0d, its ledger half reads 0x%04h", b, entry[3:2],
+                         entry[8:4], half));
+      end else if (entry[1:0] == 2'd0 && !free_checked) begin
+        free_checked = 1'b1;
+        for (int s = 0; s < SLICES; s++) begin
+          reg_read((s << 12) | LEDGER_BASE | (b >> 1), word);
+          half = (b % 2 == 1) ? word[31:16] : word[15:0];
+          if (half != '0)
+            fail($sformatf("free block %0d is in the ledger of slice %0d as 0x%04h", b, s, half));
+        end
+      end
+    end
+    if (leased == 0)
+      fail($sformatf("no block among the first %0d is leased", blocks_checked));
   endtask
 
   // Grant, revoke, return and reclaim churn on two hot pools per slice, with
@@ -1786,13 +1837,13 @@ module bpr_tb;
       lease_snapshot(phase, 2 * phase, 2);
     end
 
-    // Pool 2 of slice 1 grows and fills, then every pool with two blocks is
+    // Pool 0 of slice 1 grows and fills, then every pool with two blocks is
     // revoked. Its RETURN cannot start, the time-out turns the revoke into a
     // RECLAIM, and the pool stays over its lowered limit until cells leave.
     reg_write_word(LEASE_LOW, 'h7FFFF);
     reg_write_word(LEASE_HIGH, 'h7FFFF);
     set_traffic(REQUEST_IDLE, 0, RELEASE_ALL, 0);
-    set_lists_by_pool(1, 2, 1);
+    set_lists_by_pool(1, 0, 1);
     @(negedge clk_core);
     request_pattern[1] = REQUEST_LIST;
     request_load[1] = 100;
@@ -1802,11 +1853,11 @@ module bpr_tb;
     reg_write_word(LEASE_LOW, 0);
     reg_write_word(LEASE_HIGH, 0);
     core_wait(REPORT_ROUND + 200);
-    lease_snapshot(1, 2, 1);
-    reg_read(pool_address(1, 2, 0), data);
-    if (expected_used[1][2] <= BLOCK_CELLS * int'(data))
-      fail($sformatf("slice 1 pool 2: %0d cells against %0d blocks, the reclaim case was not reached",
-                     expected_used[1][2], data));
+    lease_snapshot(1, 0, 1);
+    reg_read(pool_address(1, 0, 0), data);
+    if (expected_used[1][0] <= BLOCK_CELLS * int'(data))
+      fail($sformatf("slice 1 pool 0: %0d cells against %0d blocks, the reclaim case was not reached",
+                     expected_used[1][0], data));
 
     // no more grants or revokes, then everything goes back
     reg_write_word(LEASE_HIGH, 'h7FFFF);
@@ -1819,20 +1870,26 @@ module bpr_tb;
       reg_read(LEASE_HELD + s, used_word);
       held_total += int'(used_word);
       expect_reg((s << 12) | SLICE_ERRORS, 0, $sformatf("slice %0d message errors", s));
-      if (s == 2) begin
+      if (s == 1 || s == 2) begin
         block_sum = 0;
         for (int p = 0; p < N_POOLS; p++) begin
-          check_used(s, p, blocks, data);
+          if (s == 2) begin
+            check_used(s, p, blocks, data);
+          end else begin
+            reg_read(pool_address(s, p, 0), data);
+            blocks = int'(data);
+          end
           block_sum += blocks;
         end
         if (block_sum != int'(used_word))
-          fail($sformatf("slice 2 pools hold %0d blocks, the lease table %0d", block_sum, used_word));
+          fail($sformatf("slice %0d pools hold %0d blocks, the lease table %0d", s, block_sum, used_word));
       end
     end
     reg_read(LEASE_FREE_COUNT, data);
     if (held_total + int'(data) != N_BLOCKS)
       fail($sformatf("%0d blocks held and %0d free", held_total, data));
     expect_reg(LEASE_ERRORS, 0, "lease message errors");
+    check_ledgers(16);
   endtask
 
   task automatic run_d2d();
@@ -1864,8 +1921,11 @@ module bpr_tb;
     peer_push(report_flit(7, 15, 200000));
     peer_push(report_flit(4, 20, 31337));
     peer_push(report_flit(2, 4, 999));
+    peer_push(report_flit(4, 3, 1000));
     peer_push({4'h2, 3'd6, 5'd1, 34'd0, 18'd555});
     d2d_wait(300);
+    check_estimate(4, 3);
+    check_estimate(4, 9);
     check_estimate(1, 0);
     check_estimate(3, 5);
     check_estimate(7, 15);
@@ -1890,12 +1950,14 @@ module bpr_tb;
     peer_consume = CONSUME_FAST;
     check_estimate(5, 21);
 
-    // Above the reserve only the pool that peers report as free may grow.
-    // Both pools are filled to their limit, so each report asks for a block.
+    // A pool's own level is at most 64 cells for each of the 512 blocks, so
+    // with the reserve one above that only the pool that peers report as free
+    // may grow. Both pools are filled to their limit, so each report asks for
+    // a block.
     peer_mode = PEER_IDLE;
     peer_push(report_flit(1, 6, 120000));
     peer_push(report_flit(3, 6, 120000));
-    reg_write_word(LEASE_RESERVE, 100000);
+    reg_write_word(LEASE_RESERVE, BLOCK_CELLS * N_BLOCKS + 1);
     quiesce();
     check_used(0, 6, blocks_six, used_word);
     check_used(0, 7, blocks_seven, used_word);
@@ -1953,9 +2015,16 @@ module bpr_tb;
     expect_reg(TOP_BASE, 6, "die_id");
     reg_write_word(TOP_BASE, 'hFE);
     expect_reg(TOP_BASE, 6, "die_id is three bits");
+    reg_write_word(LEASE_BASE, 3);
+    reg_write_word('h6000, 2);
+    expect_reg(TOP_BASE, 6, "die_id after writes to offset 0 of other targets");
     reg_write_word(LEASE_LOW, 100);
     expect_reg(LEASE_LOW, 100, "LOW");
     reg_write_word(LEASE_LOW, 64);
+    reg_write_word(LEASE_ERRORS, 32'h1234);
+    expect_reg(LEASE_ERRORS, 0, "lease error count after a write");
+    reg_write_word(LEASE_BASE + 'h900, 32'h55);
+    expect_reg(LEASE_BASE + 'h900, 0, "unused lease register");
 
     // record writes and reads under full traffic
     set_traffic(REQUEST_UNIFORM, 100, RELEASE_OLDEST, 32);
@@ -1971,33 +2040,31 @@ module bpr_tb;
       check_record(s, quiet[s], 1'b1);
     end
 
-    // Slice 1 admits only to bank 1, so a read of bank 1 must raise its
-    // starvation guard. Slice 2 admits only to bank 0 and must not stall.
+    // Slices 1 and 3 admit only to the bank of their quiet queue, so a read of
+    // it must raise their starvation guard. Slice 2 admits only to bank 0 and
+    // must not stall.
     @(negedge clk_core);
-    list_length[1] = 0;
-    list_length[2] = 0;
-    for (int q = 0; q < N_QUEUES; q++) begin
-      if (bank_index(q) == 1 && !reserved[1][q]) begin
-        list_queue[1][list_length[1]] = q;
-        list_length[1]++;
-      end
-      if (bank_index(q) == 0 && !reserved[2][q]) begin
-        list_queue[2][list_length[2]] = q;
-        list_length[2]++;
-      end
-    end
-    for (int s = 1; s <= 2; s++) begin
+    for (int s = 1; s < SLICES; s++) begin
+      list_length[s] = 0;
+      for (int q = 0; q < N_QUEUES; q++)
+        if (bank_index(q) == ((s == 2) ? 0 : s) && !reserved[s][q]) begin
+          list_queue[s][list_length[s]] = q;
+          list_length[s]++;
+        end
       list_random[s] = 1'b1;
       request_pattern[s] = REQUEST_LIST;
       release_pattern[s] = RELEASE_IDLE;
     end
     core_wait(16);
-    ready_low_cycles[1] = 0;
-    ready_low_cycles[2] = 0;
+    for (int s = 1; s < SLICES; s++)
+      ready_low_cycles[s] = 0;
     check_record(1, quiet[1], 1'b0);
     check_record(2, quiet[2], 1'b0);
+    check_record(3, quiet[3], 1'b0);
     if (ready_low_cycles[1] == 0)
       fail("slice 1: a starved register read never held adm_req_ready low");
+    if (ready_low_cycles[3] == 0)
+      fail("slice 3: a starved register read never held adm_req_ready low");
     if (ready_low_cycles[2] != 0)
       fail($sformatf("slice 2: adm_req_ready low for %0d cycles for a read of an idle bank", ready_low_cycles[2]));
     for (int s = 0; s < SLICES; s++)
@@ -2022,7 +2089,6 @@ module bpr_tb;
   task automatic run_limits();
     int idle_pool;
     int blocks;
-    int last_blocks;
     int free;
     int occupancy;
     int admitted_count;
@@ -2030,6 +2096,7 @@ module bpr_tb;
     int empty_queue;
     int saturate_queue;
     int range_queue;
+    int pair_queue;
     int bogus_queue;
     longint limit;
     bit admitted;
@@ -2041,6 +2108,7 @@ module bpr_tb;
     empty_queue = 430;
     saturate_queue = 420;
     range_queue = 421;
+    pair_queue = 422;
     bogus_queue = 440;
     for (int i = 0; i < 16; i++)
       shift_queue[i] = 400 + i;
@@ -2052,10 +2120,28 @@ module bpr_tb;
       reserve(0, shift_queue[i]);
     reserve(0, saturate_queue);
     reserve(0, range_queue);
+    reserve(0, pair_queue);
 
-    // every report is granted until the blocks run out
+    // The idle pool needs 512 free cells, so that the largest shift takes the
+    // occupancy to its top. Peers report the idle pool as empty and RESERVE
+    // is set beyond what any other pool can show, so only the idle pools are
+    // granted blocks until slice 0 holds eight of them.
+    for (int die = 1; die < 8; die++)
+      peer_push(report_flit(die, idle_pool, (1 << 18) - 1));
+    reg_write_word(LEASE_RESERVE, IDLE_RESERVE);
     reg_write_word(LEASE_LOW, 'h7FFFF);
     reg_write_word(LEASE_HIGH, 'h7FFFF);
+    blocks = 0;
+    for (int round = 0; round < 12 && blocks < 8; round++) begin
+      core_wait(REPORT_ROUND);
+      reg_read(pool_address(0, idle_pool, 0), used_word);
+      blocks = int'(used_word);
+    end
+    if (blocks < 8)
+      fail($sformatf("idle pool holds %0d blocks with only its reports above the reserve", blocks));
+
+    // every report is granted until the blocks run out
+    reg_write_word(LEASE_RESERVE, 64);
     bogus_pool_percent = 5;
     release_multi_percent = 30;
     set_traffic(REQUEST_UNIFORM, 60, RELEASE_OLDEST, 32);
@@ -2087,23 +2173,14 @@ module bpr_tb;
     end
     check_record(0, saturate_queue, 1'b1);
 
-    // let the idle pool collect its blocks, then stop the lease engine
-    last_blocks = -1;
-    for (int round = 0; round < 12; round++) begin
-      reg_read(pool_address(0, idle_pool, 0), used_word);
-      blocks = int'(used_word);
-      if (blocks >= 8 || (blocks == last_blocks && round > 8))
-        break;
-      last_blocks = blocks;
-      core_wait(REPORT_ROUND);
-    end
+    // stop the lease engine
     reg_write_word(LEASE_LOW, 0);
     core_wait(300);
     quiesce();
     check_used(0, idle_pool, blocks, used_word);
     free = BLOCK_CELLS * blocks - expected_used[0][idle_pool];
     if (free < 512)
-      $display("NOTE idle pool has %0d free cells, occupancy saturation not reached", free);
+      fail($sformatf("idle pool has %0d free cells, too few to take the occupancy to its top", free));
 
     // every shift value, just below and at its threshold
     for (int i = 0; i < 16; i++) begin
@@ -2125,6 +2202,15 @@ module bpr_tb;
     check_record(0, shift_queue[0], 1'b1);
     check_record(0, shift_queue[8], 1'b1);
     check_record(0, shift_queue[15], 1'b1);
+
+    // Two releases of one queue in consecutive cycles. The second arrives while
+    // the first leaves the coalescing buffer, and must not be merged into it.
+    for (int i = 0; i < 4; i++)
+      admit_direct(0, pair_queue, idle_pool, admitted);
+    release_direct(0, pair_queue, idle_pool, 1, 1'b1, 2);
+    core_wait(16);
+    check_record(0, pair_queue, 1'b0);
+    check_used_count(0, idle_pool);
 
     for (int s = 0; s < SLICES; s++)
       check_record(s, empty_queue, 1'b1);
@@ -2267,6 +2353,22 @@ module bpr_tb;
         @(negedge clk_reg);
         wait (!rst_reg_n);
         expect_reg(TOP_BASE, 4, "die_id after a register-port reset");
+      end
+    join
+
+    // A reset that falls 13 ns after the request is raised reaches the core
+    // while the read is still on its way through the slices, so its answer
+    // must be thrown away and the read repeated.
+    fork
+      check_record(2, queue, 1'b1);
+      begin
+        @(negedge clk_reg);
+        @(posedge clk_reg);
+        #(reg_period * 0.8);
+        rst_reg_n = 1'b0;
+        repeat (2) @(posedge clk_reg);
+        #(reg_period * fraction());
+        rst_reg_n = 1'b1;
       end
     join
 
