@@ -6,7 +6,8 @@ LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CASES := tests/cases
 
-checks: $(addprefix check-targets-,$(PLACED_LEVELS)) $(addprefix check-slvt-,$(LEVELS)) check-xcheck
+checks: $(addprefix check-targets-,$(PLACED_LEVELS)) $(addprefix check-slvt-,$(LEVELS)) check-xcheck \
+  $(addprefix check-scan-,$(LEVELS)) check-flat-timing
 
 # Floorplan and scan targets of a placed partition
 # CI gives CHECK_STAGE=4_global_place, the stage that it places to.
@@ -60,6 +61,77 @@ TOP_BLOCK_LEF ?= $(BUILD)/bpr_lease/abstract/bpr_lease.lef $(BUILD)/bpr_slice/ab
 check-channels:
 	$(PYTHON) checks/check_channels.py $(TOP_PLACED_DEF) --lef $(TOP_BLOCK_LEF)
 
+# Netlist of a level: the routed one once it exists, else the placed one
+level_stage = $(if $(wildcard $(BUILD)/$(1)/final.v),final,6_detail_place)
+level_netlist = $(BUILD)/$(1)/$(call level_stage,$(1)).v
+
+# Scan shift through every chain of a level's netlist
+# The top runs with each partition's own netlist. The kit's cell Verilog covers RVT
+# only, so the cells get models written from their Liberty functions.
+SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBERTY := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*)))
+MACRO_MODELS := $(wildcard models/macros/*.v)
+scan_levels = $(if $(filter bpr_top,$(1)),bpr_top $(PARTITIONS),$(1))
+scan_level_args = $(foreach level,$(call scan_levels,$(1)),\
+  --level $(call level_netlist,$(level)) $(BUILD)/$(level)/reports/4_scan_chains.rpt)
+
+# $(call scan_shift,NAME,LEVEL_ARGUMENTS): traces the chains, then shifts through those
+# that traced, and fails unless every chain traced and the bench ends in a pass
+scan_shift = dir=$(SCAN_BUILD)/$(1); rm -rf $$dir; mkdir -p $$dir; \
+  $(PYTHON) checks/scan_shift.py $(2) --liberty $(CELL_LIBERTY) --macro-models $(MACRO_MODELS) \
+    --lef $(CELL_LEF) --bench checks/scan_shift_tb.sv --out $$dir; traced=$$?; \
+  test -f $$dir/files.f && $(call simulate,$$dir/files.f,bpr_scan_shift_tb,1) > $$dir/sim.log 2>&1; \
+  status=$$?; grep -h 'scan_shift:' $$dir/sim.log 2>/dev/null; \
+  if test $$traced -eq 0 && test $$status -eq 0 && grep -q '^scan_shift: shift PASS' $$dir/sim.log; \
+  then echo "scan_shift: PASS"; else echo "scan_shift: FAIL"; false; fi
+
+define scan_rule
+check-scan-$(1):
+	@$$(call scan_shift,$(1),$$(call scan_level_args,$(1)))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rule,$(level))))
+
+# Flat timing of the top with each partition's netlist linked in
+# A routed level brings its extracted SPEF, and any other level a placement estimate
+# from its DEF. The clocks are propagated only when every level is routed.
+FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
+FLAT_LEVELS = bpr_top $(PARTITIONS)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS)))
+flow_macros = $(shell sed -n 's/^set macro_masters {\(.*\)}$$/\1/p' flow/bpr_slice.tcl flow/bpr_lease.tcl flow/top/settings.tcl)
+level_spef = $(or $(wildcard $(BUILD)/$(1)/final.spef),$(FLAT_BUILD)/$(1).spef)
+estimated = $(filter $(FLAT_BUILD)/%,$(call level_spef,$(1)))
+all_routed = $(if $(strip $(foreach level,$(FLAT_LEVELS),$(filter-out final,$(call level_stage,$(level))))),0,1)
+
+# $(call estimate,LEVEL): the level's estimated SPEF
+estimate = ESTIMATE_DEF=$(BUILD)/$(1)/$(call level_stage,$(1)).def ESTIMATE_SPEF=$(FLAT_BUILD)/$(1).spef \
+  ESTIMATE_LEFS="$(foreach macro,$(flow_macros),$(LEF_DIR)/$(macro).lef) \
+    $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef)" \
+  $(PNR) checks/estimate_parasitics.tcl > $(FLAT_BUILD)/$(1).estimate.log 2>&1 \
+  || echo "flat_timing: no estimate of the parasitics of $(1), see $(FLAT_BUILD)/$(1).estimate.log"
+
+# $(call flat_timing,DIR,TOP,NETLISTS,MODULE_SPEF_PAIRS,SDC_PREFIX,PROPAGATED,LEVEL_ROWS):
+# one session for each mode and corner, then the summary, which fails on negative slack
+# and on a session that did not finish
+flat_timing = mkdir -p $(1); for session in $(FLAT_SESSIONS); do \
+    rm -f $(1)/$$session.*; FLAT_CORNER=$${session\#*_} FLAT_SDC=$(5).$${session%_*}.sdc FLAT_OUT=$(1)/$$session \
+    FLAT_TOP=$(2) FLAT_NETLISTS="$(3)" FLAT_PARASITICS="$(4)" FLAT_PROPAGATED=$(6) FLAT_MACROS="$(flow_macros)" \
+    $(PNR) checks/flat_timing.tcl > $(1)/$$session.log 2>&1; \
+  done; \
+  $(PYTHON) checks/flat_timing.py --dir $(1) --top $(2) --sessions $(FLAT_SESSIONS) $(7)
+
+check-flat-timing:
+	@rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
+	@$(foreach level,$(FLAT_LEVELS),$(if $(call estimated,$(level)),$(call estimate,$(level));))
+	@$(call flat_timing,$(FLAT_BUILD),bpr_top,$(foreach level,$(FLAT_LEVELS),$(call level_netlist,$(level))), \
+	  $(foreach level,$(FLAT_LEVELS),$(level) $(call level_spef,$(level))),constraints/bpr_top,$(all_routed), \
+	  $(foreach level,$(FLAT_LEVELS),--level $(level) $(call level_netlist,$(level)) \
+	    $(if $(call estimated,$(level)),"placement estimate from $(call level_stage,$(level)).def","extracted")))
+
 # Bad inputs
 # $(call expect_failure,CASE,COMMAND) passes only if COMMAND fails and its output holds
 # every line of $(CASES)/CASE.expect.
@@ -72,6 +144,10 @@ expect_failure = mkdir -p $(CHECKS_BUILD)/cases/$(dir $(1)); \
   echo "$(1): failed as expected"
 
 bad_settings := $(CASES)/check_targets/bad_settings.tcl
+scan_case = --level $(CASES)/scan_shift/$(1).v $(CASES)/scan_shift/chains.rpt
+flat_case = $(call flat_timing,$(CHECKS_BUILD)/cases/flat_timing/$(1),case_top,\
+  $(CASES)/flat_timing/case_top.v $(CASES)/flat_timing/case_part.v,\
+  case_top $(CASES)/flat_timing/case_top.spef case_part $(CASES)/flat_timing/$(2),$(CASES)/flat_timing/$(3),0,)
 
 check-cases:
 	@$(call expect_failure,check_targets/bad_slice,$(call check_targets,bpr_slice,$(CASES)/check_targets/bad_slice.def,$(CASES)/check_targets/bad_slice.def,$(bad_settings),$(bad_settings)))
@@ -83,6 +159,12 @@ check-cases:
 	@$(call expect_failure,check_channels/bad_rim,$(PYTHON) checks/check_channels.py $(CASES)/check_channels/bad_rim.def --lef $(CASES)/check_channels/partitions.lef)
 	@$(PYTHON) checks/check_channels.py $(CASES)/check_channels/good.def --lef $(CASES)/check_channels/partitions.lef > /dev/null \
 	  && echo "check_channels/good: passed as expected"
+	@$(call expect_failure,scan_shift/broken_si,$(call scan_shift,cases/broken_si,$(call scan_case,broken_si)))
+	@$(call expect_failure,scan_shift/se_low,$(call scan_shift,cases/se_low,$(call scan_case,se_low)))
+	@($(call scan_shift,cases/good,$(call scan_case,good))) > /dev/null && echo "scan_shift/good: passed as expected"
+	@$(call expect_failure,flat_timing/negative_slack,$(call flat_case,negative_slack,case_part.spef,tight))
+	@$(call expect_failure,flat_timing/foreign_spef,$(call flat_case,foreign_spef,foreign.spef,relaxed))
+	@($(call flat_case,good,case_part.spef,relaxed)) > /dev/null && echo "flat_timing/good: passed as expected"
 
-.PHONY: checks check-xcheck check-channels check-cases \
-  $(addprefix check-targets-,$(PLACED_LEVELS)) $(addprefix check-slvt-,$(LEVELS))
+.PHONY: checks check-xcheck check-channels check-flat-timing check-cases \
+  $(addprefix check-targets-,$(PLACED_LEVELS)) $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-scan-,$(LEVELS))

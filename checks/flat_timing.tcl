@@ -1,0 +1,100 @@
+# Flat timing of the top with every partition's netlist linked in, one mode at one corner
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+
+# Libraries of the corner
+# Standard cells come first, as they set the units (ps, fF). The SRAMs have one view,
+# which serves both corners. The FF folder holds two issues of the SIMPLE library, so
+# each group's issue is named.
+set library_corner [dict get {slow SS fast FF} $corner]
+set issues {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach vt {LVT RVT SLVT} {
+  dict for {group issue} $issues {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${library_corner}_nldm_$issue
+  }
+}
+foreach macro $::env(FLAT_MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Netlists
+# No partition abstract is read, so each partition instance links to its own netlist.
+set top $::env(FLAT_TOP)
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $top
+
+set unlinked {}
+foreach cell [get_cells -hierarchical * -filter "is_hierarchical == false"] {
+  if {[get_property $cell liberty_cell] eq ""} {
+    lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+}
+if {[llength $unlinked]} {
+  error "[llength $unlinked] instances have no timing view: [join [lrange $unlinked 0 4] {, }]"
+}
+
+# Constraints
+# Once every level has its tree, the port budgets count from the mean clock arrival,
+# which the constraints find only with clock_tree_built set.
+set propagated $::env(FLAT_PROPAGATED)
+set ::clock_tree_built $propagated
+read_sdc $::env(FLAT_SDC)
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics
+# FLAT_PARASITICS pairs each module with its SPEF. Every instance of a partition gets
+# the partition's file, read at its own path.
+set parasitics $::env(FLAT_PARASITICS)
+read_spef [dict get $parasitics $top]
+set partitions [get_cells * -filter "is_hierarchical == true"]
+foreach partition $partitions {
+  set module [get_property $partition ref_name]
+  if {![dict exists $parasitics $module]} {
+    error "no parasitics for [get_full_name $partition] ($module)"
+  }
+  read_spef -path [get_full_name $partition] [dict get $parasitics $module]
+}
+
+# Nets left without parasitics
+# Tie cells and outputs that drive nothing have nothing to time, so only the rest count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "cannot find the driver $name"
+  }
+  if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {![llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} continue
+  lappend unannotated [get_full_name [get_nets -of_objects $pin]]
+}
+
+# Figures
+set figures [open $out.figures w]
+puts $figures "clocks [expr {$propagated ? {propagated} : {ideal}}]"
+puts $figures "instances [llength [get_cells -hierarchical * -filter {is_hierarchical == false}]]"
+puts $figures "unannotated [llength $unannotated] [lrange $unannotated 0 4]"
+puts $figures "setup [worst_slack -max] [total_negative_slack -max]"
+puts $figures "hold [worst_slack -min] [total_negative_slack -min]"
+
+# Worst paths that enter or leave a partition
+set boundary [get_pins -of_objects $partitions]
+foreach {check delay} {setup max hold min} {
+  set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 3 -sort_by_slack]
+  foreach path [lrange $paths 0 2] {
+    puts $figures [format "boundary %s %.1f %s %s" $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+close $figures
+
+report_checks -through $boundary -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $out.paths.rpt
+report_checks -through $boundary -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $out.paths.rpt
+report_checks -path_delay min_max -group_path_count 3 -digits 1 > $out.worst.rpt

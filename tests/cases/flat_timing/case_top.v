@@ -1,0 +1,13 @@
+// Top of the flat timing cases: two partitions in a row
+module case_top (clk_core, in, out);
+ input clk_core;
+ input in;
+ output out;
+
+ wire a;
+ wire mid;
+
+ BUFx2_ASAP7_75t_R b_in (.A(in), .Y(a));
+ case_part u_part0 (.clk_core(clk_core), .in(a), .out(mid));
+ case_part u_part1 (.clk_core(clk_core), .in(mid), .out(out));
+endmodule
