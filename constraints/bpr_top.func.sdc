@@ -10,3 +10,7 @@ source [file join [file dirname [info script]] bpr_top.sdc]
 # With scan_en at 0, scan_out only follows the last flop of each chain and nothing
 # samples it. The tester reads it while shifting, which the shift mode times.
 set_false_path -to [get_ports scan_out*]
+
+# With scan_en at 0, every scan flop takes its functional input and ignores scan_in.
+# The tester drives scan_in while shifting, which the shift mode times.
+set_false_path -from [get_ports scan_in*]
