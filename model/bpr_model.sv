@@ -47,10 +47,10 @@ package bpr_model_pkg;
   // The starvation guard rises once a record op has waited this many cycles.
   localparam int GUARD_WAIT = 16;
   // Sweep windows in cycles from the first cycle out of reset. Record register
-  // ops may use a bank once its sweep writes are done, and so may estimate
-  // reads. The other memories take register reads from the end of the sweep.
+  // ops and the other memories take register reads from the end of the sweep,
+  // estimate reads once the banks' sweep writes are done.
   localparam int SWEEP_CYCLES = 256;
-  localparam int RECORD_SWEEP_CYCLES = 128;
+  localparam int RECORD_SWEEP_CYCLES = 256;
   localparam int ESTIMATE_SWEEP_CYCLES = 64;
   // A memory read in cycle x gives cfg_rsp_valid in x + MEM_READ_RSP_DELAY.
   localparam int MEM_READ_RSP_DELAY = 2;
@@ -738,7 +738,7 @@ module bpr_model_slice
     if (record_op_entered) begin
       record_op_waiting = 1'b0;
       record_op_wait = 0;
-    end else if (record_op_waiting && record_op_eligible && record_op_wait < GUARD_WAIT) begin
+    end else if (record_op_waiting && record_op_eligible && sweep_done && record_op_wait < GUARD_WAIT) begin
       record_op_wait += 1;
     end
     record_op_eligible = record_op_waiting;
