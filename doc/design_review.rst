@@ -5,18 +5,20 @@ Runner-BPR Design Review
 Before any design work the plan was reviewed by engineers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported each fault with its failing case (R1 to R13). A second
-reading of the plan later found six more cases (S1 to S6). Each case below
-held for the plan as written. The fixes are part of the Runner-BPR
+reading of the plan found six more (S1 to S6), and the Murphi pipeline model
+found one more, listed here under the name of its counterexample (P5). Each
+case held for the plan as written. The fixes are part of the Runner-BPR
 Specification and the Runner-BPR Interface.
 
-Testbench runs are named by their plusargs (``+test=...``), and the Murphi
-models run with ``make model``. The layout runs belong to the first full
-sign-off pass, which has not been run yet, so the rows that rest on it are
-not yet covered.
+Testbench runs are named by their plusargs (``+test=...``). ``make model``
+runs both Murphi models with every fix in, and ``make model-variants`` takes
+out one fix at a time and expects the model to fail. Neither runs in CI. All
+rows that rest on the first full sign-off pass, or on the stepping-B revision,
+are not covered yet.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 9 31 22
+   :widths: 5 31 8 28 28
 
    * - Id
      - Failing case
@@ -31,7 +33,7 @@ not yet covered.
      - serious
      - ``adm_req_ready`` is a flop that falls at 6 entries in use, and buffered
        releases take idle read slots ahead of register accesses.
-     - ``+test=stall``
+     - ``+test=stall`` (ready against the predicted fill, no release lost)
    * - R2
      - With queue = port x 8 + class and all traffic in class 0, every record
        operation maps to bank 0 under ``q[1:0]``, and admissions fall to 0.1 to
@@ -39,7 +41,8 @@ not yet covered.
      - serious
      - Folded bank index ``q[1:0] ^ q[3:2] ^ q[5:4] ^ q[7:6] ^ {0, q[8]}``,
        address ``q[8:2]``.
-     - ``+test=workload`` (class-concentrated part)
+     - ``+test=workload``, class-concentrated half (99.98% of the offered
+       cells admitted after warm-up)
    * - R3
      - A pool at limit 128 with a revoke pending and a cell in each cycle sends
        RETURN at used 64. The cell already in A3 was precomputed against 128
@@ -48,8 +51,9 @@ not yet covered.
      - serious
      - Each limit decrease reaches A3 in the cycle it is decided, and RETURN
        waits until free space less the pool's cells in A3 and A4 is at least 64.
-     - ``make model`` (pipeline model), ``+test=lease``, and ``+test=lease`` on
-       the stepping-B patch for the REVOKE case
+     - ``make model`` and ``make model-variants`` (pipeline model, cases P1 to
+       P3, both revisions), ``+test=lease`` (used cells checked against the
+       blocks held). The stepping-B bench is not written yet.
    * - R4
      - Slice 1 sends RETURN(b) just before the reclaim timer expires. The
        RECLAIM arrives first, the slice removes b again (its block count can
@@ -57,8 +61,9 @@ not yet covered.
      - serious
      - RECLAIM is an order to return, answered by RETURN. A slice ignores a
        RECLAIM for a block it no longer holds, and only a RETURN frees a block.
-     - ``make model`` (message model, crossing as counterexample),
-       ``+test=lease`` (replay)
+     - ``make model`` (message model, the crossing as a cover) and ``make
+       model-variants`` (case M2), ``+test=lease`` (churn with TIMEOUT of 2 to
+       20 cycles). The bench does not yet replay the crossing cycle by cycle.
    * - R5
      - With ``rst_d2d_n`` alone on one die the peer keeps sending into logic in
        reset and never gets its credits back. A core reset alone leaves the two
@@ -75,8 +80,9 @@ not yet covered.
      - serious
      - A clear sweep after each core reset, with ``adm_req_ready`` low and no
        grants until it ends.
-     - ``+test=reset_core``, gate-level runs from all ones in the first full
-       sign-off pass (not yet run)
+     - ``+test=reset_core``, every run from random starts and from all ones on
+       the RTL, the four-state check in CI. Gate-level runs wait for the first
+       full sign-off pass.
    * - R7
      - ASAP7 clock gates pass no edge in static timing with the test enable at
        1, so with ``scan_en`` held by case analysis the flow times no shift path
@@ -84,15 +90,14 @@ not yet covered.
      - serious
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
        only sign-off's mode files hold them.
-     - shift-mode hold at the fast corner, first full sign-off pass (not yet
-       run)
+     - shift-mode hold at the fast corner, first full sign-off pass
    * - R8
      - A slice pitch draws about 46 mW as sign-off counts SRAM power, and the
        top grid would drop 2.5% to 4.7% against the 2.0% it was given.
      - serious
      - IR split of 0.5% per partition and 2.5% at the top, bumps fed over their
        pad area, each SRAM clock gated by its access enables.
-     - static IR drop at every level, first full sign-off pass (not yet run)
+     - static IR drop at every level, first full sign-off pass
    * - R9
      - The clock trunk was planned on M7 along the north rim, but M7 is
        vertical in ASAP7 and the wire would short each M7 strap feeding the
@@ -100,37 +105,38 @@ not yet covered.
      - serious
      - Trunk on M6 with double width and spacing and no strap on its tracks,
        M7 drops to each partition.
-     - routing and clock checks of the top, first full sign-off pass (not yet
-       run)
+     - the top's clock plan report (trunk on M6, 0.5 um from the nearest
+       strap). Routing and clock checks wait for the first full sign-off pass.
    * - R10
      - The synchronizers need ``DFFASRHQNx1``, and no ASAP7 scan flop has an
        asynchronous reset, so "all flops are scan flops" was false.
      - minor
      - The six synchronizer flops stay outside the chains and are excluded by
        name, and the shift-mode reset bypass is a crossing of its own.
-     - scan target check in CI, crossing check in the first full sign-off pass
-       (not yet run)
+     - scan target check (in CI for the slice), the top's chain report. The
+       crossing check waits for the first full sign-off pass.
    * - R11
      - A stacked record pair is 67.2 um tall and the ledger 42 um, which do not
        fit on one edge of the partition.
      - minor
      - The ledger stands outboard of one pair with a 4 um routing channel.
-     - floorplan check in CI, first full sign-off pass (not yet run)
+     - floorplan target check (in CI for the slice)
    * - R12
      - The frozen-design check reports cells added and moved but bounds
        neither, so a 370-cell ECO would pass.
      - minor
      - The stepping-B configurations carry a goal of 300 on cells added plus
        cells moved.
-     - stepping-B sign-off (not yet run)
+     - stepping-B sign-off, whose configuration is not written yet
    * - R13
      - The locked cell counts are twice each level's estimate, so the size
        check allows three times the estimate.
      - minor
      - Not changed. The locked value is only a ceiling, because synthesis
-       settings alone move the count by half. The planned sizes are held by
-       ``N_POOLS``, our count at each synthesis and the 52% utilization.
-     - cell count at each synthesis
+       settings alone move the count by half. The measured sizes replace the
+       plan's in the specification.
+     - cell count at each synthesis. Note that the top's placed count (18,124
+       with its tap cells) is near its ceiling of 20,000.
    * - S1
      - All blocks are leased and pool A holds one block with 64 cells. Its
        revoke becomes a RECLAIM, the slice returns the block at once, and the
@@ -140,7 +146,8 @@ not yet covered.
      - RECLAIM lowers the limit at once, and the RETURN waits until the used
        count is within the new limit. The models also check that the die's
        used cells stay within the quota of its leased blocks.
-     - ``make model``, ``+test=lease``
+     - ``make model`` and ``make model-variants`` (cases M1 and P3),
+       ``+test=lease`` (die's used cells checked against its leased blocks)
    * - S2
      - Only one die's ``clk_d2d`` domain is reset. Its sender has lost its
        credits, while the peer's receiver never left ready and returns none, so
@@ -155,10 +162,10 @@ not yet covered.
        every gate, so no flop behind a gate is timed in shift. A 20 ps hold
        violation between two gated flops of a chain would pass both modes.
      - serious
-     - Settled in the specification. Shift mode sets the case value on the scan
-       flops' enable pins only and leaves the gates' test enables free, and a
-       shift run in which any flop has no clock fails.
-     - shift-mode sign-off, first full sign-off pass (not yet run)
+     - Shift mode sets the case value on the scan flops' enable pins only and
+       leaves the gates' test enables free, and a shift run in which any flop
+       has no clock fails.
+     - shift-mode sign-off, first full sign-off pass
    * - S4
      - Queue 9 holds one cell when ``rst_core_n`` alone is asserted. The sweep
        clears its occupancy, and when the traffic manager later releases the
@@ -176,7 +183,8 @@ not yet covered.
      - serious
      - Reported free space counts the die's unleased blocks at 64 cells each,
        and the die's value is part of its estimate.
-     - ``+test=lease`` (grants from reset with no peer reports), ``+test=d2d``
+     - ``+test=d2d`` (first grants without peer reports), every run that
+       starts from reset
    * - S6
      - With the release buffer at 8 and a release arriving each cycle, the
        register starvation guard forces a read of bank 0. Nothing drains that
@@ -184,4 +192,14 @@ not yet covered.
      - serious
      - The guard holds ``adm_req_ready`` low and takes a read slot only with A1
        empty and a free buffer entry.
-     - ``+test=stall`` (with a register read of the stalled bank)
+     - ``+test=stall`` (register access to the full bank), ``+test=regs``
+   * - P5
+     - A RECLAIM is handled in the cycle in which the return pointer starts the
+       RETURN of the same revoke. Both lower ``B_p``, so a pool with one block
+       ends at 1,023 blocks with ``reclaim_p`` set and no revoke pending.
+     - serious
+     - A RECLAIM handled in the cycle its pool starts a RETURN is ignored, like
+       one that arrives after it.
+     - ``make model`` and ``make model-variants`` (pipeline model). The bench
+       has no directed case yet and reaches it only by chance in
+       ``+test=lease``.

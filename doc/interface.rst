@@ -12,8 +12,8 @@ ports, are in the Runner-BPR Specification.
 Cycle n is the clock period that starts at rising edge n. An input "in cycle
 n" is sampled at the end of cycle n, and a flop loaded at the end of cycle n
 shows its new value in cycle n + 1. All outputs of ``bpr_top`` come straight
-from a flop. A field that is qualified by a valid signal carries no meaning
-while its valid is 0, and a testbench compares it only with its valid.
+from a flop. ``adm_rsp_admit``, ``adm_rsp_tag`` and ``d2d_tx_flit`` are 0
+while their valid is 0, and ``reg_rdata`` holds the data of the last access.
 
 
 Ports of bpr_top
@@ -251,8 +251,11 @@ A release of slice i is taken in each cycle in which ``rel_valid[i]`` is 1.
 It has no ready and is not refused, except that releases are ignored during
 a core reset and its clear sweep (section `Resets`_). It takes its count from
 the queue's occupancy (not below 0) and from the pool's used count (not
-below 0). A release whose pool is at or above ``N_POOLS`` still lowers the
-occupancy and leaves the pool counts alone.
+below 0). When an admission of the same pool is decided in the cycle in which
+the release reaches the used count, the count becomes
+``max(0, used + 1 - count)`` in one step, and it never exceeds 65,535. A
+release whose pool is at or above ``N_POOLS`` still lowers the occupancy and
+leaves the pool counts alone.
 
 For an admission accepted in cycle n0:
 
@@ -286,46 +289,56 @@ uses a four-phase handshake.
 4. The port lowers ``reg_ack``. The host may raise ``reg_req`` again from the
    cycle after it sees ``reg_ack`` at 0.
 
-The latency is not fixed. It contains two clock crossings, the broadcast
-chain and, for a record, the wait for a free bank slot. A host must wait for
-``reg_ack`` and not count cycles. An access is carried out once,
-except around a core reset (section `Resets`_).
+The latency contains two clock crossings, the broadcast chain and the
+target's own timing (section `Register timing`_), so a host waits for
+``reg_ack`` and does not count cycles. An access is carried out once, except
+around a core reset (section `Resets`_).
 
 Die-to-die link
 ---------------
 
-Credits count free entries of the receiver's 64-entry FIFO. The link is up in
-a cycle of ``clk_d2d`` in which ``d2d_rx_ready`` and ``d2d_tx_ready`` are both
-1 (``link_up``, also readable in the top registers).
+Cycles here are cycles of ``clk_d2d``. The link half of the gateway is active
+while the synchronized ``rst_d2d_n`` is released and the core reset, passed
+through two ``clk_d2d`` flops, is released. The inputs ``d2d_rx_valid``,
+``d2d_rx_flit``, ``d2d_tx_credit`` and ``d2d_tx_ready`` pass one pin flop each,
+so a value at the pins in cycle t acts in t + 1. Credits count free entries of
+the receiver's 64-entry FIFO.
 
-* ``d2d_rx_ready`` is 0 while this die's ``clk_d2d`` or ``clk_core`` domain is
-  in reset, and for 16 cycles of ``clk_d2d`` after both have left reset. It is
-  1 otherwise.
-* The receiver owes the peer one credit for each free entry of its FIFO that
-  it has not yet returned. When its link goes down, it forgets the credits it
-  had returned, so it then owes one for each free entry.
-* While the link is down, the sender holds 0 credits and sends nothing, and
-  the receiver discards the flits that arrive. Flits already in the FIFO stay
-  there for the core side.
-* While the link is up, the receiver drives ``d2d_rx_credit`` at 1 in each
-  cycle in which it owes credits, returning one credit a cycle. A flit with
-  ``d2d_rx_valid`` at 1 is written into the FIFO.
-* The sender adds one credit for each cycle with ``d2d_tx_credit`` at 1. It
-  drives ``d2d_tx_valid`` with the head of its transmit FIFO in a cycle in
-  which it holds at least one credit and has a flit, at most one flit a cycle,
-  and spends one credit for each.
+* ``d2d_rx_ready`` is 0 while the link half is inactive and in its first 16
+  active cycles, and 1 after.
+* The link is up in cycle t (``link_up``) when ``d2d_rx_ready`` is 1 in t and
+  ``d2d_tx_ready`` was 1 in t - 1.
+* The sender sends in cycle t when the link is up, it holds at least one
+  credit and a flit waits in its head register. ``d2d_tx_valid`` and the flit
+  then show in t + 1. The head register is filled one cycle ahead from the TX
+  FIFO, so a flit shows on ``d2d_tx_valid`` at the earliest two cycles after
+  the first cycle in which the synchronized write pointer of the core side
+  counts it.
+* The sender's credits are 0 after a cycle in which the link is down.
+  Otherwise, at the end of t, they lose one for a send in t and gain one for a
+  ``d2d_tx_credit`` at 1 in t - 1.
+* A flit with ``d2d_rx_valid`` at 1 in t is written into the RX FIFO if the link
+  is up in t + 1, and discarded otherwise.
+* The receiver owes 64 credits after a cycle in which the link is down. While
+  the link is up it drives ``d2d_rx_credit`` at 1 in t + 1 for each cycle t in
+  which it owes credits, one credit a cycle, and its debt grows by one for each
+  entry that the core side frees, as seen through the read pointer
+  synchronized into ``clk_d2d``.
+* While ``link_up``, registered in ``clk_d2d`` and synchronized into ``clk_core``
+  by two flops, is 0, the core side empties the RX FIFO and shows no flit on
+  ``gw_rx_valid``.
 
 A peer must send no flit without a credit. The 16-cycle hold-off covers a round
-trip of the link of up to 16 cycles of ``clk_d2d``, the wires and the peer's
-pin flops included, so that a flit sent before the link went down is
-discarded rather than written. When the link comes up, each side therefore
-starts with 0 credits and receives one a cycle for each free entry of the
-peer's FIFO, and the rest as that FIFO drains.
+trip of the link of up to 16 cycles, the wires and the peer's pin flops
+included, so that a flit sent before the link went down is discarded rather
+than written. It also leaves the core side time to flush the RX FIFO, so each
+side starts with 0 credits and receives one a cycle for each of the peer's 64
+entries.
 
 This die sends only REPORT flits, at the rate given in the Runner-BPR
 Specification, section Free-space estimate and the die-to-die link. A report
-that finds the gateway busy is skipped, and the next report of that pool
-replaces it.
+that finds the lease partition's gateway register still full is skipped, and
+the next report of that pool replaces it.
 
 
 Register map
@@ -382,7 +395,9 @@ Slice registers
      - cells dropped since reset, 32 bits, wraps
    * - 0xC04
      - RO
-     - ring messages refused by the lease agent, 32 bits, wraps
+     - ring messages refused by the lease agent (GRANTs to a pool at or above
+       ``N_POOLS``, REVOKEs for a pool with a revoke pending or out of range,
+       other kinds), 32 bits, wraps. Ignored RECLAIMs are not counted.
 
 The pool registers exist for p below ``N_POOLS``. A write of record word 0
 replaces occupancy and peak with the written values, and a write of word 1
@@ -443,8 +458,10 @@ Lease partition registers
 
 The five thresholds are full 32-bit registers, read back as written and
 compared at full width. A revoke's age is counted in 16 bits, so a TIMEOUT of
-65,536 or more never turns a revoke into a RECLAIM. The estimate entry of this
-die's ``die_id`` is not written and reads 0.
+65,536 or more never turns a revoke into a RECLAIM. The error count 0x811
+counts RETURNs that do not match a revoking table entry, messages from an
+unknown source or of another kind than REPORT and RETURN, and dropped flits.
+The estimate entry of this die's ``die_id`` is not written and reads 0.
 
 Top registers
 -------------
@@ -457,14 +474,62 @@ Address    Access  Reset  Content
 =========  ======  =====  ==============================================
 
 ``die_id`` returns to 0 on each core reset, so the host writes it after each
-one (section `Resets`_).
+one (section `Resets`_). The lease partition takes it through a register, so
+flits, the own-die filter and the skipped estimate entry use a new value from
+two cycles after the write's issue cycle.
+
+Register timing
+---------------
+
+A partition sees a request as a one-cycle ``cfg_req_valid`` in cycle r and
+answers with a one-cycle ``cfg_rsp_valid``. Every write is answered with data
+0, and a write to a read-only address is answered like a flop register. Cycle
+s is the first cycle of the clear sweep (section `Resets`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Access
+     - Issue
+     - Response
+   * - slice or lease flop register, and every address without a register
+     - none
+     - r + 1, with the value of cycle r, also during the sweep. A threshold
+       write acts from r + 1.
+   * - slice record, 0x000 to 0x3FF
+     - enters A1 of its bank in a cycle e from r + 1 on and not before
+       s + 256, by the slot rules of the Runner-BPR Specification, section
+       Record banks
+     - e + 5, so r + 6 without contention. A read returns the record with every
+       operation that entered the bank before it merged in.
+   * - slice ledger, 0x400 to 0x4FF
+     - the first cycle x from r + 1 on and from s + 256 on in which the ledger
+       queue is empty and the ledger is not in the write phase of an update
+     - x + 2, with the word of cycle x
+   * - lease table, 0x000 to 0x1FF
+     - the first cycle x from r on and from s + 256 on in which the engine does
+       not use the entry's macro
+     - x + 2, with the entry of cycle x
+   * - lease estimate, 0x400 to 0x4FF
+     - the first cycle x from r on and from s + 64 on in which the engine does
+       not read the banks and the holding register does not write the entry's
+       bank
+     - x + 2, with the entry of cycle x
+   * - top, targets 5 to 15
+     - the issue cycle c0 of the register port
+     - c0 + 1. A write of ``die_id`` takes effect at the end of c0.
+
+When the engine uses the table macros and the estimate banks is given in the
+Runner-BPR Specification, section Lease engine.
 
 
 Partition ports
 ===============
 
 Both partitions are hardened blocks. All outputs of a partition come
-straight from flops, and while its ``rst_core_n`` is 0 they are all 0.
+straight from flops, and while its ``rst_core_n`` is 0 they are all 0. Every
+data output of the slice is 0 while its valid is 0.
 
 bpr_slice
 ---------
@@ -484,7 +549,7 @@ bpr_slice
    * - ``slice_id``
      - in
      - 2
-     - slice number, tied at the top
+     - slice number, tied at the top and registered on entry
    * - ``scan_en``
      - in
      - 1
@@ -556,13 +621,11 @@ bpr_lease
    * - ``die_id``
      - in
      - 3
-     - from the top register
+     - from the top register, registered on entry
 
-A ring, gateway or register transfer takes place in a cycle in which its
-valid and ready are both 1. ``cfg_req_valid`` is a one-cycle pulse for each
-request, and the addressed partition answers with a one-cycle
-``cfg_rsp_valid``. A partition that is not addressed keeps ``cfg_rsp_valid``
-and ``cfg_rsp_rdata`` at 0.
+A ring or gateway transfer takes place in a cycle in which its valid and
+ready are both 1. A partition that is not addressed by a register request
+keeps ``cfg_rsp_valid`` and ``cfg_rsp_rdata`` at 0.
 
 
 Resets
@@ -597,7 +660,8 @@ Core reset alone
      - taken from cycle s + 256
    * - register port
      - a request waits without ``reg_ack`` until the core side is out of reset,
-       then runs, during the sweep if need be, and sees the cleared value
+       then runs. Flop registers answer during the sweep, and SRAM words wait
+       for it (section `Register timing`_) and read cleared.
      - normal
    * - die-to-die link
      - ``d2d_rx_ready`` 0, the link is down and both FIFOs are emptied
@@ -622,24 +686,24 @@ From the first rising edge of ``clk_d2d`` after ``rst_d2d_n`` falls,
 ``d2d_rx_ready``, ``d2d_tx_valid`` and ``d2d_rx_credit`` are 0, and both
 gateway FIFOs are emptied. The peer sees the link down, clears its credits and
 discards arriving flits. ``d2d_rx_ready`` rises after the hold-off of section
-`Die-to-die link`_, and from the first cycle in which the peer's ready is also
-1 each side returns credits for its free entries. A flit that arrives in the
-first cycle after the reset ends is discarded, because the link is not yet up.
+`Die-to-die link`_, and once the link is up each side returns 64 credits. A
+flit that arrives in the first cycle after the reset ends is discarded,
+because the link is not yet up.
 
 The core keeps running. Admissions, releases, the ring and the register port
-are unaffected, ``link_up`` reads 0, the lease skips its d2d reports while the
-gateway is not ready, and the stored peer estimates keep their last values
-until new reports replace them.
+are unaffected, ``link_up`` reads 0, the lease skips a d2d report while its
+gateway register is still full, and the stored peer estimates keep their last
+values until new reports replace them.
 
 Register port reset alone
 -------------------------
 
 From the first rising edge of ``clk_reg`` after ``rst_reg_n`` falls,
-``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is not sampled. An access
-still in flight in the core runs to its end, so a write takes effect, and its
-response is discarded. A request raised in the first cycle after the reset ends
-is carried out once that earlier access has finished. Nothing else is
-affected.
+``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is not sampled. The core
+side issues nothing while it sees the reset. An access in flight while it sees
+the reset runs to its end, so a write takes effect, and its response is
+dropped. A request raised in the first cycle after the reset ends is carried
+out once that earlier access has finished. Nothing else is affected.
 
 
 Where requests meet
@@ -662,16 +726,15 @@ Where requests meet
    * - A register read of a record during traffic
      - It returns the record with every admission and drained release that
        entered the bank before it, and without releases still in the coalescing
-       buffer. Where it falls among the traffic between its request and its
-       response is free. Each word is read whole, but two words read one after
-       the other may straddle traffic.
+       buffer. Each word is read whole, but two words read one after the other
+       may straddle traffic.
    * - A register write of a record during traffic
-     - It replaces the word when it reaches its bank. Operations already in the
-       bank are overwritten, later ones build on the written value, and where
-       it falls is free, as for a read. The pool counters do not change.
+     - It replaces the word at its A4. Operations that entered the bank before
+       it are overwritten, later ones build on the written value. The pool
+       counters do not change.
    * - A register read of a pool register or counter during traffic
      - It returns the value of the cycle in which the request reaches the
-       slice, which is free within the access.
+       slice.
    * - RETURN and RECLAIM of one block crossing on the ring
      - The slice ignores the RECLAIM, the lease frees the block on the RETURN,
        and the block is returned once.
@@ -680,19 +743,25 @@ Where requests meet
        GRANT handled in that cycle or later shows only in the next REPORT of
        the pool. The lease may therefore decide once
        on a REPORT that does not yet count its last GRANT.
-   * - A RETURN start and a ring message for one pool in one cycle
-     - Both apply to ``B_p``.
+   * - A RETURN start and a GRANT for its pool handled in one cycle
+     - Both apply, so ``B_p`` is unchanged.
+   * - A RETURN start and a RECLAIM for its pool handled in one cycle
+     - The RECLAIM is ignored and not counted, and ``B_p`` falls by one.
    * - A REVOKE for a pool with a revoke pending
      - The slice ignores it and counts it in 0xC04. The lease never sends one.
    * - A write of LOW, HIGH, FREE_LOW, RESERVE or TIMEOUT while the lease engine
        decides
-     - The decision uses the old or the new value, which is free.
+     - The decision at m + 3 uses the value of that cycle, and a write acts
+       from the cycle after the request reaches the lease partition.
    * - A received flit and the lease engine reading the estimate of its pool
-     - The engine uses the old or the new value, which is free.
+     - A REPORT popped in cycle m sees every flit written into the banks up to
+       m. A flit that waits in the holding register in m + 1 and m + 2 is
+       written after the reads.
    * - A register read of a table, estimate or ledger word while its SRAM is busy
-     - The read waits for a cycle in which the SRAM is free and returns the
-       value then.
+     - The read waits as section `Register timing`_ gives and returns the
+       value of its issue cycle.
    * - A write of ``die_id`` while reports are sent
-     - Flits loaded after the write carry the new number.
+     - Flits loaded from two cycles after the write's issue cycle carry the
+       new number.
    * - A reset of one domain
      - Section `Resets`_.

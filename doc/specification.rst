@@ -3,14 +3,14 @@ Runner-BPR Specification
 ========================
 
 Runner-BPR keeps the shared-buffer accounting for one die of our multi-die
-switch. Each of the die's four buffer slices decides each cycle whether
-an arriving 256-byte cell may enter its queue, and takes back one released
-cell. Buffer space is counted in pools. A pool may hold as many cells as its
-quota blocks allow (64 cells a block), and the lease partition moves blocks
-between the pools of the four slices, so that a busy pool can grow while an
-idle one shrinks. A die owns 512 blocks (32,768 cells, or 8 MiB of cell
-buffer), and its blocks never leave it. The dies exchange their free space
-over the die-to-die link, so each die grants with a view of the whole switch.
+switch. Each of the die's four buffer slices decides each cycle whether an
+arriving 256-byte cell may enter its queue, and takes back one released cell.
+Buffer space is counted in pools. A pool may hold as many cells as its quota
+blocks allow (64 cells a block), and the lease partition moves blocks between
+the pools of the four slices, so that a busy pool can grow while an idle one
+shrinks. A die owns 512 blocks (32,768 cells, or 8 MiB of cell buffer), and its
+blocks never leave it. The dies exchange their free space over the die-to-die
+link, so each die grants with a view of the whole switch.
 
 The switch has eight dies with four slices each, so 32 slices carry its
 51.2 Tb/s, 1.6 Tb/s each. A cell is 2,048 bits, so one slice sees
@@ -19,7 +19,7 @@ We therefore run ``clk_core`` at 900 MHz (1.111 ns) with one admission and one
 release per slice per cycle. The block is closed in ASAP7 at the SS corner
 (0.63 V, 100 C).
 
-Ports, field layouts, port timing, the register map and what each port does
+Ports, field layouts, port timing, register timing and what each port does
 during a reset are given in the Runner-BPR Interface. This document explains
 the design behind them and gives the internal cycle rules that the reference
 model implements.
@@ -28,34 +28,51 @@ model implements.
 Levels and instances
 ====================
 
+Both partitions are hardened blocks of the top. The cell counts below are
+measured. Synthesized counts include the SRAM instances (and at the top the
+five partition instances), and placed counts add tap and tie cells and the
+buffers of timing repair.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 14 12 50
+   :widths: 12 10 14 16 16 32
 
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Synthesized cells
+     - Placed cells
      - Macros
    * - slice partition
      - ``bpr_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 24,000 each
+     - 19,048 (da1a477)
+     - 21,950 (da1a477)
      - 4 x ``fakeregfile_128x64`` (record banks), 1 x ``fakeram7_256x32`` (ledger)
    * - lease partition
      - ``bpr_lease``
      - ``u_lease``
-     - 19,000
+     - 24,619 (8c9d59e)
+     - 28,459 (8c9d59e)
      - 2 x ``fakeram_256x64`` (lease table), 4 x ``fakeram7_64x28`` (estimate banks)
    * - top
      - ``bpr_top``
      - (the die)
-     - 10,000
+     - 8,978 (651d600)
+     - 18,124 (see below)
      - 2 x ``fakeregfile_64x64`` (link FIFOs)
 
-That is about 125,000 placed cells and 28 SRAMs. Both partitions are hardened
-blocks of the top. Each level has a sign-off configuration, and stepping B
-(section `Stepping B`_) adds two more, for the slice and the top.
+The die places about 134,000 cells and 28 SRAMs. The top was placed with the
+flow of 87106cd from a netlist identical to that of 651d600, and 4,919 of its
+cells are tap cells in the bays, channels and rims and 4,062 repair buffers on
+the long wires of the strip.
+
+The plan sized the slice at 24,000 cells, the lease partition at 19,000 and the
+top at 10,000. Synthesis of the slice's RTL (da1a477) gives 15,379 cells at 8
+pools, 17,857 at 16 and 19,048 at 20, which is about 300 cells a pool. No
+accepted pool count reaches 24,000, so we run the largest, ``N_POOLS`` = 20,
+and the figures above replace the plan's. The design is neither padded nor cut
+to match them.
 
 Every SRAM, clock gate and synchronizer sits behind a wrapper:
 ``bpr_ram_record``, ``bpr_ram_ledger``, ``bpr_ram_table``,
@@ -72,7 +89,7 @@ The shared sizes live in the package ``bpr_pkg``.
 =================  =========  ==============================================
 Name               Value      Meaning
 =================  =========  ==============================================
-``N_POOLS``        16         pools per slice (8 to 20 accepted)
+``N_POOLS``        20         pools per slice (8 to 20 accepted)
 ``N_QUEUES``       512        queues per slice (9-bit queue number)
 ``N_BLOCKS``       512        quota blocks per die (9-bit block number)
 ``BLOCK_CELLS``    64         cells per block
@@ -83,9 +100,8 @@ Name               Value      Meaning
 ``REC_W``          64         queue record width
 =================  =========  ==============================================
 
-``N_POOLS`` moves the size most, because the per-pool counters, limits and
-the speculative compare scale with it. Throughput stays at one admission and
-one release per slice per cycle at any value.
+Throughput stays at one admission and one release per slice per cycle at any
+``N_POOLS``.
 
 
 Admission
@@ -98,7 +114,7 @@ Each slice keeps, for each pool p below ``N_POOLS``:
 
 * ``B_p``, the blocks held (10 bits, 0 to 512), giving the limit
   ``L_p = 64 * B_p``,
-* ``U_p``, the cells used (16 bits, never below 0),
+* ``U_p``, the cells used (16 bits),
 * ``revoke_pending_p`` with ``revoke_block_p``, one outstanding revoke, and
   ``reclaim_p``, set when that revoke became a RECLAIM.
 
@@ -144,7 +160,11 @@ The decision of one cell must be seen by the next, so A4 closes a one-cycle
 loop through the pool counters, and for back-to-back cells of one queue
 through the occupancy. Increases of free space may arrive one cycle late,
 which can only make a decision more cautious. Decreases of a limit must not
-be late, otherwise a cell could be admitted against the old limit. The table
+be late, otherwise a cell could be admitted against the old limit.
+
+A decision in cycle c uses ``B_p`` and ``U_p`` as registered in cycle c - 1,
+less the limit decreases decided in c - 1 and the cell admitted to p in c - 1.
+Grants and releases applied at the end of c - 1 are not yet seen. The table
 gives, for each event, the first A4 cycle whose decision sees it.
 
 .. list-table::
@@ -170,23 +190,23 @@ gives, for each event, the first A4 cycle whose decision sees it.
      - limit - 64
      - m + 2
 
-Put differently, a decision in cycle c uses the pool state as registered in
-cycle c, except that releases and grants applied at the end of cycle c - 1 are
-not yet seen. When a release reaches the pool counters and the occupancy, as
-seen from the ports, is given in the Runner-BPR Interface, section Release.
+How releases reach the used count and the occupancy that an admission sees is
+given in the Runner-BPR Interface, section Release.
 
 The loop
 --------
 
-As first written, A4 does pool select, subtract, shift, compare and counter
-update in one cycle, and we do not expect that to meet 1.111 ns. The
-restructured version computes in A3 the compare for both outcomes of the
-decision now in A4 (same pool or not, same queue or not, admitted or not), and
-A4 only selects. The loop is then a pool-match term and a 2:1 select. Each
-decrease of a limit enters A3 combinationally in the cycle it is decided,
-which is what the table above states. Both versions must give identical port
-traces, and each restructuring is recorded with the loop's placed slack before
-and after (slow corner, scan flops, clock gates, 5% OCV and uncertainty in).
+As first written, A4 did pool select, subtract, shift, compare and counter
+update in one cycle. In the restructured version A2 loads the selected pool's
+counters from their next-state values, A3 computes the compare for both
+outcomes of the decision now in A4 (same pool or not, same queue or not,
+admitted or not) and applies the limit decreases decided in its own cycle, and
+A4 only selects. The compare shifts the occupancy instead of the free space,
+which gives the same result for every operand and takes the shifter off the
+counter path. Both versions give identical port traces. The slack of the loop
+before and after each step is recorded in the Admission loop record. At the
+last step (da1a477) the slice meets placed timing at SS with +22.6 ps, the
+loop has +93.2 ps and the A3 compare +223.6 ps.
 
 
 Record banks
@@ -198,27 +218,25 @@ Since the bank is ``q[1:0]`` folded with bits of the address, each queue still
 has a slot of its own.
 
 The folding matters for the usual queue numbering of port times 8 plus class.
-Under ``q[1:0]`` alone, all queues of class 0 (0, 8, 16 and so on) falls in
-bank 0, and a load that is all class 0 puts all admissions and releases on one
-read port. With the folded index, ports 0 to 7 of class 0 land in banks 0, 2,
-1, 3, 2, 0, 3 and 1, and each class spreads its 64 queues 16 to a bank.
+Under ``q[1:0]`` alone all queues of class 0 fall in bank 0, while with the
+folded index ports 0 to 7 of class 0 land in banks 0, 2, 1, 3, 2, 0, 3 and 1,
+and each class spreads its 64 queues 16 to a bank.
 
 Each bank has a five-stage operation pipeline of its own, with the same stage
-names as the admission. An operation is an admission, a drained release, a
-register read or write of a record, or a sweep write. An operation reads in
-A1 and writes at A5, so two operations that won the read port in different
-cycles never meet on the write port. Each operation sees the earlier
-operations of the same queue in its bank pipeline by forwarding, not stale
-data from the bank.
+names as the admission. An operation is an admission, a drained release or a
+register read or write of a record. An operation reads in A1 and writes at
+A5, so two operations that won the read port in different cycles never meet on
+the write port. Each operation sees the earlier operations of the same queue
+in its bank pipeline by forwarding, not stale data from the bank.
 
-Ordering of record operations
------------------------------
+The A1 slot of a bank goes, in this order, to the admission accepted in the
+previous cycle, to a register operation whose starvation guard is active, to
+the oldest buffered release of the bank, and to a waiting register operation.
 
 Forwarding and the merge rules of the coalescing buffer give the operations of
 one queue a single order. An admission comes after every release of its queue
-sampled up to its acceptance cycle and before any later one, as the
-Runner-BPR Interface states in section Release. The reference model uses only
-that order, not the buffer's internals.
+sampled up to its acceptance cycle and before any later one. The reference
+model uses only that order, not the buffer's internals.
 
 
 Releases and the coalescing buffer
@@ -226,52 +244,51 @@ Releases and the coalescing buffer
 
 A release frees one to four cells of a queue and is never refused. A release
 sampled in cycle r is registered in cycle r + 1. At the end of r + 1 its count
-is taken from ``U_p`` (saturating at 0, and only for a pool below
-``N_POOLS``) and the release is put into the 8-entry coalescing buffer, where
-it is visible from cycle r + 2. An entry holds a queue number and a 16-bit
-count.
+is taken from ``U_p`` (only for a pool below ``N_POOLS``) and the release is
+put into the 8-entry coalescing buffer, where it is visible from cycle r + 2.
+An entry holds a queue number and a 16-bit count, which saturates at 65,535.
 
-* A release is added to a valid entry of its queue, unless that entry leaves
-  the buffer in the same cycle, either taken by an admission's A2 lookup or
-  drained. It then takes the lowest free entry, keeping its arrival order.
-* In each cycle, for each bank whose A1 slot no admission uses, the oldest
-  entry of that bank that no A2 lookup takes leaves the buffer and enters the
-  bank's A1 as a release operation.
+* A release is added to the valid entry of its queue, unless that entry leaves
+  the buffer in the same cycle, taken by an admission's A2 lookup or drained.
+  It then takes a new entry, the lowest that is free or leaves in that cycle.
+* In each cycle, for each bank whose A1 slot goes to a release (see above), the
+  oldest entry of that bank that no A2 lookup takes leaves the buffer and
+  enters A1 as a release operation. "Oldest" is the order in which the entries
+  were created.
 * A release operation sets the occupancy to ``max(0, occupancy - count)`` in
   its A4 and writes it at its A5.
 * An admission takes a buffered entry of its queue in A2 and applies the
-  count in its write.
+  count before its own decision.
 
 Why 6 and 8 entries
 -------------------
 
 ``adm_req_ready`` must come from a flop, because the path from ``rel_valid`` at
 the north pins to ``adm_req_ready`` at the south pins would have only about 180
-ps. The flop closes the port when 6 entries are in use (Runner-BPR Interface,
-section Admission). The worst case is all releases and admissions going to
-distinct queues of one bank. When the last admission is accepted, at most 5
-entries are in use. That admission and the one before it hold the bank's read
-port for two more cycles, in which nothing drains and two releases arrive, so
-the buffer reaches 7. The register starvation guard (below) may take one more
-read slot, which gives 8. No release is ever lost, and a ninth entry would
-never be used.
+ps. The flop closes the port when 6 entries are in use. The worst case is all
+releases and admissions going to distinct queues of one bank. When the last
+admission is accepted, at most 5 entries are in use. That admission and the
+one before it hold the bank's read port for two more cycles, in which nothing
+drains and two releases arrive, so the buffer reaches 7. The register
+starvation guard may take one more read slot, which gives 8. No release is
+ever lost, and a ninth entry would never be used.
 
 Register access to records
 --------------------------
 
-A register read or write of a record enters A1 of its bank only in a cycle in
-which no admission and no drain uses that slot, so it normally waits for a
-quiet bank. After it has waited 16 cycles the starvation guard becomes active.
-The guard holds ``adm_req_ready`` low, and the register operation then enters
-A1 in the first cycle with no admission in that bank's A1 and fewer than 8
-entries in the buffer, ahead of a drain. The guard ends when the operation
-enters A1. A read returns the record as merged at its A2, and the slice
-answers in the cycle after the operation's A5. A write takes effect at its A5,
-and later operations see it by forwarding.
+A register read or write of a record waits for an A1 slot of its bank, which it
+gets only when no admission and no buffered release of that bank wants it, so
+it normally waits for a quiet bank. Its wait is counted from the cycle after
+the request, in cycles after the clear sweep only. After 16 such cycles the
+starvation guard becomes active. The guard holds ``adm_req_ready`` low, and
+the operation then takes the first A1 slot of its bank with no admission in it
+and fewer than 8 entries in the buffer, ahead of a drain. The guard ends when
+the operation enters A1. Its response timing is given in the Runner-BPR
+Interface, section Register timing.
 
 Note that a register operation can still wait for as long as releases keep
-the buffer full in its bank, one per cycle. That wait ends as soon as the
-release traffic leaves one slot.
+the buffer full in its bank. That wait ends as soon as the release traffic
+leaves one slot.
 
 Throughput bound
 ----------------
@@ -301,24 +318,25 @@ followed by a clear sweep. Let cycle s be the first cycle in which a
 partition's ``rst_core_n`` input is 1 after being 0. The sweep runs in cycles
 s to s + 255.
 
-* The record banks are written with zeros at address s' = cycle - s in cycles
-  s to s + 127, all four banks in parallel, through their A1 slots.
-* The ledger is written with zeros at word s' in cycles s to s + 255.
+* The record banks are written with zeros at address ``cycle - s`` in cycles
+  s to s + 127, all four banks in parallel, straight through their write
+  ports.
+* The ledger is written with zeros at word ``cycle - s`` in cycles s to
+  s + 255.
 * The lease table (both macros in parallel) is written free in s to s + 255,
-  and the estimate banks are written with zeros at addresses 0 to 63.
+  and the estimate banks are written with zeros at addresses 0 to 63 in s to
+  s + 63.
 
 From cycle s + 256 the slices may raise ``adm_req_ready``, take releases and
-ring messages, and their REPORT timers read 0. The lease partition uses the
-same s. It takes ring messages and flits from s + 256, and its d2d report
-timer reads 0 in s + 256. Register accesses to records enter A1 only after the
-bank's sweep writes, and accesses to the ledger, table and estimate banks wait
-for the end of the sweep, so a register read during the sweep returns the
-cleared value.
+ring messages, and their REPORT timers and return pointers read 0. The lease
+partition uses the same s. It takes ring messages and flits from s + 256, and
+its d2d report timer reads 0 in s + 256. Register accesses to records, the
+ledger and the lease table wait until s + 256, and to the estimate banks until
+s + 64, so a register read during the sweep returns the cleared value.
 
 A core reset discards all cells buffered before it. The traffic manager
 never releases a cell admitted before the reset, and the slice ignores each
-release sampled before s + 256. The port rules are in the Runner-BPR
-Interface, section Resets.
+release sampled before s + 256.
 
 
 Lease protocol
@@ -329,8 +347,7 @@ Messages and ownership
 
 Five messages run on the ring. A slice sends REPORT (the free level of one
 pool) and RETURN (a block given back). The lease engine sends GRANT, REVOKE
-(give a block back when you can) and RECLAIM (give it back now). The message
-layout is in the Runner-BPR Interface, section Ring messages.
+(give a block back when you can) and RECLAIM (give it back now).
 
 A block is always in exactly one place: the engine's free list, one slice's
 ledger, or one message in flight. At most one revoke is outstanding per pool,
@@ -348,40 +365,42 @@ cells are still stored.
 A RETURN and a RECLAIM can cross on the ring. For example, slice 1 sends
 RETURN(b) two cycles before the engine's timer for b expires. The RETURN needs
 four hops to the lease and the RECLAIM one hop to slice 1. The slice no longer
-has b pending, so it ignores the RECLAIM. The engine frees b on the RETURN,
-and b leaves the slice exactly once. A slice ignores a RECLAIM for a block it
-does not hold as revoked, because its RETURN is already on the ring.
+has b pending, so it ignores the RECLAIM, and the engine frees b on the RETURN.
+A RECLAIM handled in the very cycle in which its pool starts the RETURN is
+ignored too, because otherwise both would lower ``B_p`` and the pool would lose
+a second block.
 
 Lease agent in the slice
 ------------------------
 
 The agent keeps the slice's ledger in a 256x32 single-port SRAM, one 16-bit
 half per block (word ``b[8:1]``, half ``b[0]``). Each ledger update is a
-read-modify-write queued in a 4-entry ledger queue. Each update reads in one
-cycle and writes in the next, so updates take two cycles each, back to back.
-Register reads of the ledger use the port only when the queue is empty and no
-update is in progress. Nothing in the admission path reads the ledger.
+read-modify-write queued in a 4-entry ledger queue. The update at the head
+reads in one cycle and writes in the next, so updates take two cycles each,
+back to back. In a cycle with both, a message's update is queued ahead of a
+RETURN's. Nothing in the admission path reads the ledger.
 
 ``ring_rx_ready`` is a flop, and is 1 in cycle c when the sweep has ended, no
-message was popped in cycle c - 1 and the ledger queue will have at least two
-free entries in c. A message popped in cycle m is handled in m + 1.
+message was popped in cycle c - 1 and the ledger queue holds at most two
+updates at the start of c. A message popped in cycle m is handled in m + 1.
 
 * GRANT(b, p) with p below ``N_POOLS`` adds one to ``B_p`` at the end of
   m + 1 and marks b held in the ledger.
 * REVOKE(b, p) with p below ``N_POOLS`` and no revoke pending sets
   ``revoke_pending_p`` and ``revoke_block_p = b`` at the end of m + 1 and marks
   b revoking.
-* RECLAIM(b, p) with ``revoke_pending_p`` set, ``revoke_block_p = b`` and
-  ``reclaim_p`` clear lowers ``B_p`` by one, decided in m + 1 (A3 of m + 1
-  already uses the lower limit), sets ``reclaim_p`` and marks b reclaiming.
-  Any other RECLAIM is ignored.
+* RECLAIM(b, p) with ``revoke_pending_p`` set, ``revoke_block_p = b``,
+  ``reclaim_p`` clear and no RETURN of pool p starting in m + 1 lowers ``B_p``
+  by one, decided in m + 1, sets ``reclaim_p`` and marks b reclaiming. Any
+  other RECLAIM is ignored.
 * A GRANT or REVOKE that does not fit these rules, and a message of any other
-  kind, is counted in the slice's error count and otherwise ignored.
+  kind, adds one to the slice's error count (0xC04) and is otherwise ignored.
 
-A RETURN pointer visits one pool per cycle, stepping through 0 to ``N_POOLS -
-1`` from the end of the sweep on. In cycle c it starts a RETURN for the pool p
-it visits when ``revoke_pending_p`` is set, the agent's transmit register can
-be loaded in c, the ledger queue has a free entry, and one of these holds:
+A return pointer visits one pool per cycle. It is 0 in cycle s + 256 and steps
+through 0 to ``N_POOLS - 1`` every cycle from then on. In cycle c it starts a
+RETURN for the pool p it visits when ``revoke_pending_p`` is set, the agent's
+transmit register is empty in c, the ledger queue has a free entry after the
+update of a message handled in c, and one of these holds:
 
 * without a reclaim, ``free_p - k >= 64``, where ``free_p`` uses the values of
   cycle c and k counts the admissions of pool p in A3 and A4 in cycle c. Then
@@ -394,20 +413,22 @@ register takes RETURN(b, p) and the ledger entry of b is cleared. The k term
 matters because the cell in A4 is decided against the old limit. For example,
 with pool p at limit 128, used 64 and a cell of p in A3 and in A4, the slice
 waits, since both cells could be admitted and 66 cells would stand on 64 of
-quota. A RETURN start and a message for the same pool in one cycle both apply.
+quota. A GRANT handled in c for the pool of a starting RETURN also applies, so
+``B_p`` is unchanged.
 
-A 5-bit REPORT timer runs from the end of the sweep and is 0 every 32 cycles.
-Each time it is 0 a REPORT falls due for the pool at the report pointer. The
-REPORT is loaded in the first cycle, that one or later, in which the transmit
-register can be loaded and no RETURN starts. It carries the pool's free space
-and block count of the loading cycle (Runner-BPR Interface, Ring messages), and
-the pointer then steps. A REPORT still waiting when the next one falls due is
-not duplicated. Each pool therefore reports every 32 x ``N_POOLS`` cycles (512
-at 16 pools).
+A 5-bit REPORT timer is 0 in cycle s + 256 and every 32 cycles after. Each time
+it is 0 a REPORT falls due for the pool at the report pointer. The REPORT is
+loaded in the first cycle, that one or later, in which the transmit register
+is empty and no RETURN starts. It carries the pool's ``free_p`` and ``B_p`` of
+the loading cycle, and the pointer then steps. A REPORT still waiting when the
+next one falls due is not duplicated. Each pool therefore reports every 32 x
+``N_POOLS`` cycles (640 at 20 pools).
 
-The transmit register drives ``ring_tx_valid`` and ``ring_tx_msg`` from
-flops. It can be loaded in cycle c when it is empty in c or its message is
-accepted in c.
+The transmit register drives ``ring_tx_valid`` and ``ring_tx_msg`` from flops
+and is loaded only in a cycle in which ``ring_tx_valid`` is 0. A message
+accepted in cycle c leaves the register empty in c + 1, so no RETURN or REPORT
+decision depends on ``ring_tx_ready`` in its own cycle, and the slice sends at
+most one message every second cycle.
 
 Ring
 ----
@@ -417,8 +438,7 @@ message a slot. Station 0 is the lease partition and station i + 1 is slice i.
 Its order is lease, slice 1, slice 3, slice 2, slice 0 and back to the lease.
 The slices stand west to east in the order 0 to 3, so a plain order would give
 one hop from slice 3 back to the lease across four partitions. The folded
-order keeps each hop within two partitions (about 200 um, see
-`Floorplan`_).
+order keeps each hop within two partitions (about 210 um).
 
 Each station has an output slot register, a 2-entry transmit FIFO and a
 receive FIFO of 4 entries at a slice and 16 at the lease. In each cycle the
@@ -453,44 +473,49 @@ It also keeps a 512-bit free map, ``free_count`` (512 after reset),
 
 The engine handles one message at a time. Its ``ring_rx_ready`` is a flop,
 1 in cycle c when the sweep has ended and the engine is idle. A message popped
-in cycle m is handled in m + 1 to m + 3.
+in cycle m is handled in m + 1 to m + 3. Its source station gives the slice
+s = src - 1.
 
 REPORT from slice s for pool p, with value v and block count B:
 
-* m + 1: the reported level of (s, p) becomes v, the four estimate banks are
-  read at ``{0, p}``, and the table entry at the list head is read.
+* m + 1: if s and p are valid, the reported level of (s, p) becomes v and the
+  table entry at the list head is read (also when the list is empty). The four
+  estimate banks are read at ``{0, p}``.
 * m + 2: the four estimate banks are read at ``{1, p}``.
 * m + 3: the engine decides, with ``F_own(p)`` the sum of the four slices'
   reported levels for p plus ``64 * free_count``, and ``estimate(p)`` equal to
-  ``F_own(p)`` plus the valid peer entries of pool p (the entry of this die
-  is skipped).
+  ``F_own(p)`` plus the valid peer entries of pool p read in m + 1 and m + 2
+  (the entry of this die is skipped).
 
 The decision is one of three.
 
-* GRANT when p is below ``N_POOLS``, ``v < LOW``, ``free_count > 0``,
-  ``held_count[s] < 256`` and ``estimate(p) >= RESERVE``. The lowest free
-  block b is taken, and at the end of m + 3 the free map, ``free_count`` and
-  ``held_count[s]`` are updated, table entry b becomes leased with the old head
-  as its link, b becomes the head, and the transmit register takes GRANT(b, p)
-  to station s + 1.
-* Otherwise REVOKE when p is below ``N_POOLS``, ``v >= HIGH``, ``B >= 2``,
-  ``free_count < FREE_LOW``, no revoke is outstanding for (s, p) and the list is
-  not empty. The head block b is taken, the head becomes its link (read in
-  m + 1), entry b becomes revoking, the revoke state records b and ``now``,
-  and the transmit register takes REVOKE(b, p).
-* Otherwise nothing is sent.
+* GRANT when ``v < LOW``, ``free_count > 0``, ``held_count[s] < 256`` and
+  ``estimate(p) >= RESERVE``. The lowest free block b is taken, and at the end
+  of m + 3 the free map, ``free_count`` and ``held_count[s]`` are updated,
+  table entry b becomes leased with the old head as its link, b becomes the
+  head, and the transmit register takes GRANT(b, p) to station s + 1.
+* Otherwise REVOKE when ``v >= HIGH``, ``B >= 2``, ``free_count < FREE_LOW``,
+  no revoke is outstanding for (s, p) and the list is not empty. The head
+  block b is taken, the head becomes its link (read in m + 1), entry b becomes
+  revoking, the revoke state records b and ``now``, and the transmit register
+  takes REVOKE(b, p).
+* Otherwise, and for a REPORT with an invalid source or a pool at or above
+  ``N_POOLS``, nothing is sent and nothing is counted.
 
 RETURN(b, p) from slice s reads table entry b in m + 1. At m + 3, if the entry
 is revoking for slice s and pool p, it becomes free, b goes back on the free
 map, ``free_count`` rises and ``held_count[s]`` falls, and if b is the
-recorded revoke of (s, p) that revoke ends. Otherwise the error count rises.
-Any other kind of message only raises the error count.
+recorded revoke of (s, p) that revoke ends. Otherwise, and for a RETURN from
+an invalid source or a message of any kind but REPORT and RETURN, the lease
+error count (0x811) rises by one at m + 3.
 
 If a message must be sent at m + 3 and the transmit register cannot be loaded,
 the engine waits and loads it in the first cycle it can. Its table and state
 updates still happen at the end of m + 3. The engine is idle from the cycle
 after the load, or from m + 4. All its messages share one transmit register,
-loaded at most every second cycle.
+which can be loaded when it is empty or its message is accepted in that cycle.
+In the RTL the pair registers take the decision at the end of m + 4 behind a
+bypass, which no port can tell from m + 3.
 
 A reclaim scan walks the (slice, pool) pairs (index ``s * N_POOLS + p``), one
 step in each cycle in which the engine is idle. At a pair whose revoke is
@@ -500,14 +525,20 @@ station s + 1 and marks the revoke reclaimed, provided the transmit register
 can be loaded and no message was loaded in the previous cycle. Otherwise the
 scan waits at that pair.
 
-The policy thresholds and their defaults are registers (Runner-BPR Interface,
-Lease partition registers). With the defaults a pool with less than one block
-free is granted a block, and a pool with at least four blocks free that holds
-at least two gives one back while the die has fewer than 32 free blocks. A
-slice holds at most 256 blocks, so ``B_p`` always fits the 9-bit block field of
-a REPORT. Note that a pool gains at most one block per report period, 64 cells
-every 512 cycles at 16 pools, so traffic after a reset needs a short warm-up
-before pools have their quota.
+The engine uses the table macro of the list head in m + 1 of each REPORT with
+a valid source and pool, the macro of b in m + 1 of each RETURN, and the macro
+of the granted, revoked or freed block at m + 3. It uses all four estimate
+banks in m + 1 and m + 2 of every REPORT. Register reads of the table and the
+estimates wait for these cycles to pass.
+
+The policy thresholds are registers (Runner-BPR Interface, Lease partition
+registers), and a write acts from the cycle after the request reaches the
+partition. With the defaults a pool with less than one block free is granted a
+block, and a pool with at least four blocks free that holds at least two gives
+one back while the die has fewer than 32 free blocks. A slice holds at most 256
+blocks, so ``B_p`` always fits the 9-bit block field of a REPORT. Note that a
+pool gains at most one block per report period, 64 cells every 640 cycles, so
+traffic after a reset needs a short warm-up before pools have their quota.
 
 Free-space estimate and the die-to-die link
 -------------------------------------------
@@ -525,39 +556,41 @@ Peer reports are stored in four 64x28 banks, peer die d and pool p at bank
 holding register (``gw_rx_ready`` is 1 when it is empty) until it is written
 into its bank, in the first cycle in which the engine does not read the banks.
 Only REPORT flits from another die are written. Any other flit is dropped and
-counted in the lease error count.
+counted in the lease error count. A flit written up to cycle m is seen by a
+REPORT popped in m.
 
-A 6-bit timer runs from the end of the sweep. When it is 0 and the gateway
-transmit register is empty, the flit for the pool at the d2d report pointer is
-loaded with its ``F_own`` (Runner-BPR Interface, Die-to-die flit), and the
-pointer steps through 0 to ``N_POOLS - 1``. If the register is busy that
-report is skipped. Each pool is reported every 64 x ``N_POOLS`` cycles (1,024
-at 16 pools), so the estimate lags by about a microsecond plus the link
-latency. Reports are
-periodic, so a lost one is replaced by the next.
+``die_id`` enters the lease partition through a register, so a new value acts
+there one cycle later, on the die field of the flits, the own-die filter and
+the estimate entry that is skipped.
+
+A 6-bit timer is 0 in cycle s + 256 and every 64 cycles after. When it is 0 and
+``gw_tx_valid`` is 0, the flit for the pool at the d2d report pointer is loaded
+with its ``F_own`` of that cycle, and the pointer steps through 0 to
+``N_POOLS - 1``. If ``gw_tx_valid`` is 1 the report is skipped and the pointer
+keeps its pool for the next period. Each pool is reported every 64 x
+``N_POOLS`` cycles (1,280 at 20 pools) while the link keeps up, so the estimate
+lags by about 1.4 us plus the link latency. Reports are periodic, so a lost
+one is replaced by the next.
 
 Protocol models
 ---------------
 
-The protocol is a main job of the block, so it is model-checked in Murphi
-before the lease RTL is written, with two small models run by ``make model``.
+The protocol was model-checked in Murphi before the lease RTL was written
+(Lease protocol models). A message model holds the lease engine, two slices
+and the ring as one ordered channel for each sender and receiver, and a
+pipeline model holds one slice cycle by cycle from A3 to the pool counters and
+the lease agent. Both run at two slices, two blocks and two pools and check
+ownership, data, order, deadlock and that every revoke completes. ``make
+model`` runs both in both revisions (256,128 and 41,700 states in the base),
+and ``make model-variants`` takes out one fix at a time and expects a failure.
+The pipeline model found the RECLAIM that yields to a RETURN of its cycle
+(above). The models leave out the lease policy and estimate, ring latency and
+FIFO sizes, the record banks and coalescing buffer, reset, register accesses
+and error counts.
 
-* The message model has the lease engine, two slices, two blocks and two
-  pools, and the ring as one ordered channel for each sender and receiver. A
-  message that a state does not expect is an error. A RECLAIM for a block that
-  a slice has already returned is expected and ignored, as above.
-* The pipeline model has one slice's A1 to A5, its pool counters and record
-  operations cycle by cycle, with only the stalls and bypasses stated here,
-  at two pools, two blocks and two queues of one bank, and the limit
-  decreases of RETURN, RECLAIM and the stepping-B bit.
-
-Both check ownership (each block in exactly one place), data (no pool admits
-beyond its limit after a decrease, and the die's used cells stay within the
-quota of its leased blocks), order (one RETURN per revoke, the record order
-above) and deadlock. They leave out the estimate, which becomes a free choice
-of "room" or "no room", report values beyond the two sides of LOW and HIGH,
-and all widths beyond what two blocks need. Each counterexample becomes a
-testbench run, the RETURN and RECLAIM crossing among them.
+The protocol does not bound the messages that can wait for one slice (up to
+four for one block), so the slice's 4-entry receive FIFO rests on the lease's
+send rate and the slice's pop rate, which the models do not check.
 
 
 Top
@@ -567,12 +600,13 @@ Register port and broadcast chain
 ---------------------------------
 
 The register port sits in the east bay and uses a four-phase handshake on
-``clk_reg`` (Runner-BPR Interface, Register port). On the ``clk_reg`` side the
-pins are registered in each cycle. The request crosses to ``clk_core`` through
-``bpr_sync``. When the synchronized request is high and the core side is
-neither busy nor done, the core side captures write, address and data (held
-steady by the handshake) and drives a one-cycle request from its issue
-register.
+``clk_reg``. On the ``clk_reg`` side the four request pins are registered in
+every cycle. The registered request passes two ``clk_core`` flops, and when it
+is high and the core side is neither busy nor done, the core side captures
+write, address and data (held steady by the handshake) and drives a one-cycle
+request from its issue register. It issues nothing while it sees the
+``clk_reg`` reset, which reaches it through the ``clk_reg`` synchronizer and
+two ``clk_core`` flops.
 
 The request runs west through one register stage per channel. If the issue
 register holds it in cycle c0, stage B0 in the east bay feeds slice 3 in
@@ -580,21 +614,19 @@ c0 + 1, B1 feeds slice 2 in c0 + 2, B2 slice 1 in c0 + 3, B3 slice 0 in
 c0 + 4, and B4 the lease partition in c0 + 5. Responses return east through an
 OR chain of registers: the lease response goes to R4, R4 or slice 0 to R3,
 R3 or slice 1 to R2, R2 or slice 2 to R1, R1 or slice 3 to R0, and the port
-reads R0. Targets 5 to 15 are answered by the port itself in the cycle after
-issue. A partition that is not addressed keeps its response at 0. Register
-accesses of a partition answer in the cycle after the request, except records
-(the cycle after the operation's A5) and SRAM words that need the macro's
-port (the cycle after the data, once the port is free).
+reads R0. Targets 5 to 15 are answered by the port itself in c0 + 1, and a
+write of ``die_id`` takes effect at the end of c0. A partition that is not
+addressed keeps its response at 0.
 
 On the response the core side stores the data, sets done and clears busy.
-Done crosses back to ``clk_reg`` through ``bpr_sync`` and raises ``reg_ack``,
-and done clears once the synchronized request is low. The address and data
-buses cross without synchronizers because the handshake holds them steady.
+Done passes a two-flop synchronizer into ``clk_reg``, and the next edge raises
+``reg_ack`` and loads the data into ``reg_rdata``. Done clears once the synchronized
+request is low. The address and data buses cross without synchronizers
+because the handshake holds them steady.
 
 A reset of ``clk_reg`` alone must not let a late response answer a new
-request. The core side therefore also sees the synchronized ``clk_reg``
-reset. An access still in flight in the core when that reset is asserted runs
-to its end (a write takes effect), its response is discarded, and the port
+request. An access that is in flight while the core side sees that reset runs
+to its end (a write takes effect), its response is dropped, and the port
 issues no new request until that response has come back.
 
 Die-to-die gateway
@@ -602,31 +634,32 @@ Die-to-die gateway
 
 The gateway in the west bay holds two 64-entry two-clock FIFOs on
 ``bpr_ram_fifo``, TX (core writes, link reads) and RX (link writes, core
-reads), with Gray pointers crossing through ``bpr_sync``. Both halves of both
-FIFOs reset when either domain resets, because a reset of one side alone
-would leave the pointers out of step. For example, a write pointer of 0 against
-a read pointer of 37 reads as 91 words. Each domain's reset is synchronized
-into the other for this. The core side (``gw_tx_ready``, ``gw_rx_valid``)
-stays 0 while either half is in reset.
+reads), with Gray pointers crossing through ``bpr_sync``. Each half of both
+FIFOs runs only while neither domain is in reset, because a reset of one side
+alone would leave the pointers out of step. For example, a write pointer of 0
+against a read pointer of 37 reads as 91 words. The core half is active while
+the core reset is released and the synchronized ``rst_d2d_n``, passed through
+two ``clk_core`` flops, is released, and the link half likewise. The core side
+shows ``gw_tx_ready`` only while it is active and the TX FIFO, as it sees it,
+is not full.
 
-Credits count free entries of the receiver's 64-entry RX FIFO. A link is up
-when the die's receiver and the peer's receiver are both ready. While it is
-down, both senders hold zero credits and both receivers discard arriving
-flits. A receiver keeps the flits already in its RX FIFO for the core and owes
-the peer one credit for each free entry, so when both readies are high it
-returns credits for its whole FIFO, 64 in all, the last of them as the core
-drains it. We chose this over flushing the FIFO because a flush would need a
-reset across the clock crossing, and the queued reports are still good. A
-receiver keeps its ready low while its die's ``clk_d2d`` or
-``clk_core`` domain is in reset and for one link round trip after both have
-ended, so that flits still on the wire when the reset began are discarded. The
-exact rules are in the Runner-BPR Interface, section Die-to-die link.
+The four link inputs pass one pin flop each, so that the 500 ps outside the
+pins meets no logic. The TX FIFO's head is fetched one cycle ahead into the
+macro's output register. Credits count free entries of the receiver's RX
+FIFO. A link is up when this die's receiver is ready and the registered ready
+of the peer is 1. While it is down, the sender holds zero credits, the
+receiver discards arriving flits and owes the peer 64 credits, and the core
+side flushes the RX FIFO by moving its read pointer to the write pointer. The
+flush needs no reset across the crossing, and the hold-off of the receiver's
+ready leaves time for it. When the link comes up each receiver returns 64
+credits, one a cycle. The exact rules are in the Runner-BPR Interface, section
+Die-to-die link.
 
 This covers a reset of one die alone. Its receiver drops ready, so the peer's
 sender clears its credits, and the peer's receiver, seeing the link down,
-discards arriving flits. When both readies are high again, each side returns
-credits for its whole FIFO to the other, and both directions restart, although the die that was
-reset had lost its credit count.
+discards arriving flits and flushes its RX FIFO. When both readies are high
+again, each side returns credits for its whole FIFO to the other, and both
+directions restart, although the die that was reset had lost its credit count.
 
 
 Clocks, resets and modes
@@ -658,11 +691,13 @@ Each clock has an active-low reset pin (``rst_core_n``, ``rst_d2d_n``,
 ``rst_reg_n``), asserted asynchronously and released through a two-flop
 ``bpr_reset_sync``. All other flops use a synchronous reset, because ASAP7
 has no scan flop with an asynchronous reset. For the core, two more plain
-flops pipeline the synchronized reset to the partitions and to the top's
-core logic. In simulation the partitions therefore see ``rst_core_n`` low from
-the second rising edge of ``clk_core`` after the pin falls, and cycle s of the
-sweep starts at the fourth rising edge after the pin rises. In silicon the
-synchronizer can add one edge. The reference model holds the same
+flops pipeline the synchronized reset. The second of them is copied for each
+site it feeds (each slice, the lease partition, each station and broadcast
+stage, the register port and the gateway), so that layout can place each copy
+beside its loads. In simulation the partitions therefore see ``rst_core_n``
+low from the second rising edge of ``clk_core`` after the pin falls, and cycle
+s of the sweep starts at the fourth rising edge after the pin rises. In
+silicon the synchronizer can add one edge. The reference model holds the same
 flop chain.
 
 A reset of each domain alone does this.
@@ -674,7 +709,7 @@ A reset of each domain alone does this.
   request until the core is out of reset.
 * ``rst_d2d_n`` resets the link side of the gateway and both FIFOs. The link
   goes down and comes back as described above. The core keeps running, the
-  lease skips its d2d reports while the gateway is not ready, and the stored
+  lease skips its d2d reports while the gateway holds a flit, and the stored
   peer estimates keep their last values.
 * ``rst_reg_n`` resets the ``clk_reg`` side of the register port. The core
   keeps running and finishes an access in flight as described above.
@@ -694,17 +729,18 @@ shift    all three at 10 ns (100 MHz)       1            1
 
 ``test_mode`` is static. In shift it gives the tester direct control of the
 synchronized resets, because ``bpr_reset_sync`` passes the pin straight
-through. The flow's constraints leave ``scan_en`` and ``test_mode`` free,
-so that repair sees the shift paths through the clock gates. ASAP7 clock gates
-pass no clock edge in static timing when their test enable is held at 1, so a
-case value on ``scan_en`` would leave all flops behind a gate untimed.
+through. ASAP7 clock gates pass no clock edge in static timing when their test
+enable is held at 1, so a case value on ``scan_en`` would leave all flops
+behind a gate untimed. The flow's constraints therefore leave ``scan_en`` and
+``test_mode`` free, and the top's flow budgets them and the scan ports at the
+10 ns shift clock.
 
 Only sign-off's mode files set case values. In func they hold ``scan_en`` and
-``test_mode`` at 0. In shift they hold ``test_mode`` at 1 and put the value 1
-on the scan-enable pins of the scan flops only, and leave the test-enable pins
-of the clock gates free, so each gated flop keeps its clock and its scan-in
-setup and hold are timed. A shift-mode run in which any flop has no clock
-fails.
+``test_mode`` at 0 and false-path ``scan_in`` and ``scan_out``, which no flop
+uses while ``scan_en`` is 0. In shift they hold ``test_mode`` at 1 and put the value 1 on
+the scan-enable pins of the scan flops only, and leave the test-enable pins of
+the clock gates free, so each gated flop keeps its clock and its scan-in setup
+and hold are timed. A shift-mode run in which any flop has no clock fails.
 
 Scan and clock gating
 ---------------------
@@ -712,18 +748,22 @@ Scan and clock gating
 All flops are scan flops except the six reset-synchronizer flops, whose
 asynchronous assertion needs ``DFFASRHQNx1``. The scan target check excludes
 them by name. Chains never cross a clock domain, so no lockup latch is needed,
-no chain ends on the first stage of a synchronizer, and chains stay under about
-1,500 flops. Each partition declares its scan ports in its RTL (6 chains
-per slice, 6 in the lease partition), and the top adds 4 chains (2
-on ``clk_core``, 1 on ``clk_d2d``, 1 on ``clk_reg``), which gives 34 top scan
-ports.
+no chain ends on the first stage of a synchronizer, and chains stay under
+1,500 flops. Each partition declares six chains in its RTL, and the top adds
+four of its own, which gives 34 top scan ports.
 
-The top's two core chains are the tightest. By our estimate the stations hold
-about 2,000 flops (about 300 at each slice station and 800 at the lease's,
-mostly FIFO entries), the broadcast and return stages about 400, and the port
-and gateway core sides about 200. That is about 2,600 flops, or 1,300 a chain,
-which leaves little room, so new top logic on ``clk_core`` may need a third
-chain.
+=================  ======  ======  ================================
+Level              Flops   Chains  Flops a chain
+=================  ======  ======  ================================
+slice              3,308   6       548 to 552
+lease partition    5,830   6       970 to 972
+top, ``clk_core``  2,640   2       1,320
+top, ``clk_d2d``   220     1       220
+top, ``clk_reg``   85      1       85
+=================  ======  ======  ================================
+
+The top's two core chains are the tightest, with 180 flops of room each, so
+new top logic on ``clk_core`` may need a third chain.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind ``bpr_clock_gate`` with
 the test enable tied to ``scan_en``. Each SRAM clock pin is gated by its
@@ -751,70 +791,65 @@ and its release pins on its north edge, so cells flow north through it.
 Sizes
 -----
 
-The partition areas below come from an estimate of 0.09 um2 per placed ASAP7
-cell, flops included, and the macro sizes of the LEF views. Utilization counts
-standard cells and macros over core area, at 52% in both partitions. These
-figures are estimates and will be replaced by the first synthesis.
+Each partition's outline holds its synthesized cells and macros (LEF areas) at
+52% utilization. The bays (30 um gateway, 12 um register), the four channels
+(8 um) and the rims (6 um south and north) are fixed, so a partition height h
+gives a strip length of ``74 + A / h`` um and a height of ``h + 12`` um, with A
+the sum of the partition areas at 52%. Setting the length to six times the
+height gives ``6 h^2 - 2 h - A = 0``.
 
-=========================  ==========  ===========  ==========  ===========
-Level                      Cells um2   Macros um2   Total um2   At 52% um2
-=========================  ==========  ===========  ==========  ===========
-slice                      2,160       1,475        3,635       6,990
-lease partition            1,710       1,756        3,466       6,665
-top (bays and channels)    900         468          1,368       2,631
-=========================  ==========  ===========  ==========  ===========
+We set h when the partitions were first synthesized at 20 pools, with 3,891
+um2 in a slice (7bdb608) and 5,211 um2 in the lease partition. That gives
+A = 4 x 7,482 + 10,021 = 39,949 um2 and h = 81.8 um, so the partitions are
+82 um tall (81.81 um in whole rows). The areas have grown since, to 4,002.5 um2
+(da1a477) and 5,278.5 um2 (8c9d59e), for which the equation gives 82.8 um. We
+kept 81.81 um, because the top sets the strip's height to a sixth of its length
+and the rims take the difference (8.1 and 7.3 um instead of 6, within the 5 to
+10 um allowed).
 
-The slice macros are four record banks of 8.36 x 33.6 um and a ledger of
-8.36 x 42.0 um. The lease partition has two tables of 16.72 x 42.0 um and four
-estimate banks of 14.63 x 6.0 um, and the top two FIFOs of 8.36 x 28.0 um.
+=====================  ==================  ====================================
+Item                   Size                Note
+=====================  ==================  ====================================
+strip                  590.0 x 98.3 um     6.00 : 1
+slice                  96.44 x 81.81 um    52.0% at the floorplan (da1a477)
+lease partition        126.85 x 81.81 um   52.0% at the floorplan (8c9d59e)
+gateway bay            30.1 um             both FIFOs, link logic
+register bay           12.0 um             register port, B0, slice 3 station
+channels               8.37 um             at most 10 um
+rims                   8.1 and 7.3 um      south and north, at most 10 um
+=====================  ==================  ====================================
 
-The height follows from the 6:1 outline. With bays of 30 um (gateway) and
-12 um (register), four channels of 8 um and rims of 5 um along the south and
-north edges, a partition height h gives a strip length of
-``74 + 34,624 / h`` um and a height of ``h + 10`` um. Setting the length to six
-times the height gives h = 77 um.
+The strip, bays, channels and rims are those of the top's floorplan, which took
+the slice abstract of 77a57ac (96.61 um wide). With the da1a477 slice the
+partition grid of 0.432 um puts the channels between the slices at 8.1 um and
+the strip at about 588.5 um.
 
-=====================  ==============  =========================
-Item                   Size            Note
-=====================  ==============  =========================
-strip                  525 x 87 um     6.0 : 1
-partition height       77 um           tallest macro column 67.2 um
-slice                  91 x 77 um      51.9% utilization
-lease partition        87 x 77 um      51.7% utilization
-gateway bay            30 x 87 um      both FIFOs, link logic
-register bay           12 x 87 um      register port, B0, slice 3 station
-channels               8 um            at most 10 um
-rims                   5 um            at most 10 um
-=====================  ==============  =========================
-
-The stacked record pair (2 x 33.6 = 67.2 um) leaves 4.9 um above and below it
-inside the 77 um. The ledger (42 um) cannot stand on the same edge, which
-would need 109.2 um, so it stands outboard of the east pair. The macro columns
-take 29.1 um of the slice's 91 um width (three columns of 8.36 um and the
-4 um channel), which leaves about 62 um for the decision unit and the rest.
+The stacked record pair (2 x 33.6 = 67.2 um) leaves 6.8 um above and below it
+inside the slice's 80.73 um core. The ledger (42 um) cannot stand on the same
+edge, which would need 109.2 um, so it stands outboard of the east pair. The
+macro columns take 29.1 um of the slice's width (three columns of 8.36 um and
+the 4 um channel), which leaves about 66 um for the decision unit and the
+rest.
 
 Macro placement and orientation
 -------------------------------
 
 Each of our five macro types has its signal pins on its west edge (M4) in R0.
+Each macro has a placement keep-out of 1 um, except on the side of the ledger's
+4 um channel, which is left to routing and hold buffers.
 
 * In a slice the record banks stand in two stacked pairs at the west and east
   edges with their pins facing inward. The east pair is R0 and the west pair is
   mirrored (MY). The decision unit sits between them.
-* The ledger stands outboard of the east pair, at the edge next to the slice's
-  ring station, in R0. A channel of 4 um between it and the pair carries its
-  pins and their hold buffers.
-* In the lease partition the two table macros stand side by side near the west
-  edge in the north part, mirrored so their pins face the engine to the east.
-  The four estimate banks stand in a column of 24 um at the west edge in the
-  south part, in R0, so their pins face the gateway.
-* In the gateway bay both FIFOs stand in one column of 56 um against the lease
-  partition's west edge, in R0, with their pins facing the gateway logic and
-  the d2d pins. The core-side wires to the lease cross the column on M6 and
-  M7.
-
-Each macro has a placement keep-out of 1 um, except on the side of the
-ledger's 4 um channel, which is left to routing and hold buffers.
+* The ledger stands outboard of the east pair, at the east edge next to the
+  slice's ring station, in R0. A channel of 4 um between it and the pair
+  carries its pins and their hold buffers.
+* In the lease partition the two table macros stand side by side in the
+  north-west, mirrored so their pins face the engine to the east. The four
+  estimate banks stand in a column south of them, in R0, with their pins facing
+  west to the gateway.
+* In the gateway bay both FIFOs stand in one column, mirrored so their pins
+  face east towards the lease partition's gateway pins across a 6 um channel.
 
 Pins
 ----
@@ -844,12 +879,11 @@ Pins
      - 155
      - M4
 
-With pins on every fourth track (0.192 um), a slice's 70 admission pins take
-13.4 um of its 91 um, and the 155 east pins take 30 um of the 87 um edge. Each
-partition puts its ring and register pins on its east edge (171 pins on a slice,
-33 um of 77 um), its admission and release pins on its south and north edges
-and its clock pin at the middle of its north edge. The lease partition puts its
-gateway pins on its west edge.
+A slice spreads its admission and release pins between its record pairs on its
+south and north edges and puts its clock pin at the middle of its north edge.
+Its ring pins stand on its east edge above the ledger, and its register,
+scan, reset and ``slice_id`` pins on the same edge below it. The lease
+partition puts its gateway pins on its west edge.
 
 Channels and layers
 -------------------
@@ -857,13 +891,14 @@ Channels and layers
 Each partition's ring station and broadcast stage stand in the channel east
 of it, and slice 3's in the register bay. The rims carry the port buffers and,
 along the north, the clock trunk. The ring hops are then at most two slice
-pitches long (about 200 um, for example the lease station to slice 1's) and
-each broadcast stage covers one pitch (about 99 um), both one register to the
+pitches long (about 210 um, for example the lease station to slice 1's) and
+each broadcast stage covers one pitch (about 105 um), both one register to the
 next within a cycle.
 
-Partitions route on M1 to M5 and the top on M1 to M7. Top signals cross the
-partitions on M6 and M7, and M8 and M9 carry only power. The SRAMs block M1 to
-M4, so a partition's M5 and the top's M6 and M7 pass over them.
+Partitions route on M1 to M5 (signals on M2 to M5) and the top on M1 to M7.
+Top signals cross the partitions on M6 and M7, and M8 and M9 carry only power.
+The SRAMs block M1 to M4, so a partition's M5 and the top's M6 and M7 pass
+over them.
 
 
 Clock plan
@@ -873,11 +908,12 @@ Clock plan
 horizontal in ASAP7, runs along the north rim with double width and spacing
 and no power strap on its tracks. Short vertical M7 drops tap each partition's
 clock pin at the middle of its north edge, each channel and both bays. The
-trunk reaches about 262 um to each side. The top's tree is balanced against
-each partition's insertion delay from its timing view. SRAM clock pins join the
-register tree through their clock gates, not a separate macro tree, so their
-latency matches the flops that launch into them. ``clk_d2d`` enters at the
-west edge and ``clk_reg`` at the east edge, each with a local tree in its bay.
+trunk reaches 266 um west and 288 um east of the pin. The top's tree is
+balanced against each partition's insertion delay from its timing view. SRAM
+clock pins join the register tree through their clock gates, not a separate
+macro tree, so their latency matches the flops that launch into them.
+``clk_d2d`` enters at the west edge and ``clk_reg`` at the east edge, each with
+a local tree in its bay.
 
 Stepping B freezes the tree, so the leaf buffers near the decision unit keep
 room for about 20 more sinks.
@@ -889,8 +925,9 @@ Power plan
 The partitions have rails on M1 and M2 and straps on M3 to M5, with their
 supply pins on M5. The SRAM supply pins are on M4, so the partition's M5 straps
 cross each macro. The top joins the partitions with M6 and M7 straps and
-carries a mesh on M8 and M9, fed over the pad area of each bump on the M9
-straps, with bumps at a 40 um pitch for each rail.
+carries a mesh on M8 and M9. The bumps form a checkerboard of VDD and VSS on a
+20 um grid, so each rail has its own lattice at a 40 um pitch, and each 16 um
+pad feeds the M9 straps under its whole area.
 
 Static IR drop may reach 3% of 0.63 V per rail (18.9 mV). Since the drop of a
 partition adds to the drop of the top grid feeding it, we share it out as
@@ -899,10 +936,10 @@ top gets the larger share because its current travels furthest.
 
 Each SRAM is counted at 3 mW, except the 64x28 banks at 1.5 mW. Sign-off adds
 this to the power in the SRAMs' Liberty views, whose clock pins alone count
-about 2.4 mW each at 900 MHz. A slice pitch then draws about 24 mW at the
-requirement's figure (15 mW in its five SRAMs and about 9 mW of logic, an
-estimate) and about 46 mW as sign-off counts it, with nine SRAM clock pins.
-That is why each SRAM clock pin is gated by its access enables.
+about 2.4 mW each at 900 MHz. By our estimate a slice pitch then draws about
+24 mW at the requirement's figure (15 mW in its five SRAMs and about 9 mW of
+logic) and about 46 mW as sign-off counts it, with nine SRAM clock pins. That
+is why each SRAM clock pin is gated by its access enables.
 
 
 Timing budgets
@@ -947,20 +984,18 @@ Stepping B
 The stepping-B lease protocol awaits approval from the peer-die team, so the
 base revision ships without it and both revisions are delivered. While a
 pool's revoke is pending and not yet reclaimed, its admit decision treats the
-limit as one block (64 cells) lower. The base already keeps
-``revoke_pending_p`` and ``reclaim_p`` for the RETURN rule, so the ECO needs
-little new state, but its change sits on the loop itself. Setting the bit is a
-limit decrease, seen from the cycle after the REVOKE is handled, like the
-others. When the
-RETURN starts, or the RECLAIM lowers ``B_p``, the bit's effect ends in the same
-cycle, so the limit does not drop twice.
+limit as one block (64 cells) lower. Setting the bit is a limit decrease, seen
+from the cycle after the REVOKE is handled, like the others. When the RETURN
+starts, or the RECLAIM lowers ``B_p``, the bit's effect ends in the same cycle,
+so the limit does not drop twice.
 
 The entry point is the selected pool's limit in A3, after the pool select and
-before the shift. Lowering by one block is a decrement of the selected 10-bit
+before the compare. Lowering by one block is a decrement of the selected 10-bit
 block count, so the ECO adds one decrement and one select, not one per pool.
 For this the base keeps these reserves:
 
-* A3 keeps at least 150 ps of slack at sign-off,
+* the A3 compare registers are held to the period less 150 ps in the
+  functional constraints, so that synthesis and repair leave that slack,
 * the placement near the decision unit keeps room for about 300 cells,
 * the clock leaves there keep room for about 20 more sinks.
 
@@ -974,18 +1009,45 @@ frozen table and a goal of 300 on cells added plus cells moved.
 Verification
 ============
 
-The self-checking top-level testbench compares all output ports in each
-cycle against a reference model written from this specification and the
-Runner-BPR Interface. Its sustained workload offers one admission and one
-release per slice per cycle, once with uniform queues and once with all
-traffic in one class, and must accept at least 99% of the offered
-admissions after warm-up in both. It also measures the admission latency and
-gives the activity for power. The other runs cover the stall pattern, lease
-churn with the RETURN and RECLAIM crossing, the link with credits, register
-access under traffic, counters and fields at their limits, and each reset
-alone in mid-traffic with an access in the first cycle after it ends. Which
-run covers which finding of the review is listed in the Runner-BPR Design
-Review.
+The self-checking top-level testbench runs the design beside the reference
+model and compares every output port in every cycle of its clock. Its own
+checks (one response per admission five cycles later, no release lost,
+credits, the handshake) do not rest on the model. Runs are chosen by plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Content
+   * - ``+test=workload``
+     - one admission and one release per slice per cycle, uniform queues and
+       then one class, measuring the admit rate and latency
+   * - ``+test=stall``
+     - admissions and releases to distinct queues of one bank, and a register
+       access to that bank with the buffer full
+   * - ``+test=lease``
+     - grant, revoke, return and reclaim churn with TIMEOUT of 2 to 20 cycles,
+       and a reclaimed pool over its lowered limit
+   * - ``+test=d2d``
+     - first grants without peer reports, peer reports, flits that must not be
+       stored, credit bursts and a peer that drops its ready
+   * - ``+test=regs``
+     - reset values, read-only registers, record accesses under traffic and
+       the starvation guard
+   * - ``+test=limits``
+     - counters and fields at their limits, every shift, out-of-range pools
+   * - ``+test=reset_core``, ``+test=reset_d2d``, ``+test=reset_reg``
+     - each reset alone in mid-traffic, with an access in the first cycle after
+       it ends
+   * - ``+test=mixed``
+     - random phases of all of the above (seeds 11 and 23)
+
+All eleven runs pass from random starts and from all ones. The workload run
+admits 99.98% of the offered cells after warm-up, with a latency of 5 cycles.
+Line coverage is 99.3% and branch coverage 98.1%, and 26 of 30 mutants and 16
+of 20 control mutants are caught. The Runner-BPR Design Review lists which run
+covers which finding.
 
 
 Open points
@@ -995,8 +1057,9 @@ Open points
   slices (one every 32 cycles each, against one message taken every 4 cycles)
   and for RETURNs that follow their REVOKEs at the engine's pace. That holds
   while HIGH keeps its default, because a revoked pool then has room to answer
-  within one visit of the RETURN pointer. With HIGH set far lower, revokes can
+  within one visit of the return pointer. With HIGH set far lower, revokes can
   stay open in many pools and their RETURNs can arrive together. No run covers
   that yet, so HIGH must not be set below its default until one does.
-* The sizes and areas in `Floorplan`_ and the flop counts in
-  `Scan and clock gating`_ are estimates until the first synthesis.
+* The placed figures in this document come from placement with ideal clocks.
+  Timing after the clock tree and routing, hold near the loop, IR drop and the
+  stepping-B revision have not been measured yet.
