@@ -1,4 +1,4 @@
-# Top level: partition abstracts, floorplan, power grid, scan and placement
+# Top level: partition abstracts, floorplan, power grid, scan, placement, clock trees and routing
 # It needs BUILD, PNR and stamp, so the Makefile includes it after the partitions' rules.
 
 PARTITIONS := bpr_slice bpr_lease
@@ -39,8 +39,37 @@ $(eval $(call top_stage,2_pdn,pdn,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_DIR)/2_pdn.odb))
 $(eval $(call top_stage,6_detail_place,place,$(TOP_DIR)/3_scan_swap.odb,flow/top/scan_stitch.tcl))
 
+# Clock trees, routing and fill
+# These stages time the slow and fast corners together, so the fast views join the inputs.
+TOP_BACKEND_INPUTS := flow/top/backend.tcl $(foreach partition,$(PARTITIONS),$(call abstract_views,$(partition),fast))
+
+$(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_detail_place.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_stage,final,finish,$(TOP_DIR)/8_route.odb,$(TOP_BACKEND_INPUTS)))
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
+
+# Merged GDS
+# A partition's own layout is merged once it has been built. Until then its cell keeps
+# the outline of its abstract, and the log names it.
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP_PLATFORM)/lef/fakeregfile_64x64.lef \
+  $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef)
+TOP_CELL_GDS := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_BLOCK_GDS ?= $(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds))
+
+$(TOP_DIR)/final.gds: $(call stamp,$(TOP_DIR)/final.def flow/top/stream.py $(TOP_BLOCK_GDS))
+	klayout -zz -r flow/top/stream.py -rd tech=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd design=$(TOP_DIR)/final.def \
+	  -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_CELL_GDS) $(TOP_BLOCK_GDS)" -rd out=$@ \
+	  > $(TOP_DIR)/final.gds.log 2>&1 || (tail -20 $(TOP_DIR)/final.gds.log; false)
+
 abstracts: $(foreach partition,$(PARTITIONS),$(call abstract_views,$(partition),$(ABSTRACT_CORNERS)))
 floorplan-bpr_top: $(TOP_DIR)/1_floorplan.odb
 place-bpr_top: $(TOP_DIR)/6_detail_place.odb
+cts-bpr_top: $(TOP_DIR)/7_cts.odb
+route-bpr_top: $(TOP_DIR)/8_route.odb
+final-bpr_top: $(TOP_DIR)/final.gds
 
-.PHONY: abstracts floorplan-bpr_top place-bpr_top
+.PHONY: abstracts floorplan-bpr_top place-bpr_top cts-bpr_top route-bpr_top final-bpr_top
