@@ -60,6 +60,43 @@ endef
 
 $(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 
+# Clock tree and routing stages: level, stage, script, previous database
+# They time both corners of both modes, so each reads the mode files too.
+define backend_stage_rule
+$(BUILD)/$(1)/$(2).odb: $(call stamp,$(4) flow/$(3).tcl flow/scenes.tcl flow/$(1).tcl constraints/$(1).sdc \
+    constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+	DESIGN=$(1) $(PNR) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; false)
+endef
+
+# The merge takes the platform's layer map from its KLayout technology. The SRAM models
+# have no layout, so their cells stay empty.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+CELL_VTS := L R SL
+macro_masters = $(shell sed -n 's/^set macro_masters {\(.*\)}$$/\1/p' flow/$(1).tcl)
+stream_lefs = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(CELL_VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(call macro_masters,$(1)),$(PLATFORM)/lef/$(macro).lef)
+stream_cells = $(foreach vt,$(CELL_VTS),$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define backend_rules
+$(call backend_stage_rule,$(1),7_cts,cts,$(BUILD)/$(1)/6_detail_place.odb)
+$(call backend_stage_rule,$(1),8_global_route,global_route,$(BUILD)/$(1)/7_cts.odb)
+$(call backend_stage_rule,$(1),9_detail_route,detail_route,$(BUILD)/$(1)/8_global_route.odb)
+$(call backend_stage_rule,$(1),final,finish,$(BUILD)/$(1)/9_detail_route.odb)
+
+$(BUILD)/$(1)/final.gds: $(call stamp,$(BUILD)/$(1)/final.odb flow/stream.py)
+	klayout -zz -r flow/stream.py -rd input=$(BUILD)/$(1)/final.def -rd output=$$@ \
+	  -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(call stream_lefs,$(1))" \
+	  -rd cells="$(stream_cells)" -rd allow_empty='fake.*' \
+	  > $(BUILD)/$(1)/final.gds.log 2>&1 || (tail -20 $(BUILD)/$(1)/final.gds.log; false)
+
+cts-$(1): $(BUILD)/$(1)/7_cts.odb
+route-$(1): $(BUILD)/$(1)/9_detail_route.odb
+final-$(1): $(BUILD)/$(1)/final.gds
+endef
+
+$(foreach level,$(PLACED_LEVELS),$(eval $(call backend_rules,$(level))))
+
 # Continuous integration
 # The slice goes through global placement, and its constraints, macros and supplies
 # are checked there. Its netlist at that point is then proved equal to the RTL.
@@ -87,5 +124,6 @@ clean:
 
 .PHONY: all ci clean picture ci-place equiv FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(PLACED_LEVELS)) \
-  $(addprefix global-place-,$(PLACED_LEVELS)) $(addprefix place-,$(PLACED_LEVELS))
+  $(addprefix global-place-,$(PLACED_LEVELS)) $(addprefix place-,$(PLACED_LEVELS)) \
+  $(addprefix cts-,$(PLACED_LEVELS)) $(addprefix route-,$(PLACED_LEVELS)) $(addprefix final-,$(PLACED_LEVELS))
 include flow/top/top.mk

@@ -41,9 +41,28 @@ set sdc_file $out_dir/${design}_$corner.sdc
 set copy [open $sdc_file w]
 puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $copy
+
+# A stage behind the clock tree is timed with its tree, and a routed one on extracted wires.
+# The tree is there once the clock port drives no register directly.
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isSequential]} { set ::clock_tree_built 0 }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 read_sdc $sdc_file
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
 
 # The LEF does not depend on the corner, so the slow session writes it.
 if {$corner eq "slow"} {

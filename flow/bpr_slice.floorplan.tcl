@@ -27,11 +27,26 @@ place_macro -macro_name [lindex $banks 3] -location [list $east_x $upper_y] -ori
 # Ledger
 # It stands flush with the east core edge, beside the slice's ring station in the channel
 # east of the slice. Its pins face the channel between it and the east pair, which is
-# left open for their wires and hold buffers.
+# left for their wires and hold buffers. The ledger keeps its halo on that side too,
+# because rows and rails that run up to its edge short its obstructions on M1 and M2 and
+# wall in the pins that share a row with an M4 strap.
 set ledger_y [snap [expr {$core_y0 + ($core_height - $ledger_height) / 2}] $row_height $core_y0]
 place_macro -macro_name $ledger -location [list $ledger_x $ledger_y] -orientation R0
 fix_macros [concat $banks $ledger]
-set open_sides [list [list $ledger west]]
+set open_sides {}
+
+# Channels under and over the east pair
+# Every wire between the east-edge pins and the logic passes through the rows below and
+# above the east pair, and with cells in them too the router could not close there. Soft
+# blockages keep the placer out of those rows and leave the taps in place.
+set channel_x0 [expr {round(($east_x - $macro_keepout) * $dbu)}]
+set channel_x1 [expr {round(($east_x + $bank_width + $macro_keepout) * $dbu)}]
+set south_channel [odb::dbBlockage_create $block $channel_x0 [expr {round($core_y0 * $dbu)}] \
+  $channel_x1 [expr {round(($pair_y - $macro_keepout) * $dbu)}]]
+set north_channel [odb::dbBlockage_create $block $channel_x0 \
+  [expr {round(($upper_y + $bank_height + $macro_keepout) * $dbu)}] $channel_x1 [expr {round($core_y1 * $dbu)}]]
+$south_channel setSoft
+$north_channel setSoft
 
 # Pins
 proc spread_pins {names edge from to} {
