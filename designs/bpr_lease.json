@@ -66,7 +66,8 @@
       "+test=reset_d2d",
       "+test=reset_reg",
       "+test=mixed +seed=11",
-      "+test=mixed +seed=23"
+      "+test=mixed +seed=23",
+      "+test=boundary"
     ],
     "timescale": "1ns/1ps"
   },

@@ -17,6 +17,8 @@ module bpr_tb;
   // Above any pool's own level, which is at most 64 x 512 cells, and below the
   // 7 x (2^18 - 1) that seven peers can report for one pool.
   localparam int IDLE_RESERVE = 1000000;
+  // well above any drop count the runs reach
+  localparam int WRITTEN_DROPS = 1000000;
 
   // register map
   localparam int LEASE_BASE = 'h4000;
@@ -334,6 +336,7 @@ module bpr_tb;
   bit list_random [SLICES];
   int bogus_pool_percent = 0;
   int traffic_pools = N_POOLS;
+  int single_pool [SLICES];
   bit reserved [SLICES][N_QUEUES];
 
   // request on the port
@@ -474,6 +477,7 @@ module bpr_tb;
     for (int s = 0; s < SLICES; s++) begin
       request_pattern[s] = REQUEST_IDLE;
       request_load[s] = 0;
+      single_pool[s] = -1;
       list_length[s] = 0;
       list_position[s] = 0;
       list_random[s] = 1'b0;
@@ -829,8 +833,10 @@ module bpr_tb;
       queue = pick_queue(s);
       if (queue >= 0 && int'($urandom % 100) < bogus_pool_percent)
         pool = N_POOLS + int'($urandom % (32 - N_POOLS));
+      else if (queue >= 0 && held[s][queue] > 0)
+        pool = held_pool[s][queue];
       else if (queue >= 0)
-        pool = (held[s][queue] > 0) ? held_pool[s][queue] : queue % traffic_pools;
+        pool = (single_pool[s] >= 0) ? single_pool[s] : queue % traffic_pools;
     end
     drive_valid[s] = (queue >= 0);
     if (queue >= 0) begin
@@ -984,6 +990,8 @@ module bpr_tb;
   int estimate_value [8][32];
   bit estimate_uncertain [8][32];
   longint estimate_cycle [8][32];
+  int own_level [32];
+  int own_level_reports [32];
   bit force_pending = 1'b0;
   logic [FLIT_W-1:0] force_flit = '0;
   bit rx_ready_previous = 1'b0;
@@ -1008,6 +1016,10 @@ module bpr_tb;
         estimate_uncertain[d][p] = 1'b0;
         estimate_cycle[d][p] = 0;
       end
+    for (int p = 0; p < 32; p++) begin
+      own_level[p] = 0;
+      own_level_reports[p] = 0;
+    end
     for (int i = 0; i < 256; i++)
       peer_queue[i] = '0;
   endfunction
@@ -1037,6 +1049,8 @@ module bpr_tb;
     if (report_pool_next >= 0 && pool != report_pool_next)
       fail($sformatf("d2d report for pool %0d, expected pool %0d next", pool, report_pool_next));
     report_pool_next = (pool + 1) % N_POOLS;
+    own_level[pool] = int'(flit[17:0]);
+    own_level_reports[pool]++;
   endfunction
 
   function automatic void d2d_reset_step();
@@ -1458,6 +1472,27 @@ module bpr_tb;
     admitted = directed_admit[s];
   endtask
 
+  // Two admissions in consecutive cycles on a quiet slice, so that the second
+  // is decided right behind the first.
+  task automatic admit_pair(input int s, input int first_queue, input int second_queue, input int pool);
+    int waited;
+    @(negedge clk_core);
+    directed_queue[s] = first_queue;
+    directed_pool[s] = pool;
+    directed_pending[s] = 1'b1;
+    while (directed_pending[s])
+      @(negedge clk_core);
+    directed_queue[s] = second_queue;
+    directed_pending[s] = 1'b1;
+    waited = 0;
+    while ((directed_pending[s] || pending_count[s] > 0) && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (directed_pending[s] || pending_count[s] > 0)
+      fail($sformatf("slice %0d: admissions to queues %0d and %0d never answered", s, first_queue, second_queue));
+  endtask
+
   // The same release is sent in the given number of consecutive cycles.
   task automatic release_direct(input int s, input int queue, input int pool, input int count, input bit from_held,
                                 input int times = 1);
@@ -1810,6 +1845,14 @@ module bpr_tb;
       fail($sformatf("no block among the first %0d is leased", blocks_checked));
   endtask
 
+  task automatic check_over_limit(input int s, input int pool);
+    logic [31:0] blocks;
+    reg_read(pool_address(s, pool, 0), blocks);
+    if (expected_used[s][pool] <= BLOCK_CELLS * int'(blocks))
+      fail($sformatf("slice %0d pool %0d: %0d cells against %0d blocks, the reclaim case was not reached", s, pool,
+                     expected_used[s][pool], blocks));
+  endtask
+
   // Grant, revoke, return and reclaim churn on two hot pools per slice, with
   // the revoke time-out short enough that RETURN and RECLAIM cross.
   task automatic run_lease();
@@ -1837,27 +1880,30 @@ module bpr_tb;
       lease_snapshot(phase, 2 * phase, 2);
     end
 
-    // Pool 0 of slice 1 grows and fills, then every pool with two blocks is
-    // revoked. Its RETURN cannot start, the time-out turns the revoke into a
-    // RECLAIM, and the pool stays over its lowered limit until cells leave.
+    // Pool 0 of slice 1 and pool 3 of slice 3 grow and fill, then every pool
+    // with two blocks is revoked. Their RETURNs cannot start, the time-out
+    // turns the revokes into RECLAIMs, and the pools stay over their lowered
+    // limits until cells leave.
     reg_write_word(LEASE_LOW, 'h7FFFF);
     reg_write_word(LEASE_HIGH, 'h7FFFF);
     set_traffic(REQUEST_IDLE, 0, RELEASE_ALL, 0);
     set_lists_by_pool(1, 0, 1);
+    set_lists_by_pool(3, 3, 1);
     @(negedge clk_core);
-    request_pattern[1] = REQUEST_LIST;
-    request_load[1] = 100;
-    release_pattern[1] = RELEASE_IDLE;
+    for (int s = 1; s < SLICES; s += 2) begin
+      request_pattern[s] = REQUEST_LIST;
+      request_load[s] = 100;
+      release_pattern[s] = RELEASE_IDLE;
+    end
     core_wait(3 * REPORT_ROUND);
     reg_write_word(LEASE_TIMEOUT, 16);
     reg_write_word(LEASE_LOW, 0);
     reg_write_word(LEASE_HIGH, 0);
     core_wait(REPORT_ROUND + 200);
     lease_snapshot(1, 0, 1);
-    reg_read(pool_address(1, 0, 0), data);
-    if (expected_used[1][0] <= BLOCK_CELLS * int'(data))
-      fail($sformatf("slice 1 pool 0: %0d cells against %0d blocks, the reclaim case was not reached",
-                     expected_used[1][0], data));
+    lease_snapshot(3, 3, 1);
+    check_over_limit(1, 0);
+    check_over_limit(3, 3);
 
     // no more grants or revokes, then everything goes back
     reg_write_word(LEASE_HIGH, 'h7FFFF);
@@ -1991,7 +2037,11 @@ module bpr_tb;
   task automatic run_regs();
     int quiet [SLICES];
     int blocks;
+    int queue;
+    int other;
+    int drops_before;
     logic [31:0] used_word;
+    logic [31:0] data;
     power_up();
     set_traffic(REQUEST_UNIFORM, 30, RELEASE_OLDEST, 16);
     core_wait(REPORT_ROUND + 64);
@@ -2084,6 +2134,43 @@ module bpr_tb;
       check_record(s, quiet[s], 1'b1);
     end
     check_busiest(0, 2);
+
+    // A drop count written while its queue is admitted in every other cycle
+    // enters the bank between two of those admissions. Each admission names
+    // a pool that does not exist and adds a drop, so the count read back must
+    // build on the written value. The bench cannot tell where the write fell
+    // among the admissions, so the count read back becomes the expected one.
+    bogus_pool_percent = 100;
+    for (int b = 0; b < 4; b++) begin
+      queue = 300;
+      while (bank_index(queue) != b || held[0][queue] > 0 || reserved[0][queue])
+        queue++;
+      other = 300;
+      while (bank_index(other) == b || held[0][other] > 0 || reserved[0][other])
+        other++;
+      drops_before = expected_drops[0][queue];
+      @(negedge clk_core);
+      list_length[0] = 2;
+      list_position[0] = 0;
+      list_random[0] = 1'b0;
+      list_queue[0][0] = queue;
+      list_queue[0][1] = other;
+      request_pattern[0] = REQUEST_LIST;
+      request_load[0] = 100;
+      core_wait(8);
+      reg_write_word(record_address(0, queue, 1), {4'(b - 2), 28'(WRITTEN_DROPS)});
+      core_wait(8);
+      quiesce();
+      reg_read(record_address(0, queue, 1), data);
+      if (data[31:28] != 4'(b - 2) || int'(data[27:0]) < WRITTEN_DROPS
+          || int'(data[27:0]) > WRITTEN_DROPS + expected_drops[0][queue] - drops_before)
+        fail($sformatf("slice 0 queue %0d: shift %0d and %0d drops after writing %0d and %0d under admissions",
+                       queue, $signed(data[31:28]), data[27:0], b - 2, WRITTEN_DROPS));
+      expected_shift[0][queue] = b - 2;
+      expected_drops[0][queue] = int'(data[27:0]);
+    end
+    bogus_pool_percent = 0;
+    check_counters(0);
   endtask
 
   task automatic run_limits();
@@ -2102,6 +2189,7 @@ module bpr_tb;
     bit admitted;
     bit expected;
     logic [31:0] used_word;
+    logic [31:0] data;
     power_up();
     idle_pool = N_POOLS - 1;
     traffic_pools = N_POOLS - 1;
@@ -2151,9 +2239,10 @@ module bpr_tb;
     admit_direct(0, range_queue, N_POOLS, admitted);
     admit_direct(0, range_queue, 31, admitted);
 
-    // releases to empty queues, and a release that names no pool
+    // Releases to empty queues, and a release that names no pool. The first
+    // goes out twice in a row, so the second meets the first in the pipeline.
     for (int s = 0; s < SLICES; s++) begin
-      release_direct(s, empty_queue, idle_pool, 3, 1'b0);
+      release_direct(s, empty_queue, idle_pool, 1, 1'b0, 2);
       release_direct(s, empty_queue, 25, 4, 1'b0);
     end
     admitted_count = 0;
@@ -2173,10 +2262,26 @@ module bpr_tb;
     end
     check_record(0, saturate_queue, 1'b1);
 
-    // stop the lease engine
+    // Grants go on until the map is empty, so the search for the lowest free
+    // block has walked every part of it.
+    reg_read(LEASE_FREE_COUNT, data);
+    for (int round = 0; round < 12 && data != 0; round++) begin
+      core_wait(REPORT_ROUND);
+      reg_read(LEASE_FREE_COUNT, data);
+    end
+    if (data != 0)
+      fail($sformatf("%0d blocks still free after every report was granted", data));
+
+    // Stop the lease engine. The upper blocks were granted last, when few
+    // were left, so a fault in the search shows there.
     reg_write_word(LEASE_LOW, 0);
     core_wait(300);
     quiesce();
+    for (int b = 400; b < 416; b++) begin
+      reg_read(LEASE_BASE + b, data);
+      if (data[1:0] != 2'd1)
+        fail($sformatf("lease table entry %0d reads 0x%08h with no block free", b, data));
+    end
     check_used(0, idle_pool, blocks, used_word);
     free = BLOCK_CELLS * blocks - expected_used[0][idle_pool];
     if (free < 512)
@@ -2388,6 +2493,200 @@ module bpr_tb;
     endcase
   endfunction
 
+  task automatic fill_pool(input int s, input int queue, input int pool, input int cells);
+    bit admitted;
+    for (int i = 0; i < cells; i++) begin
+      admit_direct(s, queue, pool, admitted);
+      if (!admitted)
+        fail($sformatf("slice %0d: fill of pool %0d dropped a cell with %0d cells in use", s, pool,
+                       expected_used[s][pool]));
+    end
+  endtask
+
+  // The four slices in parallel, each up to the same number of cells in use
+  task automatic fill_every_slice(input int queue, input int pool, input int cells_used);
+    fork
+      fill_pool(0, queue, pool, cells_used - expected_used[0][pool]);
+      fill_pool(1, queue, pool, cells_used - expected_used[1][pool]);
+      fill_pool(2, queue, pool, cells_used - expected_used[2][pool]);
+      fill_pool(3, queue, pool, cells_used - expected_used[3][pool]);
+    join
+  endtask
+
+  // Cases at exact limits of the slices' decisions and of the lease
+  // estimate, each on pools that no other traffic uses.
+  task automatic run_boundary();
+    int return_pool;
+    int return_queue;
+    int pair_pool;
+    int fill_queue;
+    int first_queue;
+    int second_queue;
+    int estimate_pool;
+    int estimate_queue;
+    int blocks;
+    int free;
+    int reports;
+    int waited;
+    int low_peer;
+    int high_peer;
+    int estimate;
+    bit admitted;
+    logic [31:0] used_word;
+    return_pool = 0;
+    return_queue = 0;
+    pair_pool = 9;
+    fill_queue = 9;
+    first_queue = 29;
+    second_queue = 49;
+    estimate_pool = 10;
+    estimate_queue = 10;
+    high_peer = 200000;
+    power_up();
+
+    // A reserve above the whole own level stops every grant from the pool
+    // reported after this write on. The lease partition must count zero for
+    // every slice that has not reported a pool yet.
+    reg_write_word(LEASE_RESERVE, BLOCK_CELLS * N_BLOCKS + 1);
+    core_wait(REPORT_ROUND + 64);
+    for (int s = 0; s < SLICES; s++) begin
+      check_used(s, N_POOLS - 1, blocks, used_word);
+      if (blocks != 0)
+        fail($sformatf("slice %0d pool %0d holds %0d blocks with the reserve above every estimate", s,
+                       N_POOLS - 1, blocks));
+    end
+    reg_write_word(LEASE_RESERVE, 64);
+    core_wait(REPORT_ROUND + 64);
+
+    // Pool 1 of slice 0 and the last pool of slice 3 take every queue that
+    // the cases below leave free, and gain a block with each of their reports.
+    for (int s = 0; s < SLICES; s++)
+      reserve(s, return_queue);
+    reserve(0, fill_queue);
+    reserve(0, first_queue);
+    reserve(0, second_queue);
+    reserve(0, estimate_queue);
+    @(negedge clk_core);
+    single_pool[0] = 1;
+    single_pool[3] = N_POOLS - 1;
+    for (int s = 0; s < SLICES; s += 3) begin
+      request_pattern[s] = REQUEST_UNIFORM;
+      request_load[s] = 100;
+      release_pattern[s] = RELEASE_IDLE;
+    end
+
+    // A revoked pool with exactly 64 free cells and none of its admissions
+    // under way returns the block at once. Each slice fills one pool to 64
+    // cells over two blocks. LOW stays at zero while the revokes are out, so
+    // that no grant follows a RETURN before the block counts are read.
+    fill_every_slice(return_queue, return_pool, 1);
+    core_wait(REPORT_ROUND + 64);
+    for (int s = 0; s < SLICES; s++) begin
+      check_used(s, return_pool, blocks, used_word);
+      if (blocks != 2)
+        fail($sformatf("slice %0d pool %0d holds %0d blocks, expected a second one for its first cell", s,
+                       return_pool, blocks));
+    end
+    fill_every_slice(return_queue, return_pool, BLOCK_CELLS);
+    reg_write_word(LEASE_LOW, 0);
+    reg_write_word(LEASE_FREE_LOW, 1023);
+    reg_write_word(LEASE_HIGH, BLOCK_CELLS);
+    core_wait(REPORT_ROUND + 200);
+    reg_write_word(LEASE_HIGH, 256);
+    reg_write_word(LEASE_FREE_LOW, 32);
+    for (int s = 0; s < SLICES; s++) begin
+      check_used(s, return_pool, blocks, used_word);
+      if (blocks != 1)
+        fail($sformatf("slice %0d pool %0d holds %0d blocks after a revoke with 64 cells free", s, return_pool,
+                       blocks));
+      admit_direct(s, return_queue, return_pool, admitted);
+      if (admitted)
+        fail($sformatf("slice %0d pool %0d admitted a cell after returning its free block", s, return_pool));
+    end
+    reg_write_word(LEASE_LOW, 64);
+
+    // pool 1 of slice 0 past 2,048 cells, the last pool of slice 3 past 32 blocks
+    waited = 0;
+    while (expected_used[0][1] < 2048 + BLOCK_CELLS && waited < 48) begin
+      core_wait(REPORT_ROUND);
+      waited++;
+    end
+    core_wait(2 * REPORT_ROUND);
+    if (expected_used[0][1] < 2048)
+      fail($sformatf("slice 0 pool 1 reached only %0d cells in use", expected_used[0][1]));
+    quiesce();
+    check_used(3, N_POOLS - 1, blocks, used_word);
+    if (blocks < 32)
+      fail($sformatf("slice 3 pool %0d reached only %0d blocks", N_POOLS - 1, blocks));
+
+    // From here on no pool is granted a block unless the test sets the
+    // reserve for it.
+    reg_write_word(LEASE_RESERVE, 'hFFFFFF);
+
+    // Free space of exactly one cell. The second of two admissions in
+    // consecutive cycles is decided with the first one counted.
+    write_record(0, fill_queue, 0, 0, 7, 0);
+    check_used(0, pair_pool, blocks, used_word);
+    free = BLOCK_CELLS * blocks - expected_used[0][pair_pool];
+    fill_pool(0, fill_queue, pair_pool, free - 2);
+    admit_pair(0, first_queue, second_queue, pair_pool);
+    if (expected_occupancy[0][first_queue] != 1 || expected_occupancy[0][second_queue] != 1)
+      fail($sformatf("slice 0: back-to-back admissions with 2 and 1 cells free gave occupancies %0d and %0d",
+                     expected_occupancy[0][first_queue], expected_occupancy[0][second_queue]));
+    admit_direct(0, second_queue, pair_pool, admitted);
+    if (admitted)
+      fail($sformatf("slice 0 pool %0d admitted a cell with none free", pair_pool));
+
+    // The other slices hold no cell of the pool, and a release of one cell
+    // must leave their count at zero.
+    for (int s = 1; s < SLICES; s++)
+      release_direct(s, fill_queue, pair_pool, 1, 1'b0);
+    core_wait(16);
+    for (int s = 1; s < SLICES; s++)
+      check_used_count(s, pair_pool);
+
+    // The estimate at the reserve. Dies 4 to 7 lift the estimate of one pool
+    // far above all others, die 1 sets bit 8 of the partial sum, and only
+    // slice 0 reports the pool below LOW. The own level is taken from the
+    // design's next d2d report of the pool, once every slice has reported it.
+    admit_direct(0, estimate_queue, estimate_pool, admitted);
+    core_wait(REPORT_ROUND + 64);
+    reports = own_level_reports[estimate_pool];
+    waited = 0;
+    while (own_level_reports[estimate_pool] == reports && waited < 2 * REPORT_ROUND) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (own_level_reports[estimate_pool] == reports)
+      fail($sformatf("no d2d report for pool %0d", estimate_pool));
+    low_peer = (own_level[estimate_pool] & 'h100) != 0 ? 'h200 : 'h100;
+    peer_push(report_flit(1, estimate_pool, low_peer));
+    for (int die = 4; die < 8; die++)
+      peer_push(report_flit(die, estimate_pool, high_peer));
+    d2d_wait(200);
+    check_estimate(1, estimate_pool);
+    check_estimate(7, estimate_pool);
+    estimate = own_level[estimate_pool] + low_peer + 4 * high_peer;
+    reg_write_word(LEASE_RESERVE, estimate + 1);
+    core_wait(REPORT_ROUND + 64);
+    check_used(0, estimate_pool, blocks, used_word);
+    if (blocks != 1)
+      fail($sformatf("pool %0d granted with its estimate one below the reserve", estimate_pool));
+    reg_write_word(LEASE_RESERVE, estimate);
+    core_wait(REPORT_ROUND + 64);
+    check_used(0, estimate_pool, blocks, used_word);
+    if (blocks != 2)
+      fail($sformatf("pool %0d not granted with its estimate at the reserve", estimate_pool));
+
+    reg_write_word(LEASE_RESERVE, 64);
+    core_wait(REPORT_ROUND);
+    quiesce();
+    check_counters(0);
+    for (int p = 0; p < N_POOLS; p++)
+      check_used_count(0, p);
+    expect_reg(LEASE_ERRORS, 0, "lease message errors");
+  endtask
+
   // Random phases of traffic, lease settings, record accesses and link events.
   task automatic run_mixed();
     int quiet_slice;
@@ -2516,6 +2815,7 @@ module bpr_tb;
       "reset_d2d": run_reset_d2d();
       "reset_reg": run_reset_reg();
       "mixed": run_mixed();
+      "boundary": run_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     end_run();
