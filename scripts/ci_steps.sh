@@ -27,7 +27,7 @@ step() {
 # A sign-off verdict of PARTIAL or OPEN exits 0; FAIL and ERROR do not
 signoff_only() {
   local level=$1 only=$2
-  signoff run "signoff/$level.toml" --only "$only" --out "$log_dir/signoff_$level"
+  signoff run "signoff/$level.toml" --only "$only" -j 12 --out "$log_dir/signoff_$level"
 }
 
 signoff_early() {
@@ -39,9 +39,9 @@ step docs python3 -m docutils --halt=warning doc/specification.rst /dev/null
 step docs_interface python3 -m docutils --halt=warning doc/interface.rst /dev/null
 step docs_review python3 -m docutils --halt=warning doc/design_review.rst /dev/null
 
-step bench_top signoff_only bpr_top lock,design,bench
-step bench_slice signoff_only bpr_slice lock,design,bench
-step bench_lease signoff_only bpr_lease lock,design,bench
+step bench_top signoff_only bpr_top lock,design,bench,coverage,mutants
+step bench_slice signoff_only bpr_slice lock,design,bench,coverage,mutants
+step bench_lease signoff_only bpr_lease lock,design,bench,coverage,mutants
 
 step place_slice make ci-place
 step equiv_slice make equiv
