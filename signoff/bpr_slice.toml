@@ -69,6 +69,14 @@ model = ["models/macros/fakeram7_64x28.v"]
 name = "fakeregfile_64x64"
 model = ["models/macros/fakeregfile_64x64.v"]
 
+# Messages that reach a slice come from the lease engine and are addressed to it, and
+# only REPORT carries a value, so a slice reads neither the value nor the source and
+# destination fields.
+[[allow]]
+what = "unread_input"
+names = ["ring_rx_msg[0]", "ring_rx_msg[1]", "ring_rx_msg[2]", "ring_rx_msg[3]", "ring_rx_msg[4]", "ring_rx_msg[5]", "ring_rx_msg[6]", "ring_rx_msg[7]", "ring_rx_msg[8]", "ring_rx_msg[9]", "ring_rx_msg[10]", "ring_rx_msg[11]", "ring_rx_msg[12]", "ring_rx_msg[13]", "ring_rx_msg[14]", "ring_rx_msg[15]", "ring_rx_msg[16]", "ring_rx_msg[17]", "ring_rx_msg[18]", "ring_rx_msg[33]", "ring_rx_msg[34]", "ring_rx_msg[35]", "ring_rx_msg[36]", "ring_rx_msg[37]", "ring_rx_msg[38]"]
+reason = "fields of the ring message that no message to a slice uses"
+
 # Scan is stitched after placement, so the RTL carries the ports alone
 [[inserted]]
 hold = { scan_en = 0 }
