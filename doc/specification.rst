@@ -1042,12 +1042,35 @@ credits, the handshake) do not rest on the model. Runs are chosen by plusargs.
        it ends
    * - ``+test=mixed``
      - random phases of all of the above (seeds 11 and 23)
+   * - ``+test=boundary``
+     - pools filled to exactly one free cell and to 64 free cells at a revoke,
+       a pool past 2,048 cells and past 32 blocks, releases from empty pools,
+       grants at the reserve and one above it
 
-All eleven runs pass from random starts and from all ones. The workload run
+All twelve runs pass from random starts and from all ones. The workload run
 admits 99.98% of the offered cells after warm-up, with a latency of 5 cycles.
-Line coverage is 99.3% and branch coverage 98.1%, and 26 of 30 mutants and 16
-of 20 control mutants are caught. The Runner-BPR Design Review lists which run
-covers which finding.
+Line coverage is 99.3% and branch coverage 98.1% (commit 776fc4f). The
+Runner-BPR Design Review lists which run covers which finding.
+
+Sign-off draws its mutants per level. At commit 07b0f76 the bench catches 28 of
+30 in the slice (17 of 20 in control logic), 27 of 30 in the lease partition
+(19 of 20) and 28 of 30 at the top (17 of 20). These survivors are known, and
+no port can show them:
+
+* the ledger sweep's reset term, since every reset is followed by a sweep that
+  writes the same word before any read reaches the port;
+* the starvation guard's ``~guard`` term in the register slot, since a full
+  buffer under the guard always sits in the waiting access's own bank;
+* the constant of ``free_cells > 0``, whose mutant reads ``free >= 0`` and
+  differs only at free = 0, where the threshold compare fails anyway;
+* bit 23 of the 32-bit dropped-cells counter, which needs 2^23 drops;
+* the A1 pool register loaded without an accepted request, since a later valid
+  bit gates every use;
+* the lease engine's ``apply_revoke`` term of ``reclaimed``, which is always 0
+  when a revoke is applied, and the one-cycle reset value of ``tx_loaded_q``,
+  which the sweep hides;
+* two reclaim-scan terms of one (slice, pool) pair, which need the scan pointer
+  on that pair in one particular cycle, which the bench cannot steer.
 
 
 Open points
