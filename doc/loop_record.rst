@@ -110,9 +110,28 @@ operation::
                                952.0   data arrival time
                                 93.2   slack (MET)
 
-Not yet measured
-================
+After routing and at sign-off
+=============================
 
-These are placed figures with ideal clocks. The loop's slack after the clock
-tree, after routing with extracted parasitics, and at sign-off is still to be
-recorded, and hold near the loop has not been fixed yet.
+The slice was then taken through the clock tree and routing (flow of commit
+abbc0fc) and through a whole sign-off run, with extracted parasitics,
+propagated clocks and 5% derates. The admission loop keeps +36.0 ps of setup
+at SS after routing (``final.loop.rpt``, from the A4 pool register into the A2
+pool select of the next operation) and +7.5 ps of hold at FF. At sign-off the A3
+compare registers have 50.3 ps against their bound, so 200.3 ps of setup slack
+at SS, above the 150 ps that stepping B needs; the slice's worst setup slack
+there is +36.4 ps and its worst hold slack +3.8 ps at FF.
+
+=================================  ==========  ===========
+Figure                             Value       Source
+=================================  ==========  ===========
+Loop setup slack at SS, routed     +36.0 ps    final.loop.rpt
+Loop hold slack at FF, routed      +7.5 ps     final.loop.rpt
+A3 compare setup slack at SS       +200.3 ps   sign-off, func SS
+Slice worst setup slack at SS      +36.4 ps    sign-off
+Slice worst hold slack at FF       +3.8 ps     sign-off
+=================================  ==========  ===========
+
+Hold near the loop was fixed at the capture pin of each failing endpoint, with
+the slow and fast corners of both modes loaded. No endpoint's setup slack at SS
+was below the delay that its hold needed, so none went to the clock tree.

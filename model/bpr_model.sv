@@ -1362,8 +1362,15 @@ module bpr_model
   logic rst_core_pipe_n;
 
   bpr_model_reset_sync u_core_reset (.clk(clk_core), .rst_n(rst_core_n), .test_mode(test_mode), .rst_sync_n(rst_core_sync_n));
-  bpr_model_reset_sync u_d2d_reset (.clk(clk_d2d), .rst_n(rst_d2d_n), .test_mode(test_mode), .rst_sync_n(rst_d2d_sync_n));
-  bpr_model_reset_sync u_reg_reset (.clk(clk_reg), .rst_n(rst_reg_n), .test_mode(test_mode), .rst_sync_n(rst_reg_sync_n));
+  logic rst_d2d_first_n;
+  logic rst_reg_first_n;
+
+  bpr_model_reset_sync u_d2d_reset (.clk(clk_d2d), .rst_n(rst_d2d_n), .test_mode(test_mode), .rst_sync_n(rst_d2d_first_n));
+  bpr_model_reset_sync u_reg_reset (.clk(clk_reg), .rst_n(rst_reg_n), .test_mode(test_mode), .rst_sync_n(rst_reg_first_n));
+
+  // one stage after each synchronizer, as in the core
+  always @(posedge clk_d2d) rst_d2d_sync_n <= rst_d2d_first_n;
+  always @(posedge clk_reg) rst_reg_sync_n <= rst_reg_first_n;
 
   always @(posedge clk_core) core_reset_pipe <= {core_reset_pipe[0], rst_core_sync_n};
   assign rst_core_pipe_n = core_reset_pipe[1];

@@ -74,7 +74,9 @@ module bpr_top
   logic                rst_port_n;
   logic                rst_gateway_n;
   logic                rst_d2d_sync_n;
+  logic                rst_d2d_stage_q;
   logic                rst_reg_sync_n;
+  logic                rst_reg_stage_q;
 
   cfg_req_t cfg_issue;
   cfg_req_t cfg_stage_req [5];
@@ -143,10 +145,21 @@ module bpr_top
     rst_gateway_n <= rst_core_stage_q;
   end
 
+  // Link and register port reset stages. As in the core, one plain flop after the
+  // synchronizer is the only load of its output, so the reset's asynchronous
+  // assertion reaches no other flop of the domain.
+  always_ff @(posedge clk_d2d) begin
+    rst_d2d_stage_q <= rst_d2d_sync_n;
+  end
+
+  always_ff @(posedge clk_reg) begin
+    rst_reg_stage_q <= rst_reg_sync_n;
+  end
+
   // register port
   bpr_reg_port u_reg_port (
     .clk_reg       (clk_reg),
-    .rst_reg_n     (rst_reg_sync_n),
+    .rst_reg_n     (rst_reg_stage_q),
     .clk_core      (clk_core),
     .rst_core_n    (rst_port_n),
     .reg_req       (reg_req),
@@ -450,7 +463,7 @@ module bpr_top
     .clk_core      (clk_core),
     .rst_core_n    (rst_gateway_n),
     .clk_d2d       (clk_d2d),
-    .rst_d2d_n     (rst_d2d_sync_n),
+    .rst_d2d_n     (rst_d2d_stage_q),
     .scan_en       (scan_en),
     .gw_tx_valid   (gw_tx_valid),
     .gw_tx_flit    (gw_tx_flit),

@@ -16,10 +16,31 @@ slice-restructured         bpr_slice   7bdb608    detail place     -99.6       -
 lease-n20                  bpr_lease   4fefbf0    detail place     -94.6       -87,756.8   \-      \-        \-     5,846
 lease-r2                   bpr_lease   8c9d59e    detail place     +78.1       0           \-      \-        \-     5,948
 slice-r2                   bpr_slice   da1a477    detail place     +22.6       0           \-      \-        \-     4,398
+slice-final                bpr_slice   abbc0fc    final (routed)   +22.1       0           +5.1    0 (1)     0      4,454
+lease-final                bpr_lease   69b8475    final (routed)   +19.9       0           +5.2    0 (1)     0      6,018
+top-final                  bpr_top     69b8475    final (routed)   +105.7      0           +5.8    0         0      44,455
 =========================  ==========  =========  ===============  ==========  ==========  ======  ========  =====  ==========
+
+(1) No global route edge is over the real track capacity; counted against the
+0.25 reserve that the router keeps per layer, the slice is 1,710 tracks over and
+the lease partition 1,022. Routed setup and hold are the flow's own figures
+with extracted parasitics (setup at SS, hold at FF); the top's are timed with
+the partitions' routed timing views.
+
+Whole sign-off runs, one at a time, on the routed databases:
+
+=========================  =========  ==================================  ======================================
+Level                      Commit     Verdict                             Failed checks
+=========================  =========  ==================================  ======================================
+bpr_lease (first)          abbc0fc    SIGNOFF FAIL, 25 passed             structure, ir (0.58%), record
+bpr_slice                  07b0f76    SIGNOFF FAIL, 27 passed             structure, record
+bpr_top                    69b8475    SIGNOFF FAIL, 26 passed             crossings, ir (no feed point on a
+                                                                          strap), levels
+=========================  =========  ==================================  ======================================
 
 The records of the runs that decided something:
 
 * Admission loop record (in ``doc/``): ``slice-first-written``,
   ``slice-restructured`` and ``slice-r2``.
 * ``lease-placed-timing.rst``: ``lease-n20`` and ``lease-r2``.
+* ``first-signoff.rst``: the first whole sign-off runs of the three levels.

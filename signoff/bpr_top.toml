@@ -119,7 +119,7 @@ reason = "Gray pointers of the two link FIFOs, the link-up level and the registe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst_gateway_n", "u_d2d_reset_sync.stage2_q", "u_reg_reset_sync.stage2_q"]
+from = ["rst_gateway_n", "rst_d2d_stage_q", "rst_reg_stage_q"]
 reason = "each domain's synchronized reset enters the other side of the gateway and the register port through a two-flop synchronizer, so that both halves of a FIFO reset together"
 
 [[crossing]]
@@ -131,22 +131,25 @@ reason = "held by the four-phase handshake and sampled only when the synchronize
 scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n"]
-to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q"]
-reason = "the core reset pin, asserted asynchronously and released through its synchronizer"
+to = ["u_core_reset_sync.stage1_q", "u_core_reset_sync.stage2_q", "rst_core_stage_q"]
+stages = 3
+reason = "the core reset pin, asserted asynchronously and released through its synchronizer and one more stage before it fans out"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_d2d_n"]
-to = ["u_d2d_reset_sync.stage1_q", "u_d2d_reset_sync.stage2_q"]
-reason = "the link reset pin, asserted asynchronously and released through its synchronizer"
+to = ["u_d2d_reset_sync.stage1_q", "u_d2d_reset_sync.stage2_q", "rst_d2d_stage_q"]
+stages = 3
+reason = "the link reset pin, asserted asynchronously and released through its synchronizer and one more stage before it fans out"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_reg_n"]
-to = ["u_reg_reset_sync.stage1_q", "u_reg_reset_sync.stage2_q"]
-reason = "the register port reset pin, asserted asynchronously and released through its synchronizer"
+to = ["u_reg_reset_sync.stage1_q", "u_reg_reset_sync.stage2_q", "rst_reg_stage_q"]
+stages = 3
+reason = "the register port reset pin, asserted asynchronously and released through its synchronizer and one more stage before it fans out"
 
 [[crossing]]
 scheme = "static"
