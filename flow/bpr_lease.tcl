@@ -30,11 +30,10 @@ set clock_layers M4-M5
 set rail_width 0.018
 set m3_straps {0.090 0.144 10.8 2.7}
 set m4_straps {0.12 0.192 10.8 2.7}
-set m5_straps {0.12 0.072 5.4 0.3}
 # The estimate banks drew 0.58% of drop at the first sign-off through the few vias that
-# the core's straps put on their supply bars, so the macros get M5 straps at a quarter
-# of the core's pitch.
-set sram_m5_straps {0.12 0.072 1.35 0.3}
+# the M5 straps put on their M4 supply bars, so the lease's M5 straps stand at half the
+# slice's pitch. Straps of the macros' own grid would not join the core's.
+set m5_straps {0.12 0.072 2.7 0.3}
 
 # Scan
 # Chains start at the edge that holds the scan ports.

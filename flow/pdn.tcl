@@ -24,14 +24,9 @@ add_pdn_connect -grid core -layers {M3 M4}
 add_pdn_connect -grid core -layers {M4 M5}
 
 # SRAMs
-# Their supply pins are M4 bars across the whole macro, and this grid drops vias onto
-# every bar that an M5 strap crosses. Where the core's straps put too few vias on a small
-# macro's bars, the level's settings give the macros M5 straps of their own.
+# Their supply pins are M4 bars across the whole macro. The M5 straps pass over them,
+# and this grid drops vias onto every bar that a strap crosses.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default
-if {[info exists sram_m5_straps]} {
-  lassign $sram_m5_straps width spacing pitch offset
-  add_pdn_stripe -grid sram -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
-}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

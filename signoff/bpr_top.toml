@@ -139,17 +139,15 @@ reason = "the core reset pin, asserted asynchronously and released through its s
 scheme = "reset"
 modes = ["func"]
 from = ["rst_d2d_n"]
-to = ["u_d2d_reset_sync.stage1_q", "u_d2d_reset_sync.stage2_q", "rst_d2d_stage_q"]
-stages = 3
-reason = "the link reset pin, asserted asynchronously and released through its synchronizer and one more stage before it fans out"
+to = ["u_d2d_reset_sync.stage1_q", "u_d2d_reset_sync.stage2_q"]
+reason = "the link reset pin, asserted asynchronously and released through its synchronizer, whose only load is one more stage before it fans out"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["rst_reg_n"]
-to = ["u_reg_reset_sync.stage1_q", "u_reg_reset_sync.stage2_q", "rst_reg_stage_q"]
-stages = 3
-reason = "the register port reset pin, asserted asynchronously and released through its synchronizer and one more stage before it fans out"
+to = ["u_reg_reset_sync.stage1_q", "u_reg_reset_sync.stage2_q"]
+reason = "the register port reset pin, asserted asynchronously and released through its synchronizer, whose only load is one more stage before it fans out"
 
 [[crossing]]
 scheme = "static"
