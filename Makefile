@@ -123,6 +123,11 @@ signoff/bpr_top.power.toml: $(BUILD)/bpr_top/2_pdn.odb
 
 power-sources: signoff/bpr_top.power.toml
 
+# Every level to GDS, the sign-off command on each, and the project's own checks.
+# It runs outside CI.
+signoff:
+	scripts/signoff_all.sh
+
 # The test command of the README: everything that CI runs on a landing
 ci:
 	scripts/ci_steps.sh
@@ -130,7 +135,7 @@ ci:
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(STAMPS)
 
-.PHONY: all ci clean picture power-sources ci-place equiv FORCE \
+.PHONY: all ci clean picture power-sources signoff ci-place equiv FORCE \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(PLACED_LEVELS)) \
   $(addprefix global-place-,$(PLACED_LEVELS)) $(addprefix place-,$(PLACED_LEVELS)) \
   $(addprefix cts-,$(PLACED_LEVELS)) $(addprefix route-,$(PLACED_LEVELS)) $(addprefix final-,$(PLACED_LEVELS))

@@ -3,7 +3,7 @@
 
 PARTITIONS := bpr_slice bpr_lease
 ABSTRACT_CORNERS := slow fast typical
-ABSTRACT_STAGE ?= 6_detail_place
+ABSTRACT_STAGE ?= final
 TOP_DIR := $(BUILD)/bpr_top
 TOP_NETLIST := $(TOP_DIR)/synth/bpr_top.v
 TOP_SDC := constraints/bpr_top.sdc
