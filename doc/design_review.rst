@@ -13,8 +13,7 @@ Specification and the Runner-BPR Interface.
 Testbench runs are named by their plusargs (``+test=...``). ``make model``
 runs both Murphi models with every fix in, and ``make model-variants`` takes
 out one fix at a time and expects the model to fail. Neither runs in CI. All
-rows that rest on the first full sign-off pass, or on the stepping-B revision,
-are not covered yet.
+rows that rest on the stepping-B revision are not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +80,8 @@ are not covered yet.
      - A clear sweep after each core reset, with ``adm_req_ready`` low and no
        grants until it ends.
      - ``+test=reset_core``, every run from random starts and from all ones on
-       the RTL, the four-state check in CI. Gate-level runs wait for the first
-       full sign-off pass.
+       the RTL, the four-state check in CI, and sign-off's gate-level runs from
+       random starts and all ones on both partitions (f90cfd0).
    * - R7
      - ASAP7 clock gates pass no edge in static timing with the test enable at
        1, so with ``scan_en`` held by case analysis the flow times no shift path
@@ -90,14 +89,16 @@ are not covered yet.
      - serious
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
        only sign-off's mode files hold them.
-     - shift-mode hold at the fast corner, first full sign-off pass
+     - shift-mode hold at the fast corner in the whole sign-off of both
+       partitions (f90cfd0)
    * - R8
      - A slice pitch draws about 46 mW as sign-off counts SRAM power, and the
        top grid would drop 2.5% to 4.7% against the 2.0% it was given.
      - serious
      - IR split of 0.5% per partition and 2.5% at the top, bumps fed over their
        pad area, each SRAM clock gated by its access enables.
-     - static IR drop at every level, first full sign-off pass
+     - static IR drop at sign-off: slice 0.19%, lease partition 0.37%
+       (f90cfd0); the top's run is listed in the README
    * - R9
      - The clock trunk was planned on M7 along the north rim, but M7 is
        vertical in ASAP7 and the wire would short each M7 strap feeding the
@@ -113,8 +114,9 @@ are not covered yet.
      - minor
      - The six synchronizer flops stay outside the chains and are excluded by
        name, and the shift-mode reset bypass is a crossing of its own.
-     - scan target check (in CI for the slice), the top's chain report. The
-       crossing check waits for the first full sign-off pass.
+     - scan target check (in CI for the slice), the top's chain report, and
+       sign-off's crossing check of the top, which lists each reset pin into
+       its synchronizer
    * - R11
      - A stacked record pair is 67.2 um tall and the ledger 42 um, which do not
        fit on one edge of the partition.
@@ -162,10 +164,13 @@ are not covered yet.
        every gate, so no flop behind a gate is timed in shift. A 20 ps hold
        violation between two gated flops of a chain would pass both modes.
      - serious
-     - Shift mode sets the case value on the scan flops' enable pins only and
-       leaves the gates' test enables free, and a shift run in which any flop
-       has no clock fails.
-     - shift-mode sign-off, first full sign-off pass
+     - The sign-off command times gated flops in shift mode on its own, and
+       its check of unclocked endpoints fails a shift run in which any flop
+       has no clock. Sign-off's shift mode keeps ``scan_en`` held at 1 on the
+       port.
+     - whole sign-off of both partitions (f90cfd0): shift-mode setup and hold
+       at SS and FF and the unclocked-endpoint check pass; the scan shift
+       simulation of every chain (``check-scan-LEVEL``)
    * - S4
      - Queue 9 holds one cell when ``rst_core_n`` alone is asserted. The sweep
        clears its occupancy, and when the traffic manager later releases the

@@ -737,10 +737,13 @@ behind a gate untimed. The flow's constraints therefore leave ``scan_en`` and
 
 Only sign-off's mode files set case values. In func they hold ``scan_en`` and
 ``test_mode`` at 0 and false-path ``scan_in`` and ``scan_out``, which no flop
-uses while ``scan_en`` is 0. In shift they hold ``test_mode`` at 1 and put the value 1 on
-the scan-enable pins of the scan flops only, and leave the test-enable pins of
-the clock gates free, so each gated flop keeps its clock and its scan-in setup
-and hold are timed. A shift-mode run in which any flop has no clock fails.
+uses while ``scan_en`` is 0. In shift they hold ``scan_en`` and ``test_mode``
+at 1. The sign-off command times the flops behind a clock gate whose test
+enable is held at 1 on its own, and its check of unconstrained and unclocked
+endpoints fails on any register without a clock, so a shift run in which a
+gated flop has no clock fails. Both partitions pass setup and hold in shift
+mode at SS and FF, and that check, in their whole sign-off runs (commit
+f90cfd0).
 
 Scan and clock gating
 ---------------------

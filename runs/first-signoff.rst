@@ -37,8 +37,12 @@ vias that the core's M5 straps put on its M4 supply bars::
 
    fail drop/VDD: 0.57914 % (at most 0.5), 4.05 mV at u_estimate.g_bank[0].u_ram.u_macro (13.903, 10.992)
 
-The lease's macros now get M5 straps of their own at a quarter of the core's
-pitch (commit 69b8475). The slice read 0.19% (1.30 mV) and needed no change.
+The first attempt gave the lease's macros M5 straps of their own at a quarter of
+the core's pitch (commit 69b8475). Those straps did not join the core's, so the
+second run found the SRAMs cut off from both supplies (grid, macros, LVS and the
+drop failed). The lease's core M5 straps now stand at half the slice's pitch
+instead (commit f90cfd0), which gives 0.37% (2.57 mV) at sign-off. The slice read
+0.19% (1.30 mV) and needed no change.
 
 **ir** (top). The bump feed points in the configuration had been typed from an
 earlier outline and lay on no strap of the present one (``power.sources: ['M9',
@@ -51,8 +55,9 @@ clear (248 unlisted crossings). The core already had one plain flop after its
 synchronizer, so only that flop was reached. The link and register port
 domains now have the same stage (commit 4ab34d5), and the crossings are listed.
 
-**levels** (top) follows from the partitions, which have not yet passed a
-whole run. **record** needs a run with ``--record``.
+**levels** (top) follows from the partitions, which had not yet passed a whole
+run. **record** needs a run with ``--record``. At commit f90cfd0 both
+partitions pass a whole run, recorded in ``runs/signoff.csv``.
 
 Not checked here: flat timing across the hierarchy with routed parasitics, the
 scan shift simulation on the routed netlists, and the channel and rim widths

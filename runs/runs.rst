@@ -17,8 +17,8 @@ lease-n20                  bpr_lease   4fefbf0    detail place     -94.6       -
 lease-r2                   bpr_lease   8c9d59e    detail place     +78.1       0           \-      \-        \-     5,948
 slice-r2                   bpr_slice   da1a477    detail place     +22.6       0           \-      \-        \-     4,398
 slice-final                bpr_slice   abbc0fc    final (routed)   +22.1       0           +5.1    0 (1)     0      4,454
-lease-final                bpr_lease   69b8475    final (routed)   +19.9       0           +5.2    0 (1)     0      6,018
-top-final                  bpr_top     69b8475    final (routed)   +105.7      0           +5.8    0         0      44,455
+lease-final                bpr_lease   f90cfd0    final (routed)   +22.4       0           +5.1    0 (1)     0      6,003
+top-final                  bpr_top     f90cfd0    final (routed)   +110.7      0           +4.1    0         0      44,455
 =========================  ==========  =========  ===============  ==========  ==========  ======  ========  =====  ==========
 
 (1) No global route edge is over the real track capacity; counted against the
@@ -36,6 +36,10 @@ bpr_lease (first)          abbc0fc    SIGNOFF FAIL, 25 passed             struct
 bpr_slice                  07b0f76    SIGNOFF FAIL, 27 passed             structure, record
 bpr_top                    69b8475    SIGNOFF FAIL, 26 passed             crossings, ir (no feed point on a
                                                                           strap), levels
+bpr_lease (second)         f90cfd0    SIGNOFF FAIL, 23 passed             grid, macros, lvs, ir (SRAMs cut off
+                                                                          by their own straps)
+bpr_slice (recorded)       f90cfd0    SIGNOFF PASS, 28 passed
+bpr_lease (recorded)       f90cfd0    SIGNOFF PASS, 27 passed
 =========================  =========  ==================================  ======================================
 
 The records of the runs that decided something:
