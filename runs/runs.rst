@@ -40,11 +40,12 @@ bpr_lease (second)         f90cfd0    SIGNOFF FAIL, 23 passed             grid, 
                                                                           by their own straps)
 bpr_slice (recorded)       f90cfd0    SIGNOFF PASS, 28 passed
 bpr_lease (recorded)       f90cfd0    SIGNOFF PASS, 27 passed
+bpr_top (recorded)         f90cfd0    SIGNOFF PASS, 29 passed
 =========================  =========  ==================================  ======================================
 
 The records of the runs that decided something:
 
 * Admission loop record (in ``doc/``): ``slice-first-written``,
   ``slice-restructured`` and ``slice-r2``.
-* ``lease-placed-timing.rst``: ``lease-n20`` and ``lease-r2``.
-* ``first-signoff.rst``: the first whole sign-off runs of the three levels.
+* Lease partition, placed timing at 20 pools: ``lease-n20`` and ``lease-r2``.
+* First whole sign-off runs: the first whole runs of the three levels.
