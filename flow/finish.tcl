@@ -1,6 +1,6 @@
 # Fill, final checks and views, and timing on extracted parasitics
 source flow/scenes.tcl
-load_scenes 9_detail_route
+load_scenes 10_eco
 
 # Fill
 # Plain fillers of each threshold only: a decap cell placed after routing can break

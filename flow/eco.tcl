@@ -1,0 +1,22 @@
+# Timing ECO on the routed database: setup margin for the partition's copies at the top
+# The partition is repaired on extracted wires to the setup slack that its ECO settings
+# give (eco_setup_margin in flow/LEVEL.eco.tcl, in ps). Flat timing of the whole die read
+# some partition paths worse than the partition alone, since there the timer counted
+# more gates whose inputs switch together; the margin is meant to keep the flat timing
+# met. Hold keeps the 5 ps of the routing stage. The repair places only the cells that
+# it adds or changes, and routes only their nets again.
+source flow/scenes.tcl
+source flow/$design.eco.tcl
+load_scenes 9_detail_route
+
+if {$eco_setup_margin > 0} {
+  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin 5 -rounds 4 \
+    -extract_args [list -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults]
+} else {
+  puts "eco: no setup margin is set for $design, so the routed database is kept as it is"
+}
+check_antennas -report_file $report_dir/10_eco.antenna.rpt
+
+save_stage 10_eco
+report_scene_slack 10_eco
+report_hold_conflicts 10_eco
