@@ -1,6 +1,7 @@
 #!/bin/bash
-# Every level from a clean build to GDS, then the sign-off command on each level and
-# the project's own checks; keeps going after a failure and closes with a count
+# Every level from a clean build to GDS (the two partitions side by side), then the
+# sign-off command on each level and the project's own checks; keeps going after a
+# failure and closes with a count
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,7 +25,7 @@ step() {
   fi
 }
 
-step layout make final-bpr_slice final-bpr_lease abstracts final-bpr_top
+step layout make -j 2 final-bpr_slice final-bpr_lease abstracts final-bpr_top
 
 # One whole sign-off at a time; each prints its verdict as its last line
 for level in bpr_slice bpr_lease bpr_top; do
