@@ -8,7 +8,9 @@ SYNTH := gatesyn
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(THREADS) $(3)
 
 # Placement and routing: runs one stage script of OpenROAD commands
-PNR := laypnr -threads $(THREADS) -no_splash -exit
+# A stage that needs one of the tool's own commands sources it from the hooks folder.
+PNR_HOOKS := tools/hooks
+PNR := PNR_HOOKS=$(PNR_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 SIM := poppy sim
