@@ -82,7 +82,8 @@ define backend_rules
 $(call backend_stage_rule,$(1),7_cts,cts,$(BUILD)/$(1)/6_detail_place.odb)
 $(call backend_stage_rule,$(1),8_global_route,global_route,$(BUILD)/$(1)/7_cts.odb)
 $(call backend_stage_rule,$(1),9_detail_route,detail_route,$(BUILD)/$(1)/8_global_route.odb)
-$(call backend_stage_rule,$(1),10_eco,eco,$(BUILD)/$(1)/9_detail_route.odb flow/$(1).eco.tcl)
+$(call backend_stage_rule,$(1),10_eco,eco,$(BUILD)/$(1)/9_detail_route.odb flow/$(1).eco.tcl \
+  $(PNR_HOOKS)/routed_repair.tcl)
 $(call backend_stage_rule,$(1),final,finish,$(BUILD)/$(1)/10_eco.odb)
 
 $(BUILD)/$(1)/final.gds: $(call stamp,$(BUILD)/$(1)/final.odb flow/stream.py)

@@ -9,9 +9,11 @@ source flow/scenes.tcl
 source flow/$design.eco.tcl
 load_scenes 9_detail_route
 
+# Repair on extracted wires
+# The router's own loop of repair, routing and extraction stands in the hooks folder.
 if {$eco_setup_margin > 0} {
-  repair_routed_timing -setup_margin $eco_setup_margin -hold_margin 5 -rounds 4 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults]
+  source $::env(PNR_HOOKS)/routed_repair.tcl
+  routed_repair $eco_setup_margin 5 4 $platform/rcx_patterns.rules
 } else {
   puts "eco: no setup margin is set for $design, so the routed database is kept as it is"
 }
