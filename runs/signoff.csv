@@ -28,11 +28,11 @@ bpr_slice,core_area_um2,7698.74
 bpr_slice,die_area_um2,7890.08
 bpr_slice,excepted_endpoints,4
 bpr_slice,exceptions,3
-bpr_slice,hold_slack_ns,0.003773
+bpr_slice,hold_slack_ns,0.007364
 bpr_slice,max_delays_ns,0.961
 bpr_slice,period_ns,1.111
 bpr_slice,power_mw,23.7782
-bpr_slice,setup_slack_ns,0.036358
+bpr_slice,setup_slack_ns,0.060269
 bpr_slice,synth_cells,19043
 bpr_slice,timed_endpoints,14198
 bpr_slice,wire_length_um,145540
