@@ -64,7 +64,7 @@ $(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 # They time both corners of both modes, so each reads the mode files too.
 define backend_stage_rule
 $(BUILD)/$(1)/$(2).odb: $(call stamp,$(4) flow/$(3).tcl flow/scenes.tcl flow/$(1).tcl constraints/$(1).sdc \
-    constraints/$(1).func.sdc constraints/$(1).shift.sdc)
+    constraints/$(1).func.sdc constraints/$(1).shift.sdc $(PNR_HOOKS)/layout.tcl)
 	DESIGN=$(1) $(PNR) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; false)
 endef
 
@@ -82,8 +82,7 @@ define backend_rules
 $(call backend_stage_rule,$(1),7_cts,cts,$(BUILD)/$(1)/6_detail_place.odb)
 $(call backend_stage_rule,$(1),8_global_route,global_route,$(BUILD)/$(1)/7_cts.odb)
 $(call backend_stage_rule,$(1),9_detail_route,detail_route,$(BUILD)/$(1)/8_global_route.odb)
-$(call backend_stage_rule,$(1),10_eco,eco,$(BUILD)/$(1)/9_detail_route.odb flow/$(1).eco.tcl \
-  $(PNR_HOOKS)/routed_repair.tcl)
+$(call backend_stage_rule,$(1),10_eco,eco,$(BUILD)/$(1)/9_detail_route.odb flow/$(1).eco.tcl)
 $(call backend_stage_rule,$(1),final,finish,$(BUILD)/$(1)/10_eco.odb)
 
 $(BUILD)/$(1)/final.gds: $(call stamp,$(BUILD)/$(1)/final.odb flow/stream.py)

@@ -81,8 +81,8 @@ set figures [open $out.figures w]
 puts $figures "clocks [expr {$propagated ? {propagated} : {ideal}}]"
 puts $figures "instances [llength [get_cells -hierarchical * -filter {is_hierarchical == false}]]"
 puts $figures "unannotated [llength $unannotated] [lrange $unannotated 0 4]"
-puts $figures "setup [worst_slack -max] [total_negative_slack -max]"
-puts $figures "hold [worst_slack -min] [total_negative_slack -min]"
+puts $figures "setup [worst_slack -max] [sta::total_negative_slack -max]"
+puts $figures "hold [worst_slack -min] [sta::total_negative_slack -min]"
 
 # Worst paths that enter or leave a partition
 set boundary [get_pins -of_objects $partitions]

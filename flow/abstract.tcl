@@ -5,6 +5,7 @@ set stage $::env(ABSTRACT_STAGE)
 set out_dir build/$design/abstract
 file mkdir $out_dir
 source flow/$design.tcl
+source $::env(PNR_HOOKS)/layout.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_corner [dict get {slow SS fast FF typical TT} $corner]
@@ -59,7 +60,7 @@ foreach net [$block getNets] {
 read_sdc $sdc_file
 source $platform/setRC.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_for_timing $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 # tree of their own; the clock report lists each macro pin against the register mean.
 # The skew bound of 30 ps keeps the port registers well inside 5% of the period around
 # the mean arrival, where their budgets count from.
-clock_tree_synthesis -max_skew 30
+build_clock_tree 30
 
 # Port budgets against the tree
 set ::clock_tree_built 1

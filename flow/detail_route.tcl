@@ -10,7 +10,7 @@ detailed_route -output_drc $report_dir/9_detail_route.drc.rpt -verbose 1
 # the endpoints that now miss get capture-side buffers as an ECO. The nets that the new
 # buffers split, and those of cells that legalizing moved, lose their wires and are
 # routed again.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing -allow_connection_faults
+extract_for_timing $platform/rcx_patterns.rules 1
 if {[dict size [hold_misses 5]]} {
   set places {}
   foreach inst [$block getInsts] {
@@ -35,7 +35,7 @@ if {[dict size [hold_misses 5]]} {
   puts "hold ECO: [dict size $touched] nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $report_dir/9_detail_route.drc.rpt -verbose 1
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing -allow_connection_faults
+  extract_for_timing $platform/rcx_patterns.rules 1
 }
 check_antennas -report_file $report_dir/9_detail_route.antenna.rpt
 

@@ -10,9 +10,7 @@ source flow/$design.eco.tcl
 load_scenes 9_detail_route
 
 # Repair on extracted wires
-# The router's own loop of repair, routing and extraction stands in the hooks folder.
 if {$eco_setup_margin > 0} {
-  source $::env(PNR_HOOKS)/routed_repair.tcl
   routed_repair $eco_setup_margin 5 4 $platform/rcx_patterns.rules
 } else {
   puts "eco: no setup margin is set for $design, so the routed database is kept as it is"

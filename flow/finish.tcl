@@ -10,7 +10,7 @@ global_connect
 check_placement -verbose -report_file_name $report_dir/final.placement.rpt
 
 # Checks
-detailed_route -check_only -output_drc $report_dir/final.drc.rpt
+check_routed_drc $report_dir/final.drc.rpt
 check_antennas -report_file $report_dir/final.antenna.rpt
 
 # Views
@@ -22,7 +22,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
 # Timing on extracted parasitics
 # Faults of the wiring are left to the router's report above, so that a layout with
 # markers is still timed.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_for_spef $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
 report_stage final

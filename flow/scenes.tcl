@@ -16,6 +16,7 @@ set mode_files [dict create func constraints/$design.func.sdc shift constraints/
 set modes [dict keys $mode_files]
 
 source flow/$design.tcl
+source $::env(PNR_HOOKS)/layout.tcl
 
 # Views
 # The SS libraries come first, as they set the units (ps, fF). The FF folder holds two
@@ -87,7 +88,7 @@ proc set_wires_and_cells {} {
   set_wire_rc -clock -layer M5
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $barred_cells
-  set_opt_config -keep_port_buffers 1
+  keep_port_buffers
 }
 
 proc load_scenes {stage {tree_built 1}} {

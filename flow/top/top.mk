@@ -13,7 +13,8 @@ TOP_FLOW_SDC := constraints/bpr_top.flow.sdc
 # The slow session also writes the LEF.
 define abstract_rules
 $(BUILD)/$(1)/abstract/$(1)_$(2).lib $(if $(filter slow,$(2)),$(BUILD)/$(1)/abstract/$(1).lef) &: \
-    $(call stamp,$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/$(1).tcl constraints/$(1).sdc)
+    $(call stamp,$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/abstract.tcl flow/$(1).tcl constraints/$(1).sdc \
+    $(PNR_HOOKS)/layout.tcl)
 	@mkdir -p $(BUILD)/$(1)/abstract
 	DESIGN=$(1) CORNER=$(2) ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/abstract.tcl \
 	  > $(BUILD)/$(1)/abstract/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/abstract/$(2).log; false)
