@@ -31,8 +31,10 @@ set partition_grid {0.432 2.16}
 set strap_clearance 0.15
 
 # Routing
-# Signals cross the partitions on M6 and M7. M8 and M9 carry power alone.
-set signal_layers M1-M7
+# Signals cross the partitions on M6 and M7. M8 and M9 carry power alone. M1 carries the
+# cells' pins and rails only: a routed M1 wire that crosses a pin over its V0 leaves the
+# V0 without M1 edges on two opposite sides, which the kit's rule V0.M1.AUX.3 forbids.
+set signal_layers M2-M7
 
 # Power grid
 # Straps are given as {width spacing pitch}. The M5 straps repeat the slices' own
