@@ -42,16 +42,16 @@ bpr_top,bench_cycles,13167
 bpr_top,bench_release_rate_pct,99.98
 bpr_top,bench_window_end_ns,4657
 bpr_top,bench_window_start_ns,1324
-bpr_top,cell_area_um2,2057.7
+bpr_top,cell_area_um2,2071.96
 bpr_top,core_area_um2,56943.1
 bpr_top,die_area_um2,57683.4
 bpr_top,excepted_endpoints,568
 bpr_top,exceptions,20
-bpr_top,hold_slack_ns,0.004634
+bpr_top,hold_slack_ns,0.001293
 bpr_top,max_delays_ns,12.111
 bpr_top,period_ns,1.111
-bpr_top,power_mw,132.58
-bpr_top,setup_slack_ns,0.100537
+bpr_top,power_mw,132.599
+bpr_top,setup_slack_ns,0.10766
 bpr_top,synth_cells,8961
 bpr_top,timed_endpoints,13842
-bpr_top,wire_length_um,170940
+bpr_top,wire_length_um,170121
