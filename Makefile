@@ -109,8 +109,8 @@ ci-place: $(BUILD)/bpr_slice/4_global_place.odb
 equiv: $(BUILD)/bpr_slice/4_global_place.odb
 	$(call equivalence,bpr_slice,$(BUILD)/bpr_slice/4_global_place.v,$(BUILD)/bpr_slice/synth,$(BUILD)/bpr_slice/equiv,$(RTL))
 
-# Layout picture of the top for the README, drawn by OpenROAD from the DEF
-PICTURE_DEF ?= $(BUILD)/bpr_top/6_detail_place.def
+# Layout picture of the routed top for the README, drawn by OpenROAD from its DEF
+PICTURE_DEF ?= $(BUILD)/bpr_top/final.def
 picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(PICTURE_DEF) PICTURE=doc/images/bpr_top.png \
 	  LEFS="$(BUILD)/bpr_slice/abstract/bpr_slice.lef $(BUILD)/bpr_lease/abstract/bpr_lease.lef" \
