@@ -1,6 +1,6 @@
 # Fill, the final database and the routed reports
 source flow/top/backend.tcl
-load_corners 8_route
+load_corners 9_eco
 read_built_timing
 set block [ord::get_db_block]
 

@@ -46,7 +46,8 @@ TOP_BACKEND_INPUTS := flow/top/backend.tcl $(foreach partition,$(PARTITIONS),$(c
 
 $(eval $(call top_stage,7_cts,cts,$(TOP_DIR)/6_detail_place.odb,$(TOP_BACKEND_INPUTS)))
 $(eval $(call top_stage,8_route,route,$(TOP_DIR)/7_cts.odb,$(TOP_BACKEND_INPUTS)))
-$(eval $(call top_stage,final,finish,$(TOP_DIR)/8_route.odb,$(TOP_BACKEND_INPUTS)))
+$(eval $(call top_stage,9_eco,eco,$(TOP_DIR)/8_route.odb,$(TOP_BACKEND_INPUTS) $(PNR_HOOKS)/layout.tcl))
+$(eval $(call top_stage,final,finish,$(TOP_DIR)/9_eco.odb,$(TOP_BACKEND_INPUTS)))
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb ;
 
