@@ -19,6 +19,10 @@ slice-r2                   bpr_slice   da1a477    detail place     +22.6       0
 slice-final                bpr_slice   abbc0fc    final (routed)   +22.1       0           +5.1    0 (1)     0      4,454
 lease-final                bpr_lease   f90cfd0    final (routed)   +22.4       0           +5.1    0 (1)     0      6,003
 top-final                  bpr_top     f90cfd0    final (routed)   +110.7      0           +4.1    0         0      44,455
+slice-eco                  bpr_slice   8745182    ECO (routed)     +51.0       0           +7.5    0 (1)     0      4,473
+lease-final (rebuilt)      bpr_lease   8745182    final (routed)   +22.4       0           +5.1    0 (1)     0      6,003
+top-m2                     bpr_top     926ec6c    final (routed)   +96.1       0           +4.6    0         0      44,621
+top-eco                    bpr_top     b2bd730    ECO (routed)     +96.1       0           +15.0   0         0      44,635
 =========================  ==========  =========  ===============  ==========  ==========  ======  ========  =====  ==========
 
 (1) No global route edge is over the real track capacity; counted against the
@@ -41,6 +45,18 @@ bpr_lease (second)         f90cfd0    SIGNOFF FAIL, 23 passed             grid, 
 bpr_slice (recorded)       f90cfd0    SIGNOFF PASS, 28 passed
 bpr_lease (recorded)       f90cfd0    SIGNOFF PASS, 27 passed
 bpr_top (recorded)         f90cfd0    SIGNOFF PASS, 29 passed
+bpr_slice (ECO)            8745182    SIGNOFF FAIL, 28 passed             record (setup slack moved by the
+                                                                          ECO stage)
+bpr_lease                  8745182    SIGNOFF PASS, 28 passed
+bpr_top                    8745182    SIGNOFF FAIL, 28 passed             drc (V0.M1.AUX.3), levels
+bpr_top (recorded)         926ec6c    SIGNOFF FAIL, 28 passed             levels (the slice's earlier report)
+bpr_slice (clean)          5ee2ec1    SIGNOFF PASS, 28 passed
+bpr_lease (clean)          5ee2ec1    SIGNOFF PASS, 27 passed
+bpr_top (clean)            5ee2ec1    SIGNOFF PASS, 29 passed             (flat timing, own check: -2.2 ps
+                                                                          hold in shift mode at FF)
+bpr_slice (clean)          b2bd730    SIGNOFF PASS, 28 passed
+bpr_lease (clean)          b2bd730    SIGNOFF PASS, 27 passed
+bpr_top (clean)            b2bd730    SIGNOFF PASS, 29 passed
 =========================  =========  ==================================  ======================================
 
 The records of the runs that decided something:
@@ -49,3 +65,7 @@ The records of the runs that decided something:
   ``slice-restructured`` and ``slice-r2``.
 * Lease partition, placed timing at 20 pools: ``lease-n20`` and ``lease-r2``.
 * First whole sign-off runs: the first whole runs of the three levels.
+* Flat timing across the hierarchy: the flat-timing miss and the ECO stage
+  (``slice-eco``).
+* Second whole sign-off runs: the top's DRC marker and the move of its
+  signals to M2 to M7 (``top-m2``), and the whole pass from a clean checkout.
