@@ -81,7 +81,7 @@ rows that rest on the stepping-B revision are not covered yet.
        grants until it ends.
      - ``+test=reset_core``, every run from random starts and from all ones on
        the RTL, the four-state check in CI, and sign-off's gate-level runs from
-       random starts and all ones on both partitions (f90cfd0).
+       random starts and all ones at every level (b2bd730).
    * - R7
      - ASAP7 clock gates pass no edge in static timing with the test enable at
        1, so with ``scan_en`` held by case analysis the flow times no shift path
@@ -89,16 +89,16 @@ rows that rest on the stepping-B revision are not covered yet.
      - serious
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
        only sign-off's mode files hold them.
-     - shift-mode hold at the fast corner in the whole sign-off of both
-       partitions (f90cfd0)
+     - shift-mode hold at the fast corner in the whole sign-off of every level
+       and in the flat timing of the die (b2bd730)
    * - R8
      - A slice pitch draws about 46 mW as sign-off counts SRAM power, and the
        top grid would drop 2.5% to 4.7% against the 2.0% it was given.
      - serious
      - IR split of 0.5% per partition and 2.5% at the top, bumps fed over their
        pad area, each SRAM clock gated by its access enables.
-     - static IR drop at sign-off: slice 0.19%, lease partition 0.37%
-       (f90cfd0); the top's run is listed in the README
+     - static IR drop at sign-off: slice 0.19%, lease partition 0.37%, top
+       2.38% (b2bd730)
    * - R9
      - The clock trunk was planned on M7 along the north rim, but M7 is
        vertical in ASAP7 and the wire would short each M7 strap feeding the
@@ -107,7 +107,8 @@ rows that rest on the stepping-B revision are not covered yet.
      - Trunk on M6 with double width and spacing and no strap on its tracks,
        M7 drops to each partition.
      - the top's clock plan report (trunk on M6, 0.5 um from the nearest
-       strap). Routing and clock checks wait for the first full sign-off pass.
+       strap), its trunk report by layer, and the routing, DRC and clock checks
+       of its whole sign-off (b2bd730)
    * - R10
      - The synchronizers need ``DFFASRHQNx1``, and no ASAP7 scan flop has an
        asynchronous reset, so "all flops are scan flops" was false.
@@ -137,8 +138,8 @@ rows that rest on the stepping-B revision are not covered yet.
      - Not changed. The locked value is only a ceiling, because synthesis
        settings alone move the count by half. The measured sizes replace the
        plan's in the specification.
-     - cell count at each synthesis. Note that the top's placed count (18,124
-       with its tap cells) is near its ceiling of 20,000.
+     - cell count at each synthesis and sign-off's size check: slice 19,043,
+       lease partition 24,613 and top 8,961 synthesized cells (b2bd730)
    * - S1
      - All blocks are leased and pool A holds one block with 64 cells. Its
        revoke becomes a RECLAIM, the slice returns the block at once, and the
@@ -168,7 +169,7 @@ rows that rest on the stepping-B revision are not covered yet.
        its check of unclocked endpoints fails a shift run in which any flop
        has no clock. Sign-off's shift mode keeps ``scan_en`` held at 1 on the
        port.
-     - whole sign-off of both partitions (f90cfd0): shift-mode setup and hold
+     - whole sign-off of every level (b2bd730): shift-mode setup and hold
        at SS and FF and the unclocked-endpoint check pass; the scan shift
        simulation of every chain (``check-scan-LEVEL``)
    * - S4

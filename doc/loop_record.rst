@@ -135,3 +135,24 @@ Slice worst hold slack at FF       +3.8 ps     sign-off
 Hold near the loop was fixed at the capture pin of each failing endpoint, with
 the slow and fast corners of both modes loaded. No endpoint's setup slack at SS
 was below the delay that its hold needed, so none went to the clock tree.
+
+After the timing ECO
+====================
+
+Flat timing of the die later asked for more setup margin in the slice (the Flat
+timing record in ``runs/``), so the slice now passes an ECO stage on its routed
+database that repairs to 50 ps of setup slack. The loop and the A3 reserve gained
+from it (flow of commit b2bd730):
+
+=================================  ==========  ==========  ======================
+Figure                             Before      After       Source
+=================================  ==========  ==========  ======================
+Loop setup slack at SS, routed     +36.0 ps    +55.9 ps    final.loop.rpt
+Loop hold slack at FF, routed      +7.5 ps     +7.5 ps     final.loop.rpt
+A3 compare setup slack at SS       +200.3 ps   +217.1 ps   sign-off, func SS
+Slice worst setup slack at SS      +36.4 ps    +60.3 ps    sign-off
+Slice worst hold slack at FF       +3.8 ps     +7.4 ps     sign-off
+=================================  ==========  ==========  ======================
+
+The A3 figure is the compare registers' 67.1 ps against their bound of the period
+less 150 ps.

@@ -29,9 +29,11 @@ Levels and instances
 ====================
 
 Both partitions are hardened blocks of the top. The cell counts below are
-measured. Synthesized counts include the SRAM instances (and at the top the
-five partition instances), and placed counts add tap and tie cells and the
-buffers of timing repair.
+measured in the sign-off runs of the routed levels (commit b2bd730).
+Synthesized counts include the SRAM instances (and at the top the five
+partition instances). Placed counts are those of sign-off's placement check.
+They add tie cells, the clock trees and the buffers of timing repair, and
+leave out macros, tap, fill and decap cells.
 
 .. list-table::
    :header-rows: 1
@@ -46,26 +48,25 @@ buffers of timing repair.
    * - slice partition
      - ``bpr_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 19,048 (da1a477)
-     - 21,950 (da1a477)
+     - 19,043
+     - 21,146
      - 4 x ``fakeregfile_128x64`` (record banks), 1 x ``fakeram7_256x32`` (ledger)
    * - lease partition
      - ``bpr_lease``
      - ``u_lease``
-     - 24,619 (8c9d59e)
-     - 28,459 (8c9d59e)
+     - 24,613
+     - 26,978
      - 2 x ``fakeram_256x64`` (lease table), 4 x ``fakeram7_64x28`` (estimate banks)
    * - top
      - ``bpr_top``
      - (the die)
-     - 8,978 (651d600)
-     - 18,124 (see below)
+     - 8,961
+     - 13,756
      - 2 x ``fakeregfile_64x64`` (link FIFOs)
 
-The die places about 134,000 cells and 28 SRAMs. The top was placed with the
-flow of 87106cd from a netlist identical to that of 651d600, and 4,919 of its
-cells are tap cells in the bays, channels and rims and 4,062 repair buffers on
-the long wires of the strip.
+The die places 125,318 cells (four slices, the lease partition and the top)
+and 28 SRAMs. The top places half again as many cells as it synthesizes, mostly
+repair buffers on the long wires of the strip (4,410 of them at placement).
 
 The plan sized the slice at 24,000 cells, the lease partition at 19,000 and the
 top at 10,000. Synthesis of the slice's RTL (da1a477) gives 15,379 cells at 8
@@ -807,25 +808,26 @@ A = 4 x 7,482 + 10,021 = 39,949 um2 and h = 81.8 um, so the partitions are
 82 um tall (81.81 um in whole rows). The areas have grown since, to 4,002.5 um2
 (da1a477) and 5,278.5 um2 (8c9d59e), for which the equation gives 82.8 um. We
 kept 81.81 um, because the top sets the strip's height to a sixth of its length
-and the rims take the difference (8.1 and 7.3 um instead of 6, within the 5 to
+and the rims take the difference (8.1 and 7.0 um instead of 6, within the 5 to
 10 um allowed).
+
+The outline report of each level's floorplan stage gives these sizes (commit
+b2bd730). A rim is measured from the core's edge to the partitions.
 
 =====================  ==================  ====================================
 Item                   Size                Note
 =====================  ==================  ====================================
-strip                  590.0 x 98.3 um     6.00 : 1
-slice                  96.44 x 81.81 um    52.0% at the floorplan (da1a477)
-lease partition        126.85 x 81.81 um   52.0% at the floorplan (8c9d59e)
+strip                  588.5 x 98.0 um     6.00 : 1
+slice                  96.44 x 81.81 um    52.0% at the floorplan
+lease partition        126.85 x 81.81 um   52.0% at the floorplan
 gateway bay            30.1 um             both FIFOs, link logic
 register bay           12.0 um             register port, B0, slice 3 station
-channels               8.37 um             at most 10 um
-rims                   8.1 and 7.3 um      south and north, at most 10 um
+channels               8.10 to 8.37 um     at most 10 um
+rims                   8.1 and 7.0 um      south and north, at most 10 um
 =====================  ==================  ====================================
 
-The strip, bays, channels and rims are those of the top's floorplan, which took
-the slice abstract of 77a57ac (96.61 um wide). With the da1a477 slice the
-partition grid of 0.432 um puts the channels between the slices at 8.1 um and
-the strip at about 588.5 um.
+The partitions stand on a grid of 0.432 um, which puts the channel east of the
+lease partition at 8.37 um and the three between the slices at 8.10 um.
 
 The stacked record pair (2 x 33.6 = 67.2 um) leaves 6.8 um above and below it
 inside the slice's 80.73 um core. The ledger (42 um) cannot stand on the same
@@ -966,6 +968,27 @@ Partition outputs come straight from flops, so the top's channel stages
 can be budgeted. SLVT cells may be at most 25% of the cells, and LVT is
 free. Each timing exception has a written reason in the constraints.
 
+Timing margins after routing
+----------------------------
+
+A partition is timed alone with its ports at their budgets, but its copies at
+the top are also timed flat, with the top's clock tree in front of them and the
+flow's timer, which takes gate inputs that carry one signal as switching
+together. On the routed die of commit f90cfd0 that timer read a ripple-carry
+path of a slice's lease agent 46 ps slower than in the slice alone (-12.1 ps
+flat against +33.9 ps). After detailed routing each partition therefore passes
+an ECO stage that repairs on extracted wires to the setup slack that its
+settings give. The slice asks for 50 ps, a little more than the 46 ps seen.
+The lease partition asks for none, because flat timing reads none of its paths
+worse than the worst slice path, which meets. Hold keeps the 5 ps that the
+routing stage gives. These runs are in the Flat timing record in ``runs/``.
+
+The top repairs hold on its global routes to 5 ps, and then passes an ECO stage
+of its own that repairs on extracted wires to 10 ps of hold. It is needed
+mainly by the top's port paths into the register bay, where the clock arrives
+about 40 ps after the mean arrival that the port budgets count from (the
+Second whole sign-off runs record in ``runs/``).
+
 Hold near the loop
 ------------------
 
@@ -1076,6 +1099,33 @@ no port can show them:
   on that pair in one particular cycle, which the bench cannot steer.
 
 
+RTL freeze
+==========
+
+The RTL is frozen as it stands at commit b2bd730. From then on a change to
+``rtl/`` needs a reason from a sign-off or check report, a review finding or a
+failing test, and its commit message gives that reason. Stepping B leaves
+``rtl/`` as it is: its change is a patch that the build applies to a copy.
+
+At freeze each partition's outline is the one that holds its synthesized
+standard cells and macros at 52% utilization. The core is that area in whole
+rows and sites, and the die adds 0.54 um on each side. The top's outline
+follows from the partitions, the two bays, the channels and the rims at an
+aspect of 6:1. The figures come from the outline report of each level's
+floorplan stage in the run of commit b2bd730.
+
+=================  ==================  ==========  ==========  ==================
+Level              Die (um)            Die (um2)   Core (um2)  Cells at floorplan
+=================  ==================  ==========  ==========  ==================
+slice              96.444 x 81.810     7,890.1     7,698.7     4,002.5 um2, 52.0%
+lease partition    126.846 x 81.810    10,377.3    10,153.1    5,278.5 um2, 52.0%
+top                588.546 x 98.010    57,683.4    56,943.1    partitions as blocks
+=================  ==================  ==========  ==========  ==================
+
+After the clock tree, the timing repair and the ECO stage, the routed slice
+fills 58.1% of its core and the lease partition 59.1% (sign-off placement
+check, commit b2bd730).
+
 Open points
 ===========
 
@@ -1086,6 +1136,13 @@ Open points
   within one visit of the return pointer. With HIGH set far lower, revokes can
   stay open in many pools and their RETURNs can arrive together. No run covers
   that yet, so HIGH must not be set below its default until one does.
-* The placed figures in this document come from placement with ideal clocks.
-  Timing after the clock tree and routing, hold near the loop, IR drop and the
-  stepping-B revision have not been measured yet.
+* The SRAMs have typical timing views only, which serve both corners with
+  twice the derate. Every path into or out of an SRAM at SS and FF is
+  therefore an estimate, in the flow and in sign-off.
+* The flat timing of the die is judged with the flow's timer, which takes the
+  inputs of a gate that carry one signal as switching together. The sign-off
+  timer does not, and reads those paths faster. The slice's ECO stage repairs
+  to 50 ps of setup slack to cover the difference (section Timing margins
+  after routing), so a slice whose repair ends short of that margin can meet
+  sign-off and still miss flat timing.
+* Stepping B and the hand-off views of both revisions are still to be made.
