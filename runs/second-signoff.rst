@@ -74,10 +74,12 @@ pins over their slew or capacitance limit were mended. Flat timing then
 passed, with +2.6 ps of hold on the same path in shift mode at FF.
 
 The flow's view of that path is 12 ps better than the flat check's after the
-ECO. Both time the top with the same port budgets, but the flow loads both
-corners in one session, and the mean clock arrival that the budgets count from
-may then be taken at the slow corner. We have not confirmed this, and the
-path's margin in flat timing is small.
+ECO. Both time the top with the same port budgets, which count from a
+reference register near the mean clock arrival. The constraints pick that
+register to be near the mean at every loaded corner at once, so the flow,
+which loads SS and FF together, may count the FF budgets from a later register
+than a session of FF alone does. We have not confirmed this, and the path's
+margin in flat timing is small.
 
 ``make signoff`` from a clean checkout of commit b2bd730 then passed in full,
 in about 35 minutes (layout of every level in about four, then the three whole
@@ -110,5 +112,9 @@ flat hold, functional mode at FF       +3.7 ps          +6.2 ps
 flat setup, functional mode at SS      +23.2 ps         +23.2 ps
 =====================================  ===============  ===============
 
-Not checked: the sign-off DRC deck ran on a sample of windows at each level
-(118 of 590 at the top), and the stepping-B revision is not built yet.
+The sign-off DRC deck checks a sample of windows at each level (36 of 90 in
+the slice, 36 of 117 in the lease partition, 118 of 590 at the top). Since a
+sampled window had hidden the M1 marker before, the GDS of this run was checked
+again on other draws, with ``signoff run --only drc --seed N``: seeds 2 and 3 on
+each partition and 2 to 5 at the top. Every draw passed. Windows that no draw
+took remain unchecked, and the stepping-B revision is not built yet.
