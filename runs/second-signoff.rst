@@ -113,8 +113,9 @@ flat setup, functional mode at SS      +23.2 ps         +23.2 ps
 =====================================  ===============  ===============
 
 The sign-off DRC deck checks a sample of windows at each level (36 of 90 in
-the slice, 36 of 117 in the lease partition, 118 of 590 at the top). Since a
-sampled window had hidden the M1 marker before, the GDS of this run was checked
-again on other draws, with ``signoff run --only drc --seed N``: seeds 2 and 3 on
+the slice, 36 of 117 in the lease partition, 118 of 590 at the top). The top
+of f90cfd0 had passed that sample while its signals still ran on M1, so the
+GDS of this run was checked again on other draws, with ``signoff run --only
+drc --seed N``: seeds 2 and 3 on
 each partition and 2 to 5 at the top. Every draw passed. Windows that no draw
 took remain unchecked, and the stepping-B revision is not built yet.
