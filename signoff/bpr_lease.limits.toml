@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline fixed at RTL freeze (52% start utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 10378

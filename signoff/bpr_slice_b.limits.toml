@@ -33,3 +33,8 @@ min = 99.0
 [[goal]]
 figure = "bench_admit_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze (52% start utilization)
+[[goal]]
+figure = "die_area_um2"
+max = 7891
