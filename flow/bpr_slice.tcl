@@ -5,11 +5,11 @@ set macro_masters {fakeregfile_128x64 fakeram7_256x32}
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL* DFFASRHQN*}
 
 # Floorplan
-# Partitions start at 52%. Their height, 82 um, is what makes the strip 6:1 with the
-# synthesized areas, 30 and 12 um bays, 8 um channels and 6 um rims (see the
-# specification's floorplan sizes).
+# The outline was fixed at RTL freeze from the synthesized area at the 52% start
+# utilization and the 82 um strip height (see the specification's floorplan sizes).
+# The floorplan reports the utilization that the netlist gives in it.
+set die_size {96.444 81.810}
 set utilization 0.52
-set die_height 82.0
 set core_margin 0.54
 set macro_keepout 1.0
 set ledger_channel 4.0

@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, macros, pins, taps
+# Floorplan: the frozen outline, macros, pins, taps
 source flow/common.tcl
 
 read_views
@@ -8,8 +8,8 @@ read_timing
 set block [ord::get_db_block]
 
 # Outline
-# The core holds the synthesized cells and macros at the start utilization. Its height is
-# fixed by the strip, so the width follows from the area, rounded to whole sites.
+# The die is fixed at RTL freeze, so the outline is a setting, not a result of synthesis.
+# The core keeps the margin on each side and must hold whole rows and sites.
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -22,12 +22,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set rows [expr {int(($die_height - 2 * $core_margin) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($cell_area / $utilization / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
+if {abs($sites * $site_width - $core_width) > 1e-6 || abs($rows * $row_height - $core_height) > 1e-6} {
+  error [format "core %.3f x %.3f um is not a whole number of sites and rows" $core_width $core_height]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -45,16 +45,22 @@ foreach index {0 1 2 3} {
   dict set partition_x u_slice$index [expr {$slice_x + $index * $slice_pitch}]
 }
 set slice3_x1 [expr {[dict get $partition_x u_slice3] + $slice_width}]
-set core_x1 [snap [expr {$slice3_x1 + $register_bay}] $site_width $core_margin ceil]
-set die_width [expr {$core_x1 + $core_margin}]
 
-# Height
-# The aspect ratio gives the height, and the rims share what is left over the partitions.
-# The partitions stand on the partition grid, so of the two nearest positions we take the
-# one that splits the rims more evenly within their limits.
+# Outline
+# The die is fixed at RTL freeze. The register bay takes what the partitions leave of
+# the length, and must still be as wide as its setting.
+lassign $die_size die_width die_height
+set core_x1 [expr {$die_width - $core_margin}]
+set core_y1 [expr {$die_height - $core_margin}]
+if {$core_x1 - $slice3_x1 < $register_bay - 1e-6} {
+  error [format "register bay of %.3f um is under its %.1f um" [expr {$core_x1 - $slice3_x1}] $register_bay]
+}
+
+# Rims
+# The rims share what the outline leaves over the partitions. The partitions stand on the
+# partition grid, so of the two nearest positions we take the one that splits the rims
+# more evenly within their limits.
 set partition_height [tcl::mathfunc::max {*}[lmap size [dict values $partition_size] { lindex $size 1 }]]
-set core_y1 [snap [expr {$die_width / $aspect_ratio - $core_margin}] $row_height $core_margin]
-set die_height [expr {$core_y1 + $core_margin}]
 set rims [expr {$core_y1 - $core_margin - $partition_height}]
 set partition_y ""
 foreach round {floor ceil} {
@@ -187,7 +193,7 @@ puts $outline [format "die             %8.3f x %.3f um, %.2f : 1" $die_width $di
 puts $outline [format "core            %8.3f x %.3f um" [expr {$core_x1 - $core_margin}] [expr {$core_y1 - $core_margin}]]
 puts $outline [format "rims            %8.3f um south, %.3f um north" $rim_south $rim_north]
 puts $outline [format "gateway bay     %8.3f um" $gateway_bay]
-puts $outline [format "register bay    %8.3f um" $register_bay]
+puts $outline [format "register bay    %8.3f um" [expr {$core_x1 - $slice3_x1}]]
 dict for {pair width} $channels {
   puts $outline [format "channel         %8.3f um  %s" $width [join $pair " | "]]
 }

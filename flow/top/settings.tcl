@@ -6,11 +6,12 @@ set macro_masters {fakeregfile_64x64}
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
 
 # Floorplan
-# Partitions from west to east, between the gateway bay and the register bay. The bays
-# and channels fix the length, and the rims take what the aspect ratio leaves of the
-# height, so they must come out between rim_min and channel_max.
+# Partitions from west to east, between the gateway bay and the register bay. The outline
+# was fixed at RTL freeze (6.0 : 1); the bays and channels fill its length, and the rims
+# take what the partitions leave of its height, so they must come out between rim_min
+# and channel_max.
 set partition_order {u_lease u_slice0 u_slice1 u_slice2 u_slice3}
-set aspect_ratio 6.0
+set die_size {588.546 98.010}
 set core_margin 0.54
 set gateway_bay 30.0
 set register_bay 12.0
