@@ -458,10 +458,20 @@ Lease partition registers
 
 The five thresholds are full 32-bit registers, read back as written and
 compared at full width. A revoke's age is counted in 16 bits, so a TIMEOUT of
-65,536 or more never turns a revoke into a RECLAIM. The error count 0x811
-counts RETURNs that do not match a revoking table entry, messages from an
-unknown source or of another kind than REPORT and RETURN, and dropped flits.
-The estimate entry of this die's ``die_id`` is not written and reads 0.
+65,536 or more never turns a revoke into a RECLAIM.
+
+A REPORT at or above HIGH leads to a revoke only while fewer than six blocks of
+the die are revoking, counted from the REVOKE until the lease has taken the
+block's RETURN (Runner-BPR Specification, section Revoke pacing). At any HIGH,
+software therefore reads at most six lease table entries in the revoking state
+and at most six pools with revoke-pending set. A pool passed over in this way
+is revoked at a later REPORT, and a reclaimed pool holds its place among the
+six until its cells have left and its RETURN has been taken.
+
+The error count 0x811 counts RETURNs that do not match a revoking table entry,
+messages from an unknown source or of another kind than REPORT and RETURN, and
+dropped flits. The estimate entry of this die's ``die_id`` is not written and
+reads 0.
 
 Top registers
 -------------

@@ -825,6 +825,7 @@ module bpr_model_lease
   localparam int STATE_REVOKING = 2;
   localparam int STAGE_IDLE = 0;
   localparam int STAGE_WAIT = 4;
+  localparam int REVOKING_LIMIT = 6;
 
   // table, estimate banks and block accounting
   logic [63:0] lease_table [N_BLOCKS];
@@ -832,6 +833,7 @@ module bpr_model_lease
   logic        block_free [N_BLOCKS];
   int          free_count;
   int          held_count [N_SLICES];
+  int          revoking_count;
   int          sweep_count;
   logic [15:0] now;
   logic [31:0] error_total;
@@ -953,6 +955,7 @@ module bpr_model_lease
       read_line_data[i] = '0;
     end
     free_count = N_BLOCKS;
+    revoking_count = 0;
     sweep_count = 0;
     now = '0;
     error_total = '0;
@@ -1122,7 +1125,8 @@ module bpr_model_lease
               send_msg = make_msg(MSG_GRANT, slice + 1, 0, pool, block, 0);
               table_busy[block / 256] = 1'b1;
             end else if (value >= longint'(high) && message.block >= 2 && longint'(free_count) < longint'(free_low)
-                         && !revoke_out[slice][pool] && head_valid[slice][pool]) begin
+                         && !revoke_out[slice][pool] && head_valid[slice][pool]
+                         && revoking_count < REVOKING_LIMIT) begin
               block = int'(head_block[slice][pool]);
               head_valid[slice][pool] = entry_read[9];
               head_block[slice][pool] = entry_read[18:10];
@@ -1131,6 +1135,7 @@ module bpr_model_lease
               revoke_block[slice][pool] = 9'(block);
               reclaimed[slice][pool] = 1'b0;
               revoke_start[slice][pool] = now;
+              revoking_count += 1;
               send = 1'b1;
               send_msg = make_msg(MSG_REVOKE, slice + 1, 0, pool, block, 0);
               table_busy[block / 256] = 1'b1;
@@ -1143,6 +1148,7 @@ module bpr_model_lease
             block_free[message.block] = 1'b1;
             free_count += 1;
             held_count[slice] -= 1;
+            revoking_count -= 1;
             if (pool < N_POOLS && revoke_block[slice][pool] == message.block) begin
               revoke_out[slice][pool] = 1'b0;
               reclaimed[slice][pool] = 1'b0;

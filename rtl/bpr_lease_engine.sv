@@ -54,6 +54,7 @@ module bpr_lease_engine
   localparam int OWN_W = 22;
   localparam int GAP_W = 21;
   localparam int N_PAIRS = N_SLICES * N_POOLS;
+  localparam int REVOKING_LIMIT = 6;
 
   localparam logic [1:0] ENTRY_LEASED = 2'd1;
   localparam logic [1:0] ENTRY_REVOKING = 2'd2;
@@ -148,6 +149,7 @@ module bpr_lease_engine
   logic               return_ok;
   logic               return_clear;
   logic               send;
+  logic [2:0]         revoking_count;
 
   logic               read_request;
   logic [BLOCK_W-1:0] read_block;
@@ -391,7 +393,8 @@ module bpr_lease_engine
                       & (msg_block >= 9'd2)
                       & (32'(free_count) < free_low)
                       & !revoke_out_q
-                      & head_valid_q;
+                      & head_valid_q
+                      & (revoking_count < 3'(REVOKING_LIMIT));
   assign revoke = revoke_ready & !grant;
 
   assign return_ok = decide
@@ -459,6 +462,19 @@ module bpr_lease_engine
         free_count <= free_count + 10'd1;
         held_count[msg_slice] <= sel_held_count - 9'd1;
       end
+    end
+  end
+
+  // A REVOKE waits while six blocks are revoking. Their RETURNs and the
+  // slices' REPORTs then fit the lease station's receive FIFO, which the ring
+  // cannot hold back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      revoking_count <= '0;
+    end else if (revoke) begin
+      revoking_count <= revoking_count + 3'd1;
+    end else if (return_ok) begin
+      revoking_count <= revoking_count - 3'd1;
     end
   end
 

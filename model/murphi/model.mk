@@ -11,6 +11,7 @@ MODEL_CHECK := sh $(MODEL_DIR)/check.sh
 model:
 	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) $(MODEL_THREADS) pass
 	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) $(MODEL_THREADS) pass STEPPING_B=true
+	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) $(MODEL_THREADS) pass REVOKE_LIMIT=2
 	$(MODEL_CHECK) $(MODEL_DIR)/slice_pipeline.m $(MODEL_BUILD) $(MODEL_THREADS) pass
 	$(MODEL_CHECK) $(MODEL_DIR)/slice_pipeline.m $(MODEL_BUILD) $(MODEL_THREADS) pass STEPPING_B=true
 
@@ -19,10 +20,11 @@ model-variants:
 	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'cells within die quota' VARIANT=RECLAIM_RETURNS_AT_ONCE
 	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'no block freed twice' VARIANT=STALE_RECLAIM_ANSWERED
 	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'block in exactly one place' VARIANT=LEASE_FREES_ON_TIMEOUT
-	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'one revoke outstanding per pool' VARIANT=REVOKE_AGAIN_AFTER_RECLAIM
+	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'one revoke outstanding per pool' VARIANT=REVOKE_AGAIN_AFTER_RECLAIM REVOKE_LIMIT=2
 	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'revoke pending clears with its block' VARIANT=PENDING_KEPT_AFTER_RECLAIM
 	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'every revoke completes' VARIANT=RECLAIM_WAITS_FOR_FREE_BLOCK
 	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'crossing witness' SHOW_CROSSING=true
+	$(MODEL_CHECK) $(MODEL_DIR)/ring_messages.m $(MODEL_BUILD) 1 'lease receive FIFO overflows' VARIANT=REVOKES_UNPACED
 	$(MODEL_CHECK) $(MODEL_DIR)/slice_pipeline.m $(MODEL_BUILD) 1 'used cells within the limit' VARIANT=RETURN_IGNORES_PIPELINE
 	$(MODEL_CHECK) $(MODEL_DIR)/slice_pipeline.m $(MODEL_BUILD) 1 'cell admitted beyond the pool limit' VARIANT=DECREASE_SEEN_LATE
 	$(MODEL_CHECK) $(MODEL_DIR)/slice_pipeline.m $(MODEL_BUILD) 1 'used cells within the limit' VARIANT=RECLAIM_RETURNS_AT_ONCE

@@ -8,6 +8,11 @@ const
   DOWN_DEPTH: 8;
   UP_DEPTH: 3;
 
+  -- The messages to the lease fit one REPORT of each slice and one RETURN for
+  -- each block that may be revoking at once.
+  REVOKE_LIMIT: 1;
+  LEASE_RX_DEPTH: SLICES + REVOKE_LIMIT;
+
   -- fix switches
   ALL_FIXES: 0;
   RECLAIM_RETURNS_AT_ONCE: 1;
@@ -16,6 +21,7 @@ const
   REVOKE_AGAIN_AFTER_RECLAIM: 4;
   PENDING_KEPT_AFTER_RECLAIM: 5;
   RECLAIM_WAITS_FOR_FREE_BLOCK: 6;
+  REVOKES_UNPACED: 7;
   VARIANT: ALL_FIXES;
 
   STEPPING_B: false;
@@ -86,6 +92,16 @@ var
 
 -- channels
 
+function up_total(): 0..SLICES*UP_DEPTH;
+var n: 0..SLICES*UP_DEPTH;
+begin
+  n := 0;
+  for s: slice_t do
+    n := n + up[s].count;
+  end;
+  return n;
+end;
+
 procedure send_down(s: slice_t; kind: kind_t; b: block_t; p: pool_t);
 begin
   if down[s].count = DOWN_DEPTH then
@@ -102,6 +118,9 @@ begin
   if up[s].count = UP_DEPTH then
     error "slice to lease channel overflows";
   end;
+  if up_total() = LEASE_RX_DEPTH then
+    error "lease receive FIFO overflows";
+  end;
   up[s].entry[up[s].count].kind := kind;
   up[s].entry[up[s].count].block := b;
   up[s].entry[up[s].count].pool := p;
@@ -112,6 +131,9 @@ procedure send_report(s: slice_t; p: pool_t);
 begin
   if up[s].count = UP_DEPTH then
     error "slice to lease channel overflows";
+  end;
+  if up_total() = LEASE_RX_DEPTH then
+    error "lease receive FIFO overflows";
   end;
   up[s].entry[up[s].count].kind := MSG_REPORT;
   undefine up[s].entry[up[s].count].block;
@@ -229,6 +251,18 @@ begin
   n := 0;
   for b: block_t do
     if lease_table[b].state = REVOKING & lease_table[b].slice = s & lease_table[b].pool = p then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function revoking_total(): 0..BLOCKS;
+var n: 0..BLOCKS;
+begin
+  n := 0;
+  for b: block_t do
+    if lease_table[b].state = REVOKING then
       n := n + 1;
     end;
   end;
@@ -451,6 +485,7 @@ ruleset s: slice_t; b: block_t do
     & lease_table[b].state = LEASED & lease_table[b].slice = s
     & lease_table[b].pool = up[s].entry[0].pool
     & !revoke_slot[s][up[s].entry[0].pool].revoke_out
+    & (revoking_total() < REVOKE_LIMIT | VARIANT = REVOKES_UNPACED)
   ==>
   var p: pool_t;
   begin
