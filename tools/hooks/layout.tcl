@@ -43,3 +43,21 @@ proc routed_repair {setup_margin hold_margin rounds rc_rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -rounds $rounds \
     -extract_args [list -ext_model_file $rc_rules -allow_connection_faults]
 }
+
+# Functional ECO on a routed design
+# The design takes on a new netlist: registers, macros and ports pair by name, every cell
+# whose signal the tool proves in the new netlist stays, and only the rest of the new logic
+# comes in, near its pins but not yet on legal sites. The wires of the nets that change
+# are removed. Returns the number of nets that gained or lost pins.
+proc adopt_netlist {netlist} {
+  return [update_netlist $netlist]
+}
+
+# Repairs without noise cures
+# By default the repairs also sharpen the edges of resets, block inputs and wires over
+# hardened blocks, against switching neighbours, to about 70 ps. No limit of ours asks for
+# that, and at the top it put a buffer every 30 um or so on each net that crosses a
+# partition. The setting is kept in the database.
+proc skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
