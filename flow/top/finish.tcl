@@ -1,7 +1,6 @@
 # Fill, the final database and the routed reports
 source flow/top/backend.tcl
 load_corners 9_eco
-read_built_timing
 set block [ord::get_db_block]
 
 # Fill
@@ -19,6 +18,7 @@ drt::check_drc -output_file $report_dir/final.drc.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/final.spef
 read_spef $build_dir/final.spef
+read_built_timing
 report_clocks final
 
 # Trunk wiring by layer

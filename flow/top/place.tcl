@@ -1,13 +1,20 @@
 # Placement of the top's own cells in the channels, rims and bays, repair, placed timing
 source flow/top/common.tcl
+source $::env(PNR_HOOKS)/layout.tcl
 load_stage 3_scan_swap
 set block [ord::get_db_block]
 
+# Repairs keep to the slew, load and fanout limits of the libraries and constraints, with
+# no sharper edges asked of the wires that cross the partitions. The setting stays with
+# the database for the later stages.
+skip_noise_repair
+
 # Global placement
-# The blockages of the floorplan keep every cell off the partitions, so the ring stations,
-# broadcast and return stages and port buffers settle in the channels and rims next to
-# the partition pins that they serve. A first pass places the scan flops for stitching,
-# and the timing-driven pass starts from it.
+# The blockages of the floorplan keep every cell off the partitions, so the top's cells
+# settle in the channels, rims and bays. A ring station or broadcast stage is one register
+# stage on a path that spans its pitch, and it may settle at either end of that path with
+# the same wire. A first pass places the scan flops for stitching, and the timing-driven
+# pass starts from it.
 global_placement -density $place_density
 source flow/top/scan_stitch.tcl
 global_placement -timing_driven -skip_initial_place -density $place_density

@@ -1,7 +1,6 @@
 # Global and detailed routing of the top
 source flow/top/backend.tcl
 load_corners 7_cts
-read_built_timing
 
 # Global routing
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
@@ -13,7 +12,12 @@ set file [open $report_dir/8_route.global.rpt w]
 puts $file $route_log
 close $file
 
+# The constraints pick the port budgets' reference register when they are read, so they
+# are read once the wires are estimated. Picked without wires, it stood 9 ps after the
+# mean arrival at FF on the routed top, and every input read 9 ps better for hold than
+# sign-off found it.
 estimate_parasitics -global_routing
+read_built_timing
 summarize_slack 8_route.global_clocks
 
 # Repair on the global routes

@@ -38,7 +38,7 @@ endef
 $(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST)))
 $(eval $(call top_stage,2_pdn,pdn,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_DIR)/2_pdn.odb))
-$(eval $(call top_stage,6_detail_place,place,$(TOP_DIR)/3_scan_swap.odb,flow/top/scan_stitch.tcl))
+$(eval $(call top_stage,6_detail_place,place,$(TOP_DIR)/3_scan_swap.odb,flow/top/scan_stitch.tcl $(PNR_HOOKS)/layout.tcl))
 
 # Clock trees, routing and fill
 # These stages time the slow and fast corners together, so the fast views join the inputs.
