@@ -57,16 +57,10 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=stall",
-      "+test=lease",
-      "+test=d2d",
-      "+test=regs",
-      "+test=limits",
-      "+test=reset_core",
-      "+test=reset_d2d",
-      "+test=reset_reg",
-      "+test=mixed +seed=11",
-      "+test=mixed +seed=23",
+      "+test=stall,regs,limits",
+      "+test=return_burst,lease",
+      "+test=d2d,reset_core,reset_d2d,reset_reg",
+      "+test=mixed:11,mixed:23",
       "+test=boundary"
     ],
     "timescale": "1ns/1ps"

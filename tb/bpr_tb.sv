@@ -19,6 +19,7 @@ module bpr_tb;
   localparam int IDLE_RESERVE = 1000000;
   // well above any drop count the runs reach
   localparam int WRITTEN_DROPS = 1000000;
+  localparam real WATCHDOG_NS = 60000.0;
 
   // register map
   localparam int LEASE_BASE = 'h4000;
@@ -55,6 +56,9 @@ module bpr_tb;
 
   // run control
   string test_name = "workload";
+  string chain [$];
+  string running_test = "";
+  int unsigned run_seed = 1;
   int unsigned seed = 1;
   real core_period = 1.111;
   real d2d_period = 1.0;
@@ -71,16 +75,21 @@ module bpr_tb;
       $display("ERROR at %0.3f ns: %s", $realtime, message);
   endfunction
 
-  // clocks, with unrelated phases
+  // Clocks, with unrelated phases. Each test of a chain stops them and
+  // starts them again from its own origin, so that it meets the same phases
+  // between the three domains as when it runs alone.
   logic clk_core = 1'b0;
   logic clk_d2d = 1'b0;
   logic clk_reg = 1'b0;
+  bit clocks_on = 1'b1;
+  real test_origin = 0.0;
 
-  initial begin
-    real high_ns = 0.5;
+  initial forever begin
+    real high_ns;
+    wait (clocks_on);
     #0.311;
     high_ns = $floor(core_period * 500.0 + 0.5) / 1000.0;
-    forever begin
+    while (clocks_on) begin
       clk_core = 1'b1;
       #(high_ns);
       clk_core = 1'b0;
@@ -88,9 +97,10 @@ module bpr_tb;
     end
   end
 
-  initial begin
+  initial forever begin
+    wait (clocks_on);
     #0.173;
-    forever begin
+    while (clocks_on) begin
       clk_d2d = 1'b1;
       #(d2d_period / 2.0);
       clk_d2d = 1'b0;
@@ -98,9 +108,10 @@ module bpr_tb;
     end
   end
 
-  initial begin
+  initial forever begin
+    wait (clocks_on);
     #2.917;
-    forever begin
+    while (clocks_on) begin
       clk_reg = 1'b1;
       #(reg_period / 2.0);
       clk_reg = 1'b0;
@@ -229,30 +240,68 @@ module bpr_tb;
 
   // Outputs are sampled and inputs are changed in the middle of each cycle
   // of their own clock, so that nothing races with the edge that samples them.
-  logic [SLICES-1:0] seen_ready = '0;
-  logic [SLICES-1:0] seen_rsp_valid = '0;
-  logic [SLICES-1:0] seen_rsp_admit = '0;
-  logic [SLICES*TAG_W-1:0] seen_rsp_tag = '0;
-  logic seen_tx_valid = 1'b0;
-  logic [FLIT_W-1:0] seen_tx_flit = '0;
-  logic seen_rx_credit = 1'b0;
-  logic seen_rx_ready = 1'b0;
-  logic seen_reg_ack = 1'b0;
-  logic [CFG_DATA_W-1:0] seen_reg_rdata = '0;
+  logic [SLICES-1:0] seen_ready;
+  logic [SLICES-1:0] seen_rsp_valid;
+  logic [SLICES-1:0] seen_rsp_admit;
+  logic [SLICES*TAG_W-1:0] seen_rsp_tag;
+  logic seen_tx_valid;
+  logic [FLIT_W-1:0] seen_tx_flit;
+  logic seen_rx_credit;
+  logic seen_rx_ready;
+  logic seen_reg_ack;
+  logic [CFG_DATA_W-1:0] seen_reg_rdata;
 
-  longint core_cycle = 0;
-  longint d2d_cycle = 0;
-  longint reg_cycle = 0;
+  // cycles of the current test, and of the whole run
+  longint core_cycle;
+  longint d2d_cycle;
+  longint reg_cycle;
+  longint run_cycles = 0;
 
   // inputs for the next cycle, computed at the rising edge
-  logic [SLICES-1:0] next_adm_valid = '0;
-  logic [SLICES*ADM_W-1:0] next_adm_data = '0;
-  logic [SLICES-1:0] next_release_valid = '0;
-  logic [SLICES*REL_W-1:0] next_release_data = '0;
-  logic next_tx_ready = 1'b0;
-  logic next_tx_credit = 1'b0;
-  logic next_rx_valid = 1'b0;
-  logic [FLIT_W-1:0] next_rx_flit = '0;
+  logic [SLICES-1:0] next_adm_valid;
+  logic [SLICES*ADM_W-1:0] next_adm_data;
+  logic [SLICES-1:0] next_release_valid;
+  logic [SLICES*REL_W-1:0] next_release_data;
+  logic next_tx_ready;
+  logic next_tx_credit;
+  logic next_rx_valid;
+  logic [FLIT_W-1:0] next_rx_flit;
+
+  function automatic void init_port_state();
+    seen_ready = '0;
+    seen_rsp_valid = '0;
+    seen_rsp_admit = '0;
+    seen_rsp_tag = '0;
+    seen_tx_valid = 1'b0;
+    seen_tx_flit = '0;
+    seen_rx_credit = 1'b0;
+    seen_rx_ready = 1'b0;
+    seen_reg_ack = 1'b0;
+    seen_reg_rdata = '0;
+    core_cycle = 0;
+    d2d_cycle = 0;
+    reg_cycle = 0;
+    next_adm_valid = '0;
+    next_adm_data = '0;
+    next_release_valid = '0;
+    next_release_data = '0;
+    next_tx_ready = 1'b0;
+    next_tx_credit = 1'b0;
+    next_rx_valid = 1'b0;
+    next_rx_flit = '0;
+    adm_req_valid = '0;
+    adm_req_data = '0;
+    rel_valid = '0;
+    rel_data = '0;
+    d2d_tx_credit = 1'b0;
+    d2d_tx_ready = 1'b0;
+    d2d_rx_valid = 1'b0;
+    d2d_rx_flit = '0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  endfunction
 
   // first mismatch of each port
   bit port_reported [string];
@@ -322,20 +371,20 @@ module bpr_tb;
   // -------------------------------------------------------------------------
   // Core domain state
 
-  int core_low_edges = 0;
-  int core_high_edges = 0;
-  bit core_window = 1'b1;
+  int core_low_edges;
+  int core_high_edges;
+  bit core_window;
 
   // admission generator
   int request_pattern [SLICES];
   int request_load [SLICES];
-  int request_class = 0;
+  int request_class;
   int list_queue [SLICES][N_QUEUES];
   int list_length [SLICES];
   int list_position [SLICES];
   bit list_random [SLICES];
-  int bogus_pool_percent = 0;
-  int traffic_pools = N_POOLS;
+  int bogus_pool_percent;
+  int traffic_pools;
   int single_pool [SLICES];
   bit reserved [SLICES][N_QUEUES];
 
@@ -361,7 +410,7 @@ module bpr_tb;
   int directed_release_count [SLICES];
   bit directed_release_held [SLICES];
   int directed_release_times [SLICES];
-  bit release_after_reset = 1'b0;
+  bit release_after_reset;
   int after_reset_queue [SLICES];
 
   // accepted admissions waiting for their response
@@ -385,7 +434,7 @@ module bpr_tb;
   // traffic manager, holding admitted cells until they are released
   int release_pattern [SLICES];
   int release_depth [SLICES];
-  int release_multi_percent = 10;
+  int release_multi_percent;
   int release_list [SLICES][64];
   int release_list_length [SLICES];
   int release_list_position [SLICES];
@@ -409,12 +458,12 @@ module bpr_tb;
   int unsigned expected_dropped [SLICES];
 
   // statistics
-  bit window_open = 1'b0;
-  longint window_accepted = 0;
-  longint window_releases = 0;
-  longint window_cycles = 0;
-  int max_latency = 0;
-  longint admits_seen = 0;
+  bit window_open;
+  longint window_accepted;
+  longint window_releases;
+  longint window_cycles;
+  int max_latency;
+  longint admits_seen;
   int ready_low_cycles [SLICES];
 
   // coalescing-buffer predictor for the stall pattern
@@ -474,6 +523,20 @@ module bpr_tb;
   endfunction
 
   function automatic void init_core_state();
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_window = 1'b1;
+    request_class = 0;
+    bogus_pool_percent = 0;
+    traffic_pools = N_POOLS;
+    release_after_reset = 1'b0;
+    release_multi_percent = 10;
+    window_open = 1'b0;
+    window_accepted = 0;
+    window_releases = 0;
+    window_cycles = 0;
+    max_latency = 0;
+    admits_seen = 0;
     for (int s = 0; s < SLICES; s++) begin
       request_pattern[s] = REQUEST_IDLE;
       request_load[s] = 0;
@@ -939,10 +1002,21 @@ module bpr_tb;
     release_step(s);
   endfunction
 
+  // Where every process has a random state of its own, this one would carry
+  // its state from one test of a chain into the next. Its first state is
+  // kept, so that every test starts from it.
+  process traffic_process;
+  string traffic_random_state;
+
   always @(posedge clk_core) begin
     longint cycle;
+    if (traffic_process == null) begin
+      traffic_process = process::self();
+      traffic_random_state = traffic_process.get_randstate();
+    end
     cycle = core_cycle;
     core_cycle = core_cycle + 1;
+    run_cycles = run_cycles + 1;
     core_reset_step();
     if (window_open)
       window_cycles++;
@@ -961,42 +1035,42 @@ module bpr_tb;
   // -------------------------------------------------------------------------
   // Die-to-die peer, a die that is never reset
 
-  bit peer_ready_en = 1'b1;
-  int peer_mode = PEER_IDLE;
-  int peer_period = 8;
-  int peer_timer = 0;
-  int peer_consume = CONSUME_FAST;
+  bit peer_ready_en;
+  int peer_mode;
+  int peer_period;
+  int peer_timer;
+  int peer_consume;
   logic [FLIT_W-1:0] peer_queue [256];
-  int peer_queue_head = 0;
-  int peer_queue_count = 0;
-  int peer_rx_count = 0;
-  int peer_owed = LINK_CREDITS;
-  int peer_credits = 0;
-  int peer_given = 0;
-  int peer_sent = 0;
-  int dut_credits = 0;
-  int dut_flits_since_up = 0;
-  int peer_given_since_up = 0;
-  int link_ups = 0;
-  bit link_previous = 1'b0;
-  bit link_before_previous = 1'b0;
-  int d2d_low_edges = 0;
-  int d2d_high_edges = 0;
-  int core_low_d2d_edges = 0;
-  int core_high_d2d_edges = 0;
-  int report_pool_next = -1;
-  int expected_die = 0;
-  longint die_changed_cycle = 0;
+  int peer_queue_head;
+  int peer_queue_count;
+  int peer_rx_count;
+  int peer_owed;
+  int peer_credits;
+  int peer_given;
+  int peer_sent;
+  int dut_credits;
+  int dut_flits_since_up;
+  int peer_given_since_up;
+  int link_ups;
+  bit link_previous;
+  bit link_before_previous;
+  int d2d_low_edges;
+  int d2d_high_edges;
+  int core_low_d2d_edges;
+  int core_high_d2d_edges;
+  int report_pool_next;
+  int expected_die;
+  longint die_changed_cycle;
   int estimate_value [8][32];
   bit estimate_uncertain [8][32];
   longint estimate_cycle [8][32];
   int own_level [32];
   int own_level_reports [32];
-  bit force_pending = 1'b0;
-  logic [FLIT_W-1:0] force_flit = '0;
-  bit rx_ready_previous = 1'b0;
-  bit drop_pending = 1'b0;
-  bit hold_low = 1'b0;
+  bit force_pending;
+  logic [FLIT_W-1:0] force_flit;
+  bit rx_ready_previous;
+  bit drop_pending;
+  bit hold_low;
 
   function automatic logic [FLIT_W-1:0] report_flit(input int die, input int pool, input int value);
     return {4'h1, 3'(die), 5'(pool), 34'd0, 18'(value)};
@@ -1010,6 +1084,36 @@ module bpr_tb;
   endfunction
 
   function automatic void init_peer_state();
+    peer_ready_en = 1'b1;
+    peer_mode = PEER_IDLE;
+    peer_period = 8;
+    peer_timer = 0;
+    peer_consume = CONSUME_FAST;
+    peer_queue_head = 0;
+    peer_queue_count = 0;
+    peer_rx_count = 0;
+    peer_owed = LINK_CREDITS;
+    peer_credits = 0;
+    peer_given = 0;
+    peer_sent = 0;
+    dut_credits = 0;
+    dut_flits_since_up = 0;
+    peer_given_since_up = 0;
+    link_ups = 0;
+    link_previous = 1'b0;
+    link_before_previous = 1'b0;
+    d2d_low_edges = 0;
+    d2d_high_edges = 0;
+    core_low_d2d_edges = 0;
+    core_high_d2d_edges = 0;
+    report_pool_next = -1;
+    expected_die = 0;
+    die_changed_cycle = 0;
+    force_pending = 1'b0;
+    force_flit = '0;
+    rx_ready_previous = 1'b0;
+    drop_pending = 1'b0;
+    hold_low = 1'b0;
     for (int d = 0; d < 8; d++)
       for (int p = 0; p < 32; p++) begin
         estimate_value[d][p] = -1;
@@ -1175,9 +1279,17 @@ module bpr_tb;
     end
   endfunction
 
+  // first random state, as for the traffic
+  process peer_process;
+  string peer_random_state;
+
   always @(posedge clk_d2d) begin
     bit link;
     int die;
+    if (peer_process == null) begin
+      peer_process = process::self();
+      peer_random_state = peer_process.get_randstate();
+    end
     d2d_cycle = d2d_cycle + 1;
     d2d_reset_step();
     link = d2d_tx_ready && seen_rx_ready;
@@ -1223,12 +1335,21 @@ module bpr_tb;
   // -------------------------------------------------------------------------
   // Register port handshake checks and master
 
-  int reg_low_edges = 0;
-  int reg_high_edges = 0;
-  logic ack_previous = 1'b0;
-  logic [CFG_DATA_W-1:0] rdata_previous = '0;
-  int req_high_edges = 0;
-  int req_low_edges = 0;
+  int reg_low_edges;
+  int reg_high_edges;
+  logic ack_previous;
+  logic [CFG_DATA_W-1:0] rdata_previous;
+  int req_high_edges;
+  int req_low_edges;
+
+  function automatic void init_reg_state();
+    reg_low_edges = 0;
+    reg_high_edges = 0;
+    ack_previous = 1'b0;
+    rdata_previous = '0;
+    req_high_edges = 0;
+    req_low_edges = 0;
+  endfunction
 
   always @(posedge clk_reg) begin
     reg_cycle = reg_cycle + 1;
@@ -1649,14 +1770,14 @@ module bpr_tb;
     window_cycles = 0;
     max_latency = 0;
     window_open = 1'b1;
-    $display("FIGURE window_start_ns %0.0f", $realtime);
+    $display("FIGURE window_start_ns %0.0f", $realtime - test_origin);
     core_wait(WINDOW_CYCLES);
     request_class = 5;
     for (int s = 0; s < SLICES; s++)
       request_pattern[s] = REQUEST_CLASS;
     core_wait(WINDOW_CYCLES);
     window_open = 1'b0;
-    $display("FIGURE window_end_ns %0.0f", $realtime);
+    $display("FIGURE window_end_ns %0.0f", $realtime - test_origin);
     $display("FIGURE admit_rate_pct %0.2f", 100.0 * real'(window_accepted) / real'(SLICES * window_cycles));
     $display("FIGURE release_rate_pct %0.2f", 100.0 * real'(window_releases) / real'(SLICES * window_cycles));
     $display("FIGURE admit_latency_cycles %0d", max_latency);
@@ -1899,7 +2020,10 @@ module bpr_tb;
     reg_write_word(LEASE_TIMEOUT, 16);
     reg_write_word(LEASE_LOW, 0);
     reg_write_word(LEASE_HIGH, 0);
-    core_wait(REPORT_ROUND + 200);
+
+    // Revokes are paced at six open at a time, so a pool's REVOKE can wait for
+    // its next REPORTs.
+    core_wait(3 * REPORT_ROUND + 200);
     lease_snapshot(1, 0, 1);
     lease_snapshot(3, 3, 1);
     check_over_limit(1, 0);
@@ -2687,6 +2811,206 @@ module bpr_tb;
     expect_reg(LEASE_ERRORS, 0, "lease message errors");
   endtask
 
+  // Return burst. Every pool of every slice holds two blocks and 65 cells when
+  // HIGH drops to zero, so each REPORT opens a revoke that the pool cannot
+  // answer with 63 cells free. One released cell per pool then lets the
+  // RETURNs of all four slices start within a few tens of cycles, while the
+  // lease engine takes one message every four.
+  localparam int BURST_CELLS = BLOCK_CELLS + 1;
+  localparam int BURST_WINDOW = 24;
+  localparam int BURST_ARRIVALS = 256;
+
+  // The lease receive FIFO and the RETURNs reaching it are taken from the
+  // reference model, for figures only, because a netlist run has no such
+  // names inside the design.
+  bit burst_watch = 1'b0;
+  int burst_fifo_peak = 0;
+  int burst_returns = 0;
+  longint burst_arrival [BURST_ARRIVALS];
+
+  always @(negedge clk_core) begin
+    ring_msg_t arriving;
+    if (burst_watch) begin
+      burst_fifo_peak = max_int(burst_fifo_peak, model.rx_count[0]);
+      arriving = model.slot_msg[1];
+      if (model.slot_valid[1] && arriving.dst == STATION_LEASE && arriving.kind == MSG_RETURN) begin
+        if (burst_returns < BURST_ARRIVALS)
+          burst_arrival[burst_returns] = core_cycle;
+        burst_returns++;
+      end
+    end
+  end
+
+  // Admissions on consecutive cycles, one cell of each pool in turn, with the
+  // cells of a pool spread over its own queues so that no queue nears its
+  // threshold
+  task automatic burst_fill(input int s, input int first_cell, input int cells);
+    int queues;
+    int waited;
+    queues = N_QUEUES / N_POOLS;
+    @(negedge clk_core);
+    for (int cell_index = first_cell; cell_index < first_cell + cells; cell_index++)
+      for (int p = 0; p < N_POOLS; p++) begin
+        while (directed_pending[s])
+          @(negedge clk_core);
+        directed_queue[s] = p + N_POOLS * (cell_index % queues);
+        directed_pool[s] = p;
+        directed_pending[s] = 1'b1;
+      end
+    waited = 0;
+    while ((directed_pending[s] || pending_count[s] > 0) && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+  endtask
+
+  task automatic burst_fill_every_slice(input int first_cell, input int cells);
+    fork
+      burst_fill(0, first_cell, cells);
+      burst_fill(1, first_cell, cells);
+      burst_fill(2, first_cell, cells);
+      burst_fill(3, first_cell, cells);
+    join
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < N_POOLS; p++)
+        if (expected_used[s][p] != first_cell + cells)
+          fail($sformatf("burst set-up: slice %0d pool %0d holds %0d cells, expected %0d", s, p,
+                         expected_used[s][p], first_cell + cells));
+  endtask
+
+  task automatic run_return_burst();
+    logic [31:0] data;
+    logic [31:0] free_count;
+    logic [31:0] errors;
+    int blocks [SLICES][N_POOLS];
+    logic [31:0] status [SLICES][N_POOLS];
+    int lease_held [SLICES];
+    int slice_errors [SLICES];
+    int slice_sum;
+    int held_sum;
+    int revokes_open;
+    int window_peak;
+    int in_window;
+    power_up();
+
+    // two blocks in every pool: the first grant on an empty pool, the second
+    // once one cell is in
+    core_wait(REPORT_ROUND + 64);
+    burst_fill_every_slice(0, 1);
+    core_wait(REPORT_ROUND + 64);
+    reg_write_word(LEASE_LOW, 0);
+    expect_reg(LEASE_FREE_COUNT, N_BLOCKS - 2 * SLICES * N_POOLS, "burst set-up: free blocks");
+    for (int s = 0; s < SLICES; s++)
+      expect_reg(LEASE_HELD + s, 2 * N_POOLS, $sformatf("burst set-up: blocks of slice %0d", s));
+
+    // 65 cells on 128 of quota, one short of a returnable block
+    burst_fill_every_slice(1, BURST_CELLS - 1);
+
+    // A revoke for every pool. TIMEOUT is beyond the 16-bit age, so none
+    // becomes a RECLAIM before the burst.
+    reg_write_word(LEASE_TIMEOUT, 'h10000);
+    reg_write_word(LEASE_FREE_LOW, 1023);
+    reg_write_word(LEASE_HIGH, 0);
+    core_wait(REPORT_ROUND + 64);
+    revokes_open = 0;
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < N_POOLS; p++) begin
+        reg_read(pool_address(s, p, 1), data);
+        if (data[31])
+          revokes_open++;
+      end
+    $display("FIGURE burst_revokes_open %0d", revokes_open);
+    if (revokes_open == 0)
+      fail("burst set-up: no revoke is open, the burst case was not reached");
+
+    // one cell of pool p from every slice in the p-th cycle
+    @(negedge clk_core);
+    burst_fifo_peak = 0;
+    burst_returns = 0;
+    burst_watch = 1'b1;
+    $display("FIGURE burst_start_ns %0.0f", $realtime - test_origin);
+    for (int p = 0; p < N_POOLS; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        directed_release_queue[s] = p;
+        directed_release_pool[s] = p;
+        directed_release_count[s] = 1;
+        directed_release_held[s] = 1'b1;
+        directed_release_times[s] = 1;
+        directed_release_pending[s] = 1'b1;
+      end
+      @(negedge clk_core);
+    end
+    core_wait(8 * SLICES * N_POOLS);
+    burst_watch = 1'b0;
+
+    window_peak = 0;
+    for (int i = 0; i < min_int(burst_returns, BURST_ARRIVALS); i++) begin
+      in_window = 0;
+      for (int j = i; j < min_int(burst_returns, BURST_ARRIVALS); j++)
+        if (burst_arrival[j] - burst_arrival[i] < BURST_WINDOW)
+          in_window++;
+      window_peak = max_int(window_peak, in_window);
+    end
+    $display("FIGURE burst_returns %0d", burst_returns);
+    if (burst_returns > 0)
+      $display("FIGURE burst_return_cycles %0d",
+               burst_arrival[min_int(burst_returns, BURST_ARRIVALS) - 1] - burst_arrival[0] + 1);
+    $display("FIGURE burst_returns_in_%0d_cycles %0d", BURST_WINDOW, window_peak);
+    $display("FIGURE lease_rx_fifo_peak %0d", burst_fifo_peak);
+
+    // No new revokes from here on. Any revoke still open is reclaimed, and a
+    // RECLAIM whose RETURN was lost finds no revoke pending in the slice and
+    // is ignored.
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    reg_write_word(LEASE_TIMEOUT, 64);
+    core_wait(8 * SLICES * N_POOLS);
+    quiesce();
+
+    // collect first, since the run ends shortly after the first failed check
+    for (int s = 0; s < SLICES; s++) begin
+      for (int p = 0; p < N_POOLS; p++) begin
+        reg_read(pool_address(s, p, 0), data);
+        blocks[s][p] = int'(data);
+        reg_read(pool_address(s, p, 1), status[s][p]);
+      end
+      reg_read(LEASE_HELD + s, data);
+      lease_held[s] = int'(data);
+      reg_read((s << 12) | SLICE_ERRORS, data);
+      slice_errors[s] = int'(data);
+    end
+    reg_read(LEASE_FREE_COUNT, free_count);
+    reg_read(LEASE_ERRORS, errors);
+
+    // A block lost with its RETURN is still counted by the lease for its
+    // slice, and no pool of that slice holds it.
+    held_sum = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      slice_sum = 0;
+      for (int p = 0; p < N_POOLS; p++)
+        slice_sum += blocks[s][p];
+      held_sum += slice_sum;
+      if (lease_held[s] != slice_sum)
+        fail($sformatf("lease counts %0d blocks for slice %0d, its pools hold %0d", lease_held[s], s, slice_sum));
+    end
+    $display("FIGURE burst_blocks_lost %0d", N_BLOCKS - held_sum - int'(free_count));
+    if (held_sum + int'(free_count) != N_BLOCKS)
+      fail($sformatf("%0d blocks held by the pools and %0d free, %0d left revoking", held_sum, free_count,
+                     N_BLOCKS - held_sum - int'(free_count)));
+    if (errors != 0)
+      fail($sformatf("lease message errors: register 0x%04h reads %0d", LEASE_ERRORS, errors));
+    for (int s = 0; s < SLICES; s++)
+      if (slice_errors[s] != 0)
+        fail($sformatf("slice %0d message errors: %0d", s, slice_errors[s]));
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < N_POOLS; p++) begin
+        if (status[s][p][31:30] != 2'b00)
+          fail($sformatf("slice %0d pool %0d: revoke still pending (status 0x%08h)", s, p, status[s][p]));
+        if (int'(status[s][p][15:0]) != expected_used[s][p])
+          fail($sformatf("slice %0d pool %0d: %0d cells in use, expected %0d", s, p, status[s][p][15:0],
+                         expected_used[s][p]));
+      end
+  endtask
+
   // Random phases of traffic, lease settings, record accesses and link events.
   task automatic run_mixed();
     int quiet_slice;
@@ -2790,21 +3114,8 @@ module bpr_tb;
     expect_reg(LEASE_ERRORS, 0, "lease message errors");
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", core_period))
-      core_period = 1.111;
-    void'($urandom(seed));
-    init_core_state();
-    init_peer_state();
-    #0.05;
-    rst_core_n = 1'b0;
-    rst_d2d_n = 1'b0;
-    rst_reg_n = 1'b0;
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": run_workload();
       "stall": run_stall();
       "lease": run_lease();
@@ -2816,14 +3127,93 @@ module bpr_tb;
       "reset_reg": run_reset_reg();
       "mixed": run_mixed();
       "boundary": run_boundary();
-      default: fail($sformatf("unknown test %s", test_name));
+      "return_burst": run_return_burst();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Tests of a chain, such as "+test=stall,regs,limits". A test may carry
+  // its own seed ("mixed:23"), and the others take +seed.
+  function automatic void split_chain(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        chain.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // A later test of a chain stops the clocks and leaves the design as it
+  // stands. Its own prologue then resets the design at the same time after
+  // the new origin as in a run of its own, and the bench starts afresh with
+  // the test's seed.
+  task automatic start_test(input string entry, input bit after_another);
+    string seed_text;
+    if (after_another) begin
+      judge = 1'b0;
+      clocks_on = 1'b0;
+      #(2.0 * reg_period);
+      // The reseed below must follow these, for simulators in which all
+      // processes share one random state.
+      traffic_process.set_randstate(traffic_random_state);
+      peer_process.set_randstate(peer_random_state);
+    end
+
+    // name and seed
+    running_test = entry;
+    seed = run_seed;
+    for (int i = 0; i < entry.len(); i++)
+      if (entry[i] == ":") begin
+        running_test = entry.substr(0, i - 1);
+        seed_text = entry.substr(i + 1, entry.len() - 1);
+        seed = seed_text.atoi();
+        if ($sformatf("%0d", seed) != seed_text)
+          fail($sformatf("test %s: seed %s is not a number", running_test, seed_text));
+      end
+
+    void'($urandom(seed));
+    init_port_state();
+    init_core_state();
+    init_peer_state();
+    init_reg_state();
+
+    test_origin = $realtime;
+    clocks_on = 1'b1;
+    $display("TEST %s with seed %0d from %0.3f ns", running_test, seed, $realtime);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", run_seed))
+      run_seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.111;
+
+    split_chain(test_name);
+    foreach (chain[i]) begin
+      start_test(chain[i], i > 0);
+      #0.05;
+      rst_core_n = 1'b0;
+      rst_d2d_n = 1'b0;
+      rst_reg_n = 1'b0;
+      run_test(running_test);
+      if (error_count > 0 || mismatch_count > 0)
+        break;
+      $display("TEST %s passed after %0d core cycles", running_test, core_cycle);
+    end
     end_run();
   end
 
+  // each test of a chain has its own limit, counted from its origin
   initial begin
-    #60000.0;
-    fail("watchdog: the run did not finish");
+    real deadline;
+    do begin
+      deadline = test_origin + WATCHDOG_NS;
+      #(deadline - $realtime);
+    end while ($realtime < test_origin + WATCHDOG_NS - 0.001);
+    fail($sformatf("watchdog: test %s did not finish", running_test));
     end_run();
   end
 
@@ -2831,11 +3221,12 @@ module bpr_tb;
     if (run_over)
       return;
     run_over = 1'b1;
-    $display("FIGURE cycles %0d", core_cycle);
+    $display("FIGURE cycles %0d", run_cycles);
     if (error_count == 0 && mismatch_count == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d check errors, %0d port mismatches", error_count, mismatch_count);
+      $display("BENCH FAIL: %0d check errors, %0d port mismatches in test %s", error_count, mismatch_count,
+               running_test);
     $finish;
   endtask
 
