@@ -62,7 +62,7 @@ proc read_corner_views {} {
     read_lef $platform/lef/$macro.lef
   }
   foreach partition $partition_masters {
-    read_lef build/$partition/abstract/$partition.lef
+    read_lef [abstract_file $partition .lef]
   }
 
   define_corners slow fast
@@ -77,7 +77,7 @@ proc read_corner_views {} {
       read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
     foreach partition $partition_masters {
-      read_liberty -corner $corner build/$partition/abstract/${partition}_$corner.lib
+      read_liberty -corner $corner [abstract_file $partition _$corner.lib]
     }
   }
 }
@@ -106,7 +106,7 @@ proc read_built_timing {} {
 # clock pin (ps). A view written with propagated clocks gives a table over the slew, and
 # one from a partition without a tree a single 0.
 proc insertion_delay {partition corner slew} {
-  set file [open build/$partition/abstract/${partition}_$corner.lib]
+  set file [open [abstract_file $partition _$corner.lib]]
   set text [read $file]
   close $file
   if {![regexp {pin\("clk_core"\).*?timing_type : max_clock_tree_path\s*;\s*cell_rise\(([^)]*)\) \{\s*values\("([^"]+)"\)} $text -> template values]} {

@@ -1,6 +1,22 @@
 # Set-up shared by the stages of the top level
 set design bpr_top
+
+# Build folders
+# Stepping B builds its top in a folder of its own, from its own slice views. The base's
+# folders are the default.
 set build_dir build/bpr_top
+if {[info exists ::env(TOP_BUILD_DIR)]} {
+  set build_dir $::env(TOP_BUILD_DIR)
+}
+set partition_dirs [dict create bpr_slice build/bpr_slice bpr_lease build/bpr_lease]
+if {[info exists ::env(SLICE_DIR)]} {
+  dict set partition_dirs bpr_slice $::env(SLICE_DIR)
+}
+
+proc abstract_file {partition suffix} {
+  global partition_dirs
+  return [dict get $partition_dirs $partition]/abstract/$partition$suffix
+}
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -23,7 +39,7 @@ proc read_views {} {
     read_lef $platform/lef/$macro.lef
   }
   foreach partition $partition_masters {
-    read_lef build/$partition/abstract/$partition.lef
+    read_lef [abstract_file $partition .lef]
   }
   foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -34,7 +50,7 @@ proc read_views {} {
     read_liberty $platform/lib/NLDM/$macro.lib
   }
   foreach partition $partition_masters {
-    read_liberty build/$partition/abstract/${partition}_slow.lib
+    read_liberty [abstract_file $partition _slow.lib]
   }
 }
 

@@ -75,3 +75,36 @@ route-bpr_top: $(TOP_DIR)/8_route.odb
 final-bpr_top: $(TOP_DIR)/final.gds
 
 .PHONY: abstracts floorplan-bpr_top place-bpr_top cts-bpr_top route-bpr_top final-bpr_top
+
+# Stepping B
+# The base's routed top takes the stepping-B slice views and is timed and repaired again
+# on its own folder. The lease partition is the same in both revisions.
+TOP_B_DIR := $(BUILD)/bpr_top_b
+SLICE_B_DIR := $(BUILD)/bpr_slice_b
+TOP_B_ENV := TOP_BUILD_DIR=$(TOP_B_DIR) SLICE_DIR=$(SLICE_B_DIR) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) \
+  TOP_FLOW_SDC=$(TOP_FLOW_SDC)
+TOP_B_INPUTS := flow/top/common.tcl flow/top/settings.tcl flow/top/backend.tcl $(TOP_SDC) $(TOP_FLOW_SDC) \
+  $(PNR_HOOKS)/layout.tcl $(call abstract_views,bpr_lease,slow fast) \
+  $(SLICE_B_DIR)/abstract/bpr_slice.lef $(foreach corner,slow fast,$(SLICE_B_DIR)/abstract/bpr_slice_$(corner).lib)
+
+$(TOP_B_DIR)/9_eco.odb: $(call stamp,$(TOP_DIR)/9_eco.odb flow/top/eco_b.tcl $(TOP_B_INPUTS))
+	@mkdir -p $(TOP_B_DIR)
+	$(TOP_B_ENV) TOP_START_DB=$(TOP_DIR)/9_eco.odb $(PNR) flow/top/eco_b.tcl \
+	  > $(TOP_B_DIR)/9_eco.log 2>&1 || (tail -20 $(TOP_B_DIR)/9_eco.log; false)
+
+$(TOP_B_DIR)/final.odb: $(call stamp,$(TOP_B_DIR)/9_eco.odb flow/top/finish.tcl $(TOP_B_INPUTS))
+	$(TOP_B_ENV) $(PNR) flow/top/finish.tcl > $(TOP_B_DIR)/final.log 2>&1 || (tail -20 $(TOP_B_DIR)/final.log; false)
+
+$(TOP_B_DIR)/final.def $(TOP_B_DIR)/final.v $(TOP_B_DIR)/final.spef: $(TOP_B_DIR)/final.odb ;
+
+TOP_B_LEFS := $(filter-out $(BUILD)/bpr_slice/abstract/bpr_slice.lef,$(TOP_LEFS)) $(SLICE_B_DIR)/abstract/bpr_slice.lef
+TOP_B_BLOCK_GDS := $(SLICE_B_DIR)/final.gds $(BUILD)/bpr_lease/final.gds
+
+$(TOP_B_DIR)/final.gds: $(call stamp,$(TOP_B_DIR)/final.def flow/top/stream.py $(TOP_B_BLOCK_GDS))
+	klayout -zz -r flow/top/stream.py -rd tech=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd design=$(TOP_B_DIR)/final.def \
+	  -rd lefs="$(TOP_B_LEFS)" -rd gds="$(TOP_CELL_GDS) $(TOP_B_BLOCK_GDS)" -rd out=$@ \
+	  > $(TOP_B_DIR)/final.gds.log 2>&1 || (tail -20 $(TOP_B_DIR)/final.gds.log; false)
+
+final-bpr_top_b: $(TOP_B_DIR)/final.gds
+
+.PHONY: final-bpr_top_b
