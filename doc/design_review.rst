@@ -7,13 +7,14 @@ it and had only the requirements and the plan. They worked concrete cases
 through it and reported each fault with its failing case (R1 to R13). A second
 reading of the plan found six more (S1 to S6), and the Murphi pipeline model
 found one more, listed here under the name of its counterexample (P5). Each
-case held for the plan as written. The fixes are part of the Runner-BPR
-Specification and the Runner-BPR Interface.
+case held for the plan as written. S7 to S10 were found after RTL freeze, by a
+review of the landed design and its open points, and held for the frozen design.
+The fixes are part of the Runner-BPR Specification and the Runner-BPR
+Interface, and the layout fixes are recorded in the runs.
 
 Testbench runs are named by their plusargs (``+test=...``). ``make model``
 runs both Murphi models with every fix in, and ``make model-variants`` takes
-out one fix at a time and expects the model to fail. Neither runs in CI. All
-rows that rest on the stepping-B revision are not covered yet.
+out one fix at a time and expects the model to fail. Neither runs in CI.
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +200,59 @@ rows that rest on the stepping-B revision are not covered yet.
      - The guard holds ``adm_req_ready`` low and takes a read slot only with A1
        empty and a free buffer entry.
      - ``+test=stall`` (register access to the full bank), ``+test=regs``
+   * - S7
+     - All 80 pools hold two blocks and 65 cells when HIGH is set to 0 and
+       FREE_LOW to 1023, so every REPORT opens a revoke that its pool cannot
+       answer. One cell then leaves each pool, and the four slices send 80
+       RETURNs in 93 cycles (24 within 24 cycles) while the engine takes one
+       message every four. The lease station's 16-entry receive FIFO
+       overflows, and 46 blocks are left revoking for good, 2,944 cells of the
+       die's quota.
+     - serious
+     - The engine sends a REVOKE only while fewer than six blocks are
+       revoking, from the REVOKE until its RETURN is taken. The FIFO then
+       holds at most six RETURNs and the REPORTs that arrive meanwhile.
+     - ``+test=return_burst`` (at most 6 entries, no block lost), ``make
+       model`` and ``make model-variants`` (message model with the receive
+       FIFO at its small size, case M8)
+   * - S8
+     - On the routed top, ``scan_in[30]`` into the register bay in shift mode
+       read +16.4 ps of hold at FF in the flow, +6.1 ps in sign-off and
+       +2.6 ps in flat timing. The route, ECO and final stages read their
+       constraints before any wires existed, so the port budgets' reference
+       register was picked 8.7 ps after the mean arrival at FF, and every port
+       input read about 9 ps better for hold than sign-off found it. Loading
+       SS and FF together moved the reference by 0.8 ps only.
+     - serious
+     - The top's stages read their constraints once the wires are estimated
+       or extracted. The path now reads +42.8 ps in the flow, +43.3 ps in
+       sign-off and +38.2 ps flat.
+     - the Top ports and repair buffers record in ``runs/``, sign-off
+       ``slack`` of ``bpr_top``, ``make check-flat-timing``
+   * - S9
+     - The top placed 13,756 cells for 8,961 synthesized, 4,410 of them repair
+       buffers. About half came from the tool's default edge rule on every net
+       over a hardened block, which put a repeater about every 30 um and no
+       limit of the specification asks for.
+     - minor
+     - The top's repairs run without that rule: 2,390 buffers at placement,
+       8.0% more cell area instead of 24.5%. The rest follow from the strip's
+       length, as the record shows class by class with its wire length.
+     - the Top ports and repair buffers record in ``runs/``
+   * - S10
+     - A pool of the base revision is reclaimed to ``B_p`` blocks and stands
+       at ``64 * B_p`` cells under a cell of its own in every cycle. The
+       RETURN that answers the RECLAIM waits for ``U_p + k <= 64 * B_p``,
+       which fails while cells of the pool stand in A3 and A4, so the block
+       stays reclaiming, and holds one of the six revoke places, until the
+       stream stops. No cell is admitted past quota.
+     - minor
+     - Not changed in the base, whose RTL and routed slice are the start of
+       stepping B. After a RECLAIM every decision already uses the lowered
+       limit, so the k term is not needed there, and stepping B drops it
+       (F1).
+     - a directed slice run (a 300-cell stream held the RETURN to its end,
+       which came 18 cycles later); ``+test=revoke_stream`` on stepping B
    * - P5
      - A RECLAIM is handled in the cycle in which the return pointer starts the
        RETURN of the same revoke. Both lower ``B_p``, so a pool with one block
@@ -209,3 +263,104 @@ rows that rest on the stepping-B revision are not covered yet.
      - ``make model`` and ``make model-variants`` (pipeline model). The bench
        has no directed case yet and reaches it only by chance in
        ``+test=lease``.
+
+Review of stepping B
+====================
+
+The stepping-B design (section Stepping B of the Runner-BPR Specification,
+with its RTL and model patches) was reviewed in the same way, by a reviewer who
+had no part in it and had only the requirements and the stepping-B design (F1
+to F7). Each case held for the stepping-B design as first written. The bench
+cases below belong to the stepping-B bench, and those marked as not yet
+written are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - A pool holds one block and no cells, its REVOKE is handled in m + 1,
+       and a cell of the pool arrives in every cycle from m + 2. The RETURN
+       check counts the cells in A3 and A4, so ``0 + 2 + 64 > 64`` at every
+       visit of the return pointer and the block stays. The RECLAIM then takes
+       ``B_p`` to 0, and ``0 + 2 <= 0`` fails for as long as the cells keep
+       coming, although the limit in force of 0 drops every one of them.
+     - serious
+     - The RETURN check of stepping B counts no cells in flight, in the RTL
+       and the model. Every decision from m + 2 on uses the limit in force,
+       which neither the RETURN nor the RECLAIM moves, so the pool stays
+       within quota without them.
+     - ``+test=revoke_stream`` (not yet written): a pool of 2 blocks and 64
+       cells under a cell of its own in every cycle returns during the stream,
+       after its REVOKE and after its RECLAIM
+   * - F2
+     - A decrement of the selected block count ahead of the A3 subtract
+       lengthens the A3 compare path (+87.8 ps at synthesis, against
+       +103.5 ps in the base) and brings every input of the A3 compare
+       registers into the layout ECO.
+     - minor
+     - The base's select between the free space with and without one block
+       less is driven by ``a3_decrease | selected_lowered``, and the decrement
+       is gone. The A3 compare has +117.2 ps at synthesis. The two terms are
+       never set together, because a REVOKE is accepted only while its pool
+       has no revoke pending.
+     - assertion ``a3_lowered_once`` in every stepping-B run,
+       ``+test=revoke`` (cells in A4, A3 and A2 at the REVOKE),
+       ``+test=revoke_align`` (the same at a RECLAIM and at a RETURN of a
+       lowered pool, not yet written)
+   * - F3
+     - Software reads 0x801 + 2p, 0x800 + 2p and 0x801 + 2p again. A REVOKE
+       handled after the first read and a RETURN after the second leave bits
+       31:30 at 00 in both reads of 0x801 + 2p, while 0x800 + 2p gave
+       ``B_p`` from before the RETURN, so the limit in force is taken one block
+       too high.
+     - minor
+     - Bits 31:30 of 0x800 + 2p mirror ``revoke_pending_p`` and ``reclaim_p``
+       of the same cycle, in the RTL and the model, so one read gives the
+       limit in force.
+     - register reads against the model in every stepping-B run, and a read of
+       0x800 + 2p with the revoke pending and with it reclaimed in
+       ``+test=revoke`` (not yet written)
+   * - F4
+     - The base's assertion that every decrease of the A3 pool reaches A3 in
+       its own cycle was deleted, and nothing took its place. A RECLAIM of a
+       pool whose lowering was lost would lower ``B_p`` while the cell in A3
+       is decided against the old limit, and no check would fire.
+     - minor
+     - Assertion ``a3_decrease_is_lowered``: a decrease of the A3 pool comes
+       only in a cycle in which ``selected_lowered`` is set.
+     - every stepping-B run, and ``+test=revoke_align`` (not yet written)
+   * - F5
+     - The design does not say which clock leaf and scan chain the new flop
+       joins, although new flops must join existing leaves and chains.
+     - minor
+     - Section Stepping B gives the rule that the layout ECO applies: the
+       leaf with the fewest sinks among those clocking the flops within 10 um,
+       and the chain link that the flop lengthens least.
+     - the run record of the stepping-B ECO with the leaf and chain position
+       of each new flop (not yet written), and the scan shift simulation of
+       the stepping-B slice
+   * - F6
+     - A REVOKE for a pool with ``B_p = 0`` makes the 10-bit decrement wrap
+       to 1,023 blocks, so the pool admits against a limit of 65,472 cells
+       where the model drops every cell.
+     - minor
+     - With the fix of F2 the free space is signed and below zero, so every
+       cell is dropped, as in the model. The assertion that took
+       ``B_p >= 1`` for granted is gone.
+     - none. The engine revokes only a pool of two blocks or more, so no run
+       of the top reaches the case.
+   * - F7
+     - The cost was given as one decrement and one select. That leaves out
+       ``N_POOLS`` AND terms for ``lowered_next``, an ``N_POOLS``:1 select in
+       A2 and the bus of ``N_POOLS`` wires from the agent to the decision
+       unit.
+     - minor
+     - Section Stepping B lists these gates with the synthesized count:
+       18,968 cells against 19,048 in the base, with the same 3,308 flops.
+     - synthesis of the stepping-B slice (``make synth-bpr_slice_b``)

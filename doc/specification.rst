@@ -496,7 +496,8 @@ The decision is one of three.
   table entry b becomes leased with the old head as its link, b becomes the
   head, and the transmit register takes GRANT(b, p) to station s + 1.
 * Otherwise REVOKE when ``v >= HIGH``, ``B >= 2``, ``free_count < FREE_LOW``,
-  no revoke is outstanding for (s, p) and the list is not empty. The head
+  no revoke is outstanding for (s, p), the list is not empty and fewer than six
+  blocks are revoking (section Revoke pacing). The head
   block b is taken, the head becomes its link (read in m + 1), entry b becomes
   revoking, the revoke state records b and ``now``, and the transmit register
   takes REVOKE(b, p).
@@ -541,6 +542,60 @@ blocks, so ``B_p`` always fits the 9-bit block field of a REPORT. Note that a
 pool gains at most one block per report period, 64 cells every 640 cycles, so
 traffic after a reset needs a short warm-up before pools have their quota.
 
+Revoke pacing
+-------------
+
+The ring never holds a message back, so the lease station's 16-entry receive
+FIFO must have room for every message that can reach it before the engine
+takes it. Only the slices send to the lease, and only REPORTs and RETURNs.
+REPORTs come at a fixed rate, but RETURNs follow the pools. With HIGH set low,
+revokes can open in most of the 80 pairs, and if their pools free up together
+the four slices send their RETURNs back to back. A RETURN that met a full FIFO
+would be lost, its block would stay revoking for good, and the die would lose
+64 cells of quota each time.
+
+The engine therefore paces its revokes. It counts the blocks that are
+revoking, from the decision that revokes a block to the decision that takes
+its RETURN, through a RECLAIM too, and it sends a REVOKE only while fewer than
+six are revoking. A REPORT that finds six is handled like one whose pool does
+not qualify, and the pool is looked at again at its next REPORT. A reclaimed
+pool that stays over its lowered limit keeps its place among the six until its
+cells have left and its RETURN has been taken.
+
+The limit of six follows from three rules of the RTL.
+
+* A slice sends one RETURN for each REVOKE it accepts, so at most six RETURNs
+  are ever in the FIFO.
+* Each slice loads at most one REPORT in each 32-cycle period of its timer,
+  because a REPORT still waiting when the next falls due is merged with it.
+* The engine takes a message every fourth cycle whenever one waits. It never
+  waits for its transmit register, because every slot that reaches the lease
+  station is addressed to it, so the station's transmit FIFO empties every
+  cycle.
+
+Take a stretch of W cycles that starts with the FIFO empty and in which it
+never empties. The engine takes ``P >= floor(W / 4)`` messages in it. Say R
+REPORTs arrive in the stretch and the engine takes x of them. Every RETURN that
+arrives belongs to a block that was revoking at the start or to a REVOKE
+decided on one of those x REPORTs, so at most 6 + x RETURNs arrive, and at most
+six of them are still waiting at the end. The FIFO then holds at most
+``R + 6 + x - P`` messages and at most ``R - x + 6``, and therefore at most
+
+   R + 6 - ceil(P / 2).
+
+Let every REPORT reach the lease at most J cycles later than it would without
+any wait in its slice or at its ring station. A stretch of W cycles then sees
+at most ``4 * (floor((W - 1 + J) / 32) + 1)`` REPORTs, and over all W the bound
+is at most ``6 + 4 + floor(J / 8)``. A REPORT waits less than one period in its
+slice, so J is at most 31 cycles plus its wait at the station, and the FIFO
+stays within its 16 entries while that wait is at most 24 cycles. With no wait
+at the station, for example, the FIFO holds at most 13 messages.
+
+No rule of the RTL bounds the wait at the station, which lasts only while full
+slots pass it, so the last 24 cycles are margin. The bench case
+``return_burst``, in which all 80 pools can return at once, fills the FIFO to
+6 entries at most.
+
 Free-space estimate and the die-to-die link
 -------------------------------------------
 
@@ -581,13 +636,17 @@ The protocol was model-checked in Murphi before the lease RTL was written
 and the ring as one ordered channel for each sender and receiver, and a
 pipeline model holds one slice cycle by cycle from A3 to the pool counters and
 the lease agent. Both run at two slices, two blocks and two pools and check
-ownership, data, order, deadlock and that every revoke completes. ``make
-model`` runs both in both revisions (256,128 and 41,700 states in the base),
-and ``make model-variants`` takes out one fix at a time and expects a failure.
-The pipeline model found the RECLAIM that yields to a RETURN of its cycle
-(above). The models leave out the lease policy and estimate, ring latency and
-FIFO sizes, the record banks and coalescing buffer, reset, register accesses
-and error counts.
+ownership, data, order, deadlock and that every revoke completes. The message
+model also holds the lease receive FIFO at its small size, one REPORT for each
+slice and one RETURN, with the revoke limit at one, and an overflow is an
+error. ``make model`` runs both in both revisions (35,467 and 41,700 states in
+the base) and the message model once more with two revokes open at once
+(256,128 states), and ``make model-variants`` takes out one fix at a time and
+expects a failure. The pipeline model found the RECLAIM that yields to a RETURN
+of its cycle (above), and the message model without the revoke limit finds the
+overflow that section Revoke pacing prevents. The models leave out the lease
+policy and estimate, ring latency, the slices' FIFO sizes, the record banks and
+coalescing buffer, reset, register accesses and error counts.
 
 The protocol does not bound the messages that can wait for one slice (up to
 four for one block), so the slice's 4-entry receive FIFO rests on the lease's
@@ -893,9 +952,14 @@ partition puts its gateway pins on its west edge.
 Channels and layers
 -------------------
 
-Each partition's ring station and broadcast stage stand in the channel east
-of it, and slice 3's in the register bay. The rims carry the port buffers and,
-along the north, the clock trunk. The ring hops are then at most two slice
+The placer is free to put a ring station or broadcast stage anywhere along
+the path that it cuts, since it is one register stage on a path of one pitch
+or two. Most settle in the channel east of their partition. The lease and
+slice 3 stations settle in the rims, where their ring wire comes out about the
+same (14,200 against 13,900 um by channel positions), and fencing them into
+their channels made timing worse (the Top ports and repair buffers record in
+``runs/``). The rims carry the port buffers and, along the north, the clock
+trunk. The ring hops are then at most two slice
 pitches long (about 210 um, for example the lease station to slice 1's) and
 each broadcast stage covers one pitch (about 105 um), both one register to the
 next within a cycle.
@@ -984,10 +1048,16 @@ worse than the worst slice path, which meets. Hold keeps the 5 ps that the
 routing stage gives. These runs are in the Flat timing record in ``runs/``.
 
 The top repairs hold on its global routes to 5 ps, and then passes an ECO stage
-of its own that repairs on extracted wires to 10 ps of hold. It is needed
-mainly by the top's port paths into the register bay, where the clock arrives
-about 40 ps after the mean arrival that the port budgets count from (the
-Second whole sign-off runs record in ``runs/``).
+of its own that repairs on extracted wires to 10 ps of hold. Each of these
+stages reads its constraints only once the wires are estimated or extracted,
+because the port budgets' reference register is picked when they are read.
+Read before the wires, it stood 8.7 ps after the mean arrival at FF, and the
+flow read every port input about 9 ps better for hold than sign-off did. The
+register bay's own clock arrives within a few ps of the mean (3.7 to 5.4 ps
+before it at FF), since the tree balances each region to the latest partition
+within 10 ps. The 43 ps once quoted for the bay was the whole hold window of
+flat timing, derates included. The Top ports and repair buffers record in
+``runs/`` has the figures.
 
 Hold near the loop
 ------------------
@@ -1008,17 +1078,172 @@ Stepping B
 ==========
 
 The stepping-B lease protocol awaits approval from the peer-die team, so the
-base revision ships without it and both revisions are delivered. While a
-pool's revoke is pending and not yet reclaimed, its admit decision treats the
-limit as one block (64 cells) lower. Setting the bit is a limit decrease, seen
-from the cycle after the REVOKE is handled, like the others. When the RETURN
-starts, or the RECLAIM lowers ``B_p``, the bit's effect ends in the same cycle,
-so the limit does not drop twice.
+base revision ships without it and both revisions are delivered. In stepping B
+a pool gives up the cells of a revoked block as soon as the REVOKE arrives.
+While ``revoke_pending_p`` is set and ``reclaim_p`` is clear, the admit
+decision of pool p uses the limit ``64 * (B_p - 1)``, which we call the limit
+in force. Both bits are the lease agent's existing revoke state (section Lease
+agent in the slice), so no pool state is added.
 
-The entry point is the selected pool's limit in A3, after the pool select and
-before the compare. Lowering by one block is a decrement of the selected 10-bit
-block count, so the ECO adds one decrement and one select, not one per pool.
-For this the base keeps these reserves:
+For example, a pool that holds 2 blocks and 40 cells admits 24 more cells once
+its REVOKE is handled, not 88. Had it held 100 cells, it would admit nothing
+until releases take it below 64.
+
+When the limit moves
+--------------------
+
+A REVOKE popped in cycle m is handled in m + 1, which sets
+``revoke_pending_p`` at the end of that cycle. The lowering is a limit decrease
+decided in m + 1, so the A3 precompute of m + 1 takes it, and the decision in
+m + 2 is the first against the lower limit, as for any other decrease.
+
+A RECLAIM or a RETURN that lowers ``B_p`` ends the lowering in the same cycle,
+so the limit in force stays where the REVOKE put it and does not drop twice. In
+the table of section What a decision sees, the RECLAIM and RETURN rows then
+change ``B_p`` but not the limit in force, and the REVOKE is the only decrease
+that reaches A3 late. A RETURN after a RECLAIM changes neither.
+
+Entry point in A3
+-----------------
+
+The lowering enters where the base already takes a late decrease. A3 computes
+the free space for both outcomes of the decision in A4 twice, from the
+selected limit and from one block less (``free_if_admitted_less`` and
+``free_if_dropped_less``), and in the base ``a3_decrease`` picks the second
+pair when a decrease of the A3 pool is decided in A3's own cycle. Stepping B
+drives that select with ``a3_decrease | selected_lowered``. The subtract, the
+compare and the A4 select stay as they are, and the only new input to the cone
+of the A3 compare registers is one OR2 of two flop outputs.
+
+``selected_lowered`` is the pool's lowering, ``revoke_pending & ~reclaim`` in
+its next-state value (``lowered_next`` from the agent). A2 picks it together
+with ``B`` and ``U`` and registers it with them. A REVOKE handled in A3's own
+cycle comes through ``a3_decrease`` instead, which the agent flags at the pop
+when the REVOKE's pool matches the pool in A2 (``revoke_a3``). RECLAIM and
+RETURN no longer drive ``a3_decrease``, because they leave the limit in force
+where it is. The two terms are never set in one cycle. A REVOKE is accepted
+only while its pool has no revoke pending, so ``selected_lowered`` is clear
+for a cell of that pool in the handling cycle.
+
+The table gives what A3 sees for a cell of pool p, by the stage the cell is in
+during the cycle h in which a message for p is handled. B is ``B_p`` before
+the message, and the RECLAIM or RETURN is that of a lowered pool. Every cell
+is decided against the limit in force of section When the limit moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 36 26
+
+   * - Message handled in h
+     - Cell in h
+     - A3 sees
+     - Decided against
+   * - REVOKE
+     - A4
+     - nothing new, the cell is decided in h
+     - ``64 * B``
+   * - REVOKE
+     - A3
+     - ``B`` with ``a3_decrease`` set
+     - ``64 * (B - 1)``
+   * - REVOKE
+     - A2
+     - ``B`` with ``selected_lowered`` set
+     - ``64 * (B - 1)``
+   * - RECLAIM or RETURN
+     - A4 or A3
+     - ``B`` with one of the two terms set
+     - ``64 * (B - 1)``
+   * - RECLAIM or RETURN
+     - A2
+     - ``B - 1`` with neither term set
+     - ``64 * (B - 1)``
+
+Assertions in the decision unit check that the two terms are never set
+together, that ``a3_decrease`` is exactly a REVOKE of the A3 pool, and that
+every decrease of the A3 pool, which is a RECLAIM or a RETURN, comes in a cycle
+in which ``selected_lowered`` is set.
+
+A REVOKE for a pool that holds no block, which the engine never sends, gives a
+limit in force of -64 cells. The one-block-less pair is signed, so its free
+space is negative and every cell of the pool is dropped, as in the reference
+model.
+
+The lowering costs ``N_POOLS`` AND terms for ``lowered_next`` in the agent, a
+bus of ``N_POOLS`` wires from the agent to the decision unit, a one-bit
+``N_POOLS``:1 select in A2 beside those of ``B`` and ``U``, one flop and the
+OR2. In the agent ``revoke_a3`` takes the place of ``reclaim_a3``, while
+``return_lowers_a3`` and the in-flight count of the RETURN check go, so the
+slice keeps its 3,308 flops. The pool register read takes two more bits
+(section Registers). Synthesis gives 18,968 cells for the stepping-B slice
+against 19,048 for the base. The new gates are a few tens of cells, about as
+many as the in-flight count saved, and the rest of the difference comes from
+synthesis choices elsewhere in the slice. On the synthesized netlists the A3
+compare has +117.2 ps of slack, against +103.5 ps in the base.
+
+RETURN under stepping B
+-----------------------
+
+Under stepping B the RETURN check counts no cells in flight. Without a reclaim
+the pool under the return pointer starts its RETURN in cycle c when
+``U_p <= 64 * (B_p - 1)``, which is ``free_p >= 64``, and with ``reclaim_p``
+set when ``U_p <= 64 * B_p``, both with the values of cycle c. The other
+conditions are those of section Lease agent in the slice.
+
+The base needs the k term because the cell in A4 is decided against the limit
+from before the RETURN. In stepping B the check for a RETURN in c is made in
+c - 1 and needs the revoke pending at the end of c - 1, so the REVOKE was
+handled in c - 1 or earlier. Every decision from c on therefore uses the limit
+in force, and the decision of c - 1 is already counted in ``U_p``. Neither the
+RETURN nor a RECLAIM moves the limit in force, so a pool that fits under it at
+the check stays within ``64 * B_p`` afterwards.
+
+With k, a pool that sees a cell of its own at every visit of the pointer would
+keep its block. Take a pool of 2 blocks and 64 cells whose REVOKE is
+handled in m + 1, with a cell of the pool in every cycle from then on. Every
+cell from m + 2 on is dropped, yet ``64 + 2 + 64 > 128`` at each visit, and
+after the RECLAIM ``64 + 2 <= 64`` fails for as long as the cells keep coming.
+Without k the block goes back at the first visit after m + 1.
+
+The check does not ask for 64 cells below the lowered limit
+(``free_p >= 128``). The RETURN takes the lowering with it, so the pool only
+has to fit under the limit that already stands, and a pool of one block could
+otherwise never return before its RECLAIM. A pool at 64 cells on 2 blocks, for
+example, returns at once and keeps its 64 cells on the remaining block.
+
+Registers
+---------
+
+Stepping B mirrors ``revoke_pending_p`` and ``reclaim_p`` into bits 31:30 of
+each pool's block register, so that one read gives ``B_p`` and the lowering of
+the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Address [11:0]
+     - Content under stepping B
+   * - 0x800 + 2p
+     - [31] ``revoke_pending_p``, [30] ``reclaim_p``, [9:0] ``B_p``, which
+       counts the revoked block until its RETURN or RECLAIM
+   * - 0x801 + 2p
+     - [31] ``revoke_pending_p``, [30] ``reclaim_p``, [15:0] ``U_p``, as in the
+       base
+
+The limit in force is ``64 * (B_p - 1)`` while bits 31:30 of 0x800 + 2p read
+10, and ``64 * B_p`` otherwise. Each read returns the values of the cycle in
+which the request reaches the slice. Software written for the base that takes
+the whole word of 0x800 + 2p as ``B_p`` must mask it to bits 9:0. REPORTs carry
+``B_p`` and the free space against ``64 * B_p``, as in the base.
+
+Reserves and the ECO
+--------------------
+
+The change is a patch of the slice RTL and of the reference model in
+``eco/stepping_b``. ``make stepping-b-sources`` applies the RTL, model and
+bench patches in that order to a copy of the sources and stops at the first
+patch that does not apply in full. For the ECO the base keeps these reserves:
 
 * the A3 compare registers are held to the period less 150 ps in the
   functional constraints, so that synthesis and repair leave that slack,
@@ -1027,9 +1252,32 @@ For this the base keeps these reserves:
 
 The clock tree, macros, pins and partition outlines are frozen. The ECO adds or
 moves at most 300 cells per slice master, and new flops join existing clock
-leaves and scan chains. It is a script on the frozen database with an RTL patch
-applied to a copy, and its sign-off configurations carry the same limits, a
-frozen table and a goal of 300 on cells added plus cells moved.
+leaves and scan chains. It adds ``u_decision.selected_lowered`` and
+``u_lease_agent.revoke_a3`` and removes ``u_lease_agent.reclaim_a3`` and
+``u_lease_agent.return_lowers_a3``, whose chains close around them. Each new
+flop joins the clock leaf with the fewest sinks among those that clock the
+flops within 10 um of it and come from the same root or clock gate, so no clock
+cell is added or moved. In its scan chain it goes between the two neighbouring
+flops whose link it lengthens least. The layout ECO makes these choices on the
+frozen database, and its run record gives the leaf and the chain position of
+each new flop. Its sign-off configurations carry the same limits, a frozen
+table and a goal of 300 on cells added plus cells moved.
+
+Testing
+-------
+
+The runs of the base testbench pass on stepping B against its model, but only
+the lease run reaches a decision that the lowering changes. Stepping B
+therefore needs runs of its own:
+
+* a REVOKE, a RECLAIM and a RETURN of a lowered pool with cells of the pool in
+  A4, A3 and A2 of the handling cycle, as in the table of section Entry point
+  in A3,
+* a pool of 2 blocks and 64 cells that sees a cell of its own in every cycle
+  from its REVOKE on, and a reclaimed pool brought down to 64 cells on its last
+  block under the same stream, each of which must return during the stream,
+* a pool over its lowered limit, which holds its block until releases bring it
+  down.
 
 
 Verification
@@ -1039,36 +1287,58 @@ The self-checking top-level testbench runs the design beside the reference
 model and compares every output port in every cycle of its clock. Its own
 checks (one response per admission five cycles later, no release lost,
 credits, the handshake) do not rest on the model. Runs are chosen by plusargs.
+A run can chain tests (``+test=return_burst,lease``), and a test can carry its
+own seed (``mixed:23``) where the others take ``+seed``. Between two tests the
+clocks stop, and the next test starts them again with the design in reset and
+the testbench cleared, so it gives the same port traces and figures as in a
+run of its own. A chain stops at its first failing test, and each test has its
+own 60 us watchdog.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 18 48
 
    * - Run
+     - Test
      - Content
    * - ``+test=workload``
+     - ``workload``
      - one admission and one release per slice per cycle, uniform queues and
        then one class, measuring the admit rate and latency
-   * - ``+test=stall``
+   * - ``+test=stall,regs,limits``
+     - ``stall``
      - admissions and releases to distinct queues of one bank, and a register
        access to that bank with the buffer full
-   * - ``+test=lease``
-     - grant, revoke, return and reclaim churn with TIMEOUT of 2 to 20 cycles,
-       and a reclaimed pool over its lowered limit
-   * - ``+test=d2d``
-     - first grants without peer reports, peer reports, flits that must not be
-       stored, credit bursts and a peer that drops its ready
-   * - ``+test=regs``
+   * -
+     - ``regs``
      - reset values, read-only registers, record accesses under traffic and
        the starvation guard
-   * - ``+test=limits``
+   * -
+     - ``limits``
      - counters and fields at their limits, every shift, out-of-range pools
-   * - ``+test=reset_core``, ``+test=reset_d2d``, ``+test=reset_reg``
+   * - ``+test=return_burst,lease``
+     - ``return_burst``
+     - a revoke open on every pool of every slice while each pool has 63 cells
+       free, one short of the block it must return, then one release per pool,
+       after which the RETURNs of all four slices reach the lease station
+       within a few tens of cycles
+   * -
+     - ``lease``
+     - grant, revoke, return and reclaim churn with TIMEOUT of 2 to 20 cycles,
+       and a reclaimed pool over its lowered limit
+   * - ``+test=d2d,reset_core,reset_d2d,reset_reg``
+     - ``d2d``
+     - first grants without peer reports, peer reports, flits that must not be
+       stored, credit bursts and a peer that drops its ready
+   * -
+     - ``reset_core``, ``reset_d2d``, ``reset_reg``
      - each reset alone in mid-traffic, with an access in the first cycle after
        it ends
-   * - ``+test=mixed``
-     - random phases of all of the above (seeds 11 and 23)
+   * - ``+test=mixed:11,mixed:23``
+     - ``mixed``
+     - random phases of all of the above, with seeds 11 and 23
    * - ``+test=boundary``
+     - ``boundary``
      - pools filled to exactly one free cell and to 64 free cells at a revoke,
        a pool past 2,048 cells and past 32 blocks, releases from empty pools,
        grants at the reserve and one above it
@@ -1106,6 +1376,8 @@ The RTL is frozen as it stands at commit b2bd730. From then on a change to
 ``rtl/`` needs a reason from a sign-off or check report, a review finding or a
 failing test, and its commit message gives that reason. Stepping B leaves
 ``rtl/`` as it is: its change is a patch that the build applies to a copy.
+The lease engine changed after freeze for design-review finding S7, which
+paces its revokes (section Revoke pacing).
 
 At freeze each partition's outline is the one that holds its synthesized
 standard cells and macros at 52% utilization. The core is that area in whole
@@ -1129,13 +1401,6 @@ check, commit b2bd730).
 Open points
 ===========
 
-* The lease station's 16-entry receive FIFO is sized for the REPORTs of four
-  slices (one every 32 cycles each, against one message taken every 4 cycles)
-  and for RETURNs that follow their REVOKEs at the engine's pace. That holds
-  while HIGH keeps its default, because a revoked pool then has room to answer
-  within one visit of the return pointer. With HIGH set far lower, revokes can
-  stay open in many pools and their RETURNs can arrive together. No run covers
-  that yet, so HIGH must not be set below its default until one does.
 * The SRAMs have typical timing views only, which serve both corners with
   twice the derate. Every path into or out of an SRAM at SS and FF is
   therefore an estimate, in the flow and in sign-off.
