@@ -141,3 +141,6 @@ clean:
   $(addprefix global-place-,$(PLACED_LEVELS)) $(addprefix place-,$(PLACED_LEVELS)) \
   $(addprefix cts-,$(PLACED_LEVELS)) $(addprefix route-,$(PLACED_LEVELS)) $(addprefix final-,$(PLACED_LEVELS))
 include flow/top/top.mk
+-include eco/eco.mk
+include flow/handoff/handoff.mk
+-include flow/eco_b/eco_b.mk

@@ -1,0 +1,99 @@
+# Hand-off views of both revisions for chip integration
+# It needs BUILD and PNR, so the Makefile includes it after tools/tools.mk.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/work_handoff
+HANDOFF_REVISIONS := base stepping_b
+HANDOFF_PARTITIONS := bpr_slice bpr_lease
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+
+# Databases of each revision
+# Stepping B rebuilds the slice and the top. Its lease partition is the base's.
+handoff_source.base.bpr_slice := $(BUILD)/bpr_slice
+handoff_source.base.bpr_lease := $(BUILD)/bpr_lease
+handoff_source.base.bpr_top := $(BUILD)/bpr_top
+handoff_source.stepping_b.bpr_slice := $(BUILD)/bpr_slice_b
+handoff_source.stepping_b.bpr_lease := $(BUILD)/bpr_lease
+handoff_source.stepping_b.bpr_top := $(BUILD)/bpr_top_b
+
+# A partition's finish stage writes its netlist and SPEF beside the database.
+$(foreach partition,$(HANDOFF_PARTITIONS),\
+  $(eval $(BUILD)/$(partition)/final.v $(BUILD)/$(partition)/final.spef: $(BUILD)/$(partition)/final.odb ;))
+
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Views of one level that are copies: revision, level
+# ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+define handoff_copies
+$(foreach kind,gds v spef,
+$(call handoff_copy,$(HANDOFF)/$(1)/$(2)/$(2).$(kind),$(handoff_source.$(1).$(2))/final.$(kind)))
+endef
+
+# A partition's abstract LEF and timing views come from the flow's abstract stage, which
+# writes each corner's view in a session of its own: revision, partition
+define handoff_abstracts
+$(call handoff_copy,$(HANDOFF)/$(1)/$(2)/$(2).lef,$(handoff_source.$(1).$(2))/abstract/$(2).lef)
+$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_copy,$(HANDOFF)/$(1)/$(2)/$(2)_$(corner).lib,$(handoff_source.$(1).$(2))/abstract/$(2)_$(corner).lib))
+endef
+
+handoff_partition_views = $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF)/$(1)/$(partition)/$(partition).lef \
+  $(HANDOFF)/$(1)/$(partition)/$(partition)_$(2).lib)
+
+# Session settings: revision, level, corner
+handoff_session = LEVEL=$(2) SOURCE_DIR=$(handoff_source.$(1).$(2)) VIEWS_DIR=$(HANDOFF)/$(1) CORNER=$(3) \
+  OUT_DIR=$(HANDOFF)/$(1)/$(2) WORK_DIR=$(HANDOFF_WORK)/$(1)/$(2)
+
+# The die's LEF and timing views, one corner a session: revision, corner
+# The slow session also writes the LEF.
+define handoff_die_rule
+$(HANDOFF)/$(1)/bpr_top/bpr_top_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF)/$(1)/bpr_top/bpr_top.lef) &: \
+    $(handoff_source.$(1).bpr_top)/final.odb $(handoff_source.$(1).bpr_top)/final.spef \
+    $(call handoff_partition_views,$(1),$(2)) flow/handoff/die_views.tcl flow/handoff/views.tcl constraints/bpr_top.sdc
+	@mkdir -p $(HANDOFF)/$(1)/bpr_top $(HANDOFF_WORK)/$(1)/bpr_top
+	$(call handoff_session,$(1),bpr_top,$(2)) $(PNR) flow/handoff/die_views.tcl \
+	  > $(HANDOFF_WORK)/$(1)/bpr_top/views_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/bpr_top/views_$(2).log; false)
+endef
+
+# Constraints of one mode and corner, written from the final layout: revision, level, mode, corner
+# The die's sessions read the partitions' views of the corner.
+define handoff_sdc_rule
+$(HANDOFF)/$(1)/$(2)/$(2)_$(3)_$(4).sdc: $(handoff_source.$(1).$(2))/final.odb $(handoff_source.$(1).$(2))/final.spef \
+    $(if $(filter bpr_top,$(2)),$(call handoff_partition_views,$(1),$(4))) \
+    flow/handoff/mode_sdc.tcl flow/handoff/views.tcl $(wildcard constraints/$(2).*sdc)
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)/$(2)
+	$(call handoff_session,$(1),$(2),$(4)) MODE=$(3) $(PNR) flow/handoff/mode_sdc.tcl \
+	  > $(HANDOFF_WORK)/$(1)/$(2)/sdc_$(3)_$(4).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/$(2)/sdc_$(3)_$(4).log; false)
+endef
+
+handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .lef .v .spef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+handoff_files = $(foreach level,$(HANDOFF_PARTITIONS) bpr_top,$(call handoff_level_files,$(1),$(level)))
+
+# Rules of one revision, and its manifest of file, size in bytes and MD5
+define handoff_revision
+$(foreach level,$(HANDOFF_PARTITIONS) bpr_top,$(eval $(call handoff_copies,$(1),$(level))))
+$(foreach partition,$(HANDOFF_PARTITIONS),$(eval $(call handoff_abstracts,$(1),$(partition))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_die_rule,$(1),$(corner))))
+$(foreach level,$(HANDOFF_PARTITIONS) bpr_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(1),$(level),$(mode),$(corner))))))
+
+$(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1))
+	cd $(HANDOFF)/$(1) && { printf '%-36s %10s  %s\n' file bytes md5; \
+	  for file in $(patsubst $(HANDOFF)/$(1)/%,%,$(call handoff_files,$(1))); do \
+	    printf '%-36s %10s  %s\n' $$$$file $$$$(stat -c %s $$$$file) $$$$(md5sum < $$$$file | cut -c1-32); \
+	  done; } > MANIFEST.txt
+
+handoff-$(1): $(HANDOFF)/$(1)/MANIFEST.txt
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revision))))
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
