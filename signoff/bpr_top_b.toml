@@ -15,6 +15,12 @@ synth = "build/bpr_top_b/synth/bpr_top.v"
 def = "build/bpr_top_b/final.def"
 gds = "build/bpr_top_b/final.gds"
 
+
+# Two runs are named after the workload; the plain one gives the activity for power,
+# as in the base.
+[power]
+workload = "test=workload"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bpr_top.func.sdc"]

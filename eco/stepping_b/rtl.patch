@@ -1,4 +1,4 @@
-# Stepping B: diff -u of these files at commit e861adf against their edited copies, applied with patch -p1 from the repository root.
+# Stepping B: diff -u of these files at commit ad61d9d against their edited copies, applied with patch -p1 from the repository root.
 --- a/rtl/bpr_decision.sv
 +++ b/rtl/bpr_decision.sv
 @@ -4,7 +4,8 @@
@@ -134,7 +134,7 @@
    logic [OCC_W-1:0] next_used;
 -  logic [1:0] next_in_flight;
 -  logic [OCC_W+1:0] next_needed;
-+  logic [OCC_W:0] next_needed;
++  logic signed [OCC_W+1:0] next_room;
    logic return_ready;
    logic return_lowers;
 -  logic return_lowers_a3;
@@ -187,13 +187,15 @@
    assign return_pool_next = !sweep_done ? return_pool : (return_pool == POOL_W'(N_POOLS - 1)) ? '0 : return_pool + 1'b1;
  
    always_comb begin
-@@ -261,22 +261,18 @@
+@@ -261,22 +261,20 @@
      end
    end
  
 -  assign next_in_flight = {1'b0, a2_valid & (a2_pool == return_pool_next)} + {1'b0, a3_valid & (a3_pool == return_pool_next)};
 -  assign next_needed = {2'b0, next_used} + {{OCC_W{1'b0}}, next_in_flight} + (next_reclaim ? '0 : (OCC_W + 2)'(BLOCK_CELLS));
-+  assign next_needed = {1'b0, next_used} + (next_reclaim ? '0 : (OCC_W + 1)'(BLOCK_CELLS));
++  // The block's 64 cells come off the limit side, so that the late used count meets
++  // only the compare.
++  assign next_room = signed'({2'b0, next_blocks, 6'b0}) - (next_reclaim ? '0 : (OCC_W + 2)'(BLOCK_CELLS));
  
 -  // Whether the RETURN lowers B, and whether it lowers the pool then in A3, are
 -  // registered with it.
@@ -207,13 +209,13 @@
      end else begin
        return_pool <= return_pool_next;
 -      return_ready <= sweep_done_next & next_pending & (next_needed <= {2'b0, next_blocks, 6'b0});
-+      return_ready <= sweep_done_next & next_pending & (next_needed <= {1'b0, next_blocks, 6'b0});
++      return_ready <= sweep_done_next & next_pending & (signed'({2'b0, next_used}) <= next_room);
        return_lowers <= ~next_reclaim;
 -      return_lowers_a3 <= ~next_reclaim & (return_pool_next == a2_pool);
      end
    end
  
-@@ -313,9 +309,9 @@
+@@ -313,9 +311,9 @@
      end
    end
  
