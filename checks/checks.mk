@@ -168,3 +168,40 @@ check-cases:
 
 .PHONY: checks check-xcheck check-channels check-flat-timing check-cases \
   $(addprefix check-targets-,$(PLACED_LEVELS)) $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-scan-,$(LEVELS))
+
+# Stepping B
+# The same checks on the stepping-B slice and top. The lease partition and the top's own
+# chains are the base's, so their netlist, parasitics and chain reports come from the
+# base's folders.
+SLICE_B := $(BUILD)/bpr_slice_b
+TOP_B := $(BUILD)/bpr_top_b
+FLAT_B_BUILD := $(CHECKS_BUILD)/flat_timing_b
+
+checks-b: check-targets-bpr_slice_b check-slvt-bpr_slice_b check-xcheck-b check-scan-bpr_top_b check-flat-timing-b
+
+check-targets-bpr_slice_b: $(SLICE_B)/final.odb
+	$(call check_targets,bpr_slice,$(BUILD)/bpr_slice/1_floorplan.def,$(SLICE_B)/final.def,flow/bpr_slice.tcl,$(call stage_scripts,bpr_slice))
+
+check-slvt-bpr_slice_b: $(SLICE_B)/final.odb
+	$(call slvt_share,$(SLICE_B)/synth/bpr_slice.v)
+	$(call slvt_share,$(SLICE_B)/final.def)
+
+check-xcheck-b: stepping-b-sources
+	@$(call xcheck,xcheck_b,$(STEPPING_B_RTL) $(wildcard models/macros/*.v models/cells/*.v))
+
+check-scan-bpr_top_b: $(TOP_B)/final.odb $(SLICE_B)/final.odb
+	@$(call scan_shift,bpr_top_b,--level $(TOP_B)/final.v $(BUILD)/bpr_top/reports/4_scan_chains.rpt \
+	  --level $(SLICE_B)/final.v $(SLICE_B)/reports/4_scan_chains.rpt \
+	  --level $(BUILD)/bpr_lease/final.v $(BUILD)/bpr_lease/reports/4_scan_chains.rpt)
+
+FLAT_B_NETLISTS = $(TOP_B)/final.v $(SLICE_B)/final.v $(BUILD)/bpr_lease/final.v
+FLAT_B_PARASITICS = bpr_top $(TOP_B)/final.spef bpr_slice $(SLICE_B)/final.spef bpr_lease $(BUILD)/bpr_lease/final.spef
+FLAT_B_ROWS = --level bpr_top $(TOP_B)/final.v extracted --level bpr_slice $(SLICE_B)/final.v extracted \
+  --level bpr_lease $(BUILD)/bpr_lease/final.v extracted
+
+check-flat-timing-b: $(TOP_B)/final.odb $(SLICE_B)/final.odb
+	@rm -rf $(FLAT_B_BUILD) && mkdir -p $(FLAT_B_BUILD)
+	@$(call flat_timing,$(FLAT_B_BUILD),bpr_top,$(FLAT_B_NETLISTS),$(FLAT_B_PARASITICS),constraints/bpr_top,1,$(FLAT_B_ROWS))
+
+.PHONY: checks-b check-targets-bpr_slice_b check-slvt-bpr_slice_b check-xcheck-b check-scan-bpr_top_b \
+  check-flat-timing-b

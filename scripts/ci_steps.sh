@@ -43,6 +43,11 @@ step bench_top signoff_only bpr_top lock,design,bench,coverage,mutants
 step bench_slice signoff_only bpr_slice lock,design,bench,coverage,mutants
 step bench_lease signoff_only bpr_lease lock,design,bench,coverage,mutants
 
+# Stepping B runs its bench, coverage and mutants on the patched copy of the sources.
+step stepping_b_sources make stepping-b-sources
+step bench_slice_b signoff_only bpr_slice_b lock,design,bench,coverage,mutants
+step bench_top_b signoff_only bpr_top_b lock,design,bench,coverage,mutants
+
 step place_slice make ci-place
 step equiv_slice make equiv
 step targets_slice make check-targets-bpr_slice CHECK_STAGE=4_global_place
@@ -55,6 +60,10 @@ step synth_top make synth-bpr_top
 step early_slice signoff_early bpr_slice build/bpr_slice/4_global_place.def
 step early_lease signoff_early bpr_lease build/bpr_lease/synth/bpr_lease.v
 step early_top signoff_early bpr_top build/bpr_top/synth/bpr_top.v
+step synth_slice_b make synth-bpr_slice_b
+step early_slice_b signoff_early bpr_slice_b build/bpr_slice_b/synth/bpr_slice.v
+step synth_top_b make synth-bpr_top_b
+step early_top_b signoff_early bpr_top_b build/bpr_top_b/synth/bpr_top.v
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"

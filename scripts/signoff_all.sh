@@ -1,7 +1,6 @@
 #!/bin/bash
-# Every level from a clean build to GDS (the two partitions side by side), then the
-# sign-off command on each level and the project's own checks; keeps going after a
-# failure and closes with a count
+# Both revisions from a clean build to GDS, the sign-off command on each level and the
+# project's own checks; keeps going after a failure and closes with a count
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,27 +13,38 @@ failures=()
 step() {
   local name=$1
   shift
+  local start=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
     passed=$((passed + 1))
-    echo "pass  $name"
+    echo "pass  $name ($((SECONDS - start)) s)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL  $name"
+    echo "FAIL  $name ($((SECONDS - start)) s)"
     tail -5 "$log_dir/$name.log" | sed 's/^/      /'
   fi
 }
 
+# Layout
+# The base's partitions side by side, then the top. Stepping B starts from the base's
+# routed slice and top, with the patched sources.
 step layout make -j 2 final-bpr_slice final-bpr_lease abstracts final-bpr_top
+step stepping_b_sources make stepping-b-sources
+step layout_stepping_b make final-bpr_slice_b abstracts-bpr_slice_b final-bpr_top_b
 
 # One whole sign-off at a time; each prints its verdict as its last line
-for level in bpr_slice bpr_lease bpr_top; do
+for level in bpr_slice bpr_lease bpr_top bpr_slice_b bpr_top_b; do
   step "signoff_$level" signoff run "signoff/$level.toml"
   tail -1 "$log_dir/signoff_$level.log"
 done
 
+# Own checks of each revision
 step checks make checks CHECK_STAGE=final
 step channels make check-channels TOP_PLACED_DEF=build/bpr_top/final.def
+step checks_stepping_b make checks-b
+
+# Views for chip integration
+step handoff make handoff
 
 echo
 [ $failed -eq 0 ] || echo "failed: ${failures[*]}"
