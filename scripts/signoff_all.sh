@@ -33,8 +33,9 @@ step stepping_b_sources make stepping-b-sources
 step layout_stepping_b make final-bpr_slice_b abstracts-bpr_slice_b final-bpr_top_b
 
 # One whole sign-off at a time; each prints its verdict as its last line
+# SIGNOFF_RECORD=1 also writes the figures of the runs into runs/signoff.csv.
 for level in bpr_slice bpr_lease bpr_top bpr_slice_b bpr_top_b; do
-  step "signoff_$level" signoff run "signoff/$level.toml"
+  step "signoff_$level" signoff run "signoff/$level.toml" ${SIGNOFF_RECORD:+--record}
   tail -1 "$log_dir/signoff_$level.log"
 done
 
