@@ -115,12 +115,14 @@ model = ["models/macros/fakeram7_64x28.v"]
 
 [[macro]]
 name = "bpr_slice"
+report = "build/signoff/bpr_slice_b/report.json"
 lef = "build/bpr_slice_b/abstract/bpr_slice.lef"
 gds = "build/bpr_slice_b/final.gds"
 lib = { slow = "build/bpr_slice_b/abstract/bpr_slice_slow.lib", fast = "build/bpr_slice_b/abstract/bpr_slice_fast.lib", typical = "build/bpr_slice_b/abstract/bpr_slice_typical.lib" }
 
 [[macro]]
 name = "bpr_lease"
+report = "build/signoff/bpr_lease/report.json"
 lef = "build/bpr_lease/abstract/bpr_lease.lef"
 gds = "build/bpr_lease/final.gds"
 lib = { slow = "build/bpr_lease/abstract/bpr_lease_slow.lib", fast = "build/bpr_lease/abstract/bpr_lease_fast.lib", typical = "build/bpr_lease/abstract/bpr_lease_typical.lib" }
