@@ -271,8 +271,9 @@ The stepping-B design (section Stepping B of the Runner-BPR Specification,
 with its RTL and model patches) was reviewed in the same way, by a reviewer who
 had no part in it and had only the requirements and the stepping-B design (F1
 to F7). Each case held for the stepping-B design as first written. The bench
-cases below belong to the stepping-B bench, and those marked as not yet
-written are still to come.
+cases below belong to the stepping-B bench (``eco/stepping_b/bench.patch``),
+and each fails on the first stepping-B patch or on the base where its fix is
+missing.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +296,10 @@ written are still to come.
        and the model. Every decision from m + 2 on uses the limit in force,
        which neither the RETURN nor the RECLAIM moves, so the pool stays
        within quota without them.
-     - ``+test=revoke_stream`` (not yet written): a pool of 2 blocks and 64
-       cells under a cell of its own in every cycle returns during the stream,
-       after its REVOKE and after its RECLAIM
+     - ``+test=revoke_stream``: a pool of 2 blocks and 64 cells under a cell
+       of its own in every cycle returns during the stream, after its REVOKE
+       and after its RECLAIM, at the pointer visit that the specification
+       gives
    * - F2
      - A decrement of the selected block count ahead of the A3 subtract
        lengthens the A3 compare path (+87.8 ps at synthesis, against
@@ -312,7 +314,7 @@ written are still to come.
      - assertion ``a3_lowered_once`` in every stepping-B run,
        ``+test=revoke`` (cells in A4, A3 and A2 at the REVOKE),
        ``+test=revoke_align`` (the same at a RECLAIM and at a RETURN of a
-       lowered pool, not yet written)
+       lowered pool)
    * - F3
      - Software reads 0x801 + 2p, 0x800 + 2p and 0x801 + 2p again. A REVOKE
        handled after the first read and a RETURN after the second leave bits
@@ -324,8 +326,8 @@ written are still to come.
        of the same cycle, in the RTL and the model, so one read gives the
        limit in force.
      - register reads against the model in every stepping-B run, and a read of
-       0x800 + 2p with the revoke pending and with it reclaimed in
-       ``+test=revoke`` (not yet written)
+       0x800 + 2p with the revoke pending, with it reclaimed and after the
+       RETURN in ``+test=revoke``
    * - F4
      - The base's assertion that every decrease of the A3 pool reaches A3 in
        its own cycle was deleted, and nothing took its place. A RECLAIM of a
@@ -334,7 +336,7 @@ written are still to come.
      - minor
      - Assertion ``a3_decrease_is_lowered``: a decrease of the A3 pool comes
        only in a cycle in which ``selected_lowered`` is set.
-     - every stepping-B run, and ``+test=revoke_align`` (not yet written)
+     - every stepping-B run, and ``+test=revoke_align``
    * - F5
      - The design does not say which clock leaf and scan chain the new flop
        joins, although new flops must join existing leaves and chains.
@@ -342,9 +344,8 @@ written are still to come.
      - Section Stepping B gives the rule that the layout ECO applies: the
        leaf with the fewest sinks among those clocking the flops within 10 um,
        and the chain link that the flop lengthens least.
-     - the run record of the stepping-B ECO with the leaf and chain position
-       of each new flop (not yet written), and the scan shift simulation of
-       the stepping-B slice
+     - the Stepping-B ECO record in ``runs/`` with the leaf and chain position
+       of each new flop, and the scan shift simulation of the stepping-B die
    * - F6
      - A REVOKE for a pool with ``B_p = 0`` makes the 10-bit decrement wrap
        to 1,023 blocks, so the pool admits against a limit of 65,472 cells

@@ -156,3 +156,31 @@ Slice worst hold slack at FF       +3.8 ps     +7.4 ps     sign-off
 
 The A3 figure is the compare registers' 67.1 ps against their bound of the period
 less 150 ps.
+
+Stepping B
+==========
+
+Stepping B puts its change on the loop's own precompute: while a pool's revoke
+is pending, A3 takes the free space with one block less. It does so through the
+select that the base already had for a limit decrease decided in A3's own cycle,
+now driven by ``a3_decrease | selected_lowered``, so the loop itself and the A3
+compare's path are the base's. A first form of the patch decremented the
+selected block count ahead of the A3 subtract, which cost 15.7 ps of the A3
+compare at synthesis (+87.8 ps against +103.5 ps in the base) and brought every
+input of the compare into the layout ECO. The OR gives +117.2 ps at synthesis.
+
+After the ECO on the routed slice (the Stepping-B ECO record in ``runs/``,
+build of commit 1d0ec38):
+
+=================================  ==========  ==========  ======================
+Figure                             Base        Stepping B  Source
+=================================  ==========  ==========  ======================
+Loop setup slack at SS, routed     +55.9 ps    +56.1 ps    final.loop.rpt
+Loop hold slack at FF, routed      +7.5 ps     +7.5 ps     final.loop.rpt
+A3 compare setup slack at SS       +217.1 ps   +218.3 ps   sign-off, func SS
+Slice worst setup slack at SS      +60.3 ps    +62.5 ps    sign-off
+Slice worst hold slack at FF       +7.4 ps     +7.4 ps     sign-off
+=================================  ==========  ==========  ======================
+
+Of the 150 ps reserve that the base kept in A3, stepping B used none: the A3
+compare keeps 68.3 ps against its bound of the period less 150 ps.

@@ -592,9 +592,13 @@ stays within its 16 entries while that wait is at most 24 cycles. With no wait
 at the station, for example, the FIFO holds at most 13 messages.
 
 No rule of the RTL bounds the wait at the station, which lasts only while full
-slots pass it, so the last 24 cycles are margin. The bench case
-``return_burst``, in which all 80 pools can return at once, fills the FIFO to
-6 entries at most.
+slots pass it, so the last 24 cycles are margin.
+
+The bench case ``return_burst`` opens a revoke in all 80 pools it can and then
+frees them within 20 cycles. Before the pacing it sent 80 RETURNs, 24 of them
+within 24 cycles, overflowed the FIFO 52 times and left 46 blocks revoking for
+good. With the pacing it opens six revokes, the FIFO holds 6 entries at most,
+and no block is lost.
 
 Free-space estimate and the die-to-die link
 -------------------------------------------
@@ -1268,17 +1272,39 @@ Testing
 
 The runs of the base testbench pass on stepping B against its model, but only
 the lease run reaches a decision that the lowering changes. Stepping B
-therefore needs runs of its own:
+therefore adds its own cases, in a patch of the testbench that the build
+applies with the others. Each asserts its own outcome from the table of
+section Entry point in A3, not only the model's port trace.
 
-* a REVOKE, a RECLAIM and a RETURN of a lowered pool with cells of the pool in
-  A4, A3 and A2 of the handling cycle, as in the table of section Entry point
-  in A3,
-* a pool of 2 blocks and 64 cells that sees a cell of its own in every cycle
-  from its REVOKE on, and a reclaimed pool brought down to 64 cells on its last
-  block under the same stream, each of which must return during the stream,
-* a pool over its lowered limit, which holds its block until releases bring it
-  down.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
 
+   * - Run
+     - Test
+     - Content
+   * - ``+test=workload +high=64 +free_low=1023``
+     - ``workload``
+     - the sustained workload with revokes pending
+   * - ``+test=revoke,revoke_align``
+     - ``revoke``
+     - the bit set by a REVOKE and cleared by the RETURN and by the RECLAIM,
+       the first decision against the lower limit in m + 2, one read of
+       0x800 + 2p giving ``B_p`` with both bits
+   * -
+     - ``revoke_align``
+     - a REVOKE, a RECLAIM and a RETURN of a lowered pool with its cells in A4,
+       A3 and A2
+   * - ``+test=revoke_stream,reset_revoke``
+     - ``revoke_stream``
+     - a lowered pool under a cell of its own in every cycle returns during
+       the stream, before and after a RECLAIM
+   * -
+     - ``reset_revoke``
+     - each reset alone in mid-traffic with revoke-pending bits set, and an
+       access in the first cycle after it
+
+The stepping-B configurations run these three beside the base's six runs.
 
 Verification
 ============
@@ -1343,7 +1369,9 @@ own 60 us watchdog.
        a pool past 2,048 cells and past 32 blocks, releases from empty pools,
        grants at the reserve and one above it
 
-All twelve runs pass from random starts and from all ones. The workload run
+All runs pass from random starts and from all ones. Only the first test of a
+chained run starts from random data. The later ones start from the data that
+the test before left, under a reset. The workload run
 admits 99.98% of the offered cells after warm-up, with a latency of 5 cycles.
 Line coverage is 99.3% and branch coverage 98.1% (commit 776fc4f). The
 Runner-BPR Design Review lists which run covers which finding.
