@@ -76,10 +76,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stall,regs,limits",
-      "+test=return_burst,lease",
-      "+test=d2d,reset_core,reset_d2d,reset_reg",
-      "+test=mixed:11,mixed:23",
+      "+test=stall",
+      "+test=regs",
+      "+test=limits",
+      "+test=return_burst",
+      "+test=lease",
+      "+test=d2d",
+      "+test=reset_core",
+      "+test=reset_d2d,reset_reg",
+      "+test=mixed:11",
+      "+test=mixed:23",
       "+test=boundary"
     ],
     "timescale": "1ns/1ps"

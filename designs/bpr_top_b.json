@@ -76,12 +76,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stall,regs,limits",
-      "+test=return_burst,lease",
-      "+test=d2d,reset_core,reset_d2d,reset_reg",
-      "+test=mixed:11,mixed:23",
-      "+test=boundary",
       "+test=workload +high=64 +free_low=1023",
+      "+test=stall,regs",
+      "+test=limits",
+      "+test=return_burst",
+      "+test=lease",
+      "+test=d2d,reset_core,reset_d2d,reset_reg",
+      "+test=mixed:11",
+      "+test=mixed:23",
+      "+test=boundary",
       "+test=revoke,revoke_align",
       "+test=revoke_stream,reset_revoke"
     ],

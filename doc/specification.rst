@@ -1322,52 +1322,50 @@ own 60 us watchdog.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 48
+   :widths: 22 78
 
-   * - Run
-     - Test
+   * - Test
      - Content
-   * - ``+test=workload``
-     - ``workload``
+   * - ``workload``
      - one admission and one release per slice per cycle, uniform queues and
        then one class, measuring the admit rate and latency
-   * - ``+test=stall,regs,limits``
-     - ``stall``
-     - admissions and releases to distinct queues of one bank, and a register
-       access to that bank with the buffer full
-   * -
-     - ``regs``
-     - reset values, read-only registers, record accesses under traffic and
-       the starvation guard
-   * -
-     - ``limits``
+   * - ``stall``
+     - admissions and releases to distinct queues of one bank, a register
+       access to that bank with the buffer full, and releases that repeat the
+       queue of the entry just draining
+   * - ``regs``
+     - reset values, read-only registers, record accesses under traffic, the
+       starvation guard, and back-to-back dropped admissions of one queue in
+       each bank
+   * - ``limits``
      - counters and fields at their limits, every shift, out-of-range pools
-   * - ``+test=return_burst,lease``
-     - ``return_burst``
+   * - ``return_burst``
      - a revoke open on every pool of every slice while each pool has 63 cells
        free, one short of the block it must return, then one release per pool,
        after which the RETURNs of all four slices reach the lease station
        within a few tens of cycles
-   * -
-     - ``lease``
+   * - ``lease``
      - grant, revoke, return and reclaim churn with TIMEOUT of 2 to 20 cycles,
        and a reclaimed pool over its lowered limit
-   * - ``+test=d2d,reset_core,reset_d2d,reset_reg``
-     - ``d2d``
+   * - ``d2d``
      - first grants without peer reports, peer reports, flits that must not be
        stored, credit bursts and a peer that drops its ready
-   * -
-     - ``reset_core``, ``reset_d2d``, ``reset_reg``
+   * - ``reset_core``, ``reset_d2d``, ``reset_reg``
      - each reset alone in mid-traffic, with an access in the first cycle after
        it ends
-   * - ``+test=mixed:11,mixed:23``
-     - ``mixed``
+   * - ``mixed``
      - random phases of all of the above, with seeds 11 and 23
-   * - ``+test=boundary``
-     - ``boundary``
+   * - ``boundary``
      - pools filled to exactly one free cell and to 64 free cells at a revoke,
        a pool past 2,048 cells and past 32 blocks, releases from empty pools,
        grants at the reserve and one above it
+
+Sign-off allows twelve runs. The base configurations run every test alone but
+``reset_d2d,reset_reg``, which share a run, and ``mixed`` as ``mixed:11`` and
+``mixed:23``. The stepping-B configurations chain ``stall,regs`` and
+``d2d,reset_core,reset_d2d,reset_reg`` to make room for their own three runs
+(section Stepping B). Separate runs go side by side, so the mutant runs take
+less time than with long chains.
 
 All runs pass from random starts and from all ones. Only the first test of a
 chained run starts from random data. The later ones start from the data that
@@ -1378,8 +1376,9 @@ Runner-BPR Design Review lists which run covers which finding.
 
 Sign-off draws its mutants per level. At commit 07b0f76 the bench catches 28 of
 30 in the slice (17 of 20 in control logic), 27 of 30 in the lease partition
-(19 of 20) and 28 of 30 at the top (17 of 20). These survivors are known, and
-no port can show them:
+(19 of 20) and 28 of 30 at the top (17 of 20). The survivors of these and
+later draws are known. No port can show the first ones below, and the others
+need a coincidence in the design that the bench cannot steer:
 
 * the ledger sweep's reset term, since every reset is followed by a sweep that
   writes the same word before any read reaches the port;
@@ -1393,8 +1392,24 @@ no port can show them:
 * the lease engine's ``apply_revoke`` term of ``reclaimed``, which is always 0
   when a revoke is applied, and the one-cycle reset value of ``tx_loaded_q``,
   which the sweep hides;
-* two reclaim-scan terms of one (slice, pool) pair, which need the scan pointer
-  on that pair in one particular cycle, which the bench cannot steer.
+* the write enable pin of the gateway's transmit FIFO macro held at 1, because
+  the write clock only pulses with the write enable or with ``scan_en``, which
+  stays at 0 in operation and shifts the scan chains in the netlist;
+* reclaim-scan terms of one (slice, pool) pair, such as a bit of its revoke
+  start time, and the bypass of a revoke's start time in the cycle after its
+  decision. They need the scan pointer on that pair in one particular cycle;
+* the scan's view of one pair's ``reclaimed`` bit. Its mutant sends the
+  pair's RECLAIM again one scan round later if the pool is still over its
+  lowered limit, and the slice ignores that RECLAIM without counting it, so
+  only the ring's timing changes;
+* the push terms of the lease receive FIFO from its seventh entry up. The
+  FIFO fills that far only when the REPORTs of all four slices and the six
+  RETURNs arrive within a few cycles (at most 13 messages, section Revoke
+  pacing), and the return burst reaches 6;
+* the middle bit of the message kind in entry 1 of a slice receive FIFO as it
+  moves to the head. The lease sends at most one message in two cycles and the
+  slice pops at most one in two, so the FIFO holds a second message only while
+  a full ledger queue holds the slice's ready low.
 
 
 RTL freeze

@@ -1907,12 +1907,26 @@ module bpr_tb;
 
     // A register access to bank 0 while the buffer is full, one slice at a
     // time. The starved access takes a slot in which nothing drains, so the
-    // buffer fills all eight entries and must still lose no release.
+    // buffer fills all eight entries and must still lose no release. The
+    // entries then drain in the order they were taken, and for 24 cycles each
+    // release repeats the queue of the release eight before it. It arrives
+    // just as that queue's entry drains and must take a fresh entry, because
+    // joining the leaving one would lose its count.
     for (int s = 0; s < SLICES; s++) begin
       stall_fill();
       stall_start();
       core_wait(40);
-      write_record(s, stall_quiet_queues[0], 3 + s, 5 + s, 1, 2 + s);
+      fork
+        write_record(s, stall_quiet_queues[0], 3 + s, 5 + s, 1, 2 + s);
+        begin
+          core_wait(16);
+          for (int k = 0; k < 8; k++)
+            release_list[s][(release_list_position[s] + k) % 16] = release_list[s][(release_list_position[s] + k + 8) % 16];
+          core_wait(24);
+          for (int i = 0; i < 16; i++)
+            release_list[s][i] = stall_release_queues[i];
+        end
+      join
       check_record(s, stall_quiet_queues[0], 1'b1);
       check_record(s, stall_quiet_queues[1], 1'b1);
       stall_drain();
@@ -2292,6 +2306,24 @@ module bpr_tb;
                        queue, $signed(data[31:28]), data[27:0], b - 2, WRITTEN_DROPS));
       expected_shift[0][queue] = b - 2;
       expected_drops[0][queue] = int'(data[27:0]);
+    end
+
+    // One queue admitted in every cycle with a pool that does not exist, so
+    // three drops of one record are in the pipeline together.
+    for (int b = 0; b < 4; b++) begin
+      queue = 400;
+      while (bank_index(queue) != b || held[0][queue] > 0 || reserved[0][queue])
+        queue++;
+      @(negedge clk_core);
+      list_length[0] = 1;
+      list_position[0] = 0;
+      list_random[0] = 1'b0;
+      list_queue[0][0] = queue;
+      request_pattern[0] = REQUEST_LIST;
+      request_load[0] = 100;
+      core_wait(12);
+      quiesce();
+      check_record(0, queue, 1'b1);
     end
     bogus_pool_percent = 0;
     check_counters(0);

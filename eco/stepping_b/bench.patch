@@ -1,4 +1,4 @@
-# Stepping B: diff -u of tb/bpr_tb.sv at commit cac45c5 against its edited copy, applied with patch -p1 from the repository root after rtl.patch and model.patch.
+# Stepping B: diff -u of tb/bpr_tb.sv against its edited copy, applied with patch -p1 from the repository root after rtl.patch and model.patch.
 --- a/tb/bpr_tb.sv
 +++ b/tb/bpr_tb.sv
 @@ -413,6 +413,34 @@
@@ -131,7 +131,7 @@
      peer_mode = PEER_PERIODIC;
      peer_period = 8;
      set_traffic(REQUEST_UNIFORM, 50, RELEASE_OLDEST, 24);
-@@ -1967,9 +2037,11 @@
+@@ -1981,9 +2051,11 @@
    endtask
  
    task automatic check_over_limit(input int s, input int pool);
@@ -146,7 +146,7 @@
        fail($sformatf("slice %0d pool %0d: %0d cells against %0d blocks, the reclaim case was not reached", s, pool,
                       expected_used[s][pool], blocks));
    endtask
-@@ -2047,7 +2119,7 @@
+@@ -2061,7 +2133,7 @@
              check_used(s, p, blocks, data);
            end else begin
              reg_read(pool_address(s, p, 0), data);
@@ -155,7 +155,7 @@
            end
            block_sum += blocks;
          end
-@@ -2347,7 +2419,7 @@
+@@ -2379,7 +2451,7 @@
      for (int round = 0; round < 12 && blocks < 8; round++) begin
        core_wait(REPORT_ROUND);
        reg_read(pool_address(0, idle_pool, 0), used_word);
@@ -164,7 +164,7 @@
      end
      if (blocks < 8)
        fail($sformatf("idle pool holds %0d blocks with only its reports above the reserve", blocks));
-@@ -2970,7 +3042,7 @@
+@@ -3002,7 +3074,7 @@
      for (int s = 0; s < SLICES; s++) begin
        for (int p = 0; p < N_POOLS; p++) begin
          reg_read(pool_address(s, p, 0), data);
@@ -173,7 +173,7 @@
          reg_read(pool_address(s, p, 1), status[s][p]);
        end
        reg_read(LEASE_HELD + s, data);
-@@ -3114,6 +3186,677 @@
+@@ -3146,6 +3218,677 @@
      expect_reg(LEASE_ERRORS, 0, "lease message errors");
    endtask
  
@@ -851,7 +851,7 @@
    task automatic run_test(input string name);
      case (name)
        "workload": run_workload();
-@@ -3127,6 +3870,10 @@
+@@ -3159,6 +3902,10 @@
        "reset_reg": run_reset_reg();
        "mixed": run_mixed();
        "boundary": run_boundary();
