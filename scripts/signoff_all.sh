@@ -30,7 +30,7 @@ step() {
 # routed slice and top, with the patched sources.
 step layout make -j 2 final-bpr_slice final-bpr_lease abstracts final-bpr_top
 step stepping_b_sources make stepping-b-sources
-step layout_stepping_b make final-bpr_slice_b abstracts-bpr_slice_b final-bpr_top_b
+step layout_stepping_b make final-bpr_slice_b abstracts-bpr_slice_b final-bpr_top_b synth-bpr_top_b
 
 # One whole sign-off at a time; each prints its verdict as its last line
 # SIGNOFF_RECORD=1 also writes the figures of the runs into runs/signoff.csv.
