@@ -140,7 +140,7 @@ out one fix at a time and expects the model to fail. Neither runs in CI.
        settings alone move the count by half. The measured sizes replace the
        plan's in the specification.
      - cell count at each synthesis and sign-off's size check: slice 19,043,
-       lease partition 24,613 and top 8,961 synthesized cells (b2bd730)
+       lease partition 24,596 and top 8,961 synthesized cells (5d45f1b)
    * - S1
      - All blocks are leased and pool A holds one block with 64 cells. Its
        revoke becomes a RECLAIM, the slice returns the block at once, and the

@@ -29,7 +29,8 @@ Levels and instances
 ====================
 
 Both partitions are hardened blocks of the top. The cell counts below are
-measured in the sign-off runs of the routed levels (commit b2bd730).
+measured in the sign-off runs of the routed levels (release run of commit
+5d45f1b).
 Synthesized counts include the SRAM instances (and at the top the five
 partition instances). Placed counts are those of sign-off's placement check.
 They add tie cells, the clock trees and the buffers of timing repair, and
@@ -54,19 +55,20 @@ leave out macros, tap, fill and decap cells.
    * - lease partition
      - ``bpr_lease``
      - ``u_lease``
-     - 24,613
-     - 26,978
+     - 24,596
+     - 26,976
      - 2 x ``fakeram_256x64`` (lease table), 4 x ``fakeram7_64x28`` (estimate banks)
    * - top
      - ``bpr_top``
      - (the die)
      - 8,961
-     - 13,756
+     - 12,507
      - 2 x ``fakeregfile_64x64`` (link FIFOs)
 
-The die places 125,318 cells (four slices, the lease partition and the top)
-and 28 SRAMs. The top places half again as many cells as it synthesizes, mostly
-repair buffers on the long wires of the strip (4,410 of them at placement).
+The die places 124,067 cells (four slices, the lease partition and the top)
+and 28 SRAMs, and 124,339 in stepping B, whose slice places 21,214. The top
+places 40% more cells than it synthesizes, mostly repair buffers on the long
+wires of the strip (2,390 of them at placement).
 
 The plan sized the slice at 24,000 cells, the lease partition at 19,000 and the
 top at 10,000. Synthesis of the slice's RTL (da1a477) gives 15,379 cells at 8

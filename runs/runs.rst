@@ -23,6 +23,19 @@ slice-eco                  bpr_slice   8745182    ECO (routed)     +51.0       0
 lease-final (rebuilt)      bpr_lease   8745182    final (routed)   +22.4       0           +5.1    0 (1)     0      6,003
 top-m2                     bpr_top     926ec6c    final (routed)   +96.1       0           +4.6    0         0      44,621
 top-eco                    bpr_top     b2bd730    ECO (routed)     +96.1       0           +15.0   0         0      44,635
+lease-revoke-pacing        bpr_lease   e861adf    final (routed)   +16.7       0           +5.1    0 (1)     0      6,026
+top-noise-cures            bpr_top     bb9a0dc    final (routed)   +108.7      0           +14.5   0         0      44,495
+slice-b-eco                bpr_slice   1d0ec38    ECO (routed)     +56.0       0           +7.5    0 (1)     0      4,479
+                           (B)
+top-b                      bpr_top     7ad57ca    final (routed)   +111.6      0           +14.5   0         0      44,495
+                           (B)
+release-slice              bpr_slice   5d45f1b    final (routed)   +51.0       0           +7.5    0 (1)     0      4,473
+release-lease              bpr_lease   5d45f1b    final (routed)   +16.7       0           +5.1    0 (1)     0      6,026
+release-top                bpr_top     5d45f1b    final (routed)   +111.5      0           +14.5   0         0      44,362
+release-slice-b            bpr_slice   5d45f1b    ECO (routed)     +56.0       0           +7.5    0 (1)     0      4,479
+                           (B)
+release-top-b              bpr_top     5d45f1b    final (routed)   +111.6      0           +14.5   0         0      44,362
+                           (B)
 =========================  ==========  =========  ===============  ==========  ==========  ======  ========  =====  ==========
 
 (1) No global route edge is over the real track capacity; counted against the
@@ -57,6 +70,11 @@ bpr_top (clean)            5ee2ec1    SIGNOFF PASS, 29 passed             (flat 
 bpr_slice (clean)          b2bd730    SIGNOFF PASS, 28 passed
 bpr_lease (clean)          b2bd730    SIGNOFF PASS, 27 passed
 bpr_top (clean)            b2bd730    SIGNOFF PASS, 29 passed
+bpr_slice (release)        5d45f1b    SIGNOFF PASS, 28 passed             (figures recorded)
+bpr_lease (release)        5d45f1b    SIGNOFF PASS, 28 passed             (figures recorded)
+bpr_top (release)          5d45f1b    SIGNOFF PASS, 29 passed             (figures recorded)
+bpr_slice_b (release)      5d45f1b    SIGNOFF PASS, 29 passed             (figures recorded)
+bpr_top_b (release)        5d45f1b    SIGNOFF PASS, 30 passed             (figures recorded)
 =========================  =========  ==================================  ======================================
 
 The records of the runs that decided something:
@@ -69,3 +87,11 @@ The records of the runs that decided something:
   (``slice-eco``).
 * Second whole sign-off runs: the top's DRC marker and the move of its
   signals to M2 to M7 (``top-m2``), and the whole pass from a clean checkout.
+* Top ports and repair buffers: the port budgets' reference read before the
+  wires, and the repairs' edge rule over the partitions (``top-noise-cures``).
+  The lease partition's revoke pacing (``lease-revoke-pacing``) is recorded in
+  the specification's section Revoke pacing and the review table (S7).
+* Stepping-B ECO on the slice: the failed first patch form and the ECO
+  (``slice-b-eco``, ``top-b``).
+* Release 1.0: the clean run of both revisions (``release-*``) and the release
+  bars.

@@ -1,29 +1,43 @@
 name,figure,value
 bpr_lease,bench_admit_latency_cycles,5
 bpr_lease,bench_admit_rate_pct,99.98
+bpr_lease,bench_burst_blocks_lost,0
+bpr_lease,bench_burst_return_cycles,619
+bpr_lease,bench_burst_returns,62
+bpr_lease,bench_burst_returns_in_24_cycles,6
+bpr_lease,bench_burst_revokes_open,6
+bpr_lease,bench_burst_start_ns,12668
 bpr_lease,bench_cycles,13167
+bpr_lease,bench_lease_rx_fifo_peak,6
 bpr_lease,bench_release_rate_pct,99.98
 bpr_lease,bench_window_end_ns,4657
 bpr_lease,bench_window_start_ns,1324
-bpr_lease,cell_area_um2,4199.19
+bpr_lease,cell_area_um2,4222
 bpr_lease,core_area_um2,10153.1
 bpr_lease,die_area_um2,10377.3
 bpr_lease,excepted_endpoints,0
 bpr_lease,exceptions,2
-bpr_lease,hold_slack_ns,0.003497
+bpr_lease,hold_slack_ns,0.004005
 bpr_lease,period_ns,1.111
-bpr_lease,power_mw,25.1454
-bpr_lease,setup_slack_ns,0.031699
-bpr_lease,synth_cells,24613
-bpr_lease,timed_endpoints,23962
-bpr_lease,wire_length_um,172633
+bpr_lease,power_mw,25.3961
+bpr_lease,setup_slack_ns,0.025389
+bpr_lease,synth_cells,24596
+bpr_lease,timed_endpoints,23974
+bpr_lease,wire_length_um,172720
 bpr_slice,bench_admit_latency_cycles,5
 bpr_slice,bench_admit_rate_pct,99.98
+bpr_slice,bench_burst_blocks_lost,0
+bpr_slice,bench_burst_return_cycles,619
+bpr_slice,bench_burst_returns,62
+bpr_slice,bench_burst_returns_in_24_cycles,6
+bpr_slice,bench_burst_revokes_open,6
+bpr_slice,bench_burst_start_ns,12668
 bpr_slice,bench_cycles,13167
+bpr_slice,bench_lease_rx_fifo_peak,6
 bpr_slice,bench_release_rate_pct,99.98
 bpr_slice,bench_window_end_ns,4657
 bpr_slice,bench_window_start_ns,1324
-bpr_slice,cell_area_um2,2937.02
+bpr_slice,cell_area_um2,2955.91
 bpr_slice,core_area_um2,7698.74
 bpr_slice,die_area_um2,7890.08
 bpr_slice,excepted_endpoints,4
@@ -31,27 +45,87 @@ bpr_slice,exceptions,3
 bpr_slice,hold_slack_ns,0.007364
 bpr_slice,max_delays_ns,0.961
 bpr_slice,period_ns,1.111
-bpr_slice,power_mw,23.7782
+bpr_slice,power_mw,23.7845
 bpr_slice,setup_slack_ns,0.060269
 bpr_slice,synth_cells,19043
 bpr_slice,timed_endpoints,14198
-bpr_slice,wire_length_um,145540
+bpr_slice,wire_length_um,145702
+bpr_slice_b,bench_admit_latency_cycles,5
+bpr_slice_b,bench_admit_rate_pct,99.98
+bpr_slice_b,bench_burst_blocks_lost,0
+bpr_slice_b,bench_burst_return_cycles,619
+bpr_slice_b,bench_burst_returns,62
+bpr_slice_b,bench_burst_returns_in_24_cycles,6
+bpr_slice_b,bench_burst_revokes_open,6
+bpr_slice_b,bench_burst_start_ns,12668
+bpr_slice_b,bench_cycles,13167
+bpr_slice_b,bench_lease_rx_fifo_peak,6
+bpr_slice_b,bench_release_rate_pct,99.98
+bpr_slice_b,bench_window_end_ns,4657
+bpr_slice_b,bench_window_start_ns,1324
+bpr_slice_b,cell_area_um2,2962.69
+bpr_slice_b,core_area_um2,7698.74
+bpr_slice_b,die_area_um2,7890.08
+bpr_slice_b,eco_cells,87
+bpr_slice_b,excepted_endpoints,4
+bpr_slice_b,exceptions,3
+bpr_slice_b,hold_slack_ns,0.007364
+bpr_slice_b,max_delays_ns,0.961
+bpr_slice_b,period_ns,1.111
+bpr_slice_b,power_mw,23.7866
+bpr_slice_b,setup_slack_ns,0.062463
+bpr_slice_b,synth_cells,19023
+bpr_slice_b,timed_endpoints,14198
+bpr_slice_b,wire_length_um,146460
 bpr_top,bench_admit_latency_cycles,5
 bpr_top,bench_admit_rate_pct,99.98
+bpr_top,bench_burst_blocks_lost,0
+bpr_top,bench_burst_return_cycles,619
+bpr_top,bench_burst_returns,62
+bpr_top,bench_burst_returns_in_24_cycles,6
+bpr_top,bench_burst_revokes_open,6
+bpr_top,bench_burst_start_ns,12668
 bpr_top,bench_cycles,13167
+bpr_top,bench_lease_rx_fifo_peak,6
 bpr_top,bench_release_rate_pct,99.98
 bpr_top,bench_window_end_ns,4657
 bpr_top,bench_window_start_ns,1324
-bpr_top,cell_area_um2,2071.96
+bpr_top,cell_area_um2,1938.05
 bpr_top,core_area_um2,56943.1
 bpr_top,die_area_um2,57683.4
 bpr_top,excepted_endpoints,568
 bpr_top,exceptions,20
-bpr_top,hold_slack_ns,0.001293
+bpr_top,hold_slack_ns,0.014398
 bpr_top,max_delays_ns,12.111
 bpr_top,period_ns,1.111
-bpr_top,power_mw,132.599
-bpr_top,setup_slack_ns,0.10766
+bpr_top,power_mw,132.825
+bpr_top,setup_slack_ns,0.110524
 bpr_top,synth_cells,8961
 bpr_top,timed_endpoints,13842
-bpr_top,wire_length_um,170121
+bpr_top,wire_length_um,159237
+bpr_top_b,bench_admit_latency_cycles,5
+bpr_top_b,bench_admit_rate_pct,99.98
+bpr_top_b,bench_burst_blocks_lost,0
+bpr_top_b,bench_burst_return_cycles,619
+bpr_top_b,bench_burst_returns,62
+bpr_top_b,bench_burst_returns_in_24_cycles,6
+bpr_top_b,bench_burst_revokes_open,6
+bpr_top_b,bench_burst_start_ns,12668
+bpr_top_b,bench_cycles,13167
+bpr_top_b,bench_lease_rx_fifo_peak,6
+bpr_top_b,bench_release_rate_pct,99.98
+bpr_top_b,bench_window_end_ns,4657
+bpr_top_b,bench_window_start_ns,1324
+bpr_top_b,cell_area_um2,1938.05
+bpr_top_b,core_area_um2,56943.1
+bpr_top_b,die_area_um2,57683.4
+bpr_top_b,excepted_endpoints,568
+bpr_top_b,exceptions,20
+bpr_top_b,hold_slack_ns,0.014398
+bpr_top_b,max_delays_ns,12.111
+bpr_top_b,period_ns,1.111
+bpr_top_b,power_mw,132.833
+bpr_top_b,setup_slack_ns,0.11062
+bpr_top_b,synth_cells,8961
+bpr_top_b,timed_endpoints,13842
+bpr_top_b,wire_length_um,159237
