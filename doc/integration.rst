@@ -57,7 +57,11 @@ on the layout. The hand-off SDCs are written from them on the routed layout,
 so that each budget names the register whose clock arrives nearest that mean
 (``-reference_pin``) and no helper is needed. That register differs between
 corners, so there is one file for each mode and corner. Times are in ps and
-capacitances in fF, as in the ASAP7 libraries.
+capacitances in fF, as in the ASAP7 libraries. The functional mode's SDC of
+the die sets no budget on ``scan_in`` and ``scan_out``, which sign-off gives
+40% of the period from its own configuration, so a timer reports the 34 first
+flops of the chains as unconstrained in that mode. Integration should apply
+its own scan budgets there.
 
 Each timing model is written in a session that has its own corner's libraries
 alone, because with both loaded the fast model takes the slow clock-to-output.
@@ -65,29 +69,33 @@ The models are written without a driving cell on the ports, so their arcs start
 at the pins and integration adds its own drivers. The partitions' models come
 from the flow's abstract stage, and the die's from its final database and SPEF.
 
-We read every LEF, Liberty file, netlist, SPEF and SDC of the base revision
-back into a fresh OpenROAD session. Each LEF, Liberty model and netlist has the
-same 275 (slice), 321 (lease partition) and 641 (die) signal pins. Timing on
-the hand-off netlist, SPEF and SDC alone, with no other file of the project,
-gives the slacks below (hand-off read-back). The SPEF is the flow's own
-extraction, which has 9 to 10% more wire capacitance than sign-off's, so
-setup reads a few ps worse than at sign-off. With sign-off's parasitics the
-partitions' SDCs give sign-off's slack within 0.3 ps.
+We read every LEF, Liberty file, netlist, SPEF and SDC of both revisions back
+into a fresh OpenROAD session. Each LEF, Liberty model and netlist has the same
+275 (slice), 321 (lease partition) and 641 (die) signal pins. Timing on the
+hand-off netlist, SPEF and SDC alone, with no other file of the project, gives
+the slacks below (hand-off build of commit 5d45f1b). The SPEF is the flow's own
+extraction, which has 8 to 10% more wire capacitance than sign-off's, so the
+partitions' setup reads 3 to 9 ps worse than at sign-off. The die reads 1 ps
+better, because its SDCs name other reference registers than sign-off picks.
+With sign-off's parasitics the partitions' SDCs give sign-off's slack within
+0.1 ps.
 
-=========  =========================  =========================
-Level      Setup at SS, func (ps)     Worst hold at FF (ps)
-           read-back / sign-off       read-back / sign-off
-=========  =========================  =========================
-slice      +51.7 / +60.3              +7.5 / +7.4
-lease      +28.3 / +31.7              +3.9 / +3.5
-die        +106.4 / +107.7            +8.1 / +6.1
-=========  =========================  =========================
+==========  =========  =========================  =========================
+Revision    Level      Setup at SS, func (ps)     Worst hold at FF (ps)
+                       read-back / sign-off       read-back / sign-off
+==========  =========  =========================  =========================
+base        slice      +51.7 / +60.3              +7.5 / +7.4
+base        lease      +22.7 / +25.4              +5.7 / +4.0
+base        die        +111.5 / +110.5            +14.5 / +14.4
+stepping B  slice      +56.2 / +62.5              +7.5 / +7.4
+stepping B  lease      as base                    as base
+stepping B  die        +111.6 / +110.6            +14.5 / +14.4
+==========  =========  =========================  =========================
 
-At the die, hold on the hand-off views reads up to 2.0 ps better than sign-off
-(``scan_in[30]`` in shift mode). The reference registers of the die's SDCs were
-picked on the flow's SPEF, and on sign-off's parasitics they see the clock up
-to 1.7 ps later than the registers that sign-off picks. A margin of 2 ps must
-therefore be kept on hold when the die is timed from its hand-off views.
+At the die's ports, hold on the hand-off views reads up to 1.2 ps better than
+at sign-off (``scan_in[33]`` in shift mode, and the admission outputs). A
+margin of 2 ps must therefore be kept on hold when the die is timed from its
+hand-off views.
 
 
 Pins
@@ -113,7 +121,7 @@ Each slice stands over its own ingress port. Its admission pins lie on the
 south edge under it and its release pins on the north edge over it. The clock
 and core reset pins are at the middle of the north edge (x = 294.25 um), the
 link pins at y = 29.0 to 56.1 um on the west edge and the register port pins at
-y = 8.7 to 27.9 um on the east edge.
+y = 9.4 to 27.9 um on the east edge.
 
 ============  ===============  ====================  ====================
 Instance      Outline x (um)   Admission pins x      Release pins x
@@ -143,7 +151,12 @@ lease      east   M4     185    ring (88), register broadcast (83), scan (13),
 =========  =====  =====  =====  ================================================
 
 The partitions' supply pins are their M5 straps. The pin tables were read from
-the routed DEFs of the b2bd730 layout.
+the routed DEFs of the whole sign-off of commit 5d45f1b. Since the views of the
+b2bd730 layout, some pins on the die's west and east edges have moved along
+their edge, the register port pins by up to 4.1 um and the scan outputs by up
+to 39.4 um. Most of the lease partition's pins have moved as well, by up to
+39.4 um. Edges, layers and pin counts are unchanged, and so are the slice's
+pins.
 
 
 Clocks
@@ -159,22 +172,24 @@ The insertion delay below is taken from the die's own timing views at an input
 slew of 20 ps, with no driver on the pin, as the earliest and latest arrival at
 a register (``min_clock_tree_path`` and ``max_clock_tree_path``). The port
 budgets count from the mean arrival at the registers, which sign-off measured
-with a ``BUFx4_ASAP7_75t_L`` driving the pin.
+with a ``BUFx4_ASAP7_75t_L`` driving the pin. Both revisions have the same
+figures within 0.1 ps (hand-off build and whole sign-off of commit 5d45f1b).
 
 ============  =========  ==========  ============  ================  ================  ===============
 Clock         Pin        Period      Uncertainty   Insertion at SS   Insertion at FF   Mean arrival
                                      setup / hold  (ps)              (ps)              SS / FF (ps)
 ============  =========  ==========  ============  ================  ================  ===============
-``clk_core``  north, M5  1.111 ns    33 / 10 ps    320.2 to 380.0    197.3 to 233.9    353.2 / 222.4
-``clk_d2d``   west, M4   1.000 ns    30 / 10 ps    93.1 to 109.9     53.7 to 67.1      111.3 / 66.4
-``clk_reg``   east, M4   10.0 ns     300 / 10 ps   67.2 to 72.8      43.0 to 46.2      72.6 / 44.8
+``clk_core``  north, M5  1.111 ns    33 / 10 ps    331.2 to 384.6    204.1 to 237.7    366.3 / 231.2
+``clk_d2d``   west, M4   1.000 ns    30 / 10 ps    93.6 to 103.9     53.4 to 64.6      106.3 / 64.2
+``clk_reg``   east, M4   10.0 ns     300 / 10 ps   66.5 to 71.8      42.4 to 45.5      71.2 / 43.9
 ============  =========  ==========  ============  ================  ================  ===============
 
 Inside the die, ``clk_core`` reaches each partition's clock pin from a trunk on
 M6 along the north rim, and the top's tree is balanced against the partitions'
 own insertion delay. Measured at the partition's clock pin in the same way,
-that is 158.0 to 189.6 ps at SS and 88.6 to 110.0 ps at FF for a slice, and
-179.8 to 204.4 ps at SS and 103.3 to 124.7 ps at FF for the lease partition.
+that is 158.0 to 189.6 ps at SS and 88.6 to 110.0 ps at FF for a slice of
+either revision, and 176.6 to 211.5 ps at SS and 99.7 to 119.0 ps at FF for the
+lease partition.
 
 
 Port budgets
@@ -183,33 +198,34 @@ Port budgets
 A port's budget is the delay outside the die, given as an input or output
 delay from the mean clock arrival. Uncertainty is part of every slack below.
 Setup is shown at SS and hold at FF, the binding corner of each, in the
-functional mode (sign-off slack runs).
+functional mode (whole sign-off of commit 5d45f1b).
 
 ======================  =====  ============  =============  ==============  =============
 Interface               Edge   Clock         Outside (ps)   Setup, SS (ps)  Hold, FF (ps)
 ======================  =====  ============  =============  ==============  =============
-admission in            south  ``clk_core``  500            +107.7          +10.1
-admission out           south  ``clk_core``  450            +348.9          +76.2
-release in              north  ``clk_core``  450            +273.7          +9.9
-die-to-die in           west   ``clk_d2d``   500            +299.0          +16.0
-die-to-die out          west   ``clk_d2d``   500            +262.5          +57.7
-register port in        east   ``clk_reg``   5,500          +4,061.1        +16.7
-register port out       east   ``clk_reg``   5,500          +4,000.3        +61.9
+admission in            south  ``clk_core``  500            +110.5          +18.7
+admission out           south  ``clk_core``  450            +351.3          +68.6
+release in              north  ``clk_core``  450            +247.5          +19.2
+die-to-die in           west   ``clk_d2d``   500            +310.0          +17.9
+die-to-die out          west   ``clk_d2d``   500            +252.2          +56.6
+register port in        east   ``clk_reg``   5,500          +4,058.4        +16.3
+register port out       east   ``clk_reg``   5,500          +4,009.1        +60.9
 ======================  =====  ============  =============  ==============  =============
 
 Every input budget has a minimum input delay of 0 ps, so an input must not
-change before the mean clock arrival. The thinnest hold margins of the die,
-10.1 and 9.9 ps at FF, are on inputs that go straight into a slice
-(``adm_req_data[154]`` and ``rel_data[54]`` of ``u_slice3``). Each reset pin is bounded at one
-period of its own clock from the pin to its synchronizer and test-mode bypass
-(+953.9 ps at SS for ``rst_d2d_n``) and has no hold check, because it is
-asserted asynchronously.
+change before the mean clock arrival. The thinnest hold margin of a port is
+16.3 ps at FF, on the register port's ``reg_wdata[21]``. The inputs that go
+straight into a slice follow with 18.7 ps (``adm_req_data[82]``, into
+``u_slice2``) and 19.2 ps (``rel_data[14]``, into ``u_slice0``). Each reset pin
+is bounded at one period of its own clock from the pin to its synchronizer and
+test-mode bypass (+952.6 ps at SS for ``rst_d2d_n``) and has no hold check,
+because it is asserted asynchronously.
 
 In shift mode the functional ports keep their budgets at the 10 ns clock. The
-scan ports get 3.0 ns outside. Scan inputs have +5,977.1 ps of setup at SS and
-+6.1 ps of hold at FF (``scan_in[30]``), and scan outputs +5,580.8 ps and
-+69.4 ps. ``scan_en`` and ``test_mode`` are held at their mode's value, so
-sign-off times no path from them.
+scan ports get 3.0 ns outside. Scan inputs have +5,914.0 ps of setup at SS
+(``scan_in[29]``) and +24.2 ps of hold at FF (``scan_in[33]``), and scan outputs
++5,865.5 ps and +102.6 ps. ``scan_en`` and ``test_mode`` are held at their
+mode's value, so sign-off times no path from them.
 
 The partitions' budgets toward the top's channel stages are given for the
 reuse of their views. Admission and release ports get the die's budget plus
@@ -227,18 +243,16 @@ ring in / out         444.4          +69.3 / +263.4    +15.9 / +63.7   slice
 broadcast in / out    444.4          +66.0 / +277.3    +11.8 / +87.8   slice
 ``rst_core_n``        444.4          +60.3             +25.7 (SRAM)    slice
 scan in / out         444.4          +429.5 / +201.2   +15.0 / +106.8  slice
-ring in / out         444.4          +146.1 / +256.0   +9.7 / +58.7    lease
-broadcast in / out    444.4          +70.9 / +191.4    +19.6 (SRAM)    lease
-                                                       / +68.4
-gateway in / out      444.4          +297.4 / +317.5   +14.0 / +66.0   lease
-``rst_core_n``        444.4          +80.5             +23.3           lease
-scan in / out         444.4          +467.6 / +218.9   +3.5 / +105.3   lease
+ring in / out         444.4          +143.4 / +294.0   +9.1 / +61.6    lease
+broadcast in / out    444.4          +47.7 / +234.7    +21.0 / +94.1   lease
+gateway in / out      444.4          +249.6 / +336.0   +19.0 / +64.8   lease
+``rst_core_n``        444.4          +65.5             +45.6           lease
+scan in / out         444.4          +445.4 / +213.2   +10.4 / +97.7   lease
 ====================  =============  ================  ==============  ================
 
-The slice's worst setup path of all starts at its ``rst_core_n`` pin, and the
-lease partition's worst hold path at its ``scan_in[1]`` pin. Margins marked
-SRAM end on an SRAM pin and are estimates (section `Estimates and open
-points`_).
+The slice's worst setup path of all starts at its ``rst_core_n`` pin. The
+margin marked SRAM ends on an SRAM pin and is an estimate (section `Estimates
+and open points`_).
 
 
 Resets
@@ -288,24 +302,30 @@ Mode       Clocks                          ``scan_en``  ``test_mode``
 ``test_mode`` is static within a mode. Every flop is a scan flop except the six
 flops of the three reset synchronizers. The die has 34 chains, each on one
 clock, with no lockup latch, and each chain enters at ``scan_in`` and leaves at
-``scan_out`` of the same bit on the east edge. Chain 32 inverts, so the
-tester reads its pattern back inverted.
+``scan_out`` of the same bit on the east edge. Chains 24 to 28 and chain 32
+invert, so the tester reads their patterns back inverted.
 
-============  ==================  ============  ====================  ===========
+============  ==================  ============  ====================  ==============
 Chain bits    Owner               Clock         Flops a chain         Inverts
-============  ==================  ============  ====================  ===========
+============  ==================  ============  ====================  ==============
 0 to 5        ``u_slice0``        ``clk_core``  552 (548 in bit 5)    no
 6 to 11       ``u_slice1``        ``clk_core``  552 (548 in bit 11)   no
 12 to 17      ``u_slice2``        ``clk_core``  552 (548 in bit 17)   no
 18 to 23      ``u_slice3``        ``clk_core``  552 (548 in bit 23)   no
-24 to 29      ``u_lease``         ``clk_core``  972 (970 in bit 29)   no
+24 to 29      ``u_lease``         ``clk_core``  973 (968 in bit 29)   all but bit 29
 30, 31        top                 ``clk_core``  1,320                 no
 32            top, gateway        ``clk_d2d``   221                   yes
 33            top, register port  ``clk_reg``   86                    no
-============  ==================  ============  ====================  ===========
+============  ==================  ============  ====================  ==============
 
-The chains were traced on the hand-off netlists, and the simulator shifted a
-pattern through all 34 of them with the project's scan shift testbench.
+In stepping B the last two chains of each slice (bits 4 and 5, 10 and 11, 16
+and 17, 22 and 23) hold 550 flops each. The ECO's two retired flops left the
+first of them and its two new flops joined the second. The other chains are
+the base's.
+
+The chains of both revisions were traced on the hand-off netlists, and the
+simulator shifted a pattern through all 34 of them with the project's scan
+shift testbench (whole sign-off of commit 5d45f1b).
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells whose test enable is tied to
 ``scan_en``, so every gated flop shifts.
 
@@ -331,13 +351,14 @@ corner and gives it as a share of 0.7 V. Each SRAM is counted at 3 mW (each
 Level            Share   Drop at sign-off      Worst place
 ===============  ======  ====================  ===================================
 slice            0.5%    0.19% (1.30 mV)       a lease agent flop
-lease partition  0.5%    0.37% (2.57 mV)       a clock buffer, north half
-top grid         2.5%    2.38% (16.7 mV)       the link FIFOs in the gateway bay
+lease partition  0.5%    0.31% (2.15 mV)       an estimate bank, south-west corner
+top grid         2.5%    2.39% (16.7 mV)       the link FIFOs in the gateway bay
 ===============  ======  ====================  ===================================
 
-The largest top drop and the largest partition drop add to 2.75%. The die
-draws 132.6 mW at the typical corner under the testbench's sustained workload
-(whole sign-off runs of b2bd730).
+The largest top drop and the largest partition drop add to 2.69%. The die
+draws 132.8 mW at the typical corner under the testbench's sustained workload.
+Stepping B gives the same drops and power to the precision shown (whole
+sign-off of commit 5d45f1b).
 
 
 Revisions
@@ -351,14 +372,31 @@ the clock tree, the macros, the pins and the outlines are frozen. The lease
 partition is the same in both revisions, so ``stepping_b/bpr_lease`` holds
 copies of the base's views.
 
-The two revisions are therefore exchanged as a whole at the same place. Their
-pins and outlines are the same, while the GDS, netlists, SPEF, timing models and
-SDCs of the slice and the die differ, because the ECO adds and moves cells
-inside each slice. Stepping B is timed from its own views.
+At the boundary the two revisions are the same. The slice's LEF and the die's
+LEF, netlist, SPEF and SDCs of stepping B are identical to the base's, byte for
+byte, and so is every view of the lease partition. The die's netlist does not
+change because it instantiates the slice as a block, and the top of stepping B
+is the base's routed top, timed again with the stepping-B slice's views. What
+differs is the GDS, netlist, SPEF, timing models and SDCs of the slice and the
+GDS and timing models of the die, because the ECO adds and moves cells inside
+each slice. The two revisions are therefore exchanged as a whole at the same
+place, and stepping B is timed from its own views.
 
-``make handoff`` builds stepping B from ``build/bpr_slice_b`` and
-``build/bpr_top_b``, and stops when their databases are missing. Its views have
-not been built yet.
+The stepping-B slice's timing models keep the base's clock tree arcs within
+0.1 ps, so the clock figures above hold for both revisions. Elsewhere they
+differ in the arcs of 42 of the 275 pins by more than 1 ps at the smallest
+slew and load of the slow model. The largest changes, up to 33 ps, are on the
+setup and hold checks of ``rel_data[1]``, whose setup check grows and hold
+check shrinks, and on the clock-to-output of ``cfg_rsp_rdata[0]``, which gets
+faster. The capacitance of ``cfg_req_addr[1]`` rises from 1.2 to 2.6 fF at SS.
+In the die's models the largest changes are on the same release bit of each
+slice (``rel_data[1]``, ``[17]``, ``[33]`` and ``[49]``).
+
+At sign-off the stepping-B slice has +62.5 ps of setup at SS and +7.4 ps of
+hold at FF. Its port margins are within 2 ps of the base's, except setup from
+``rst_core_n`` (+71.4 ps against +60.3 ps). The die of stepping B has
++110.6 ps of setup at SS and +14.4 ps of hold at FF, and its port margins are
+within 0.4 ps of the base's (whole sign-off of commit 5d45f1b).
 
 
 Estimates and open points
@@ -367,7 +405,7 @@ Estimates and open points
 * The SRAMs have typical timing views only, which serve both corners with
   twice the usual derate. Every path into or out of an SRAM at SS and FF is
   therefore an estimate, in the partitions, in the die and in their timing
-  models. Of the port margins above, the two marked SRAM rest on such a path.
+  models. Of the port margins above, the one marked SRAM rests on such a path.
 * The die's timing models leave out path exceptions that name an endpoint or
   a through pin, which there are the clock-crossing bounds. An arc from a port
   of one clock to a register of another can therefore be tighter in the model
@@ -376,18 +414,18 @@ Estimates and open points
   sign-off's, as shown under Views.
 * The IR drop figures count the SRAMs at the requirement's figure, not from a
   measured activity. In millivolts the top's and the lease partition's worst
-  drops add to 19.3 mV, above 3% of the SS supply (18.9 mV). They lie at
-  different places, the top's in the gateway bay and the lease partition's in
-  its north half, but the stacked drop has not been analysed.
-* The LEFs of the two revisions are expected to be equal. That is to be checked
-  in the manifests once stepping B is built.
+  drops add to 18.86 mV, only 0.04 mV under 3% of the SS supply (18.9 mV).
+  They lie at different places, and the top's own analysis puts the
+  partitions' centres 6.4 mV (``u_lease``) to 11.3 mV (``u_slice2``) below the
+  supply, but the stacked drop has not been analysed.
 
 
 Runs behind the figures
 =======================
 
-The routed databases are those of the clean ``make signoff`` run of commit
-b2bd730, which passed sign-off at every level.
+The routed databases are those of the release run of commit 5d45f1b, a clean
+``make signoff`` that passed sign-off at every level of both revisions and
+every check of the project.
 
 .. list-table::
    :header-rows: 1
@@ -395,17 +433,14 @@ b2bd730, which passed sign-off at every level.
 
    * - Run
      - What it gave
-   * - hand-off build
-     - ``make handoff-base`` in checkout 273f1cc on the b2bd730 databases,
-       with the read-back of its LEF, Liberty, netlist, SPEF and SDC files, the
-       trace and shift of the scan chains on its netlists, and the pin
-       tables.
-   * - sign-off slack runs
-     - ``signoff run signoff/LEVEL.toml --only slack`` on each level, in
-       checkout 273f1cc with uncommitted changes in the working tree, none of
-       them in ``constraints/``. Their worst slacks equal those of the whole
-       sign-off runs of b2bd730. The margins by interface and the mean clock
-       arrivals were read from their reports, parasitics and effective
-       constraints in a timing session.
-   * - whole sign-off runs of b2bd730
-     - The IR drop and the power.
+   * - whole sign-off of commit 5d45f1b
+     - The slacks, mean clock arrivals, IR drop and power of ``bpr_slice``,
+       ``bpr_lease``, ``bpr_top``, ``bpr_slice_b`` and ``bpr_top_b``. The
+       margins by interface were read from its parasitics and effective
+       constraints in a timing session. Its own checks gave the scan trace and
+       shift of both revisions, and its routed DEFs the pin tables.
+   * - hand-off build of commit 5d45f1b
+     - ``make handoff`` at the end of the same run, with the read-back of the
+       LEF, Liberty, netlist, SPEF and SDC files of both revisions, the
+       insertion delays from the timing models and the comparison of the two
+       revisions' files by their manifests.
