@@ -1455,4 +1455,14 @@ Open points
   to 50 ps of setup slack to cover the difference (section Timing margins
   after routing), so a slice whose repair ends short of that margin can meet
   sign-off and still miss flat timing.
-* Stepping B and the hand-off views of both revisions are still to be made.
+* The revoke pacing keeps the lease station's receive FIFO within its 16
+  entries only while a REPORT waits at most 24 cycles at its ring station,
+  which no rule of the RTL bounds (section Revoke pacing).
+* In the base revision a reclaimed pool that stands at its limit under a cell
+  of its own in every cycle holds its RETURN until the cells pause, because
+  the RETURN check counts the cells in A3 and A4 (review finding S10). No cell
+  is admitted past quota. Stepping B drops that count.
+* Static drop is judged at typical power against the typical supply, as
+  sign-off does. The top's worst drop and the lease partition's add to
+  18.86 mV, just under 3% of the 0.63 V of SS, at points in different places;
+  the drop at SS power was not analysed.
