@@ -1371,15 +1371,16 @@ less time than with long chains.
 
 All runs pass from random starts and from all ones. Only the first test of a
 chained run starts from random data. The later ones start from the data that
-the test before left, under a reset. The workload run
-admits 99.98% of the offered cells after warm-up, with a latency of 5 cycles.
-Line coverage is 99.3% and branch coverage 98.1% (commit 776fc4f). The
-Runner-BPR Design Review lists which run covers which finding.
+the test before left, under a reset. The workload run admits 99.98% of the
+offered cells after warm-up, with a latency of 5 cycles. Line coverage of the
+die is 99.3% and branch coverage 98.1% (release run of commit 5d45f1b, both
+revisions). The Runner-BPR Design Review lists which run covers which finding.
 
-Sign-off draws its mutants per level. At commit 07b0f76 the bench catches 28 of
-30 in the slice (17 of 20 in control logic), 27 of 30 in the lease partition
-(19 of 20) and 28 of 30 at the top (17 of 20). The survivors of these and
-later draws are known. No port can show the first ones below, and the others
+Sign-off draws its mutants per level. In the release run of commit 5d45f1b the
+bench catches 28 of 30 in the slice (17 of 20 in control logic), 27 of 30 in
+the lease partition (19 of 20), 28 of 30 at the top (18 of 20) and 28 of 30 in
+the stepping-B slice (18 of 20). The survivors of these and earlier draws are
+known. No port can show the first ones below, and the others
 need a coincidence in the design that the bench cannot steer:
 
 * the ledger sweep's reset term, since every reset is followed by a sweep that
