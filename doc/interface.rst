@@ -775,3 +775,28 @@ Where requests meet
        new number.
    * - A reset of one domain
      - Section `Resets`_.
+
+
+Stepping B
+==========
+
+Stepping B keeps every pin, clock, reset and register address of the base.
+What a user sees differently is one admission rule, the timing of a RETURN and
+one register word.
+
+* While pool p of a slice has a revoke pending and not reclaimed (bits 31:30
+  of 0x801 + 2p read 10), its admissions are decided against ``64 * (B_p - 1)``
+  cells instead of ``64 * B_p``. A REVOKE popped by the slice in cycle m
+  lowers the limit for the decision made in m + 2 and later. A RETURN or
+  RECLAIM of the pool lowers ``B_p`` and ends the lowering in the same cycle,
+  so the limit in force does not move. The Runner-BPR Specification, section
+  Stepping B, gives the outcome of each cell in A2 to A4 at each of these
+  events.
+* A revoked pool starts its RETURN at the first visit of the return pointer at
+  which ``U_p <= 64 * (B_p - 1)`` (or ``U_p <= 64 * B_p`` once reclaimed),
+  whatever cells of the pool are in flight, when the transmit register and the
+  ledger queue allow it as in the base.
+* 0x800 + 2p reads ``{revoke_pending_p, reclaim_p, 20'b0, B_p}``, all from the
+  same cycle, so one read gives the limit in force. 0x801 + 2p is unchanged.
+
+Every other behaviour, the lease partition and the top are those of the base.

@@ -84,6 +84,14 @@ GDS: seeds 2 to 5 on the slice, 2 to 4 on the lease partition and 2 to 5 on the
 stepping-B slice. Windows that no draw took are unchecked. The top's GDS had no
 further draw in this release.
 
+CI
+==
+
+``.ci/run`` with an empty HOME on a fresh clone of commit 4c59de8 (release 1.0
+and its records) passed 25 of 25 steps in 13 min 56 s, with the bench,
+coverage and mutants of every configuration of both revisions (the top of
+stepping B without mutants) and the early sign-off of all five.
+
 Not run
 =======
 
