@@ -78,11 +78,12 @@ DRC draws
 =========
 
 The sign-off DRC deck runs on a sample of the die's windows (36 of 90 in the
-slice, 36 of 117 in the lease partition), and its report gives the count but
-does not name the windows. Further draws with ``--seed`` passed on the same
-GDS: seeds 2 to 5 on the slice, 2 to 4 on the lease partition and 2 to 5 on the
-stepping-B slice. Windows that no draw took are unchecked. The top's GDS had no
-further draw in this release.
+slice, 36 of 117 in the lease partition, 118 of 590 at the top), and its report
+gives the count but does not name the windows, so we cannot tell which windows
+have been drawn. Further draws with ``--seed`` all passed: seeds 2 and 3 on the
+release run's top GDS, and seeds 2 to 5 on the slice, 2 to 4 on the lease
+partition and 2 to 5 on the stepping-B slice, on GDS streamed from the same
+routed DEFs in the working build. Windows that no draw took are unchecked.
 
 CI
 ==
