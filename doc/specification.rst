@@ -1459,6 +1459,12 @@ Open points
 * The revoke pacing keeps the lease station's receive FIFO within its 16
   entries only while a REPORT waits at most 24 cycles at its ring station,
   which no rule of the RTL bounds (section Revoke pacing).
+* A slice's 4-entry receive FIFO overflowed in a probe before the revoke
+  pacing: with TIMEOUT set to 1 the scan sent up to 20 RECLAIMs to one slice,
+  one every second cycle, while its RETURNs kept the ledger queue full and its
+  ready low. With the pacing at most six RECLAIMs can be outstanding, and the
+  same probe kept the FIFO at 1 entry over 41 release offsets, but no bound is
+  derived for it.
 * In the base revision a reclaimed pool that stands at its limit under a cell
   of its own in every cycle holds its RETURN until the cells pause, because
   the RETURN check counts the cells in A3 and A4 (review finding S10). No cell
