@@ -608,7 +608,7 @@ module bpr_model_slice
       if (!reclaim[return_pool])
         return_start = limit - longint'(used[return_pool]) - longint'(in_flight[return_pool]) >= 64;
       else
-        return_start = longint'(used[return_pool]) + longint'(in_flight[return_pool]) <= limit;
+        return_start = longint'(used[return_pool]) <= limit;
     end
     if (return_start && reclaim_candidate && RECLAIM_YIELDS_TO_RETURN
         && int'(message.pool) == return_pool) begin

@@ -244,6 +244,8 @@ module bpr_lease_agent
   // The space check for RETURN is made a cycle ahead for the pool under the next
   // pointer, from next-state values, because a RETURN lowers the limit that A3 uses
   // in its own cycle. The admissions now in A2 and A3 are those in A3 and A4 then.
+  // A reclaimed pool leaves them out, because they were decided against the lowered
+  // limit already and its RETURN lowers nothing.
   assign return_pool_next = !sweep_done ? return_pool : (return_pool == POOL_W'(N_POOLS - 1)) ? '0 : return_pool + 1'b1;
 
   always_comb begin
@@ -262,7 +264,7 @@ module bpr_lease_agent
   end
 
   assign next_in_flight = {1'b0, a2_valid & (a2_pool == return_pool_next)} + {1'b0, a3_valid & (a3_pool == return_pool_next)};
-  assign next_needed = {2'b0, next_used} + {{OCC_W{1'b0}}, next_in_flight} + (next_reclaim ? '0 : (OCC_W + 2)'(BLOCK_CELLS));
+  assign next_needed = {2'b0, next_used} + (next_reclaim ? '0 : {{OCC_W{1'b0}}, next_in_flight} + (OCC_W + 2)'(BLOCK_CELLS));
 
   // Whether the RETURN lowers B, and whether it lowers the pool then in A3, are
   // registered with it.
