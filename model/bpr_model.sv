@@ -1355,7 +1355,7 @@ module bpr_model
   // Station whose output slot feeds each station: lease, slice 1, slice 3,
   // slice 2, slice 0 and back to the lease.
   localparam int FEEDER [N_STATIONS] = '{1, 3, 0, 4, 2};
-  localparam int RX_DEPTH [N_STATIONS] = '{16, 4, 4, 4, 4};
+  localparam int RX_DEPTH [N_STATIONS] = '{4, 4, 4, 4, 4};
   localparam int TX_DEPTH = 2;
 
   assign scan_out = '0;
@@ -1613,6 +1613,10 @@ module bpr_model
   int                    tx_count [N_STATIONS];
   logic [RING_W-1:0]     rx_fifo [N_STATIONS][16];
   int                    rx_count [N_STATIONS];
+  int                    phase [N_STATIONS];
+  int                    held_order [N_STATIONS][N_STATIONS];
+  int                    held_count [N_STATIONS];
+  int                    held_total [N_STATIONS];
   bit                    stations_reset_seen = 1'b0;
 
   always @(posedge clk_core) begin
@@ -1623,6 +1627,9 @@ module bpr_model
         slot_msg[st] = '0;
         tx_count[st] = 0;
         rx_count[st] = 0;
+        phase[st] = 0;
+        held_count[st] = 0;
+        held_total[st] = 0;
         for (int i = 0; i < TX_DEPTH; i++) tx_fifo[st][i] = '0;
         for (int i = 0; i < 16; i++) rx_fifo[st][i] = '0;
         station_tx_ready[st] <= 1'b0;
@@ -1641,22 +1648,42 @@ module bpr_model
         bit pop_rx;
         bit push_tx;
         ring_msg_t msg;
+        bit addressed;
+        bit room;
+        bit is_held;
         msg = incoming_msg[st];
-        take = incoming_valid[st] && int'(msg.dst) == st;
+        addressed = incoming_valid[st] && int'(msg.dst) == st;
         pop_rx = rx_count[st] > 0 && part_rx_ready[st];
         push_tx = part_tx_valid[st] && station_tx_ready[st];
+
+        // A message for a full receive FIFO stays on the ring and is back after
+        // one round of N_STATIONS cycles, in the same phase. Held messages are
+        // taken oldest first, and a new one waits behind them.
+        room = rx_count[st] < RX_DEPTH[st];
+        is_held = 1'b0;
+        for (int i = 0; i < held_count[st]; i++)
+          if (held_order[st][i] == phase[st]) is_held = 1'b1;
+        if (is_held && !addressed)
+          $error("bpr_model: station %0d lost its held message of phase %0d", st, phase[st]);
+        take = addressed && room && (held_count[st] == 0 || held_order[st][0] == phase[st]);
+        if (take && held_count[st] > 0) begin
+          for (int i = 0; i < N_STATIONS - 1; i++) held_order[st][i] = held_order[st][i+1];
+          held_count[st] -= 1;
+        end
+        if (addressed && !take && !is_held) begin
+          held_order[st][held_count[st]] = phase[st];
+          held_count[st] += 1;
+          held_total[st] += 1;
+        end
+        phase[st] = (phase[st] + 1) % N_STATIONS;
 
         if (pop_rx) begin
           for (int i = 0; i < 15; i++) rx_fifo[st][i] = rx_fifo[st][i+1];
           rx_count[st] -= 1;
         end
         if (take) begin
-          if (rx_count[st] >= RX_DEPTH[st]) begin
-            $error("bpr_model: station %0d receive FIFO overflow", st);
-          end else begin
-            rx_fifo[st][rx_count[st]] = msg;
-            rx_count[st] += 1;
-          end
+          rx_fifo[st][rx_count[st]] = msg;
+          rx_count[st] += 1;
         end
 
         if ((!incoming_valid[st] || take) && tx_count[st] > 0) begin

@@ -46,7 +46,7 @@ module bpr_top
   localparam int LEASE_SCAN = N_SLICES * SLICE_CHAINS;
   localparam int TOP_SCAN = LEASE_SCAN + LEASE_CHAINS;
   localparam int SLICE_RX_DEPTH = 4;
-  localparam int LEASE_RX_DEPTH = 16;
+  localparam int LEASE_RX_DEPTH = 4;
 
   typedef struct packed {
     logic                  valid;
