@@ -1,4 +1,4 @@
-# Stepping B: diff -u of these files at commit e861adf against their edited copies, applied with patch -p1 from the repository root.
+# Stepping B: diff -u of these files at commit a36d85b against their edited copies, applied with patch -p1 from the repository root.
 --- a/model/bpr_model.sv
 +++ b/model/bpr_model.sv
 @@ -260,7 +260,8 @@
@@ -67,15 +67,12 @@
      tx_can_load = !tx_valid;
      return_start = 1'b0;
      return_pool = return_pointer;
-@@ -606,9 +601,9 @@
+@@ -606,7 +601,7 @@
        longint limit;
        limit = 64 * longint'(blocks[return_pool]);
        if (!reclaim[return_pool])
 -        return_start = limit - longint'(used[return_pool]) - longint'(in_flight[return_pool]) >= 64;
 +        return_start = limit - longint'(used[return_pool]) >= 64;
        else
--        return_start = longint'(used[return_pool]) + longint'(in_flight[return_pool]) <= limit;
-+        return_start = longint'(used[return_pool]) <= limit;
+         return_start = longint'(used[return_pool]) <= limit;
      end
-     if (return_start && reclaim_candidate && RECLAIM_YIELDS_TO_RETURN
-         && int'(message.pool) == return_pool) begin

@@ -1,4 +1,4 @@
-# Stepping B: diff -u of these files at commit ad61d9d against their edited copies, applied with patch -p1 from the repository root.
+# Stepping B: diff -u of these files at commit a36d85b against their edited copies, applied with patch -p1 from the repository root.
 --- a/rtl/bpr_decision.sv
 +++ b/rtl/bpr_decision.sv
 @@ -4,7 +4,8 @@
@@ -172,7 +172,7 @@
        if (popped) begin
          message_kind <= received.kind;
          message_pool <= received.pool;
-@@ -241,9 +238,12 @@
+@@ -241,11 +238,12 @@
      end
    end
  
@@ -181,18 +181,20 @@
    // The space check for RETURN is made a cycle ahead for the pool under the next
 -  // pointer, from next-state values, because a RETURN lowers the limit that A3 uses
 -  // in its own cycle. The admissions now in A2 and A3 are those in A3 and A4 then.
+-  // A reclaimed pool leaves them out, because they were decided against the lowered
+-  // limit already and its RETURN lowers nothing.
 +  // pointer, from next-state values. It leaves out the admissions in A3 and A4,
 +  // because every decision from the cycle after the REVOKE is handled already uses
 +  // the lowered limit, and the RETURN keeps that limit.
    assign return_pool_next = !sweep_done ? return_pool : (return_pool == POOL_W'(N_POOLS - 1)) ? '0 : return_pool + 1'b1;
  
    always_comb begin
-@@ -261,22 +261,20 @@
+@@ -263,22 +261,20 @@
      end
    end
  
 -  assign next_in_flight = {1'b0, a2_valid & (a2_pool == return_pool_next)} + {1'b0, a3_valid & (a3_pool == return_pool_next)};
--  assign next_needed = {2'b0, next_used} + {{OCC_W{1'b0}}, next_in_flight} + (next_reclaim ? '0 : (OCC_W + 2)'(BLOCK_CELLS));
+-  assign next_needed = {2'b0, next_used} + (next_reclaim ? '0 : {{OCC_W{1'b0}}, next_in_flight} + (OCC_W + 2)'(BLOCK_CELLS));
 +  // The block's 64 cells come off the limit side, so that the late used count meets
 +  // only the compare.
 +  assign next_room = signed'({2'b0, next_blocks, 6'b0}) - (next_reclaim ? '0 : (OCC_W + 2)'(BLOCK_CELLS));
@@ -215,7 +217,7 @@
      end
    end
  
-@@ -313,9 +311,9 @@
+@@ -315,9 +311,9 @@
      end
    end
  
