@@ -46,7 +46,7 @@ $(BUILD)/$(1)/$(2).odb: $(call stamp,$(4) flow/$(3).tcl flow/common.tcl flow/$(1
 endef
 
 define place_rules
-$(call stage_rule,$(1),1_floorplan,floorplan,$(BUILD)/$(1)/synth/$(1).v,flow/$(1).floorplan.tcl)
+$(call stage_rule,$(1),1_floorplan,floorplan,$(BUILD)/$(1)/synth/$(1).v,flow/$(1).floorplan.tcl flow/$(1).pins.tcl)
 $(call stage_rule,$(1),2_pdn,pdn,$(BUILD)/$(1)/1_floorplan.odb)
 $(call stage_rule,$(1),3_scan_swap,scan_swap,$(BUILD)/$(1)/2_pdn.odb)
 $(call stage_rule,$(1),4_global_place,global_place,$(BUILD)/$(1)/3_scan_swap.odb,flow/scan_stitch.tcl)

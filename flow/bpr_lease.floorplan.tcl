@@ -37,6 +37,9 @@ set open_sides {}
 # Gateway and die number on the west edge below the table, ring station, register
 # broadcast, reset and scan on the east edge, where the lease station stands
 set table_bottom [expr {$table_y - $macro_keepout}]
-set_io_pin_constraint -pin_names [concat [ports gw_*] [ports die_id*]] -region left:$core_y0-$table_bottom
-set_io_pin_constraint -pin_names [concat [ports ring_*] [ports cfg_*] [ports scan_*] rst_core_n] -region right:*
-place_pins -hor_layers M4 -ver_layers M5
+# Pins as released
+# The pin placer put the gateway pins on the west edge below the tables and the ring,
+# register broadcast, reset and scan pins on the east edge. Its assignment follows the
+# netlist, so the one of release 1.0 is kept as a setting.
+source flow/bpr_lease.pins.tcl
+check_pins_placed

@@ -67,10 +67,9 @@ set logic_x1 [expr {$east_x - $macro_keepout}]
 spread_pins [ports adm_*] south $logic_x0 $logic_x1
 spread_pins [ports rel_*] north $logic_x0 $logic_x1
 
-# Ring station above the ledger, register broadcast, reset and scan below it
-set ledger_top [expr {$ledger_y + $ledger_height + $macro_keepout}]
-set ledger_bottom [expr {$ledger_y - $macro_keepout}]
-set_io_pin_constraint -pin_names [ports ring_*] -region right:$ledger_top-$core_y1
-set_io_pin_constraint -pin_names [concat [ports cfg_*] [ports scan_*] [ports slice_id*] rst_core_n] \
-  -region right:$core_y0-$ledger_bottom
-place_pins -hor_layers M4 -ver_layers M5
+# East-edge pins as released
+# The pin placer put the ring pins above the ledger and the register broadcast, reset and
+# scan pins below it. Its assignment follows the netlist, so the one of release 1.0 is
+# kept as a setting and a later netlist moves no pin that the top is wired to.
+source flow/bpr_slice.pins.tcl
+check_pins_placed

@@ -54,6 +54,15 @@ proc snap {value step origin {round round}} {
   return [expr {$origin + [tcl::mathfunc::$round [expr {($value - $origin) / $step}]] * $step}]
 }
 
+# Every port must have a place once the level's pins are in.
+proc check_pins_placed {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![llength [$bterm getBPins]]} {
+      error "pin [$bterm getName] has no place"
+    }
+  }
+}
+
 # North and south pins stand on M5 tracks clear of the M5 supply straps.
 proc strap_free_tracks {from to} {
   global core_x0 m5_straps pin_strap_clearance

@@ -171,16 +171,15 @@ foreach port {clk_core rst_core_n} {
 # The two local clocks enter at the middle of their edges.
 place_pin -pin_name clk_d2d -layer M4 -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
 place_pin -pin_name clk_reg -layer M4 -location [list $die_width [expr {$die_height / 2}]] -force_to_die_boundary
-set west_ports {}
-set east_ports {}
+# The pin placer put the link pins on the west edge and the register port, reset and test
+# pins on the east edge, clear of the corners. Its assignment follows the netlist, so the
+# one of release 1.0 is kept as a setting and integration's wiring holds.
+source flow/top/pins.tcl
 foreach bterm [$block getBTerms] {
-  set port [$bterm getName]
-  if {[regexp {^(d2d_|rst_d2d_n$)} $port]} { lappend west_ports $port }
-  if {[regexp {^(reg_|scan_|rst_reg_n$|test_mode$)} $port]} { lappend east_ports $port }
+  if {![llength [$bterm getBPins]]} {
+    error "pin [$bterm getName] has no place"
+  }
 }
-set_io_pin_constraint -pin_names $west_ports -region left:*
-set_io_pin_constraint -pin_names $east_ports -region right:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance [expr {$rim_south + $core_margin}]
 
 # Taps
 # Rows are cut around the partitions and FIFOs by the halo.

@@ -35,7 +35,7 @@ $(TOP_DIR)/$(1).odb: $(call stamp,$(3) flow/top/$(2).tcl $(TOP_INPUTS) $(4))
 	  > $(TOP_DIR)/$(1).log 2>&1 || (tail -20 $(TOP_DIR)/$(1).log; false)
 endef
 
-$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST)))
+$(eval $(call top_stage,1_floorplan,floorplan,$(TOP_NETLIST),flow/top/pins.tcl))
 $(eval $(call top_stage,2_pdn,pdn,$(TOP_DIR)/1_floorplan.odb))
 $(eval $(call top_stage,3_scan_swap,scan_swap,$(TOP_DIR)/2_pdn.odb))
 $(eval $(call top_stage,6_detail_place,place,$(TOP_DIR)/3_scan_swap.odb,flow/top/scan_stitch.tcl $(PNR_HOOKS)/layout.tcl))
