@@ -165,6 +165,10 @@ check-cases:
 	@$(call expect_failure,flat_timing/negative_slack,$(call flat_case,negative_slack,case_part.spef,tight))
 	@$(call expect_failure,flat_timing/foreign_spef,$(call flat_case,foreign_spef,foreign.spef,relaxed))
 	@($(call flat_case,good,case_part.spef,relaxed)) > /dev/null && echo "flat_timing/good: passed as expected"
+	@$(call expect_failure,compare_views/truncated,$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/truncated.lef)
+	@$(call expect_failure,compare_views/moved_pin,$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/moved_pin.lef)
+	@$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/block.lef > /dev/null \
+	  && echo "compare_views/block: passed as expected"
 
 .PHONY: checks check-xcheck check-channels check-flat-timing check-cases \
   $(addprefix check-targets-,$(PLACED_LEVELS)) $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-scan-,$(LEVELS))

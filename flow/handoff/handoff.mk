@@ -97,3 +97,42 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 .PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# SRAM timing headroom of every level of both revisions, one corner a session
+# The sessions read the hand-off views as they stand and make none of them, so that
+# SRAM_VIEWS can also name the hand-off folder of another build.
+SRAM_VIEWS ?= $(HANDOFF)
+SRAM_WORK ?= $(HANDOFF_WORK)/sram_headroom
+SRAM_REPORT ?= $(HANDOFF)/sram_headroom.rst
+SRAM_LEVELS := $(HANDOFF_PARTITIONS) bpr_top
+sram_paths = $(SRAM_WORK)/$(1)_$(2)_$(3)
+
+sram-headroom:
+	@rm -rf $(SRAM_WORK) $(SRAM_REPORT) && mkdir -p $(SRAM_WORK)
+	@for revision in $(HANDOFF_REVISIONS); do for level in $(SRAM_LEVELS); do for corner in $(HANDOFF_CORNERS); do \
+	  session=$(call sram_paths,$${revision},$${level},$${corner}); \
+	  echo "sram_headroom: $$revision $$level $$corner"; \
+	  LEVEL=$$level VIEWS_DIR=$(SRAM_VIEWS)/$$revision CORNER=$$corner OUT_FILE=$$session.paths \
+	    $(PNR) flow/handoff/sram_headroom.tcl > $$session.log 2>&1 || { tail -20 $$session.log; exit 1; }; \
+	done; done; done
+	$(PYTHON) flow/handoff/sram_headroom.py --views $(SRAM_VIEWS) --out $(SRAM_REPORT) \
+	  $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(SRAM_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	    --session $(revision) $(level) $(corner) $(call sram_paths,$(revision),$(level),$(corner)).paths)))
+
+.PHONY: sram-headroom
+
+# Boundary against an earlier release's hand-off
+# OLD names that release's hand-off folder, with one folder for each revision. Only a
+# structural difference (or an unreadable view) fails the target, and value changes are
+# listed in the report.
+COMPARE_VIEWS_REPORT := $(HANDOFF)/compare_views.txt
+
+compare-views:
+	@test -n "$(OLD)" || { echo "compare-views: OLD must name the earlier release's hand-off folder"; exit 1; }
+	@mkdir -p $(HANDOFF)
+	@$(PYTHON) scripts/compare_views.py --old $(OLD) --new $(HANDOFF) --revisions $(HANDOFF_REVISIONS) \
+	  --levels $(HANDOFF_PARTITIONS) bpr_top --corners $(HANDOFF_CORNERS) > $(COMPARE_VIEWS_REPORT) 2>&1; \
+	  status=$$?; grep -h '^compare_views: ' $(COMPARE_VIEWS_REPORT); sed -n '/^Summary/,$$p' $(COMPARE_VIEWS_REPORT); \
+	  echo "compare-views: report in $(COMPARE_VIEWS_REPORT)"; exit $$status
+
+.PHONY: compare-views
