@@ -9,6 +9,7 @@ BUILD := build
 
 include tools/tools.mk
 include checks/checks.mk
+include tb/ring.mk
 -include model/murphi/model.mk
 
 RTL := rtl/bpr_pkg.sv $(filter-out rtl/bpr_pkg.sv,$(sort $(wildcard rtl/*.sv)))

@@ -45,6 +45,7 @@ step docs python3 -m docutils --halt=warning doc/specification.rst /dev/null
 step docs_interface python3 -m docutils --halt=warning doc/interface.rst /dev/null
 step docs_review python3 -m docutils --halt=warning doc/design_review.rst /dev/null
 step docs_integration python3 -m docutils --halt=warning doc/integration.rst /dev/null
+step ring_bench make ring-bench
 
 step bench_top signoff_only bpr_top lock,design,bench,coverage,mutants
 step bench_slice signoff_only bpr_slice lock,design,bench,coverage,mutants
