@@ -16,13 +16,12 @@ except = [
   "u_decision.selected_lowered$_SDFF_PP0_", "u_lease_agent.revoke_a3$_SDFF_PP0_",
   "u_lease_agent.reclaim_a3$_SDFF_PP0_", "u_lease_agent.return_lowers_a3$_SDFF_PP0_",
   # gates that the patched netlist no longer needs
-  "_22492_", "_23095_", "_23096_", "_23114_", "_23115_", "_34793_", "_34794_", "_34795_",
-  "_34796_", "rebuffer2000",
-  # cells that the netlist update reuses elsewhere, or that the repair on extracted wires
-  # shifts to make room
-  "_22329_", "_22330_", "_22750_", "_23438_", "_23439_", "input1422", "input1428",
+  "_22382_", "_22399_", "_22400_", "_22401_", "_22402_", "_22403_", "_22404_", "_22405_",
+  "_22406_", "_22407_", "_35182_", "_35183_", "_35184_", "_35185_", "_35559_", "rebuffer1289",
+  # cells that the repair on extracted wires shifts to make room
+  "input1454", "input1457",
 ]
-reason = "Stepping B adds two flops and retires two, which changes the sinks of their clock leaves but no clock cell. The gates that the patched netlist no longer needs are removed, and the netlist update reuses some gates elsewhere. The repair on extracted wires shifts a few cells beside those that it resizes."
+reason = "Stepping B adds two flops and retires two, which changes the sinks of their clock leaves but no clock cell. The gates that the patched netlist no longer needs are removed, and the repair on extracted wires shifts two input buffers beside cells that it resizes."
 
 
 # Two runs are named after the workload; the plain one gives the activity for power,
