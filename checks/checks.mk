@@ -137,6 +137,7 @@ check-flat-timing:
 # every line of $(CASES)/CASE.expect.
 expect_failure = mkdir -p $(CHECKS_BUILD)/cases/$(dir $(1)); \
   log=$(CHECKS_BUILD)/cases/$(1).log; \
+  test -s $(CASES)/$(1).expect || { echo "$(1): no expected lines in $(CASES)/$(1).expect"; exit 1; }; \
   if ( $(2) ) > $$log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi; \
   while IFS= read -r line; do \
     grep -q -F -- "$$line" $$log || { echo "$(1): no '$$line' in $$log"; exit 1; }; \
@@ -146,7 +147,7 @@ expect_failure = mkdir -p $(CHECKS_BUILD)/cases/$(dir $(1)); \
 bad_settings := $(CASES)/check_targets/bad_settings.tcl
 scan_case = --level $(CASES)/scan_shift/$(1).v $(CASES)/scan_shift/chains.rpt
 flat_case = $(call flat_timing,$(CHECKS_BUILD)/cases/flat_timing/$(1),case_top,\
-  $(CASES)/flat_timing/case_top.v $(CASES)/flat_timing/case_part.v,\
+  $(CASES)/flat_timing/$(or $(4),case_top).v $(CASES)/flat_timing/case_part.v,\
   case_top $(CASES)/flat_timing/case_top.spef case_part $(CASES)/flat_timing/$(2),$(CASES)/flat_timing/$(3),0,)
 
 check-cases:
@@ -164,6 +165,7 @@ check-cases:
 	@($(call scan_shift,cases/good,$(call scan_case,good))) > /dev/null && echo "scan_shift/good: passed as expected"
 	@$(call expect_failure,flat_timing/negative_slack,$(call flat_case,negative_slack,case_part.spef,tight))
 	@$(call expect_failure,flat_timing/foreign_spef,$(call flat_case,foreign_spef,foreign.spef,relaxed))
+	@$(call expect_failure,flat_timing/unlinked,$(call flat_case,unlinked,case_part.spef,relaxed,unlinked_top))
 	@($(call flat_case,good,case_part.spef,relaxed)) > /dev/null && echo "flat_timing/good: passed as expected"
 	@$(call expect_failure,compare_views/truncated,$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/truncated.lef)
 	@$(call expect_failure,compare_views/moved_pin,$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/moved_pin.lef)

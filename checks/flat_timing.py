@@ -10,6 +10,16 @@ class SessionError(Exception):
     pass
 
 
+def last_error(directory, session):
+    """The last error line of a session's log, to name why it stopped."""
+    try:
+        with open(os.path.join(directory, f"{session}.log")) as handle:
+            errors = [line.strip() for line in handle if line.startswith("Error")]
+    except OSError:
+        return ""
+    return f": {errors[-1]}" if errors else ""
+
+
 def read_figures(path):
     """Reads the figures file of one session into a dict of lists of its lines' words."""
     try:
@@ -57,7 +67,7 @@ def main():
         try:
             results[session] = read_figures(os.path.join(args.dir, f"{session}.figures"))
         except SessionError as error:
-            faults.append(f"{session.replace('_', ' ')}: {error} (see {session}.log)")
+            faults.append(f"{session.replace('_', ' ')}: {error} (see {session}.log){last_error(args.dir, session)}")
 
     clocks = {figures["clocks"][0] for figures in results.values()}
     if clocks == {"propagated"}:

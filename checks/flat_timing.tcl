@@ -28,7 +28,8 @@ link_design $top
 
 set unlinked {}
 foreach cell [get_cells -hierarchical * -filter "is_hierarchical == false"] {
-  if {[get_property $cell liberty_cell] eq ""} {
+  # An instance of an unknown module is left as an empty box, whose cell reads NULL.
+  if {[get_property $cell liberty_cell] in {"" NULL}} {
     lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
   }
 }
@@ -68,7 +69,7 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match "Found *" $name]} continue
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+  if {$pin in {"" NULL}} {
     error "cannot find the driver $name"
   }
   if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} continue
