@@ -19,9 +19,11 @@ cp "$model" "$source"
 for setting in "$@"; do
   constant=${setting%%=*}
   value=${setting#*=}
-  case $value in
-    true) name="$name-$(echo "$constant" | tr 'A-Z' 'a-z')" ;;
-    *) name="$name-$value" ;;
+  label=$(echo "$constant" | tr 'A-Z' 'a-z')
+  case $constant=$value in
+    VARIANT=*) name="$name-$value" ;;
+    *=true) name="$name-$label" ;;
+    *) name="$name-$label$value" ;;
   esac
   if ! grep -q "^  $constant: " "$source"; then
     echo "$constant is not a constant of $model"

@@ -13,9 +13,14 @@ const
   RECLAIM_WAITS_FOR_FREE_BLOCK: 4;
   RECLAIM_BESIDE_RETURN: 5;
   SELECT_IGNORES_POOL: 6;
+  RECLAIMED_RETURN_COUNTS_PIPELINE: 7;
   VARIANT: ALL_FIXES;
 
   STEPPING_B: false;
+
+  -- While pool 0 is reclaimed, a cell of pool 0 enters A3 in every cycle and
+  -- pool 0 releases cells only while it is over its lowered limit.
+  CELL_STREAM: false;
 
 type
   pool_t: 0..POOLS-1;
@@ -182,6 +187,11 @@ ruleset new_cell: pool_input_t; queue_allows: boolean; new_release: pool_input_t
     & (new_release < POOLS
        -> pool_state[new_release].used
           > ((release_stage.valid & release_stage.pool = new_release) ? 1 : 0))
+    & (CELL_STREAM & pool_state[0].reclaim
+       -> new_cell = 0
+          & (new_release = 0
+             -> pool_state[0].used - ((release_stage.valid & release_stage.pool = 0) ? 1 : 0)
+                > BLOCK_CELLS * pool_state[0].blocks))
   ==>
   var
     admit: boolean;
@@ -233,8 +243,10 @@ ruleset new_cell: pool_input_t; queue_allows: boolean; new_release: pool_input_t
     alias ps: pool_state[p] do
       if ps.revoke_pending & tx_free then
         if !ps.reclaim then
+          -- Only the base decides the cell in A4 against the limit from before
+          -- the RETURN.
           free := BLOCK_CELLS * ps.blocks - ps.used;
-          if VARIANT != RETURN_IGNORES_PIPELINE then
+          if !STEPPING_B & VARIANT != RETURN_IGNORES_PIPELINE then
             free := free - cells_in_pipeline(p);
           end;
           if free >= BLOCK_CELLS then
@@ -246,8 +258,10 @@ ruleset new_cell: pool_input_t; queue_allows: boolean; new_release: pool_input_t
         elsif VARIANT = RECLAIM_WAITS_FOR_FREE_BLOCK then
           return_starts := BLOCK_CELLS * ps.blocks - ps.used - cells_in_pipeline(p)
                              >= BLOCK_CELLS;
-        else
+        elsif VARIANT = RECLAIMED_RETURN_COUNTS_PIPELINE then
           return_starts := ps.used + cells_in_pipeline(p) <= BLOCK_CELLS * ps.blocks;
+        else
+          return_starts := ps.used <= BLOCK_CELLS * ps.blocks;
         end;
       end;
       if return_starts then
@@ -282,12 +296,22 @@ ruleset new_cell: pool_input_t; queue_allows: boolean; new_release: pool_input_t
       end;
     end;
 
+    -- stepping B lowers B only under a lowered limit
+    for q: pool_t do
+      assert !STEPPING_B | decrease[q] = 0 | penalty(q) = 1
+        "limit decrease of a pool that is not lowered";
+    end;
+
     -- A3 precompute for the cell decided next cycle
     if a3.valid then
       alias ps: pool_state[a3.pool] do
         limit_blocks := ps.blocks - penalty(a3.pool);
         if VARIANT != DECREASE_SEEN_LATE then
-          limit_blocks := limit_blocks - decrease[a3.pool];
+          -- Under stepping B a RECLAIM or RETURN ends the lowering as it lowers
+          -- B, so the limit in force stays where the REVOKE put it.
+          if !STEPPING_B then
+            limit_blocks := limit_blocks - decrease[a3.pool];
+          end;
           if set_penalty[a3.pool] then
             limit_blocks := limit_blocks - 1;
           end;
@@ -407,6 +431,9 @@ invariant "revoke pending clears with its block"
       -> (ledger[pool_state[p].revoke_block].held
           & ledger[pool_state[p].revoke_block].pool = p)
   end;
+
+liveness "reclaimed pool returns under a stream of its cells"
+  !(CELL_STREAM & pool_state[0].reclaim);
 
 liveness "every revoke completes"
   forall p: pool_t do !pool_state[p].revoke_pending end;
