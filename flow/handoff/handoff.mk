@@ -136,3 +136,28 @@ compare-views:
 	  echo "compare-views: report in $(COMPARE_VIEWS_REPORT)"; exit $$status
 
 .PHONY: compare-views
+
+# Port margins and clock figures of both revisions, one mode and corner a session
+# The sessions read the hand-off views as they stand, so that PORT_VIEWS can also name
+# the hand-off folder of another build. The die is timed in shift mode too, for its scan ports.
+PORT_VIEWS ?= $(HANDOFF)
+PORT_WORK ?= $(HANDOFF_WORK)/port_margins
+PORT_REPORT ?= $(HANDOFF)/port_margins.rst
+port_sessions := $(foreach level,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(level):func:$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),bpr_top:$(mode):$(corner)))
+port_file = $(PORT_WORK)/$(1)_$(subst :,_,$(2))
+
+port-margins:
+	@rm -rf $(PORT_WORK) $(PORT_REPORT) && mkdir -p $(PORT_WORK)
+	@for revision in $(HANDOFF_REVISIONS); do for session in $(port_sessions); do \
+	  set -- $$(echo $$session | tr : ' '); \
+	  out=$(PORT_WORK)/$${revision}_$$1_$$2_$$3; \
+	  echo "port_margins: $$revision $$1 $$2 $$3"; \
+	  LEVEL=$$1 MODE=$$2 CORNER=$$3 VIEWS_DIR=$(PORT_VIEWS)/$$revision OUT_FILE=$$out.txt \
+	    $(PNR) flow/handoff/port_margins.tcl > $$out.log 2>&1 || { tail -20 $$out.log; exit 1; }; \
+	done; done
+	$(PYTHON) flow/handoff/port_margins.py --views $(PORT_VIEWS) --out $(PORT_REPORT) \
+	  $(foreach revision,$(HANDOFF_REVISIONS),$(foreach session,$(port_sessions),\
+	    --session $(revision) $(subst :, ,$(session)) $(call port_file,$(revision),$(session)).txt))
+
+.PHONY: port-margins
