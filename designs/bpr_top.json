@@ -76,14 +76,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stall",
+      "+test=stall,revoke_hold",
       "+test=regs",
       "+test=limits",
       "+test=return_burst",
       "+test=lease",
-      "+test=d2d",
-      "+test=reset_core",
-      "+test=reset_d2d,reset_reg",
+      "+test=d2d,ring_peak",
+      "+test=reset_core,incast",
+      "+test=reset_d2d,reset_reg,reclaim_burst",
       "+test=mixed:11",
       "+test=mixed:23",
       "+test=boundary"

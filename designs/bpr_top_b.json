@@ -82,11 +82,11 @@
       "+test=return_burst",
       "+test=lease",
       "+test=d2d,reset_core,reset_d2d,reset_reg",
-      "+test=mixed:11",
-      "+test=mixed:23",
+      "+test=mixed:11,revoke_hold",
+      "+test=mixed:23,incast",
       "+test=boundary",
-      "+test=revoke,revoke_align",
-      "+test=revoke_stream,reset_revoke"
+      "+test=revoke,revoke_align,ring_peak",
+      "+test=revoke_stream,reset_revoke,reclaim_burst"
     ],
     "timescale": "1ns/1ps"
   },

@@ -466,6 +466,9 @@ module bpr_tb;
   longint admits_seen;
   int ready_low_cycles [SLICES];
 
+  // admissions held against the model's block counts, in the lease cases
+  bit limit_watch_on;
+
   // coalescing-buffer predictor for the stall pattern
   bit predict_enable [SLICES];
   bit predicted_valid [SLICES];
@@ -487,6 +490,10 @@ module bpr_tb;
   endfunction
 
   function automatic int max_int(input int a, input int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic longint max_longint(input longint a, input longint b);
     return (a > b) ? a : b;
   endfunction
 
@@ -695,6 +702,8 @@ module bpr_tb;
       expected_peak[s][queue] = max_int(expected_peak[s][queue], expected_occupancy[s][queue]);
       expected_used[s][pool]++;
       expected_admitted[s]++;
+      if (limit_watch_on && pool < N_POOLS)
+        check_admit_limit(s, pool);
       if (held[s][queue] > 0 && held_pool[s][queue] != pool)
         fail($sformatf("bench: slice %0d queue %0d holds cells of pools %0d and %0d", s, queue,
                        held_pool[s][queue], pool));
@@ -2860,12 +2869,23 @@ module bpr_tb;
   int burst_returns = 0;
   longint burst_arrival [BURST_ARRIVALS];
 
+  // whether the slot that reaches the lease station next is one that it holds
+  function automatic bit lease_slot_held();
+    for (int i = 0; i < model.held_count[0]; i++)
+      if (model.held_order[0][i] == model.phase[0])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(negedge clk_core) begin
     ring_msg_t arriving;
     if (burst_watch) begin
       burst_fifo_peak = max_int(burst_fifo_peak, model.rx_count[0]);
       arriving = model.slot_msg[1];
-      if (model.slot_valid[1] && arriving.dst == STATION_LEASE && arriving.kind == MSG_RETURN) begin
+      // A RETURN that the lease station holds comes round again, and only its
+      // first arrival counts.
+      if (model.slot_valid[1] && arriving.dst == STATION_LEASE && arriving.kind == MSG_RETURN
+          && !lease_slot_held()) begin
         if (burst_returns < BURST_ARRIVALS)
           burst_arrival[burst_returns] = core_cycle;
         burst_returns++;
@@ -3043,6 +3063,1207 @@ module bpr_tb;
       end
   endtask
 
+  // -------------------------------------------------------------------------
+  // Lease engine cases: revoke places, ring stations and revoked pools
+
+  // The pools, the ring stations, the revoke places and the pointers of the
+  // slices and of the reclaim scan are read from the reference model, which
+  // runs in lockstep with the design. A netlist run has no such names inside
+  // the design. The design is judged by the port comparison and by register
+  // reads at the end of each case.
+  localparam int STATIONS = SLICES + 1;
+  localparam int SENT_DEPTH = 32;
+  localparam int RECENT = 4;
+
+  // pools as the model holds them, sampled at every falling edge
+  int pool_blocks [SLICES][N_POOLS];
+  int pool_used [SLICES][N_POOLS];
+  bit pool_pending [SLICES][N_POOLS];
+  bit pool_reclaimed [SLICES][N_POOLS];
+  int blocks_recent [SLICES][N_POOLS][RECENT];
+  int ledger_peak [SLICES];
+
+  // One revoked pool per slice. A pool that is reclaimed and within its
+  // lowered limit counts as ready to return until its RETURN starts.
+  int watched_pool [SLICES];
+  bit watched_pending [SLICES];
+  bit watched_reclaimed [SLICES];
+  int watched_reclaims [SLICES];
+  int watched_returns [SLICES];
+  longint ready_since [SLICES];
+  longint ready_longest [SLICES];
+
+  // pools that the waits below look at
+  bit pool_listed [SLICES][N_POOLS];
+
+  // messages on the ring
+  bit ring_watch_on;
+  ring_msg_t sent_message [STATIONS][SENT_DEPTH];
+  longint sent_cycle [STATIONS][SENT_DEPTH];
+  int sent_head [STATIONS];
+  int sent_count [STATIONS];
+  int station_rx_peak [STATIONS];
+  int station_held_peak [STATIONS];
+  int station_held_start [STATIONS];
+  longint hold_since [STATIONS][STATIONS];
+  longint hold_longest [STATIONS];
+  int burst_held_peak;
+  int reports_sent [SLICES][N_POOLS];
+  longint first_grant [SLICES][N_POOLS];
+  longint first_report [SLICES][N_POOLS];
+  int returns_sent;
+  int returns_taken;
+  int return_latency_max;
+  int revokes_sent;
+  int reclaims_sent;
+  longint first_reclaim_load;
+  int places_peak;
+  int places_low;
+
+  function automatic void init_watch_state();
+    limit_watch_on = 1'b0;
+    ring_watch_on = 1'b0;
+    burst_held_peak = 0;
+    returns_sent = 0;
+    returns_taken = 0;
+    return_latency_max = 0;
+    revokes_sent = 0;
+    reclaims_sent = 0;
+    first_reclaim_load = -1;
+    places_peak = 0;
+    places_low = N_BLOCKS;
+    for (int s = 0; s < SLICES; s++) begin
+      watched_pool[s] = -1;
+      watched_pending[s] = 1'b0;
+      watched_reclaimed[s] = 1'b0;
+      watched_reclaims[s] = 0;
+      watched_returns[s] = 0;
+      ready_since[s] = -1;
+      ready_longest[s] = 0;
+      ledger_peak[s] = 0;
+      for (int p = 0; p < N_POOLS; p++) begin
+        pool_blocks[s][p] = 0;
+        pool_used[s][p] = 0;
+        pool_pending[s][p] = 1'b0;
+        pool_reclaimed[s][p] = 1'b0;
+        reports_sent[s][p] = 0;
+        first_grant[s][p] = -1;
+        first_report[s][p] = -1;
+        for (int i = 0; i < RECENT; i++)
+          blocks_recent[s][p][i] = 0;
+      end
+    end
+    for (int st = 0; st < STATIONS; st++) begin
+      sent_head[st] = 0;
+      sent_count[st] = 0;
+      station_rx_peak[st] = 0;
+      station_held_peak[st] = 0;
+      station_held_start[st] = 0;
+      hold_longest[st] = 0;
+      for (int k = 0; k < STATIONS; k++)
+        hold_since[st][k] = -1;
+    end
+  endfunction
+
+  function automatic void watch_pool_step(input int s);
+    int pool;
+    bit ready;
+    pool = watched_pool[s];
+    if (pool < 0)
+      return;
+    if (pool_reclaimed[s][pool] && !watched_reclaimed[s])
+      watched_reclaims[s]++;
+    if (!pool_pending[s][pool] && watched_pending[s])
+      watched_returns[s]++;
+    watched_reclaimed[s] = pool_reclaimed[s][pool];
+    watched_pending[s] = pool_pending[s][pool];
+    ready = pool_pending[s][pool] && pool_reclaimed[s][pool]
+            && pool_used[s][pool] <= BLOCK_CELLS * pool_blocks[s][pool];
+    if (!ready) begin
+      ready_since[s] = -1;
+    end else begin
+      if (ready_since[s] < 0)
+        ready_since[s] = core_cycle;
+      ready_longest[s] = (core_cycle - ready_since[s] + 1 > ready_longest[s]) ? core_cycle - ready_since[s] + 1
+                                                                              : ready_longest[s];
+    end
+  endfunction
+
+  for (genvar gs = 0; gs < SLICES; gs++) begin : g_pool_model
+    always @(negedge clk_core) begin
+      for (int p = 0; p < N_POOLS; p++) begin
+        pool_blocks[gs][p] = int'(model.g_slice[gs].u_slice.blocks[p]);
+        pool_used[gs][p] = int'(model.g_slice[gs].u_slice.used[p]);
+        pool_pending[gs][p] = model.g_slice[gs].u_slice.revoke_pending[p];
+        pool_reclaimed[gs][p] = model.g_slice[gs].u_slice.reclaim[p];
+        blocks_recent[gs][p][int'(core_cycle % RECENT)] = pool_blocks[gs][p];
+      end
+      if (judge) begin
+        ledger_peak[gs] = max_int(ledger_peak[gs], model.g_slice[gs].u_slice.ledger_count);
+        watch_pool_step(gs);
+      end
+    end
+  end
+
+  // An admission is decided against a limit of at most the largest block
+  // count of the last cycles, and the releases that the bench has sent since
+  // its acceptance may already have left the pool.
+  function automatic void check_admit_limit(input int s, input int pool);
+    int blocks;
+    int waiting;
+    int slot;
+    blocks = 0;
+    for (int i = 0; i < RECENT; i++)
+      blocks = max_int(blocks, blocks_recent[s][pool][i]);
+    waiting = 0;
+    for (int i = 0; i < released_entries[s]; i++) begin
+      slot = (released_head[s] + i) % 16;
+      if (released_pool[s][slot] == pool)
+        waiting += released_count[s][slot];
+    end
+    if (expected_used[s][pool] - waiting > BLOCK_CELLS * blocks)
+      fail($sformatf("slice %0d pool %0d: an admission took %0d cells in use past %0d blocks", s, pool,
+                     expected_used[s][pool] - waiting, blocks));
+  endfunction
+
+  function automatic string message_text(input ring_msg_t message);
+    return $sformatf("%s pool %0d block %0d", message.kind.name(), message.pool, message.block);
+  endfunction
+
+  // Each slice's messages must reach the lease in the order they were sent.
+  function automatic void lease_takes(input ring_msg_t message);
+    int src;
+    int latency;
+    src = int'(message.src);
+    if (src < 1 || src >= STATIONS || sent_count[src] == 0) begin
+      fail($sformatf("lease took %s from station %0d, which no slice sent", message_text(message), src));
+      return;
+    end
+    if (sent_message[src][sent_head[src]] != message) begin
+      fail($sformatf("lease took %s from slice %0d while %s was sent before it", message_text(message), src - 1,
+                     message_text(sent_message[src][sent_head[src]])));
+      return;
+    end
+    if (message.kind == MSG_RETURN) begin
+      returns_taken++;
+      latency = int'(core_cycle - sent_cycle[src][sent_head[src]]);
+      return_latency_max = max_int(return_latency_max, latency);
+    end
+    sent_head[src] = (sent_head[src] + 1) % SENT_DEPTH;
+    sent_count[src]--;
+  endfunction
+
+  function automatic void ring_holds(input int st);
+    bit held_now [STATIONS];
+    station_rx_peak[st] = max_int(station_rx_peak[st], model.rx_count[st]);
+    station_held_peak[st] = max_int(station_held_peak[st], model.held_count[st]);
+    for (int k = 0; k < STATIONS; k++)
+      held_now[k] = 1'b0;
+    for (int i = 0; i < model.held_count[st] && i < STATIONS; i++)
+      held_now[model.held_order[st][i]] = 1'b1;
+    for (int k = 0; k < STATIONS; k++)
+      if (held_now[k] && hold_since[st][k] < 0) begin
+        hold_since[st][k] = core_cycle;
+      end else if (!held_now[k] && hold_since[st][k] >= 0) begin
+        hold_longest[st] = (core_cycle - hold_since[st][k] > hold_longest[st]) ? core_cycle - hold_since[st][k]
+                                                                               : hold_longest[st];
+        hold_since[st][k] = -1;
+      end
+  endfunction
+
+  always @(negedge clk_core) begin
+    ring_msg_t message;
+    int slot;
+    int s;
+    if (judge && ring_watch_on) begin
+      for (int st = 0; st < STATIONS; st++)
+        ring_holds(st);
+      burst_held_peak = max_int(burst_held_peak, model.held_count[0]);
+      places_peak = max_int(places_peak, model.u_lease.revoking_count);
+      places_low = min_int(places_low, model.u_lease.revoking_count);
+
+      // slices send
+      for (int st = 1; st < STATIONS; st++)
+        if (model.part_tx_valid[st] && model.station_tx_ready[st]) begin
+          message = model.part_tx_msg[st];
+          s = st - 1;
+          if (sent_count[st] >= SENT_DEPTH) begin
+            fail($sformatf("slice %0d has more than %0d messages on their way to the lease", s, SENT_DEPTH));
+          end else begin
+            slot = (sent_head[st] + sent_count[st]) % SENT_DEPTH;
+            sent_message[st][slot] = message;
+            sent_cycle[st][slot] = core_cycle;
+            sent_count[st]++;
+          end
+          if (message.kind == MSG_RETURN)
+            returns_sent++;
+          if (message.kind == MSG_REPORT && int'(message.pool) < N_POOLS) begin
+            reports_sent[s][message.pool]++;
+            if (first_report[s][message.pool] < 0)
+              first_report[s][message.pool] = core_cycle;
+          end
+        end
+
+      // the lease takes and sends
+      if (model.station_rx_valid[0] && model.part_rx_ready[0])
+        lease_takes(model.station_rx_msg[0]);
+      if (model.part_tx_valid[0] && model.station_tx_ready[0]) begin
+        message = model.part_tx_msg[0];
+        if (message.kind == MSG_REVOKE)
+          revokes_sent++;
+        if (message.kind == MSG_RECLAIM) begin
+          reclaims_sent++;
+          if (first_reclaim_load < 0)
+            first_reclaim_load = core_cycle;
+        end
+      end
+
+      // slices take
+      for (int st = 1; st < STATIONS; st++)
+        if (model.station_rx_valid[st] && model.part_rx_ready[st]) begin
+          message = model.station_rx_msg[st];
+          if (message.kind == MSG_GRANT && int'(message.pool) < N_POOLS && first_grant[st - 1][message.pool] < 0)
+            first_grant[st - 1][message.pool] = core_cycle;
+        end
+    end
+  end
+
+  function automatic void clear_ring_figures();
+    for (int st = 0; st < STATIONS; st++) begin
+      station_rx_peak[st] = 0;
+      station_held_peak[st] = 0;
+      station_held_start[st] = model.held_total[st];
+      hold_longest[st] = 0;
+    end
+    burst_held_peak = 0;
+    return_latency_max = 0;
+    places_peak = 0;
+    places_low = N_BLOCKS;
+    for (int s = 0; s < SLICES; s++)
+      ledger_peak[s] = 0;
+  endfunction
+
+  // Schedule of the slices, whose REPORT timers and return pointers run in
+  // phase. At a falling edge the model holds the values for the next rising
+  // edge, which is the step core_cycle + 1.
+  function automatic longint report_step(input int pool, input longint from);
+    longint due;
+    int first_pool;
+    first_pool = int'(model.g_slice[0].u_slice.report_pointer);
+    if (model.g_slice[0].u_slice.report_waiting)
+      first_pool = (first_pool + 1) % N_POOLS;
+    due = core_cycle + 1 + longint'((32 - int'(model.g_slice[0].u_slice.report_timer)) % 32)
+          + 32 * longint'((pool - first_pool + N_POOLS) % N_POOLS);
+    while (due < from)
+      due += REPORT_ROUND;
+    return due;
+  endfunction
+
+  function automatic longint visit_step(input int pool, input longint from);
+    longint visit;
+    visit = core_cycle + 1 + longint'((pool - model.g_slice[0].u_slice.return_pointer + N_POOLS) % N_POOLS);
+    while (visit < from)
+      visit += N_POOLS;
+    return visit;
+  endfunction
+
+  task automatic wait_step(input longint step);
+    if (core_cycle > step)
+      fail($sformatf("bench: step %0d has passed, now %0d", step, core_cycle));
+    while (core_cycle < step)
+      @(negedge clk_core);
+  endtask
+
+  // Cells of one pool in consecutive cycles, the k-th to queue first_queue + k
+  task automatic fill_cells(input int s, input int pool, input int first_queue, input int cells);
+    int waited;
+    @(negedge clk_core);
+    for (int k = 0; k < cells; k++) begin
+      while (directed_pending[s])
+        @(negedge clk_core);
+      directed_queue[s] = first_queue + k;
+      directed_pool[s] = pool;
+      directed_pending[s] = 1'b1;
+    end
+    waited = 0;
+    while ((directed_pending[s] || pending_count[s] > 0) && waited < 100) begin
+      @(negedge clk_core);
+      waited++;
+    end
+  endtask
+
+  // one fill per slice, side by side, from fill_plan_*
+  int fill_plan_pool [SLICES];
+  int fill_plan_queue [SLICES];
+  int fill_plan_cells [SLICES];
+
+  task automatic fill_planned();
+    fork
+      fill_cells(0, fill_plan_pool[0], fill_plan_queue[0], fill_plan_cells[0]);
+      fill_cells(1, fill_plan_pool[1], fill_plan_queue[1], fill_plan_cells[1]);
+      fill_cells(2, fill_plan_pool[2], fill_plan_queue[2], fill_plan_cells[2]);
+      fill_cells(3, fill_plan_pool[3], fill_plan_queue[3], fill_plan_cells[3]);
+    join
+    for (int s = 0; s < SLICES; s++)
+      fill_plan_cells[s] = 0;
+  endtask
+
+  task automatic release_one_at(input int s, input int queue, input int pool, input longint step);
+    wait_step(step);
+    directed_release_queue[s] = queue;
+    directed_release_pool[s] = pool;
+    directed_release_count[s] = 1;
+    directed_release_held[s] = 1'b1;
+    directed_release_times[s] = 1;
+    directed_release_pending[s] = 1'b1;
+  endtask
+
+  // The blocks of every pool against the lease's count for each slice, the
+  // free blocks, and the error counts. A lost RETURN leaves its block counted
+  // for the slice by the lease and held by no pool.
+  task automatic check_blocks(input string what);
+    logic [31:0] data;
+    int held_total;
+    int pool_sum;
+
+    // a GRANT or RETURN decided just before lands first
+    core_wait(100);
+    held_total = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      pool_sum = 0;
+      for (int p = 0; p < N_POOLS; p++) begin
+        reg_read(pool_address(s, p, 0), data);
+        pool_sum += int'(data[9:0]);
+      end
+      reg_read(LEASE_HELD + s, data);
+      held_total += int'(data);
+      if (int'(data) != pool_sum)
+        fail($sformatf("%s: lease counts %0d blocks for slice %0d, its pools hold %0d", what, data, s, pool_sum));
+      expect_reg((s << 12) | SLICE_ERRORS, 0, $sformatf("%s: slice %0d message errors", what, s));
+    end
+    reg_read(LEASE_FREE_COUNT, data);
+    if (held_total + int'(data) != N_BLOCKS)
+      fail($sformatf("%s: %0d blocks held and %0d free, %0d lost", what, held_total, data,
+                     N_BLOCKS - held_total - int'(data)));
+    expect_reg(LEASE_ERRORS, 0, $sformatf("%s: lease message errors", what));
+    if (model.u_lease.revoking_count != 0)
+      fail($sformatf("%s: %0d blocks still revoking", what, model.u_lease.revoking_count));
+  endtask
+
+  // Waits until every listed pool holds at least the given blocks in the model
+  task automatic wait_all_blocks(input int blocks, input int rounds, input string what);
+    bit done;
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        for (int p = 0; p < N_POOLS; p++)
+          if (pool_listed[s][p] && pool_blocks[s][p] < blocks)
+            done = 1'b0;
+    end while (!done && waited < rounds * REPORT_ROUND);
+    if (!done)
+      fail($sformatf("%s: pools still below %0d blocks after %0d report rounds", what, blocks, rounds));
+  endtask
+
+  function automatic void list_pools(input bit every);
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < N_POOLS; p++)
+        pool_listed[s][p] = every;
+  endfunction
+
+  task automatic wait_all_pending(input int rounds, input string what);
+    bit done;
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        for (int p = 0; p < N_POOLS; p++)
+          if (pool_listed[s][p] && !pool_pending[s][p])
+            done = 1'b0;
+    end while (!done && waited < rounds * REPORT_ROUND);
+    if (!done)
+      fail($sformatf("%s: revokes not all pending after %0d report rounds", what, rounds));
+  endtask
+
+  // Revoke places held. Pools 14 and 15 of slices 0 to 2 are full when they
+  // are revoked with no time-out, so the six take every revoke place. Pool 4
+  // of every slice then reports two blocks and room, and is passed over until
+  // cells leave the six. A RECLAIM alone does not free a place, since the
+  // reclaimed pools stand over their lowered limits.
+  localparam int HOLD_POOL = 14;
+  localparam int WAITING_POOL = 4;
+
+  task automatic hold_round(input string what, input string figure);
+    int revokes_before;
+    int reports_before [SLICES];
+    logic [31:0] data;
+    revokes_before = revokes_sent;
+    for (int s = 0; s < SLICES; s++)
+      reports_before[s] = reports_sent[s][WAITING_POOL];
+    places_low = N_BLOCKS;
+    places_peak = 0;
+    core_wait(REPORT_ROUND + 64);
+    $display("FIGURE hold_revokes_%s %0d", figure, revokes_sent - revokes_before);
+    if (revokes_sent != revokes_before)
+      fail($sformatf("%s: %0d REVOKEs sent while six blocks were revoking", what, revokes_sent - revokes_before));
+    if (places_low != 6 || places_peak != 6)
+      fail($sformatf("%s: %0d to %0d blocks revoking, expected six", what, places_low, places_peak));
+    for (int s = 0; s < SLICES; s++) begin
+      if (reports_sent[s][WAITING_POOL] == reports_before[s])
+        fail($sformatf("%s: pool %0d of slice %0d did not report", what, WAITING_POOL, s));
+      reg_read(pool_address(s, WAITING_POOL, 1), data);
+      if (data[31])
+        fail($sformatf("%s: pool %0d of slice %0d has a revoke pending", what, WAITING_POOL, s));
+    end
+    for (int s = 0; s < 3; s++)
+      for (int p = HOLD_POOL; p < HOLD_POOL + 2; p++) begin
+        reg_read(pool_address(s, p, 1), data);
+        if (!data[31] || int'(data[15:0]) != 2 * BLOCK_CELLS)
+          fail($sformatf("%s: slice %0d pool %0d reads 0x%08h, expected a revoke pending and %0d cells", what, s,
+                         p, data, 2 * BLOCK_CELLS));
+      end
+  endtask
+
+  task automatic run_revoke_hold();
+    int reports;
+    int waited;
+    longint returned;
+    bit done;
+    ring_watch_on = 1'b1;
+    power_up();
+    reg_write_word(LEASE_TIMEOUT, 'h10000);
+    reg_write_word(LEASE_FREE_LOW, 1023);
+
+    // two blocks for the six and for the waiting pools
+    list_pools(1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      pool_listed[s][WAITING_POOL] = 1'b1;
+      if (s < 3) begin
+        pool_listed[s][HOLD_POOL] = 1'b1;
+        pool_listed[s][HOLD_POOL + 1] = 1'b1;
+      end
+    end
+    wait_all_blocks(1, 3, "revoke hold set-up");
+    for (int p = 0; p < N_POOLS; p++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        fill_plan_pool[s] = p;
+        fill_plan_queue[s] = 300 + p;
+        fill_plan_cells[s] = pool_listed[s][p] ? 1 : 0;
+      end
+      if (pool_listed[0][p] || pool_listed[3][p])
+        fill_planned();
+    end
+    wait_all_blocks(2, 3, "revoke hold set-up");
+
+    // No more grants. The six fill up, on queues 0 to 253.
+    reg_write_word(LEASE_LOW, 0);
+    for (int k = 0; k < 2; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        fill_plan_pool[s] = HOLD_POOL + k;
+        fill_plan_queue[s] = 127 * k;
+        fill_plan_cells[s] = (s < 3) ? 2 * BLOCK_CELLS - 1 : 0;
+      end
+      fill_planned();
+    end
+    for (int s = 0; s < 3; s++)
+      for (int p = HOLD_POOL; p < HOLD_POOL + 2; p++)
+        if (expected_used[s][p] != 2 * BLOCK_CELLS)
+          fail($sformatf("revoke hold set-up: slice %0d pool %0d holds %0d cells", s, p, expected_used[s][p]));
+
+    // HIGH drops right after a REPORT of the waiting pools, so that the six
+    // report first.
+    reports = reports_sent[0][WAITING_POOL];
+    waited = 0;
+    while (reports_sent[0][WAITING_POOL] == reports && waited < REPORT_ROUND + 64) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    reg_write_word(LEASE_HIGH, 0);
+    for (int s = 0; s < SLICES; s++)
+      pool_listed[s][WAITING_POOL] = 1'b0;
+    wait_all_pending(2, "revoke hold");
+
+    hold_round("six full pools revoked", "revoked");
+    reg_write_word(LEASE_TIMEOUT, BLOCK_CELLS);
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int s = 0; s < 3; s++)
+        done = done && pool_reclaimed[s][HOLD_POOL] && pool_reclaimed[s][HOLD_POOL + 1];
+    end while (!done && waited < 400);
+    if (!done)
+      fail("revoke hold: the six were not reclaimed");
+    hold_round("six pools reclaimed over their lowered limits", "reclaimed");
+
+    // Cells leave, the six return, and the waiting pools are revoked at their
+    // next REPORT and return at once.
+    @(negedge clk_core);
+    for (int s = 0; s < 3; s++)
+      release_pattern[s] = RELEASE_ALL;
+    waited = 0;
+    while (model.u_lease.revoking_count > 0 && waited < 2000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    returned = core_cycle;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        done = done && pool_blocks[s][WAITING_POOL] == 1 && !pool_pending[s][WAITING_POOL];
+    end while (!done && waited < REPORT_ROUND + 200);
+    if (!done)
+      fail("revoke hold: the waiting pools were not revoked once the six had returned");
+    $display("FIGURE hold_resume_cycles %0d", core_cycle - returned);
+
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    quiesce();
+    check_blocks("revoke hold");
+    for (int s = 0; s < 3; s++)
+      for (int p = HOLD_POOL; p < HOLD_POOL + 2; p++)
+        check_used_count(s, p);
+  endtask
+
+  // Incast. Every slice streams cells of pool INCAST_POOL, one offered in
+  // every cycle. The pool is revoked while it is one cell short of a
+  // returnable block and stays full under its stream while the die hands out
+  // every free block. It is then reclaimed and stands at its lowered limit.
+  // Every other pool holds spare blocks, so the engine has to revoke to grant
+  // to pool WANT_POOL, which holds none and reports below LOW on every slice.
+  // Peers report every pool but the incast one far above RESERVE, which sets
+  // who may be granted (WANT_POOL only once the streams run).
+  localparam int INCAST_POOL = 3;
+  localparam int WANT_POOL = 9;
+  localparam int INCAST_CYCLES = 3000;
+  // A pool ready to return waits at most N_POOLS - 1 cycles for the return
+  // pointer. At that visit and at the next the transmit register can be
+  // taken, by a REPORT and by the RETURN of the pool visited just before.
+  localparam int RETURN_BOUND = 3 * N_POOLS;
+
+  function automatic void peers_report(input int pool, input int value);
+    for (int die = 4; die < 8; die++)
+      peer_push(report_flit(die, pool, value));
+  endfunction
+
+  task automatic run_incast();
+    longint start;
+    longint want_wait;
+    longint want_report_wait;
+    int places_end;
+    int incast_revoking;
+    int revokes_before;
+    int waited;
+    bit done;
+    ring_watch_on = 1'b1;
+    limit_watch_on = 1'b1;
+    power_up();
+    reg_write_word(LEASE_RESERVE, IDLE_RESERVE);
+    for (int p = 0; p < N_POOLS; p++)
+      if (p != WANT_POOL)
+        peers_report(p, (1 << 18) - 1);
+    reg_write_word(LEASE_LOW, 'h7FFFF);
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    reg_write_word(LEASE_FREE_LOW, 1023);
+    reg_write_word(LEASE_TIMEOUT, 'h10000);
+
+    // Two blocks for the incast pools, and none after. Grants to the other
+    // pools go on.
+    list_pools(1'b0);
+    for (int s = 0; s < SLICES; s++)
+      pool_listed[s][INCAST_POOL] = 1'b1;
+    wait_all_blocks(1, 3, "incast set-up");
+    for (int s = 0; s < SLICES; s++) begin
+      fill_plan_pool[s] = INCAST_POOL;
+      fill_plan_queue[s] = 0;
+      fill_plan_cells[s] = 1;
+    end
+    fill_planned();
+    wait_all_blocks(2, 2, "incast set-up");
+    peers_report(INCAST_POOL, 0);
+    d2d_wait(150);
+    check_estimate(4, INCAST_POOL);
+    check_estimate(7, INCAST_POOL);
+
+    // One cell short of a returnable block, then revoked at the next REPORT.
+    // The other pools are granted first as long as blocks are free.
+    for (int s = 0; s < SLICES; s++) begin
+      fill_plan_pool[s] = INCAST_POOL;
+      fill_plan_queue[s] = 1;
+      fill_plan_cells[s] = BLOCK_CELLS * pool_blocks[s][INCAST_POOL] - 63 - expected_used[s][INCAST_POOL];
+    end
+    fill_planned();
+    for (int s = 0; s < SLICES; s++)
+      if (expected_used[s][INCAST_POOL] != BLOCK_CELLS * pool_blocks[s][INCAST_POOL] - 63)
+        fail($sformatf("incast set-up: slice %0d pool %0d holds %0d cells", s, INCAST_POOL,
+                       expected_used[s][INCAST_POOL]));
+    reg_write_word(LEASE_HIGH, 32);
+    wait_all_pending(2, "incast set-up");
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    if (model.u_lease.revoking_count != SLICES)
+      fail($sformatf("incast set-up: %0d blocks revoking, expected %0d", model.u_lease.revoking_count, SLICES));
+
+    // the streams, while the die hands out its last blocks
+    @(negedge clk_core);
+    for (int s = 0; s < SLICES; s++) begin
+      single_pool[s] = INCAST_POOL;
+      request_pattern[s] = REQUEST_UNIFORM;
+      request_load[s] = 100;
+      release_pattern[s] = RELEASE_IDLE;
+    end
+    waited = 0;
+    while (model.u_lease.free_count > 0 && waited < 12 * REPORT_ROUND) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    expect_reg(LEASE_FREE_COUNT, 0, "incast: free blocks after every report was granted");
+
+    // From here on WANT_POOL qualifies and the spare blocks of every other
+    // pool may be revoked. The incast pools are reclaimed, and their
+    // releases then bring them down to their lowered limits.
+    peers_report(WANT_POOL, (1 << 18) - 1);
+    d2d_wait(150);
+    check_estimate(4, WANT_POOL);
+    for (int s = 0; s < SLICES; s++) begin
+      watched_pool[s] = INCAST_POOL;
+      watched_pending[s] = pool_pending[s][INCAST_POOL];
+      watched_reclaimed[s] = pool_reclaimed[s][INCAST_POOL];
+      for (int p = 0; p < N_POOLS; p++) begin
+        first_grant[s][p] = -1;
+        first_report[s][p] = -1;
+      end
+    end
+    clear_ring_figures();
+    revokes_before = revokes_sent;
+    start = core_cycle;
+    reg_write_word(LEASE_TIMEOUT, BLOCK_CELLS);
+    reg_write_word(LEASE_LOW, BLOCK_CELLS);
+    reg_write_word(LEASE_HIGH, 32);
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int s = 0; s < SLICES; s++)
+        done = done && watched_reclaims[s] > 0;
+    end while (!done && waited < 400);
+    release_multi_percent = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      release_depth[s] = BLOCK_CELLS * pool_blocks[s][INCAST_POOL];
+      release_pattern[s] = RELEASE_OLDEST;
+    end
+    wait_step(start + INCAST_CYCLES);
+    places_end = model.u_lease.revoking_count;
+    incast_revoking = 0;
+    for (int s = 0; s < SLICES; s++)
+      incast_revoking += int'(pool_pending[s][INCAST_POOL]);
+
+    // figures, then the checks
+    want_wait = 0;
+    want_report_wait = 0;
+    for (int s = 0; s < SLICES; s++)
+      if (first_grant[s][WANT_POOL] >= 0) begin
+        want_wait = max_longint(want_wait, first_grant[s][WANT_POOL] - start);
+        if (first_report[s][WANT_POOL] >= 0)
+          want_report_wait = max_longint(want_report_wait, first_grant[s][WANT_POOL] - first_report[s][WANT_POOL]);
+      end
+    $display("FIGURE incast_places_peak %0d", places_peak);
+    $display("FIGURE incast_places_end %0d", places_end);
+    $display("FIGURE incast_pools_revoking_end %0d", incast_revoking);
+    $display("FIGURE incast_revokes %0d", revokes_sent - revokes_before);
+    $display("FIGURE incast_want_wait_cycles %0d", want_wait);
+    $display("FIGURE incast_want_report_wait_cycles %0d", want_report_wait);
+    for (int s = 0; s < SLICES; s++) begin
+      $display("FIGURE incast_ready_cycles_slice%0d %0d", s, ready_longest[s]);
+      $display("FIGURE incast_returns_slice%0d %0d", s, watched_returns[s]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (watched_reclaims[s] == 0)
+        fail($sformatf("incast: slice %0d pool %0d was not reclaimed, the case was not reached", s, INCAST_POOL));
+      else if (ready_longest[s] > RETURN_BOUND)
+        fail($sformatf("incast: slice %0d pool %0d stood reclaimed within its lowered limit for %0d cycles %s",
+                       s, INCAST_POOL, ready_longest[s], "without starting its RETURN"));
+      if (watched_returns[s] == 0)
+        fail($sformatf("incast: slice %0d pool %0d kept its revoked block while its stream ran", s, INCAST_POOL));
+      if (first_grant[s][WANT_POOL] < 0)
+        fail($sformatf("incast: pool %0d of slice %0d was granted no block while the streams ran", WANT_POOL, s));
+    end
+
+    // The streams stop and every cell leaves, with no more grants or revokes.
+    @(negedge clk_core);
+    for (int s = 0; s < SLICES; s++) begin
+      watched_pool[s] = -1;
+      single_pool[s] = -1;
+      request_pattern[s] = REQUEST_IDLE;
+      release_pattern[s] = RELEASE_ALL;
+    end
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    reg_write_word(LEASE_LOW, 0);
+    core_wait(600);
+    quiesce();
+    limit_watch_on = 1'b0;
+    check_blocks("incast");
+    for (int s = 0; s < SLICES; s++)
+      check_used_count(s, INCAST_POOL);
+  endtask
+
+  // Lease station peak. Sets of six pools hold two blocks and 65 cells, one
+  // short of a returnable block, and are revoked at their REPORTs. One
+  // released cell per pool then starts the six RETURNs within three cycles,
+  // from all four slices, at a chosen offset from the four REPORTs that fall
+  // due together. A set holds pool a on two slices, a + 1 on the other two
+  // and a + 2 on the first two again. With LOW and HIGH at 32 a set that has
+  // returned (one block, 64 cells) is granted its second block at the next
+  // REPORT, gets one cell more and is revoked at the REPORT after, so it
+  // bursts every second round. Sets 0 and 2 burst in odd rounds, 1 and 3 in
+  // even ones, and the 32 offsets take 16 rounds.
+  localparam int PEAK_SETS = 4;
+  localparam int PEAK_ROUNDS = 16;
+  localparam int PEAK_SET_POOL [PEAK_SETS] = '{0, 1, 10, 11};
+  localparam int PEAK_SET_FIRST_SLICE [PEAK_SETS] = '{0, 0, 2, 2};
+  // REVOKEs of a set are handled within 40 cycles of its last REPORT, and its
+  // burst must leave two revoke places free 20 cycles before the next set's
+  // first REPORTs.
+  localparam int PEAK_LEAD = 40;
+  localparam int PEAK_TAIL = 20;
+  localparam int PEAK_QUEUES = 80;
+
+  int peak_queue [SLICES][N_POOLS];
+  bit peak_covered [32];
+  int peak_held [32];
+  int peak_bursts;
+
+  function automatic void peak_member(input int k, input int j, output int s, output int pool, output int lag);
+    int first;
+    first = PEAK_SET_FIRST_SLICE[k];
+    lag = j / 2;
+    pool = PEAK_SET_POOL[k] + lag;
+    s = (lag == 1) ? (first + 2) % SLICES + j % 2 : first + j % 2;
+  endfunction
+
+  // 64 cells in each pool of a set
+  task automatic peak_fill(input int k);
+    int s;
+    int pool;
+    int lag;
+    for (int half = 0; half < 2; half++) begin
+      for (int i = 0; i < SLICES; i++)
+        fill_plan_cells[i] = 0;
+      for (int j = 4 * half; j < 4 * half + 4 && j < 6; j++) begin
+        peak_member(k, j, s, pool, lag);
+        fill_plan_pool[s] = pool;
+        fill_plan_queue[s] = peak_queue[s][pool];
+        fill_plan_cells[s] = BLOCK_CELLS;
+      end
+      fill_planned();
+    end
+    for (int j = 0; j < 6; j++) begin
+      peak_member(k, j, s, pool, lag);
+      if (expected_used[s][pool] != BLOCK_CELLS)
+        fail($sformatf("ring peak set-up: slice %0d pool %0d holds %0d cells", s, pool, expected_used[s][pool]));
+    end
+  endtask
+
+  task automatic peak_grow_slice(input int k, input int s);
+    int slice;
+    int pool;
+    int lag;
+    bit admitted;
+    for (int j = 0; j < 6; j++) begin
+      peak_member(k, j, slice, pool, lag);
+      if (slice == s) begin
+        admit_direct(s, peak_queue[s][pool] + BLOCK_CELLS, pool, admitted);
+        if (!admitted)
+          fail($sformatf("ring peak: slice %0d pool %0d dropped its 65th cell", s, pool));
+      end
+    end
+  endtask
+
+  // after the grant of the second block, one cell more
+  task automatic peak_grow(input int k);
+    int s;
+    int pool;
+    int lag;
+    int waited;
+    bit done;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int j = 0; j < 6; j++) begin
+        peak_member(k, j, s, pool, lag);
+        done = done && pool_blocks[s][pool] == 2;
+      end
+    end while (!done && waited < 100);
+    for (int j = 0; j < 6; j++) begin
+      peak_member(k, j, s, pool, lag);
+      if (pool_blocks[s][pool] != 2)
+        fail($sformatf("ring peak: slice %0d pool %0d holds %0d blocks, expected its second back", s, pool,
+                       pool_blocks[s][pool]));
+    end
+    fork
+      peak_grow_slice(k, 0);
+      peak_grow_slice(k, 1);
+      peak_grow_slice(k, 2);
+      peak_grow_slice(k, 3);
+    join
+  endtask
+
+  function automatic int peak_offset(input longint step, input longint due);
+    return int'(((step - due) % 32 + 32) % 32);
+  endfunction
+
+  task automatic peak_burst(input int k, input longint last_due, input longint deadline);
+    int s;
+    int pool;
+    int lag;
+    int waited;
+    int taken_before;
+    int offset;
+    longint visit;
+    longint chosen;
+    longint first;
+    bit done;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int j = 0; j < 6; j++) begin
+        peak_member(k, j, s, pool, lag);
+        done = done && pool_pending[s][pool];
+      end
+    end while (!done && waited < 100);
+    if (!done) begin
+      fail($sformatf("ring peak: set %0d is not revoked in round %0d", k, peak_bursts));
+      return;
+    end
+
+    // the first visit of pool a at an offset not covered yet, or else the first
+    visit = visit_step(PEAK_SET_POOL[k], max_longint(last_due + PEAK_LEAD, core_cycle + 12));
+    first = -1;
+    chosen = -1;
+    while (visit + 2 <= deadline) begin
+      if (first < 0)
+        first = visit;
+      if (chosen < 0 && !peak_covered[peak_offset(visit, last_due)])
+        chosen = visit;
+      visit += N_POOLS;
+    end
+    if (chosen < 0)
+      chosen = first;
+    if (chosen < 0) begin
+      fail($sformatf("ring peak: no visit of pool %0d before step %0d", PEAK_SET_POOL[k], deadline));
+      return;
+    end
+    offset = peak_offset(chosen, last_due);
+
+    // one cell of each pool, eight cycles or more before its visit
+    taken_before = returns_taken;
+    burst_held_peak = 0;
+    for (int j = 0; j < 6; j++) begin
+      peak_member(k, j, s, pool, lag);
+      release_one_at(s, peak_queue[s][pool] + BLOCK_CELLS, pool, chosen + lag - 10);
+    end
+    waited = 0;
+    while (returns_taken < taken_before + 6 && waited < 300) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (returns_taken < taken_before + 6)
+      fail($sformatf("ring peak: %0d of six RETURNs taken at offset %0d", returns_taken - taken_before, offset));
+    peak_covered[offset] = 1'b1;
+    peak_held[offset] = max_int(peak_held[offset], burst_held_peak);
+    peak_bursts++;
+  endtask
+
+  task automatic run_ring_peak();
+    longint round_start;
+    longint last_due;
+    longint deadline;
+    int s;
+    int pool;
+    int lag;
+    int next_queue [SLICES];
+    int covered;
+    int worst;
+    int next;
+    bit grant_round;
+    ring_watch_on = 1'b1;
+    peak_bursts = 0;
+    for (int i = 0; i < 32; i++) begin
+      peak_covered[i] = 1'b0;
+      peak_held[i] = 0;
+    end
+    power_up();
+    reg_write_word(LEASE_LOW, 32);
+    reg_write_word(LEASE_HIGH, 32);
+    reg_write_word(LEASE_FREE_LOW, 1023);
+    reg_write_word(LEASE_TIMEOUT, 'h10000);
+    list_pools(1'b1);
+    wait_all_blocks(1, 3, "ring peak set-up");
+
+    // Queues, 65 for each pool of a set. Sets 0 and 2 fill before round 0
+    // and sets 1 and 3 after their REPORTs of round 0, so that they are
+    // granted one round later and burst in even rounds.
+    for (int i = 0; i < SLICES; i++)
+      next_queue[i] = 0;
+    for (int k = 0; k < PEAK_SETS; k++)
+      for (int j = 0; j < 6; j++) begin
+        peak_member(k, j, s, pool, lag);
+        peak_queue[s][pool] = PEAK_QUEUES * next_queue[s];
+        next_queue[s]++;
+      end
+    round_start = report_step(0, core_cycle + 300);
+    wait_step(round_start - 290);
+    peak_fill(0);
+    peak_fill(2);
+    clear_ring_figures();
+
+    for (int round = 0; round <= PEAK_ROUNDS; round++)
+      for (int k = 0; k < PEAK_SETS; k++) begin
+        grant_round = (k % 2 == 0) ? round % 2 == 0 : round % 2 == 1;
+        if (grant_round && round == PEAK_ROUNDS)
+          continue;
+        last_due = round_start + REPORT_ROUND * round + 32 * (PEAK_SET_POOL[k] + 2);
+        while (core_cycle < last_due + 20)
+          @(negedge clk_core);
+        if (k % 2 == 1 && round == 0) begin
+          peak_fill(k);
+        end else if (grant_round) begin
+          peak_grow(k);
+        end else begin
+          // Bursts go 0, 2, then 1, 3 in the next round, and so on.
+          next = (k == 0) ? 2 : (k == 1) ? 3 : (k == 2) ? 1 : 0;
+          deadline = round_start + REPORT_ROUND * (round + ((k >= 2) ? 1 : 0)) + 32 * PEAK_SET_POOL[next]
+                     - PEAK_TAIL;
+          peak_burst(k, last_due, deadline);
+        end
+      end
+
+    covered = 0;
+    worst = 0;
+    for (int i = 0; i < 32; i++) begin
+      covered += int'(peak_covered[i]);
+      if (peak_held[i] > peak_held[worst])
+        worst = i;
+    end
+    $display("FIGURE ring_peak_bursts %0d", peak_bursts);
+    $display("FIGURE ring_peak_offsets %0d", covered);
+    $display("FIGURE ring_peak_worst_offset %0d", worst);
+    $display("FIGURE lease_rx_fifo_peak %0d", station_rx_peak[0]);
+    $display("FIGURE lease_held_peak %0d", station_held_peak[0]);
+    $display("FIGURE lease_held_total %0d", model.held_total[0] - station_held_start[0]);
+    $display("FIGURE lease_hold_longest_cycles %0d", hold_longest[0]);
+    $display("FIGURE return_to_lease_cycles_max %0d", return_latency_max);
+    if (covered != 32)
+      fail($sformatf("ring peak: bursts at %0d of the 32 offsets", covered));
+    if (returns_taken != 6 * peak_bursts || returns_sent != returns_taken)
+      fail($sformatf("ring peak: %0d RETURNs sent and %0d taken for %0d bursts", returns_sent, returns_taken,
+                     peak_bursts));
+
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    reg_write_word(LEASE_LOW, 0);
+    core_wait(200);
+    quiesce();
+    check_blocks("ring peak");
+  endtask
+
+  // Reclaim burst at one slice. Six pools of one slice hold two blocks and 65
+  // cells and are revoked with no time-out. TIMEOUT then drops to 1, and the
+  // reclaim scan sends the six RECLAIMs two cycles apart. One released cell
+  // per pool starts the six RETURNs two cycles apart as well, three cycles
+  // behind the RECLAIMs, so that each RECLAIM is handled before its pool's
+  // RETURN and the ledger queue takes both updates. The slice and the pools
+  // are chosen from two laps of the scan, so that the RECLAIMs fall in an
+  // idle stretch of the engine and the RETURNs at visits of the return
+  // pointer.
+  localparam int SCAN_PAIRS = SLICES * N_POOLS;
+
+  function automatic int lease_hops(input int s);
+    case (s)
+      1: return 1;
+      3: return 2;
+      2: return 3;
+      default: return 4;
+    endcase
+  endfunction
+
+  longint scan_passed [2][SCAN_PAIRS];
+  longint scan_lap;
+
+  // The first pass of the scan over the pair of the pool from the given step
+  // on at which a RETURN three cycles after the RECLAIM's arrival meets a
+  // visit of the return pointer, or -1
+  function automatic longint reclaim_pass(input int s, input int pool, input longint from);
+    longint pass;
+    longint return_step;
+    for (longint m = 0; m < 64; m++) begin
+      pass = scan_passed[0][s * N_POOLS + pool] + m * scan_lap;
+      return_step = pass + 5 + lease_hops(s);
+      if (pass >= from && visit_step(pool, return_step) == return_step)
+        return pass;
+    end
+    return -1;
+  endfunction
+
+  task automatic run_reclaim_burst();
+    longint reclaim_step;
+    longint return_step;
+    int chosen_slice;
+    int first_pool;
+    int previous;
+    int pair;
+    int pool;
+    int waited;
+    bit done;
+    bit admitted;
+    logic [31:0] data;
+    ring_watch_on = 1'b1;
+    power_up();
+    reg_write_word(LEASE_LOW, 32);
+    reg_write_word(LEASE_HIGH, 32);
+    reg_write_word(LEASE_FREE_LOW, 1023);
+    reg_write_word(LEASE_TIMEOUT, 'h10000);
+    list_pools(1'b1);
+    wait_all_blocks(1, 3, "reclaim burst set-up");
+
+    // two laps of the scan, which steps in every cycle in which the engine is idle
+    for (int i = 0; i < SCAN_PAIRS; i++) begin
+      scan_passed[0][i] = -1;
+      scan_passed[1][i] = -1;
+    end
+    previous = model.u_lease.scan_pointer;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      if (model.u_lease.scan_pointer != previous) begin
+        if (scan_passed[0][previous] < 0)
+          scan_passed[0][previous] = core_cycle;
+        else if (scan_passed[1][previous] < 0)
+          scan_passed[1][previous] = core_cycle;
+      end
+      previous = model.u_lease.scan_pointer;
+      done = 1'b1;
+      for (int i = 0; i < SCAN_PAIRS; i++)
+        done = done && scan_passed[1][i] >= 0;
+    end while (!done && waited < 2000);
+    scan_lap = scan_passed[1][0] - scan_passed[0][0];
+    for (int i = 0; i < SCAN_PAIRS; i++)
+      if (scan_passed[1][i] - scan_passed[0][i] != scan_lap)
+        fail($sformatf("reclaim burst: the scan passes pair %0d after %0d cycles and pair 0 after %0d", i,
+                       scan_passed[1][i] - scan_passed[0][i], scan_lap));
+
+    // A slice and six pools whose pairs the scan passes in consecutive
+    // cycles, and a lap at which each RETURN falls three cycles after its
+    // RECLAIM reaches the slice
+    chosen_slice = -1;
+    first_pool = 0;
+    reclaim_step = -1;
+    for (int s = 0; s < SLICES && chosen_slice < 0; s++)
+      for (int p = 0; p + 10 < N_POOLS && chosen_slice < 0; p++) begin
+        pair = s * N_POOLS + p;
+        if (scan_passed[0][pair + 10] - scan_passed[0][pair] == 10 && reclaim_pass(s, p, core_cycle) >= 0) begin
+          chosen_slice = s;
+          first_pool = p;
+        end
+      end
+    if (chosen_slice < 0) begin
+      fail("reclaim burst: no slice and pools fit the scan");
+      return;
+    end
+    $display("FIGURE reclaim_burst_slice %0d", chosen_slice);
+    $display("FIGURE reclaim_burst_first_pool %0d", first_pool);
+
+    // the six pools of the slice to 64 cells, on queues 65 i to 65 i + 63
+    for (int i = 0; i < 6; i++) begin
+      for (int s = 0; s < SLICES; s++)
+        fill_plan_cells[s] = 0;
+      fill_plan_pool[chosen_slice] = first_pool + 2 * i;
+      fill_plan_queue[chosen_slice] = 65 * i;
+      fill_plan_cells[chosen_slice] = BLOCK_CELLS;
+      fill_planned();
+    end
+    list_pools(1'b0);
+    for (int i = 0; i < 6; i++)
+      pool_listed[chosen_slice][first_pool + 2 * i] = 1'b1;
+
+    // Granted their second block, each gets its 65th cell at once, before
+    // its next REPORT.
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      done = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        pool = first_pool + 2 * i;
+        if (pool_blocks[chosen_slice][pool] == 2 && expected_used[chosen_slice][pool] == BLOCK_CELLS) begin
+          admit_direct(chosen_slice, 65 * i + BLOCK_CELLS, pool, admitted);
+          if (!admitted)
+            fail($sformatf("reclaim burst set-up: pool %0d dropped its 65th cell", pool));
+        end
+        done = done && expected_used[chosen_slice][pool] == BLOCK_CELLS + 1;
+      end
+    end while (!done && waited < 2 * REPORT_ROUND);
+    wait_all_pending(2, "reclaim burst set-up");
+
+    reclaim_step = reclaim_pass(chosen_slice, first_pool, core_cycle + 200);
+    return_step = reclaim_step + 5 + lease_hops(chosen_slice);
+    if (reclaim_step < 0) begin
+      fail("reclaim burst: no later pass of the scan fits the return pointer");
+      return;
+    end
+
+    // TIMEOUT of 1 from about 60 cycles before the lap, and the releases
+    clear_ring_figures();
+    first_reclaim_load = -1;
+    fork
+      begin
+        wait_step(reclaim_step - 80);
+        reg_write_word(LEASE_TIMEOUT, 1);
+      end
+      for (int i = 0; i < 6; i++)
+        release_one_at(chosen_slice, 65 * i + BLOCK_CELLS, first_pool + 2 * i, return_step + 2 * i - 6);
+    join
+    waited = 0;
+    while (model.u_lease.revoking_count > 0 && waited < 1000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+
+    $display("FIGURE reclaim_burst_reclaim_offset %0d", first_reclaim_load - reclaim_step);
+    $display("FIGURE slice_rx_fifo_peak %0d", station_rx_peak[chosen_slice + 1]);
+    $display("FIGURE slice_held_peak %0d", station_held_peak[chosen_slice + 1]);
+    $display("FIGURE slice_held_total %0d", model.held_total[chosen_slice + 1] - station_held_start[chosen_slice + 1]);
+    $display("FIGURE slice_hold_longest_cycles %0d", hold_longest[chosen_slice + 1]);
+    $display("FIGURE slice_ledger_peak %0d", ledger_peak[chosen_slice]);
+    if (reclaims_sent < 6)
+      fail($sformatf("reclaim burst: %0d RECLAIMs sent, expected six", reclaims_sent));
+    if (model.u_lease.revoking_count > 0)
+      fail($sformatf("reclaim burst: %0d revokes still open", model.u_lease.revoking_count));
+    for (int i = 0; i < 6; i++) begin
+      reg_read(pool_address(chosen_slice, first_pool + 2 * i, 1), data);
+      if (data[31:30] != 2'b00)
+        fail($sformatf("reclaim burst: slice %0d pool %0d still has its revoke (0x%08h)", chosen_slice,
+                       first_pool + 2 * i, data));
+    end
+    reg_write_word(LEASE_HIGH, 'h7FFFF);
+    reg_write_word(LEASE_LOW, 0);
+    quiesce();
+    check_blocks("reclaim burst");
+  endtask
+
   // Random phases of traffic, lease settings, record accesses and link events.
   task automatic run_mixed();
     int quiet_slice;
@@ -3160,6 +4381,10 @@ module bpr_tb;
       "mixed": run_mixed();
       "boundary": run_boundary();
       "return_burst": run_return_burst();
+      "incast": run_incast();
+      "revoke_hold": run_revoke_hold();
+      "ring_peak": run_ring_peak();
+      "reclaim_burst": run_reclaim_burst();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3209,6 +4434,7 @@ module bpr_tb;
     init_core_state();
     init_peer_state();
     init_reg_state();
+    init_watch_state();
 
     test_origin = $realtime;
     clocks_on = 1'b1;

@@ -36,7 +36,7 @@
    // accepted admissions waiting for their response
    longint pending_cycle [SLICES][16];
    int pending_tag [SLICES][16];
-@@ -537,6 +565,13 @@
+@@ -544,6 +572,13 @@
      window_cycles = 0;
      max_latency = 0;
      admits_seen = 0;
@@ -50,7 +50,7 @@
      for (int s = 0; s < SLICES; s++) begin
        request_pattern[s] = REQUEST_IDLE;
        request_load[s] = 0;
-@@ -564,6 +599,16 @@
+@@ -571,6 +606,16 @@
        directed_release_held[s] = 1'b0;
        directed_release_times[s] = 1;
        after_reset_queue[s] = 0;
@@ -67,7 +67,7 @@
        release_pattern[s] = RELEASE_IDLE;
        release_depth[s] = 0;
        release_list_length[s] = 0;
-@@ -639,6 +684,8 @@
+@@ -646,6 +691,8 @@
          core_reset_end();
        core_low_edges = 0;
        core_high_edges++;
@@ -76,7 +76,7 @@
      end
      if (judge && core_window && rst_core_n && seen_ready != '0) begin
        if (core_high_edges < SWEEP_CYCLES)
-@@ -687,6 +734,17 @@
+@@ -694,6 +741,17 @@
      int pool;
      queue = pending_queue[s][slot];
      pool = pending_pool[s][slot];
@@ -94,7 +94,7 @@
      if (admit) begin
        admits_seen++;
        if (pool >= N_POOLS)
-@@ -892,6 +950,11 @@
+@@ -901,6 +959,11 @@
        pool = directed_pool[s];
        direct = 1'b1;
        directed_pending[s] = 1'b0;
@@ -106,7 +106,7 @@
      end else if (request_pattern[s] != REQUEST_IDLE && int'($urandom % 100) < request_load[s]) begin
        queue = pick_queue(s);
        if (queue >= 0 && int'($urandom % 100) < bogus_pool_percent)
-@@ -1657,7 +1720,9 @@
+@@ -1666,7 +1729,9 @@
    task automatic check_used(input int s, input int pool, output int blocks, output logic [31:0] used_word);
      logic [31:0] data;
      reg_read(pool_address(s, pool, 0), data);
@@ -117,7 +117,7 @@
      reg_read(pool_address(s, pool, 1), used_word);
      if (int'(used_word[15:0]) != expected_used[s][pool])
        fail($sformatf("slice %0d pool %0d: %0d cells in use, expected %0d", s, pool, used_word[15:0],
-@@ -1754,8 +1819,13 @@
+@@ -1763,8 +1828,13 @@
    endtask
  
    task automatic run_workload();
@@ -131,7 +131,7 @@
      peer_mode = PEER_PERIODIC;
      peer_period = 8;
      set_traffic(REQUEST_UNIFORM, 50, RELEASE_OLDEST, 24);
-@@ -1981,9 +2051,11 @@
+@@ -1990,9 +2060,11 @@
    endtask
  
    task automatic check_over_limit(input int s, input int pool);
@@ -146,7 +146,7 @@
        fail($sformatf("slice %0d pool %0d: %0d cells against %0d blocks, the reclaim case was not reached", s, pool,
                       expected_used[s][pool], blocks));
    endtask
-@@ -2061,7 +2133,7 @@
+@@ -2070,7 +2142,7 @@
              check_used(s, p, blocks, data);
            end else begin
              reg_read(pool_address(s, p, 0), data);
@@ -155,7 +155,7 @@
            end
            block_sum += blocks;
          end
-@@ -2379,7 +2451,7 @@
+@@ -2388,7 +2460,7 @@
      for (int round = 0; round < 12 && blocks < 8; round++) begin
        core_wait(REPORT_ROUND);
        reg_read(pool_address(0, idle_pool, 0), used_word);
@@ -164,7 +164,7 @@
      end
      if (blocks < 8)
        fail($sformatf("idle pool holds %0d blocks with only its reports above the reserve", blocks));
-@@ -3002,7 +3074,7 @@
+@@ -3011,7 +3083,7 @@
      for (int s = 0; s < SLICES; s++) begin
        for (int p = 0; p < N_POOLS; p++) begin
          reg_read(pool_address(s, p, 0), data);
@@ -173,7 +173,7 @@
          reg_read(pool_address(s, p, 1), status[s][p]);
        end
        reg_read(LEASE_HELD + s, data);
-@@ -3146,6 +3218,677 @@
+@@ -4356,6 +4428,677 @@
      expect_reg(LEASE_ERRORS, 0, "lease message errors");
    endtask
  
@@ -851,7 +851,7 @@
    task automatic run_test(input string name);
      case (name)
        "workload": run_workload();
-@@ -3159,6 +3902,10 @@
+@@ -4369,6 +5112,10 @@
        "reset_reg": run_reset_reg();
        "mixed": run_mixed();
        "boundary": run_boundary();
@@ -860,5 +860,5 @@
 +      "revoke_stream": run_revoke_stream();
 +      "reset_revoke": run_reset_revoke();
        "return_burst": run_return_burst();
-       default: fail($sformatf("unknown test %s", name));
-     endcase
+       "incast": run_incast();
+       "revoke_hold": run_revoke_hold();
