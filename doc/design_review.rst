@@ -7,7 +7,7 @@ it and had only the requirements and the plan. They worked concrete cases
 through it and reported each fault with its failing case (R1 to R13). A second
 reading of the plan found six more (S1 to S6), and the Murphi pipeline model
 found one more, listed here under the name of its counterexample (P5). Each
-case held for the plan as written. S7 to S10 were found after RTL freeze, by a
+case held for the plan as written. S7 to S12 were found after RTL freeze, by a
 review of the landed design and its open points, and held for the frozen design.
 The fixes are part of the Runner-BPR Specification and the Runner-BPR
 Interface, and the layout fixes are recorded in the runs.
@@ -245,14 +245,52 @@ out one fix at a time and expects the model to fail. Neither runs in CI.
        RETURN that answers the RECLAIM waits for ``U_p + k <= 64 * B_p``,
        which fails while cells of the pool stand in A3 and A4, so the block
        stays reclaiming, and holds one of the six revoke places, until the
-       stream stops. No cell is admitted past quota.
+       stream stops. With such an incast on one pool of each slice, release
+       1.0 kept the four pools reclaimed within their limits for all 2,664
+       cycles of the case without a RETURN, and the engine sent 107 REVOKEs
+       in 3,000 cycles with two places left. No cell is admitted past quota.
+     - serious
+     - A reclaimed pool leaves its cells in A3 and A4 out of the RETURN
+       check (commit beb0a9b). After a RECLAIM every decision already uses
+       the lowered limit, so those cells cannot take the pool past it. The
+       four pools now return within 21 cycles and the engine sends 251
+       REVOKEs in the same case. Stepping B already had the rule (F1). With
+       TIMEOUT at 65,536 or more no RECLAIM is sent at all, and full pools
+       hold the places as the Runner-BPR Interface states.
+     - ``+test=reset_core,incast`` (fails on release 1.0),
+       ``+test=stall,revoke_hold``, ``make model`` and ``make
+       model-variants`` (pipeline model under a stream of the pool's cells,
+       case P7); ``+test=revoke_stream`` on stepping B
+   * - S11
+     - The revoke pacing keeps the lease station's 16-entry receive FIFO from
+       overflowing only while a REPORT waits at most 24 cycles for a free
+       slot at its station, and no rule of the RTL bounds that wait. The
+       slots that pass a station carry the engine's messages and the upstream
+       slices' REPORTs and RETURNs, and a first count of them does not come
+       under 24 cycles. A RETURN that met a full FIFO would be lost with its
+       block.
+     - serious
+     - A station takes a message only into a FIFO that has room. Otherwise
+       the message stays in its slot and comes round again five cycles
+       later, and held messages are taken oldest first, so each station keeps
+       its order of arrival (commit a36d85b). No receive FIFO can overflow,
+       and the lease FIFO is cut to 4 entries like the slices'. The
+       specification derives that held messages cannot stall the ring.
+     - ``+test=d2d,ring_peak`` (FIFO peak 4, at most 5 held, order per
+       sender), ``+test=return_burst``, ``make ring-bench``, ``make model``
+       (message model with held messages, cases M9 to M11)
+   * - S12
+     - A slice's 4-entry receive FIFO overflowed in a probe before the revoke
+       pacing (TIMEOUT at 1, RECLAIMs every second cycle while the slice's
+       ready was held low by its ledger queue). With the pacing the probe
+       peaked at 1 entry, which is not a bound.
      - minor
-     - Not changed in the base, whose RTL and routed slice are the start of
-       stepping B. After a RECLAIM every decision already uses the lowered
-       limit, so the k term is not needed there, and stepping B drops it
-       (F1).
-     - a directed slice run (a 300-cell stream held the RETURN to its end,
-       which came 18 cycles later); ``+test=revoke_stream`` on stepping B
+     - The same station rule as S11 makes an overflow impossible. The
+       specification derives from the engine's send rules that at most seven
+       messages can meet a full ledger queue at one slice, one short of a
+       hold.
+     - ``+test=reset_d2d,reset_reg,reclaim_burst`` (FIFO peak 3, none
+       held), ``make ring-bench``
    * - P5
      - A RECLAIM is handled in the cycle in which the return pointer starts the
        RETURN of the same revoke. Both lower ``B_p``, so a pool with one block

@@ -465,8 +465,18 @@ the die are revoking, counted from the REVOKE until the lease has taken the
 block's RETURN (Runner-BPR Specification, section Revoke pacing). At any HIGH,
 software therefore reads at most six lease table entries in the revoking state
 and at most six pools with revoke-pending set. A pool passed over in this way
-is revoked at a later REPORT, and a reclaimed pool holds its place among the
-six until its cells have left and its RETURN has been taken.
+is revoked at a later REPORT. A reclaimed pool holds its place among the six
+until its used count is within its lowered limit and its RETURN has been taken,
+also while cells of its own keep arriving.
+
+Under overload a TIMEOUT of 65,536 or more gives up rebalancing. No revoke is
+then reclaimed, so a revoked pool that its traffic keeps full holds its place
+for as long as the overload lasts. In the base revision the pool returns the
+block only once 64 of its cells are free beyond those in the admission
+pipeline. In stepping B the revoke-pending bit stops admissions one block below
+the limit, so releases alone let the pool return, but a full pool without
+releases holds its place. Six pools held in this way stop every REVOKE of the
+die until one of them returns.
 
 The error count 0x811 counts RETURNs that do not match a revoking table entry,
 messages from an unknown source or of another kind than REPORT and RETURN, and

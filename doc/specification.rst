@@ -408,16 +408,21 @@ update of a message handled in c, and one of these holds:
 * without a reclaim, ``free_p - k >= 64``, where ``free_p`` uses the values of
   cycle c and k counts the admissions of pool p in A3 and A4 in cycle c. Then
   ``B_p`` drops by one, decided in cycle c.
-* with ``reclaim_p`` set, ``U_p + k <= 64 * B_p`` (the limit is already
-  lowered).
+* with ``reclaim_p`` set, ``U_p <= 64 * B_p`` (the limit is already
+  lowered, and ``B_p`` does not change).
 
 At the end of c, ``revoke_pending_p`` and ``reclaim_p`` clear, the transmit
 register takes RETURN(b, p) and the ledger entry of b is cleared. The k term
-matters because the cell in A4 is decided against the old limit. For example,
-with pool p at limit 128, used 64 and a cell of p in A3 and in A4, the slice
-waits, since both cells could be admitted and 66 cells would stand on 64 of
-quota. A GRANT handled in c for the pool of a starting RETURN also applies, so
-``B_p`` is unchanged.
+matters without a reclaim because the cell in A4 is decided against the old
+limit. For example, with pool p at limit 128, used 64 and a cell of p in A3 and
+in A4, the slice waits, since both cells could be admitted and 66 cells would
+stand on 64 of quota. After a RECLAIM there is no such cell. The RECLAIM lowers
+``B_p`` in its handling cycle m + 1, in which it also reaches A3, and the
+RETURN starts in m + 2 at the earliest, so every cell then in A3 or A4 is
+decided against the lowered limit and cannot take ``U_p`` past it. A pool that
+stands exactly at its lowered limit under a cell of its own in every cycle
+therefore gives its block back at once. A GRANT handled in c for the pool of a
+starting RETURN also applies, so ``B_p`` is unchanged.
 
 A 5-bit REPORT timer is 0 in cycle s + 256 and every 32 cycles after. Each time
 it is 0 a REPORT falls due for the pool at the report pointer. The REPORT is
@@ -444,15 +449,32 @@ one hop from slice 3 back to the lease across four partitions. The folded
 order keeps each hop within two partitions (about 210 um).
 
 Each station has an output slot register, a 2-entry transmit FIFO and a
-receive FIFO of 4 entries at a slice and 16 at the lease. In each cycle the
-incoming slot is the previous station's output register. A valid message
-addressed to the station is pushed into the receive FIFO and the slot becomes
-free. A free slot takes the head of the transmit FIFO, and the result is
+4-entry receive FIFO. In each cycle the incoming slot is the previous station's
+output register. A valid message addressed to the station is taken off into
+the receive FIFO, and the slot becomes free, unless the station must hold it
+(below). A free slot takes the head of the transmit FIFO, and the result is
 registered as the output slot. ``ring_tx_ready`` is a flop that is 1 when the
 transmit FIFO will have a free entry. The receive FIFO head drives
 ``ring_rx_valid`` and ``ring_rx_msg`` from its registers, and is popped when
-``ring_rx_ready`` is 1. A push into a full receive FIFO is an error, caught by
-an assertion, because the ring must never block.
+``ring_rx_ready`` is 1.
+
+A station holds a message for it when its receive FIFO was full at the start of
+the cycle (a pop in that cycle frees the entry for the next one), or when an
+older message for it is still held. A held message stays in its slot and
+passes on. The ring is five slot registers long and no other station takes the
+message off, so it is back in exactly five cycles. Each station counts the
+cycles modulo five (its phase) and keeps the phases of its held messages in
+the order in which they first arrived. It takes a message when the FIFO was
+not full and either nothing is held or the slot's phase is that of the oldest
+held message, and it holds every other message for it, adding a new one at
+the end. For example, with the FIFO full, message A arrives in phase 2 and B in
+phase 4, and both are held. If the FIFO has room when B comes round again, B
+still waits, A is taken in phase 2 and B in phase 4 of the next round. A
+station therefore hands its messages to its partition in the order in which
+they first reached it, which for each sender is the order of sending, and no
+receive FIFO can overflow. At most five messages are held on the whole ring,
+one a slot, and a message in a slot that is held blocks the stations it
+passes from sending in that slot.
 
 A message loaded into a partition's transmit register at the end of cycle c
 shows ``ring_tx_valid`` in c + 1, is in the station's transmit FIFO in c + 2,
@@ -547,60 +569,86 @@ traffic after a reset needs a short warm-up before pools have their quota.
 Revoke pacing
 -------------
 
-The ring never holds a message back, so the lease station's 16-entry receive
-FIFO must have room for every message that can reach it before the engine
-takes it. Only the slices send to the lease, and only REPORTs and RETURNs.
-REPORTs come at a fixed rate, but RETURNs follow the pools. With HIGH set low,
-revokes can open in most of the 80 pairs, and if their pools free up together
-the four slices send their RETURNs back to back. A RETURN that met a full FIFO
-would be lost, its block would stay revoking for good, and the die would lose
-64 cells of quota each time.
+The engine paces its revokes. It counts the blocks that are revoking, from the
+decision that revokes a block to the decision that takes its RETURN, through a
+RECLAIM too, and it sends a REVOKE only while fewer than six are revoking. A
+REPORT that finds six is handled like one whose pool does not qualify, and the
+pool is looked at again at its next REPORT.
 
-The engine therefore paces its revokes. It counts the blocks that are
-revoking, from the decision that revokes a block to the decision that takes
-its RETURN, through a RECLAIM too, and it sends a REVOKE only while fewer than
-six are revoking. A REPORT that finds six is handled like one whose pool does
-not qualify, and the pool is looked at again at its next REPORT. A reclaimed
-pool that stays over its lowered limit keeps its place among the six until its
-cells have left and its RETURN has been taken.
+A revoke holds its place until the lease takes its RETURN. Without a RECLAIM
+that is until the pool can spare the block. After a RECLAIM it is until the
+pool's used count is within the lowered limit (section Lease agent in the
+slice), so the place is held only while the pool still stores more cells than
+its quota and admits none. A pool under an incast, which stands at its limit
+with a cell of its own in every cycle, then returns within three rounds of the
+return pointer (``3 * N_POOLS`` cycles) once it is within its lowered limit,
+since at a visit the transmit register may hold a REPORT or the RETURN of the
+pool visited before.
 
-The limit of six follows from three rules of the RTL.
+With TIMEOUT at 65,536 or more no revoke ever becomes a RECLAIM, because a
+revoke's age is counted in 16 bits. A revoked pool that is kept full by its
+traffic then holds its place for as long as that lasts. In the base revision
+that is until its free space, less its cells in A3 and A4, reaches 64, which
+an incast never lets happen. In stepping B the revoke lowers the pool's limit
+at once, so admissions stop one block short of the old limit and releases alone
+bring the pool to where it can return, but a full pool with no releases holds
+its place too. Six such pools stop every REVOKE on the die, so such a TIMEOUT
+gives up rebalancing under overload.
 
-* A slice sends one RETURN for each REVOKE it accepts, so at most six RETURNs
-  are ever in the FIFO.
-* Each slice loads at most one REPORT in each 32-cycle period of its timer,
-  because a REPORT still waiting when the next falls due is merged with it.
-* The engine takes a message every fourth cycle whenever one waits. It never
-  waits for its transmit register, because every slot that reaches the lease
-  station is addressed to it, so the station's transmit FIFO empties every
-  cycle.
+The limit of six was first set for the lease station's receive FIFO, which had
+to hold every RETURN that could reach it. The stations now hold messages on
+the ring instead (section Ring), and the limit bounds the RETURNs in flight and
+so the bursts that wait on the ring.
 
-Take a stretch of W cycles that starts with the FIFO empty and in which it
-never empties. The engine takes ``P >= floor(W / 4)`` messages in it. Say R
-REPORTs arrive in the stretch and the engine takes x of them. Every RETURN that
-arrives belongs to a block that was revoking at the start or to a REVOKE
-decided on one of those x REPORTs, so at most 6 + x RETURNs arrive, and at most
-six of them are still waiting at the end. The FIFO then holds at most
-``R + 6 + x - P`` messages and at most ``R - x + 6``, and therefore at most
+Receive FIFO bounds
+-------------------
 
-   R + 6 - ceil(P / 2).
+No receive FIFO holds more than its four entries, because a station takes a
+message only into a FIFO that was not full at the start of the cycle. Every
+other message for it is held in its slot and comes round again, so none is
+lost, and the oldest-first rule keeps each station's order of arrival. The rest
+of this section shows that holding cannot stall the ring for good and states
+how much waits.
 
-Let every REPORT reach the lease at most J cycles later than it would without
-any wait in its slice or at its ring station. A stretch of W cycles then sees
-at most ``4 * (floor((W - 1 + J) / 32) + 1)`` REPORTs, and over all W the bound
-is at most ``6 + 4 + floor(J / 8)``. A REPORT waits less than one period in its
-slice, so J is at most 31 cycles plus its wait at the station, and the FIFO
-stays within its 16 entries while that wait is at most 24 cycles. With no wait
-at the station, for example, the FIFO holds at most 13 messages.
+A slice pops its FIFO head in every second cycle in which its ledger queue
+holds at most two updates. The queue completes one update every two cycles on
+its own. Each popped message adds at most one update and each RETURN start
+adds one, and a slice has at most six RETURNs to start (one for each of its
+open revokes). The queue therefore falls to two updates or fewer within
+``2 * (4 - 2 + 6) = 16`` cycles of any start, and after that the slice pops a
+message every second cycle. The engine sends to one slice at most one GRANT or
+REVOKE for each REPORT of that slice, one every 32 cycles, and one RECLAIM for
+each open revoke, at most six, with at least one cycle between two RECLAIMs. So
+within those 16 cycles at most six RECLAIMs and one or two other messages
+arrive for one slice, and from then on they arrive no faster than the slice
+pops. The messages for a slice drain without any help from the ring.
 
-No rule of the RTL bounds the wait at the station, which lasts only while full
-slots pass it, so the last 24 cycles are margin.
+The lease engine pops whenever it is idle, at least once in every four cycles
+while a message waits, unless its transmit register is full. That register
+drains into the lease station's transmit FIFO, and that FIFO into any free slot
+at the lease station. A slot that arrives at the lease station carries either a
+message for the lease or one held for a slice. Every message that the lease
+takes off frees its slot, so whenever the engine has popped, the oldest message
+held for it is taken within five cycles and the slot carries the head of the
+transmit FIFO. Messages held for a slice free their slots as that slice drains,
+which needs nothing from the lease. No wait on either side depends on itself,
+so the ring cannot deadlock.
 
-The bench case ``return_burst`` opens a revoke in all 80 pools it can and then
-frees them within 20 cycles. Before the pacing it sent 80 RETURNs, 24 of them
-within 24 cycles, overflowed the FIFO 52 times and left 46 blocks revoking for
-good. With the pacing it opens six revokes, the FIFO holds 6 entries at most,
-and no block is lost.
+The lease receives only REPORTs and RETURNs. Each slice loads at most one
+REPORT in each 32-cycle period of its timer (a REPORT still waiting when the
+next falls due is merged with it), the four timers run in phase, and at most
+six RETURNs are ever in flight. The worst case for the lease is therefore the
+six RETURNs arriving back to back together with the four REPORTs of one
+period. The engine takes one message every four cycles, so up to
+``6 + 4 - 1 = 9`` messages wait at once, four of them in the FIFO and the rest
+held on the ring or queued in the slices' transmit FIFOs, and the last of them
+is taken within about ``4 * 10 = 40`` cycles of the first arrival.
+
+The bench case ``ring_peak`` drives this case at every offset of the burst
+within the REPORT period. The case ``return_burst`` opens six revokes and frees
+their pools within 20 cycles, and ``reclaim_burst`` sends six RECLAIMs to one
+slice while its ledger queue is busy. Their figures are in section
+Verification.
 
 Free-space estimate and the die-to-die link
 -------------------------------------------
@@ -638,25 +686,29 @@ Protocol models
 ---------------
 
 The protocol was model-checked in Murphi before the lease RTL was written
-(Lease protocol models). A message model holds the lease engine, two slices
-and the ring as one ordered channel for each sender and receiver, and a
-pipeline model holds one slice cycle by cycle from A3 to the pool counters and
-the lease agent. Both run at two slices, two blocks and two pools and check
-ownership, data, order, deadlock and that every revoke completes. The message
-model also holds the lease receive FIFO at its small size, one REPORT for each
-slice and one RETURN, with the revoke limit at one, and an overflow is an
-error. ``make model`` runs both in both revisions (35,467 and 41,700 states in
-the base) and the message model once more with two revokes open at once
-(256,128 states), and ``make model-variants`` takes out one fix at a time and
-expects a failure. The pipeline model found the RECLAIM that yields to a RETURN
-of its cycle (above), and the message model without the revoke limit finds the
-overflow that section Revoke pacing prevents. The models leave out the lease
-policy and estimate, ring latency, the slices' FIFO sizes, the record banks and
-coalescing buffer, reset, register accesses and error counts.
-
-The protocol does not bound the messages that can wait for one slice (up to
-four for one block), so the slice's 4-entry receive FIFO rests on the lease's
-send rate and the slice's pop rate, which the models do not check.
+(Lease protocol models), and the models follow the design since. Both run at
+two slices, two blocks and two pools and check ownership, data, order,
+deadlock and that every revoke completes. The message model holds the lease
+engine, the slices and a ring of three slots whose stations hold a message for
+a full receive FIFO of one entry. A message taken off frees its slot to the
+station that took it. The model also checks that every message is delivered
+and that the engine never waits for its transmit register while its receive
+FIFO is full, so held messages cannot stall the ring (203,793 states in each
+revision, 1,091,439 with two revokes open and 1,962,532 with two REPORTs of a
+slice in flight). The pipeline model holds one slice cycle by cycle from A3 to
+the pool counters and the lease agent (41,700 states in the base, 32,820 in
+stepping B). Under a stream of a reclaimed pool's own cells it checks that the
+pool gives its block back, which the RETURN rule from before S10 fails.
+``make model`` runs them all in about six minutes on two threads, and
+``make model-variants`` takes out one fix at a time and expects a failure. The
+pipeline model found the RECLAIM that yields to a RETURN of its cycle (above),
+and with the station from before the held messages and without the revoke
+limit, the message model overflows the lease receive FIFO. A first form of
+the ring model let a freed slot go to any station and found a deadlock that
+the RTL cannot reach, which is why the model has the rule above. The models
+leave out the lease policy and estimate, ring latency, the FIFOs' real sizes,
+the record banks and coalescing buffer, reset, register accesses and error
+counts.
 
 
 Top
@@ -1361,13 +1413,60 @@ own 60 us watchdog.
      - pools filled to exactly one free cell and to 64 free cells at a revoke,
        a pool past 2,048 cells and past 32 blocks, releases from empty pools,
        grants at the reserve and one above it
+   * - ``incast``
+     - pool 3 of every slice kept full by a cell in every cycle while it is
+       revoked and reclaimed, and pool 9 of every slice needing a block while
+       the die has none free. Each reclaimed pool must return within
+       ``3 * N_POOLS`` cycles of standing within its lowered limit, and pool
+       9 must be served while the streams run
+   * - ``revoke_hold``
+     - six full pools revoked with TIMEOUT at 0x10000 hold every revoke place,
+       and no REVOKE is sent until their cells leave, also after a RECLAIM
+   * - ``ring_peak``
+     - six RETURNs from all four slices within three cycles, at each of the 32
+       offsets from the REPORTs that fall due together, with every sender's
+       order checked at the lease
+   * - ``reclaim_burst``
+     - six RECLAIMs two cycles apart to one slice (TIMEOUT at 1) while its
+       RETURNs fill the ledger queue
 
 Sign-off allows twelve runs. The base configurations run every test alone but
 ``reset_d2d,reset_reg``, which share a run, and ``mixed`` as ``mixed:11`` and
-``mixed:23``. The stepping-B configurations chain ``stall,regs`` and
-``d2d,reset_core,reset_d2d,reset_reg`` to make room for their own three runs
-(section Stepping B). Separate runs go side by side, so the mutant runs take
-less time than with long chains.
+``mixed:23``, and the four cases above are chained behind ``stall``, ``d2d``,
+``reset_core`` and ``reset_reg``. The stepping-B configurations chain
+``stall,regs`` and ``d2d,reset_core,reset_d2d,reset_reg`` to make room for
+their own three runs (section Stepping B), and chain the four cases behind
+``mixed:11``, ``mixed:23`` and their own runs. Separate runs go side by side,
+so the mutant runs take less time than with long chains.
+
+A unit bench of the ring (``make ring-bench``, run in CI) wires five stations
+as at the top and drives them with random senders and with receivers that
+stall for up to 400 cycles. It checks that every message arrives once, in
+order for each sender and in order of first arrival at each station, that no
+receive FIFO passes four entries, and each take and hold against the rule
+cycle by cycle. Its four seeds send about 30,000 messages each and hold five
+messages on the ring at once at every station.
+
+The figures of the ring cases (base and stepping B alike, bench of commit
+c540647):
+
+=====================================  ======================================
+Case and figure                        Value
+=====================================  ======================================
+``ring_peak``: lease FIFO peak         4 entries
+``ring_peak``: held at the lease       at most 5 at once, 126 holds in all
+``ring_peak``: longest hold            15 cycles (burst offset 2)
+``ring_peak``: RETURN to the lease     at most 36 cycles
+``reclaim_burst``: slice FIFO peak     3 entries, ledger queue 3, none held
+``return_burst``: lease FIFO peak      4 entries
+=====================================  ======================================
+
+``reclaim_burst`` cannot make a slice station hold a message. That needs eight
+messages for one slice within about 15 cycles while its ledger queue is full,
+and the engine's rules give at most seven: six RECLAIMs and one GRANT or
+REVOKE for a REPORT of that slice. The slices' hold logic is therefore
+exercised only by the ring's unit bench, and the lease station's by
+``ring_peak``, ``return_burst`` and ``lease``.
 
 All runs pass from random starts and from all ones. Only the first test of a
 chained run starts from random data. The later ones start from the data that
@@ -1423,7 +1522,10 @@ The RTL is frozen as it stands at commit b2bd730. From then on a change to
 failing test, and its commit message gives that reason. Stepping B leaves
 ``rtl/`` as it is: its change is a patch that the build applies to a copy.
 The lease engine changed after freeze for design-review finding S7, which
-paces its revokes (section Revoke pacing).
+paces its revokes (section Revoke pacing). For release 1.1 the slice's lease
+agent changed for S10 (a reclaimed pool returns its block once it is within
+its lowered limit) and the ring stations for S11 and S12 (a message for a full
+receive FIFO stays on the ring, and every receive FIFO has 4 entries).
 
 At freeze each partition's outline is the one that holds its synthesized
 standard cells and macros at 52% utilization. The core is that area in whole
@@ -1456,19 +1558,10 @@ Open points
   to 50 ps of setup slack to cover the difference (section Timing margins
   after routing), so a slice whose repair ends short of that margin can meet
   sign-off and still miss flat timing.
-* The revoke pacing keeps the lease station's receive FIFO within its 16
-  entries only while a REPORT waits at most 24 cycles at its ring station,
-  which no rule of the RTL bounds (section Revoke pacing).
-* A slice's 4-entry receive FIFO overflowed in a probe before the revoke
-  pacing: with TIMEOUT set to 1 the scan sent up to 20 RECLAIMs to one slice,
-  one every second cycle, while its RETURNs kept the ledger queue full and its
-  ready low. With the pacing at most six RECLAIMs can be outstanding, and the
-  same probe kept the FIFO at 1 entry over 41 release offsets, but no bound is
-  derived for it.
-* In the base revision a reclaimed pool that stands at its limit under a cell
-  of its own in every cycle holds its RETURN until the cells pause, because
-  the RETURN check counts the cells in A3 and A4 (review finding S10). No cell
-  is admitted past quota. Stepping B drops that count.
+* With TIMEOUT at 65,536 or more no revoke becomes a RECLAIM, and revoked
+  pools that their traffic keeps full hold the six revoke places for as long
+  as that lasts (section Revoke pacing). This is a property of the protocol,
+  stated in the Runner-BPR Interface, not a fault.
 * Static drop is judged at typical power against the typical supply, as
   sign-off does. The top's worst drop and the lease partition's add to
   18.86 mV, just under 3% of the 0.63 V of SS, at points in different places;
