@@ -184,3 +184,30 @@ Slice worst hold slack at FF       +7.4 ps     +7.4 ps     sign-off
 
 Of the 150 ps reserve that the base kept in A3, stepping B used none: the A3
 compare keeps 68.3 ps against its bound of the period less 150 ps.
+
+Release 1.1
+===========
+
+Release 1.1 changes the slice's lease agent (a reclaimed pool's RETURN no
+longer counts its cells in A3 and A4, review finding S10), which sits beside
+the loop but not on it, and rebuilds every level from that RTL in the outline
+and pins of release 1.0. The stepping-B ECO then runs again on the new base's
+routed slice. Before is the release run of commit 5d45f1b, after the trial
+sign-off runs of the release 1.1 sources (commit c540647, whose layout the
+release run rebuilds unchanged):
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Base 1.0    Base 1.1    B 1.0       B 1.1
+=================================  ==========  ==========  ==========  ==========
+Loop setup slack at SS, routed     +55.9 ps    +52.9 ps    +56.1 ps    +52.8 ps
+Loop hold slack at FF, routed      +7.5 ps     +12.7 ps    +7.5 ps     +12.7 ps
+A3 compare setup slack at SS       +217.1 ps   +208.9 ps   +218.3 ps   +208.7 ps
+A3 compare against its bound       +67.1 ps    +58.9 ps    +68.3 ps    +58.7 ps
+Slice worst setup slack at SS      +60.3 ps    +58.9 ps    +62.5 ps    +58.7 ps
+Slice worst hold slack at FF       +7.4 ps     +7.2 ps     +7.4 ps     +7.2 ps
+=================================  ==========  ==========  ==========  ==========
+
+The loop and A3 figures come from the flow's ``final.loop.rpt`` and from
+sign-off (func, SS). The A3 compare is now the slice's worst path, under its
+bound of the period less 150 ps, and keeps 58.9 ps against it, so the reserve
+for stepping B is intact. Stepping B uses 0.2 ps of it.
