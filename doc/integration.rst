@@ -15,6 +15,41 @@ The figures below name the run that made them. The runs are listed at the end
 (section `Runs behind the figures`_).
 
 
+Changes from release 1.0
+========================
+
+Release 1.1 keeps the boundary of release 1.0 at every level of both
+revisions. ``make compare-views OLD=...`` compared each level's hand-off LEF
+(outline, pins with their shapes and layers, obstructions) and Liberty (pins,
+directions and timing arcs) with those of release 1.0 and found no difference
+in any of them, so a floorplan and a netlist made for 1.0 take 1.1 unchanged.
+The lease partition's LEF and timing models are identical to 1.0's byte for
+byte. What changes is values: the slice's and the die's arcs, pin capacitances
+and areas (slice cell area 4,400.6 to 4,386.7 um2 in its model, die 25,898.2
+to 25,637.9 um2). The largest change of any table entry is 210 ps in the
+slice's models and 334 ps in the die's, both at the far corners of their
+tables, on the ring and scan pins; the margins at the ports are given under
+`Port budgets`_. The pins kept their places because the flow now takes the
+pin placer's assignment of release 1.0 as a setting.
+
+The function changes in two places, and no port or register changes with
+them (Runner-BPR Interface):
+
+* A reclaimed pool returns its block as soon as its used count is within its
+  lowered limit, also under a stream of its own cells (review finding S10).
+  Under an incast release 1.0 could hold four of the die's six revoke places
+  for as long as the incast lasted.
+* A ring station that finds its receive FIFO full keeps the message on the
+  ring until there is room, and every station's receive FIFO has 4 entries
+  (S11, S12). No message can be lost on the ring, and messages still arrive
+  in order.
+
+The Runner-BPR Interface now states what a TIMEOUT of 65,536 or more does to
+rebalancing under overload. The top has about 900 fewer synthesized cells,
+mostly from the smaller lease receive FIFO, and the slice's own clock tree
+is about 46 ps shorter at SS, which the die's tree balances.
+
+
 Views
 =====
 
@@ -171,25 +206,30 @@ it no hold check. In shift mode all three clocks run at 10 ns.
 The insertion delay below is taken from the die's own timing views at an input
 slew of 20 ps, with no driver on the pin, as the earliest and latest arrival at
 a register (``min_clock_tree_path`` and ``max_clock_tree_path``). The port
-budgets count from the mean arrival at the registers, which sign-off measured
-with a ``BUFx4_ASAP7_75t_L`` driving the pin. Both revisions have the same
-figures within 0.1 ps (hand-off build and whole sign-off of commit 5d45f1b).
+budgets count from the mean arrival at the registers, with a
+``BUFx4_ASAP7_75t_L`` driving the pin, here the mean over the die's own 2,261
+``clk_core``, 223 ``clk_d2d`` and 88 ``clk_reg`` registers of the midpoint of
+each one's early and late arrival. ``make port-margins`` gives these figures
+and the margins below, timed on the hand-off netlist, SPEF and SDC of each
+level, one mode and corner a session (hand-off build of release 1.1).
 
 ============  =========  ==========  ============  ================  ================  ===============
 Clock         Pin        Period      Uncertainty   Insertion at SS   Insertion at FF   Mean arrival
                                      setup / hold  (ps)              (ps)              SS / FF (ps)
 ============  =========  ==========  ============  ================  ================  ===============
-``clk_core``  north, M5  1.111 ns    33 / 10 ps    331.2 to 384.6    204.1 to 237.7    366.3 / 231.2
-``clk_d2d``   west, M4   1.000 ns    30 / 10 ps    93.6 to 103.9     53.4 to 64.6      106.3 / 64.2
-``clk_reg``   east, M4   10.0 ns     300 / 10 ps   66.5 to 71.8      42.4 to 45.5      71.2 / 43.9
+``clk_core``  north, M5  1.111 ns    33 / 10 ps    329.0 to 373.7    201.6 to 240.8    355.0 / 221.6
+``clk_d2d``   west, M4   1.000 ns    30 / 10 ps    93.2 to 110.0     53.8 to 67.1      112.8 / 67.1
+``clk_reg``   east, M4   10.0 ns     300 / 10 ps   66.8 to 72.5      42.8 to 45.8      72.2 / 44.4
 ============  =========  ==========  ============  ================  ================  ===============
 
-Inside the die, ``clk_core`` reaches each partition's clock pin from a trunk on
-M6 along the north rim, and the top's tree is balanced against the partitions'
-own insertion delay. Measured at the partition's clock pin in the same way,
-that is 158.0 to 189.6 ps at SS and 88.6 to 110.0 ps at FF for a slice of
-either revision, and 176.6 to 211.5 ps at SS and 99.7 to 119.0 ps at FF for the
-lease partition.
+Stepping B gives the same figures within 0.1 ps but the latest ``clk_core``
+arrival at SS, 376.2 ps. Inside the die, ``clk_core`` reaches each partition's
+clock pin from a trunk on M6 along the north rim, and the top's tree is
+balanced against the partitions' own insertion delay. Measured at the
+partition's clock pin in the same way, that is 111.7 to 132.7 ps at SS and
+68.1 to 85.7 ps at FF for a slice (135.2 ps at most at SS in stepping B), and
+176.6 to 211.5 ps at SS and 99.7 to 119.0 ps at FF for the lease partition.
+The slice's own tree is about 46 ps shorter than in release 1.0.
 
 
 Port budgets
@@ -198,34 +238,41 @@ Port budgets
 A port's budget is the delay outside the die, given as an input or output
 delay from the mean clock arrival. Uncertainty is part of every slack below.
 Setup is shown at SS and hold at FF, the binding corner of each, in the
-functional mode (whole sign-off of commit 5d45f1b).
+functional mode unless the row names the shift mode (``make port-margins``,
+hand-off build of release 1.1).
 
-======================  =====  ============  =============  ==============  =============
-Interface               Edge   Clock         Outside (ps)   Setup, SS (ps)  Hold, FF (ps)
-======================  =====  ============  =============  ==============  =============
-admission in            south  ``clk_core``  500            +110.5          +18.7
-admission out           south  ``clk_core``  450            +351.3          +68.6
-release in              north  ``clk_core``  450            +247.5          +19.2
-die-to-die in           west   ``clk_d2d``   500            +310.0          +17.9
-die-to-die out          west   ``clk_d2d``   500            +252.2          +56.6
-register port in        east   ``clk_reg``   5,500          +4,058.4        +16.3
-register port out       east   ``clk_reg``   5,500          +4,009.1        +60.9
-======================  =====  ============  =============  ==============  =============
+=================  =====  ============  =============  ==============  =============
+Interface          Edge   Clock         Outside (ps)   Setup, SS (ps)  Hold, FF (ps)
+=================  =====  ============  =============  ==============  =============
+admission in       south  ``clk_core``  500            +124.5          +10.7
+admission out      south  ``clk_core``  450            +303.7          +49.5
+release in         north  ``clk_core``  450            +310.4          +20.1
+die-to-die in      west   ``clk_d2d``   500            +307.9          +13.9
+die-to-die out     west   ``clk_d2d``   500            +266.3          +53.0
+register port in   east   ``clk_reg``   5,500          +4,059.6        +16.5
+register port out  east   ``clk_reg``   5,500          +4,002.0        +56.5
+scan in, shift     east   all three     3,000          +5,867.6        +14.4
+scan out, shift    east   all three     3,000          +5,730.2        +92.9
+=================  =====  ============  =============  ==============  =============
+
+These margins come from the flow's timer on the flow's extraction. On release
+1.0's views the same script gave sign-off's input margins within about 1 ps,
+but output margins up to 53 ps (setup) and 17 ps (hold) lower than sign-off,
+because the flow's timer takes the reference register's early arrival for
+setup and its late one for hold. The output rows are therefore on the safe
+side.
 
 Every input budget has a minimum input delay of 0 ps, so an input must not
-change before the mean clock arrival. The thinnest hold margin of a port is
-16.3 ps at FF, on the register port's ``reg_wdata[21]``. The inputs that go
-straight into a slice follow with 18.7 ps (``adm_req_data[82]``, into
-``u_slice2``) and 19.2 ps (``rel_data[14]``, into ``u_slice0``). Each reset pin
-is bounded at one period of its own clock from the pin to its synchronizer and
-test-mode bypass (+952.6 ps at SS for ``rst_d2d_n``) and has no hold check,
-because it is asserted asynchronously.
-
-In shift mode the functional ports keep their budgets at the 10 ns clock. The
-scan ports get 3.0 ns outside. Scan inputs have +5,914.0 ps of setup at SS
-(``scan_in[29]``) and +24.2 ps of hold at FF (``scan_in[33]``), and scan outputs
-+5,865.5 ps and +102.6 ps. ``scan_en`` and ``test_mode`` are held at their
-mode's value, so sign-off times no path from them.
+change before the mean clock arrival. The thinnest hold margins of the die are
+on the admission inputs that go straight into a slice: +10.7 ps on
+``adm_req_data[82]`` (into ``u_slice2``), +11.0 ps on ``adm_req_data[42]`` and
++11.4 ps on ``adm_req_valid[2]``. Each reset pin is bounded at one period of
+its own clock from the pin to its synchronizer and test-mode bypass
+(+952.0 ps at SS for ``rst_d2d_n``) and has no hold check, because it is
+asserted asynchronously. In shift mode the functional ports keep their
+budgets at the 10 ns clock, and the scan ports get 3.0 ns outside.
+``scan_en`` and ``test_mode`` are held at their mode's value, so no path from
+them is timed. Stepping B gives the die's port margins within 0.1 ps.
 
 The partitions' budgets toward the top's channel stages are given for the
 reuse of their views. Admission and release ports get the die's budget plus
@@ -233,26 +280,31 @@ reuse of their views. Admission and release ports get the die's budget plus
 core period (444.4 ps), because it meets a flop of the top within 10 um of the
 pin.
 
-====================  =============  ================  ==============  ================
-Partition interface   Outside (ps)   Setup, SS (ps)    Hold, FF (ps)   Level
-====================  =============  ================  ==============  ================
-admission in          560            +98.0             +12.9           slice
-admission out         510            +348.4            +59.2           slice
-release in            510            +273.1            +13.0           slice
-ring in / out         444.4          +69.3 / +263.4    +15.9 / +63.7   slice
-broadcast in / out    444.4          +66.0 / +277.3    +11.8 / +87.8   slice
-``rst_core_n``        444.4          +60.3             +25.7 (SRAM)    slice
-scan in / out         444.4          +429.5 / +201.2   +15.0 / +106.8  slice
-ring in / out         444.4          +143.4 / +294.0   +9.1 / +61.6    lease
-broadcast in / out    444.4          +47.7 / +234.7    +21.0 / +94.1   lease
-gateway in / out      444.4          +249.6 / +336.0   +19.0 / +64.8   lease
-``rst_core_n``        444.4          +65.5             +45.6           lease
-scan in / out         444.4          +445.4 / +213.2   +10.4 / +97.7   lease
-====================  =============  ================  ==============  ================
+====================  =============  ================  ====================  ================
+Partition interface   Outside (ps)   Setup, SS (ps)    Hold, FF (ps)         Level
+====================  =============  ================  ====================  ================
+admission in          560            +152.9            +13.2                 slice
+admission out         510            +313.5            +47.8                 slice
+release in            510            +366.4            +12.7                 slice
+ring in / out         444.4          +69.3 / +265.8    +11.8 / +49.0         slice
+broadcast in / out    444.4          +80.4 / +143.1    +9.9 / +64.0          slice
+``rst_core_n``        444.4          +58.0             +37.6                 slice
+``slice_id``          444.4          +476.1            +14.5                 slice
+scan in / out         444.4          +456.2 / +177.9   +11.5 / +107.6        slice
+ring in / out         444.4          +130.7 / +279.4   +9.3 / +51.9          lease
+broadcast in / out    444.4          +42.5 / +181.9    +31.4 (SRAM) / +86.0  lease
+gateway in / out      444.4          +247.2 / +304.4   +19.1 / +50.3         lease
+``rst_core_n``        444.4          +58.8             +43.4                 lease
+``die_id``            444.4          +437.6            +21.6                 lease
+scan in / out         444.4          +445.0 / +171.5   +10.6 / +82.7         lease
+====================  =============  ================  ====================  ================
 
-The slice's worst setup path of all starts at its ``rst_core_n`` pin. The
-margin marked SRAM ends on an SRAM pin and is an estimate (section `Estimates
-and open points`_).
+The margin marked SRAM ends on an SRAM pin and is an estimate (section
+`Estimates and open points`_). In stepping B the slice's broadcast inputs keep
++55.9 ps of setup and its ring outputs +261.4 ps, and its other margins are
+within 3.2 ps of the base's. ``make port-margins`` writes the port and the far
+end of each margin, and the five thinnest hold margins of each level, to
+``build/handoff/port_margins.rst``.
 
 
 Resets
@@ -397,6 +449,120 @@ hold at FF. Its port margins are within 2 ps of the base's, except setup from
 ``rst_core_n`` (+71.4 ps against +60.3 ps). The die of stepping B has
 +110.6 ps of setup at SS and +14.4 ps of hold at FF, and its port margins are
 within 0.4 ps of the base's (whole sign-off of commit 5d45f1b).
+
+
+SRAM timing headroom
+====================
+
+The SRAMs' timing views are typical only, and the memories' real views will
+come later. The table gives, for each SRAM type and level, the slack of the
+worst path that the SRAM launches (from its clock through its read data) and
+of the worst path that it captures (into any other input), with setup at SS
+and hold at FF, and what the level can absorb: the largest clock-to-output at
+SS and the smallest at FF for the read data, and the largest setup and hold
+time for the inputs. A limit is the SRAM figure at which the path's slack
+would be zero. The views serve both corners with a 10% derate instead of 5%,
+and the limits include it, so a real view fits when 1.05 times its
+clock-to-output at SS stays under the SS limit and 0.95 times its
+clock-to-output at FF stays over the FF limit ("none" means that hold is met
+at any clock-to-output). The typical views give 218 ps of clock-to-output
+(239.8 ps at SS and 196.2 ps at FF with the derate) and 50 ps of setup and
+hold. Each level was timed on its own hand-off netlist, SPEF and functional
+SDC, one corner a session, and the die with its partitions' timing views
+(``make sram-headroom``, hand-off build of release 1.1; every figure is an
+estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SRAM (instances)
+     - Pins
+     - Setup at SS (ps)
+     - Limit, SS
+     - Hold at FF (ps)
+     - Limit, FF
+   * - slice
+     - fakeregfile_128x64 (4)
+     - read data
+     - +195.9
+     - 435.7
+     - +177.2
+     - 19.0
+   * - slice
+     - fakeregfile_128x64
+     - inputs
+     - +79.0 (read address)
+     - 129.0
+     - +18.0 (write data)
+     - 68.0
+   * - slice
+     - fakeram7_256x32 (1)
+     - read data
+     - +349.0
+     - 588.8
+     - +158.2
+     - 38.0
+   * - slice
+     - fakeram7_256x32
+     - inputs
+     - +186.6 (write data)
+     - 236.6
+     - +16.0 (write enable)
+     - 66.0
+   * - lease
+     - fakeram_256x64 (2)
+     - read data
+     - +527.5
+     - 767.3
+     - +173.1
+     - 23.1
+   * - lease
+     - fakeram_256x64
+     - inputs
+     - +59.2 (chip enable)
+     - 109.2
+     - +11.3 (address)
+     - 61.3
+   * - lease
+     - fakeram7_64x28 (4)
+     - read data
+     - +16.7
+     - 256.5
+     - +207.1
+     - none
+   * - lease
+     - fakeram7_64x28
+     - inputs
+     - +142.7 (chip enable)
+     - 192.7
+     - +5.8 (write enable)
+     - 55.8
+   * - die
+     - fakeregfile_64x64 (2)
+     - read data
+     - +565.3 (``clk_core``)
+     - 805.1
+     - +175.7 (``clk_d2d``)
+     - 20.5
+   * - die
+     - fakeregfile_64x64
+     - inputs
+     - +431.7 (write enable, ``clk_d2d``)
+     - 481.7
+     - +22.7 (write data, ``clk_d2d``)
+     - 72.7
+
+Stepping B gives the same figures within 0.2 ps. The tight type is the lease
+partition's estimate bank. Its read data leaves 16.7 ps at SS on the
+partition's worst path (``u_estimate.g_bank[2].u_ram.u_macro/rd_out[27]`` to
+``u_engine.held_count[32]``), so its real clock-to-output at SS must stay
+under 244 ps, and its write enable keeps 5.8 ps of hold at FF. Every SRAM
+clock pin is fed through a clock gate, and the clock arrival counts the
+typical view's clock pin capacitance, which a real view will change. The
+report in ``build/handoff/sram_headroom.rst`` names the path behind each
+figure, gives both checks at both corners for every pin kind, and lists the
+pins with no timed path (tied write masks and data bits, unread data).
 
 
 Estimates and open points
