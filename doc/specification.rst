@@ -1562,6 +1562,16 @@ Open points
   pools that their traffic keeps full hold the six revoke places for as long
   as that lasts (section Revoke pacing). This is a property of the protocol,
   stated in the Runner-BPR Interface, not a fault.
+* A slice station never holds a message in the full design's bench, because
+  the engine's send rules cannot bring eight messages to one slice while its
+  ledger queue is full (section Verification). The slices' hold logic is
+  exercised by the ring's unit bench alone, which has one reset and senders
+  that keep offering a message until it is taken.
+* The ring gives no station a fair share of free slots. Under the unit
+  bench's saturating traffic towards a stalled lease, the last station before
+  the lease waited up to 1,328 cycles for a slot. The design's own send rates
+  keep that wait short (in ``ring_peak`` no RETURN took more than 36 cycles
+  to reach the lease), but no rule of the RTL bounds it.
 * Static drop is judged at typical power against the typical supply, as
   sign-off does. The top's worst drop and the lease partition's add to
   18.86 mV, just under 3% of the 0.63 V of SS, at points in different places;
