@@ -1248,8 +1248,8 @@ the pool under the return pointer starts its RETURN in cycle c when
 set when ``U_p <= 64 * B_p``, both with the values of cycle c. The other
 conditions are those of section Lease agent in the slice.
 
-The base needs the k term because the cell in A4 is decided against the limit
-from before the RETURN. In stepping B the check for a RETURN in c is made in
+The base needs the k term for a RETURN without a reclaim, because the cell in
+A4 is decided against the limit from before the RETURN. In stepping B the check for a RETURN in c is made in
 c - 1 and needs the revoke pending at the end of c - 1, so the REVOKE was
 handled in c - 1 or earlier. Every decision from c on therefore uses the limit
 in force, and the decision of c - 1 is already counted in ``U_p``. Neither the
