@@ -26,11 +26,14 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $top
 
+# An instance of an unknown module is left as an empty box, whose cell reads NULL. The
+# kit's filler, decap and tap cells have no timing view either, and carry no signal.
 set unlinked {}
 foreach cell [get_cells -hierarchical * -filter "is_hierarchical == false"] {
-  # An instance of an unknown module is left as an empty box, whose cell reads NULL.
+  set master [get_property $cell ref_name]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
   if {[get_property $cell liberty_cell] in {"" NULL}} {
-    lappend unlinked "[get_full_name $cell] ([get_property $cell ref_name])"
+    lappend unlinked "[get_full_name $cell] ($master)"
   }
 }
 if {[llength $unlinked]} {
