@@ -108,7 +108,8 @@ We read every LEF, Liberty file, netlist, SPEF and SDC of both revisions back
 into a fresh OpenROAD session. Each LEF, Liberty model and netlist has the same
 275 (slice), 321 (lease partition) and 641 (die) signal pins. Timing on the
 hand-off netlist, SPEF and SDC alone, with no other file of the project, gives
-the slacks below (hand-off build of commit 5d45f1b). The SPEF is the flow's own
+the slacks below (hand-off build of release 1.0, commit 5d45f1b; the read-back
+was not repeated for release 1.1). The SPEF is the flow's own
 extraction, which has 8 to 10% more wire capacitance than sign-off's, so the
 partitions' setup reads 3 to 9 ps worse than at sign-off. The die reads 1 ps
 better, because its SDCs name other reference registers than sign-off picks.
@@ -130,7 +131,11 @@ stepping B  die        +111.6 / +110.6            +14.5 / +14.4
 At the die's ports, hold on the hand-off views reads up to 1.2 ps better than
 at sign-off (``scan_in[33]`` in shift mode, and the admission outputs). A
 margin of 2 ps must therefore be kept on hold when the die is timed from its
-hand-off views.
+hand-off views. In release 1.1 sign-off gives +58.9 / +7.2 ps for the slice,
++25.4 / +4.0 ps for the lease partition and +125.2 / +8.1 ps for the die
+(stepping B: slice +58.7 / +7.2 ps, die +125.3 / +8.0 ps), and
+``make port-margins`` times the hand-off views by interface (section `Port
+budgets`_).
 
 
 Pins
@@ -191,7 +196,8 @@ b2bd730 layout, some pins on the die's west and east edges have moved along
 their edge, the register port pins by up to 4.1 um and the scan outputs by up
 to 39.4 um. Most of the lease partition's pins have moved as well, by up to
 39.4 um. Edges, layers and pin counts are unchanged, and so are the slice's
-pins.
+pins. Release 1.1 keeps every pin of every level where release 1.0 has it
+(section `Changes from release 1.0`_).
 
 
 Clocks
@@ -354,7 +360,7 @@ Mode       Clocks                          ``scan_en``  ``test_mode``
 ``test_mode`` is static within a mode. Every flop is a scan flop except the six
 flops of the three reset synchronizers. The die has 34 chains, each on one
 clock, with no lockup latch, and each chain enters at ``scan_in`` and leaves at
-``scan_out`` of the same bit on the east edge. Chains 24 to 28 and chain 32
+``scan_out`` of the same bit on the east edge. Chains 24 to 28, 31 and 32
 invert, so the tester reads their patterns back inverted.
 
 ============  ==================  ============  ====================  ==============
@@ -365,7 +371,7 @@ Chain bits    Owner               Clock         Flops a chain         Inverts
 12 to 17      ``u_slice2``        ``clk_core``  552 (548 in bit 17)   no
 18 to 23      ``u_slice3``        ``clk_core``  552 (548 in bit 23)   no
 24 to 29      ``u_lease``         ``clk_core``  973 (968 in bit 29)   all but bit 29
-30, 31        top                 ``clk_core``  1,320                 no
+30, 31        top                 ``clk_core``  1,130 and 1,129       bit 31 only
 32            top, gateway        ``clk_d2d``   221                   yes
 33            top, register port  ``clk_reg``   86                    no
 ============  ==================  ============  ====================  ==============
@@ -377,7 +383,7 @@ the base's.
 
 The chains of both revisions were traced on the hand-off netlists, and the
 simulator shifted a pattern through all 34 of them with the project's scan
-shift testbench (whole sign-off of commit 5d45f1b).
+shift testbench (own checks of the release run of release 1.1).
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells whose test enable is tied to
 ``scan_en``, so every gated flop shifts.
 
@@ -402,15 +408,15 @@ corner and gives it as a share of 0.7 V. Each SRAM is counted at 3 mW (each
 ===============  ======  ====================  ===================================
 Level            Share   Drop at sign-off      Worst place
 ===============  ======  ====================  ===================================
-slice            0.5%    0.19% (1.30 mV)       a lease agent flop
+slice            0.5%    0.20% (1.39 mV)       a clock leaf buffer
 lease partition  0.5%    0.31% (2.15 mV)       an estimate bank, south-west corner
-top grid         2.5%    2.39% (16.7 mV)       the link FIFOs in the gateway bay
+top grid         2.5%    2.38% (16.7 mV)       the link FIFOs in the gateway bay
 ===============  ======  ====================  ===================================
 
 The largest top drop and the largest partition drop add to 2.69%. The die
-draws 132.8 mW at the typical corner under the testbench's sustained workload.
+draws 132.4 mW at the typical corner under the testbench's sustained workload.
 Stepping B gives the same drops and power to the precision shown (whole
-sign-off of commit 5d45f1b).
+sign-off of the release run of release 1.1).
 
 
 Revisions
@@ -444,11 +450,13 @@ faster. The capacitance of ``cfg_req_addr[1]`` rises from 1.2 to 2.6 fF at SS.
 In the die's models the largest changes are on the same release bit of each
 slice (``rel_data[1]``, ``[17]``, ``[33]`` and ``[49]``).
 
-At sign-off the stepping-B slice has +62.5 ps of setup at SS and +7.4 ps of
-hold at FF. Its port margins are within 2 ps of the base's, except setup from
-``rst_core_n`` (+71.4 ps against +60.3 ps). The die of stepping B has
-+110.6 ps of setup at SS and +14.4 ps of hold at FF, and its port margins are
-within 0.4 ps of the base's (whole sign-off of commit 5d45f1b).
+At sign-off the stepping-B slice has +58.7 ps of setup at SS and +7.2 ps of
+hold at FF, and the die of stepping B +125.3 ps and +8.0 ps (release run of
+release 1.1). By ``make port-margins`` the stepping-B slice's broadcast inputs
+keep +55.9 ps of setup against the base's +80.4 ps, its other margins are
+within 4.4 ps of the base's, and the die's port margins are within 0.1 ps.
+The paragraph above on the timing models compares the revisions of release
+1.0.
 
 
 SRAM timing headroom
@@ -571,7 +579,8 @@ Estimates and open points
 * The SRAMs have typical timing views only, which serve both corners with
   twice the usual derate. Every path into or out of an SRAM at SS and FF is
   therefore an estimate, in the partitions, in the die and in their timing
-  models. Of the port margins above, the one marked SRAM rests on such a path.
+  models. Of the port margins above, the one marked SRAM rests on such a path,
+  and section `SRAM timing headroom`_ gives what each level can absorb.
 * The die's timing models leave out path exceptions that name an endpoint or
   a through pin, which there are the clock-crossing bounds. An arc from a port
   of one clock to a register of another can therefore be tighter in the model
@@ -580,7 +589,7 @@ Estimates and open points
   sign-off's, as shown under Views.
 * The IR drop figures count the SRAMs at the requirement's figure, not from a
   measured activity. In millivolts the top's and the lease partition's worst
-  drops add to 18.86 mV, only 0.04 mV under 3% of the SS supply (18.9 mV).
+  drops add to 18.83 mV, only 0.07 mV under 3% of the SS supply (18.9 mV).
   They lie at different places, and the top's own analysis puts the
   partitions' centres 6.4 mV (``u_lease``) to 11.3 mV (``u_slice2``) below the
   supply, but the stacked drop has not been analysed.
@@ -589,9 +598,10 @@ Estimates and open points
 Runs behind the figures
 =======================
 
-The routed databases are those of the release run of commit 5d45f1b, a clean
-``make signoff`` that passed sign-off at every level of both revisions and
-every check of the project.
+The routed databases are those of the release run of release 1.1 (commit
+c7f2dc8), a clean ``make signoff`` that passed sign-off at every level of
+both revisions and every check of the project. Figures marked release 1.0 come
+from the release run of commit 5d45f1b.
 
 .. list-table::
    :header-rows: 1
@@ -599,14 +609,14 @@ every check of the project.
 
    * - Run
      - What it gave
-   * - whole sign-off of commit 5d45f1b
-     - The slacks, mean clock arrivals, IR drop and power of ``bpr_slice``,
-       ``bpr_lease``, ``bpr_top``, ``bpr_slice_b`` and ``bpr_top_b``. The
-       margins by interface were read from its parasitics and effective
-       constraints in a timing session. Its own checks gave the scan trace and
-       shift of both revisions, and its routed DEFs the pin tables.
-   * - hand-off build of commit 5d45f1b
-     - ``make handoff`` at the end of the same run, with the read-back of the
-       LEF, Liberty, netlist, SPEF and SDC files of both revisions, the
-       insertion delays from the timing models and the comparison of the two
-       revisions' files by their manifests.
+   * - whole sign-off, release run of release 1.1
+     - The slacks, IR drop and power of ``bpr_slice``, ``bpr_lease``,
+       ``bpr_top``, ``bpr_slice_b`` and ``bpr_top_b``. Its own checks gave the
+       scan trace and shift of both revisions.
+   * - hand-off build of release 1.1
+     - ``make handoff`` at the end of the same run. ``make port-margins``,
+       ``make sram-headroom`` and ``make compare-views`` against release 1.0's
+       hand-off views were run on it.
+   * - whole sign-off and hand-off build of commit 5d45f1b (release 1.0)
+     - The read-back of the views, the pin tables, the comparison of the
+       timing models of the two revisions, and the figures so marked.

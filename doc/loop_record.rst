@@ -192,9 +192,8 @@ Release 1.1 changes the slice's lease agent (a reclaimed pool's RETURN no
 longer counts its cells in A3 and A4, review finding S10), which sits beside
 the loop but not on it, and rebuilds every level from that RTL in the outline
 and pins of release 1.0. The stepping-B ECO then runs again on the new base's
-routed slice. Before is the release run of commit 5d45f1b, after the trial
-sign-off runs of the release 1.1 sources (commit c540647, whose layout the
-release run rebuilds unchanged):
+routed slice. Before is the release run of commit 5d45f1b, after the release
+run of commit c7f2dc8 (release 1.1):
 
 =================================  ==========  ==========  ==========  ==========
 Figure                             Base 1.0    Base 1.1    B 1.0       B 1.1

@@ -1447,8 +1447,8 @@ receive FIFO passes four entries, and each take and hold against the rule
 cycle by cycle. Its four seeds send about 30,000 messages each and hold five
 messages on the ring at once at every station.
 
-The figures of the ring cases (base and stepping B alike, bench of commit
-c540647):
+The figures of the ring cases (base and stepping B alike, release run of
+commit c7f2dc8):
 
 =====================================  ======================================
 Case and figure                        Value
@@ -1472,12 +1472,12 @@ All runs pass from random starts and from all ones. Only the first test of a
 chained run starts from random data. The later ones start from the data that
 the test before left, under a reset. The workload run admits 99.98% of the
 offered cells after warm-up, with a latency of 5 cycles. Line coverage of the
-die is 99.3% and branch coverage 98.1% (release run of commit 5d45f1b, both
+die is 99.3% and branch coverage 98.2% (release run of commit c7f2dc8, both
 revisions). The Runner-BPR Design Review lists which run covers which finding.
 
-Sign-off draws its mutants per level. In the release run of commit 5d45f1b the
-bench catches 28 of 30 in the slice (17 of 20 in control logic), 27 of 30 in
-the lease partition (19 of 20), 28 of 30 at the top (18 of 20) and 28 of 30 in
+Sign-off draws its mutants per level. In the release run of commit c7f2dc8 the
+bench catches 28 of 30 in the slice (18 of 20 in control logic), 27 of 30 in
+the lease partition (20 of 20), 28 of 30 at the top (19 of 20) and 28 of 30 in
 the stepping-B slice (18 of 20). The survivors of these and earlier draws are
 known. No port can show the first ones below, and the others
 need a coincidence in the design that the bench cannot steer:
@@ -1504,10 +1504,11 @@ need a coincidence in the design that the bench cannot steer:
   pair's RECLAIM again one scan round later if the pool is still over its
   lowered limit, and the slice ignores that RECLAIM without counting it, so
   only the ring's timing changes;
-* the push terms of the lease receive FIFO from its seventh entry up. The
-  FIFO fills that far only when the REPORTs of all four slices and the six
-  RETURNs arrive within a few cycles (at most 13 messages, section Revoke
-  pacing), and the return burst reaches 6;
+* the push terms of the lease receive FIFO from its seventh entry up, in the
+  16-entry FIFO of release 1.0, which the return burst filled to 6;
+* the top bit of the message kind in entry 3 of a slice receive FIFO as the
+  entries shift (release 1.1). A slice's FIFO holds at most three messages in
+  the full design (``reclaim_burst``), so its fourth entry is never read;
 * the middle bit of the message kind in entry 1 of a slice receive FIFO as it
   moves to the head. The lease sends at most one message in two cycles and the
   slice pops at most one in two, so the FIFO holds a second message only while

@@ -36,6 +36,14 @@ release-slice-b            bpr_slice   5d45f1b    ECO (routed)     +56.0       0
                            (B)
 release-top-b              bpr_top     5d45f1b    final (routed)   +111.6      0           +14.5   0         0      44,362
                            (B)
+slice-1.1-pins-moved       bpr_slice   ecf11ae    final (routed)   +55.3       0           +7.5    0 (1)     0      \- (2)
+release-1.1-slice          bpr_slice   c7f2dc8    final (routed)   +52.9       0           +7.2    0 (1)     0      4,459
+release-1.1-lease          bpr_lease   c7f2dc8    final (routed)   +16.7       0           +5.1    0 (1)     0      6,026
+release-1.1-top            bpr_top     c7f2dc8    final (routed)   +124.4      0           +10.4   0         0      44,153
+release-1.1-slice-b        bpr_slice   c7f2dc8    ECO (routed)     +52.8       0           +7.2    0 (1)     0      4,464
+                           (B)
+release-1.1-top-b          bpr_top     c7f2dc8    final (routed)   +124.4      0           +10.4   0         0      44,153
+                           (B)
 =========================  ==========  =========  ===============  ==========  ==========  ======  ========  =====  ==========
 
 (1) No global route edge is over the real track capacity; counted against the
@@ -43,6 +51,8 @@ release-top-b              bpr_top     5d45f1b    final (routed)   +111.6      0
 the lease partition 1,022. Routed setup and hold are the flow's own figures
 with extracted parasitics (setup at SS, hold at FF); the top's are timed with
 the partitions' routed timing views.
+(2) The database was rebuilt before its area was read; the row is kept for
+the pin move that it showed.
 
 Whole sign-off runs, one at a time, on the routed databases:
 
@@ -75,7 +85,23 @@ bpr_lease (release)        5d45f1b    SIGNOFF PASS, 28 passed             (figur
 bpr_top (release)          5d45f1b    SIGNOFF PASS, 29 passed             (figures recorded)
 bpr_slice_b (release)      5d45f1b    SIGNOFF PASS, 29 passed             (figures recorded)
 bpr_top_b (release)        5d45f1b    SIGNOFF PASS, 30 passed             (figures recorded)
+bpr_top (trial)            22ac1d5+   SIGNOFF FAIL, 28 passed             levels (partitions judged in other
+                                                                          folders), record (1.0's figures)
+bpr_slice (trial)          22ac1d5+   SIGNOFF FAIL, 28 passed             record (1.0's figures)
+bpr_lease (trial)          22ac1d5+   SIGNOFF FAIL, 28 passed             record (1.0's figures)
+bpr_slice_b (trial)        22ac1d5+   SIGNOFF FAIL, 29 passed             record (1.0's figures)
+bpr_top_b (trial)          22ac1d5+   SIGNOFF FAIL, 26 passed             equiv (a stale synthesized netlist),
+                                                                          power and ir (slice report in another
+                                                                          folder), levels, record
+all five (release, first)  360a9c5    SIGNOFF PASS on each                own flat timing check failed (fillers)
+all five (release)         c7f2dc8    SIGNOFF PASS on each; own checks
+                                      pass
+all five (--release)       c7f2dc8    SIGNOFF PASS on each (29, 29, 30,
+                                      30, 31 passed)
 =========================  =========  ==================================  ======================================
+
+The trial runs (22ac1d5+) judged the layout built from commit 22ac1d5 with the
+working tree's testbench as it was being extended, before the release run.
 
 The records of the runs that decided something:
 
@@ -95,3 +121,8 @@ The records of the runs that decided something:
   (``slice-b-eco``, ``top-b``).
 * Release 1.0: the clean run of both revisions (``release-*``) and the release
   bars.
+* Reclaimed RETURN and held ring messages: the bench figures of S10 to S12
+  before and after their fixes.
+* Release 1.1: the pin move (``slice-1.1-pins-moved``), the failed first
+  release run, the clean run (``release-1.1-*``), the boundary comparison with
+  release 1.0 and the release bars.

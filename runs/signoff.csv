@@ -8,8 +8,40 @@ bpr_lease,bench_burst_returns_in_24_cycles,6
 bpr_lease,bench_burst_revokes_open,6
 bpr_lease,bench_burst_start_ns,12668
 bpr_lease,bench_cycles,13167
-bpr_lease,bench_lease_rx_fifo_peak,6
+bpr_lease,bench_hold_resume_cycles,611
+bpr_lease,bench_hold_revokes_reclaimed,0
+bpr_lease,bench_hold_revokes_revoked,0
+bpr_lease,bench_incast_places_end,5
+bpr_lease,bench_incast_places_peak,6
+bpr_lease,bench_incast_pools_revoking_end,0
+bpr_lease,bench_incast_ready_cycles_slice0,21
+bpr_lease,bench_incast_ready_cycles_slice1,1
+bpr_lease,bench_incast_ready_cycles_slice2,1
+bpr_lease,bench_incast_ready_cycles_slice3,1
+bpr_lease,bench_incast_returns_slice0,1
+bpr_lease,bench_incast_returns_slice1,1
+bpr_lease,bench_incast_returns_slice2,1
+bpr_lease,bench_incast_returns_slice3,1
+bpr_lease,bench_incast_revokes,251
+bpr_lease,bench_incast_want_report_wait_cycles,35
+bpr_lease,bench_incast_want_wait_cycles,579
+bpr_lease,bench_lease_held_peak,5
+bpr_lease,bench_lease_held_total,126
+bpr_lease,bench_lease_hold_longest_cycles,15
+bpr_lease,bench_lease_rx_fifo_peak,4
+bpr_lease,bench_reclaim_burst_first_pool,8
+bpr_lease,bench_reclaim_burst_reclaim_offset,0
+bpr_lease,bench_reclaim_burst_slice,2
 bpr_lease,bench_release_rate_pct,99.98
+bpr_lease,bench_return_to_lease_cycles_max,36
+bpr_lease,bench_ring_peak_bursts,32
+bpr_lease,bench_ring_peak_offsets,32
+bpr_lease,bench_ring_peak_worst_offset,2
+bpr_lease,bench_slice_held_peak,0
+bpr_lease,bench_slice_held_total,0
+bpr_lease,bench_slice_hold_longest_cycles,0
+bpr_lease,bench_slice_ledger_peak,3
+bpr_lease,bench_slice_rx_fifo_peak,3
 bpr_lease,bench_window_end_ns,4657
 bpr_lease,bench_window_start_ns,1324
 bpr_lease,cell_area_um2,4222
@@ -33,23 +65,55 @@ bpr_slice,bench_burst_returns_in_24_cycles,6
 bpr_slice,bench_burst_revokes_open,6
 bpr_slice,bench_burst_start_ns,12668
 bpr_slice,bench_cycles,13167
-bpr_slice,bench_lease_rx_fifo_peak,6
+bpr_slice,bench_hold_resume_cycles,611
+bpr_slice,bench_hold_revokes_reclaimed,0
+bpr_slice,bench_hold_revokes_revoked,0
+bpr_slice,bench_incast_places_end,5
+bpr_slice,bench_incast_places_peak,6
+bpr_slice,bench_incast_pools_revoking_end,0
+bpr_slice,bench_incast_ready_cycles_slice0,21
+bpr_slice,bench_incast_ready_cycles_slice1,1
+bpr_slice,bench_incast_ready_cycles_slice2,1
+bpr_slice,bench_incast_ready_cycles_slice3,1
+bpr_slice,bench_incast_returns_slice0,1
+bpr_slice,bench_incast_returns_slice1,1
+bpr_slice,bench_incast_returns_slice2,1
+bpr_slice,bench_incast_returns_slice3,1
+bpr_slice,bench_incast_revokes,251
+bpr_slice,bench_incast_want_report_wait_cycles,35
+bpr_slice,bench_incast_want_wait_cycles,579
+bpr_slice,bench_lease_held_peak,5
+bpr_slice,bench_lease_held_total,126
+bpr_slice,bench_lease_hold_longest_cycles,15
+bpr_slice,bench_lease_rx_fifo_peak,4
+bpr_slice,bench_reclaim_burst_first_pool,8
+bpr_slice,bench_reclaim_burst_reclaim_offset,0
+bpr_slice,bench_reclaim_burst_slice,2
 bpr_slice,bench_release_rate_pct,99.98
+bpr_slice,bench_return_to_lease_cycles_max,36
+bpr_slice,bench_ring_peak_bursts,32
+bpr_slice,bench_ring_peak_offsets,32
+bpr_slice,bench_ring_peak_worst_offset,2
+bpr_slice,bench_slice_held_peak,0
+bpr_slice,bench_slice_held_total,0
+bpr_slice,bench_slice_hold_longest_cycles,0
+bpr_slice,bench_slice_ledger_peak,3
+bpr_slice,bench_slice_rx_fifo_peak,3
 bpr_slice,bench_window_end_ns,4657
 bpr_slice,bench_window_start_ns,1324
-bpr_slice,cell_area_um2,2955.91
+bpr_slice,cell_area_um2,2941.97
 bpr_slice,core_area_um2,7698.74
 bpr_slice,die_area_um2,7890.08
 bpr_slice,excepted_endpoints,4
 bpr_slice,exceptions,3
-bpr_slice,hold_slack_ns,0.007364
+bpr_slice,hold_slack_ns,0.007154
 bpr_slice,max_delays_ns,0.961
 bpr_slice,period_ns,1.111
-bpr_slice,power_mw,23.7845
-bpr_slice,setup_slack_ns,0.060269
-bpr_slice,synth_cells,19043
+bpr_slice,power_mw,23.8376
+bpr_slice,setup_slack_ns,0.058856
+bpr_slice,synth_cells,19196
 bpr_slice,timed_endpoints,14198
-bpr_slice,wire_length_um,145702
+bpr_slice,wire_length_um,141768
 bpr_slice_b,bench_admit_latency_cycles,5
 bpr_slice_b,bench_admit_rate_pct,99.98
 bpr_slice_b,bench_burst_blocks_lost,0
@@ -59,24 +123,56 @@ bpr_slice_b,bench_burst_returns_in_24_cycles,6
 bpr_slice_b,bench_burst_revokes_open,6
 bpr_slice_b,bench_burst_start_ns,12668
 bpr_slice_b,bench_cycles,13167
-bpr_slice_b,bench_lease_rx_fifo_peak,6
+bpr_slice_b,bench_hold_resume_cycles,611
+bpr_slice_b,bench_hold_revokes_reclaimed,0
+bpr_slice_b,bench_hold_revokes_revoked,0
+bpr_slice_b,bench_incast_places_end,5
+bpr_slice_b,bench_incast_places_peak,6
+bpr_slice_b,bench_incast_pools_revoking_end,0
+bpr_slice_b,bench_incast_ready_cycles_slice0,4
+bpr_slice_b,bench_incast_ready_cycles_slice1,4
+bpr_slice_b,bench_incast_ready_cycles_slice2,4
+bpr_slice_b,bench_incast_ready_cycles_slice3,4
+bpr_slice_b,bench_incast_returns_slice0,1
+bpr_slice_b,bench_incast_returns_slice1,1
+bpr_slice_b,bench_incast_returns_slice2,1
+bpr_slice_b,bench_incast_returns_slice3,1
+bpr_slice_b,bench_incast_revokes,256
+bpr_slice_b,bench_incast_want_report_wait_cycles,35
+bpr_slice_b,bench_incast_want_wait_cycles,579
+bpr_slice_b,bench_lease_held_peak,5
+bpr_slice_b,bench_lease_held_total,126
+bpr_slice_b,bench_lease_hold_longest_cycles,15
+bpr_slice_b,bench_lease_rx_fifo_peak,4
+bpr_slice_b,bench_reclaim_burst_first_pool,8
+bpr_slice_b,bench_reclaim_burst_reclaim_offset,0
+bpr_slice_b,bench_reclaim_burst_slice,2
 bpr_slice_b,bench_release_rate_pct,99.98
+bpr_slice_b,bench_return_to_lease_cycles_max,36
+bpr_slice_b,bench_ring_peak_bursts,32
+bpr_slice_b,bench_ring_peak_offsets,32
+bpr_slice_b,bench_ring_peak_worst_offset,2
+bpr_slice_b,bench_slice_held_peak,0
+bpr_slice_b,bench_slice_held_total,0
+bpr_slice_b,bench_slice_hold_longest_cycles,0
+bpr_slice_b,bench_slice_ledger_peak,3
+bpr_slice_b,bench_slice_rx_fifo_peak,3
 bpr_slice_b,bench_window_end_ns,4657
 bpr_slice_b,bench_window_start_ns,1324
-bpr_slice_b,cell_area_um2,2962.69
+bpr_slice_b,cell_area_um2,2947.04
 bpr_slice_b,core_area_um2,7698.74
 bpr_slice_b,die_area_um2,7890.08
-bpr_slice_b,eco_cells,87
+bpr_slice_b,eco_cells,78
 bpr_slice_b,excepted_endpoints,4
 bpr_slice_b,exceptions,3
-bpr_slice_b,hold_slack_ns,0.007364
+bpr_slice_b,hold_slack_ns,0.007154
 bpr_slice_b,max_delays_ns,0.961
 bpr_slice_b,period_ns,1.111
-bpr_slice_b,power_mw,23.7866
-bpr_slice_b,setup_slack_ns,0.062463
+bpr_slice_b,power_mw,23.8388
+bpr_slice_b,setup_slack_ns,0.058712
 bpr_slice_b,synth_cells,19023
 bpr_slice_b,timed_endpoints,14198
-bpr_slice_b,wire_length_um,146460
+bpr_slice_b,wire_length_um,142960
 bpr_top,bench_admit_latency_cycles,5
 bpr_top,bench_admit_rate_pct,99.98
 bpr_top,bench_burst_blocks_lost,0
@@ -86,23 +182,55 @@ bpr_top,bench_burst_returns_in_24_cycles,6
 bpr_top,bench_burst_revokes_open,6
 bpr_top,bench_burst_start_ns,12668
 bpr_top,bench_cycles,13167
-bpr_top,bench_lease_rx_fifo_peak,6
+bpr_top,bench_hold_resume_cycles,611
+bpr_top,bench_hold_revokes_reclaimed,0
+bpr_top,bench_hold_revokes_revoked,0
+bpr_top,bench_incast_places_end,5
+bpr_top,bench_incast_places_peak,6
+bpr_top,bench_incast_pools_revoking_end,0
+bpr_top,bench_incast_ready_cycles_slice0,21
+bpr_top,bench_incast_ready_cycles_slice1,1
+bpr_top,bench_incast_ready_cycles_slice2,1
+bpr_top,bench_incast_ready_cycles_slice3,1
+bpr_top,bench_incast_returns_slice0,1
+bpr_top,bench_incast_returns_slice1,1
+bpr_top,bench_incast_returns_slice2,1
+bpr_top,bench_incast_returns_slice3,1
+bpr_top,bench_incast_revokes,251
+bpr_top,bench_incast_want_report_wait_cycles,35
+bpr_top,bench_incast_want_wait_cycles,579
+bpr_top,bench_lease_held_peak,5
+bpr_top,bench_lease_held_total,126
+bpr_top,bench_lease_hold_longest_cycles,15
+bpr_top,bench_lease_rx_fifo_peak,4
+bpr_top,bench_reclaim_burst_first_pool,8
+bpr_top,bench_reclaim_burst_reclaim_offset,0
+bpr_top,bench_reclaim_burst_slice,2
 bpr_top,bench_release_rate_pct,99.98
+bpr_top,bench_return_to_lease_cycles_max,36
+bpr_top,bench_ring_peak_bursts,32
+bpr_top,bench_ring_peak_offsets,32
+bpr_top,bench_ring_peak_worst_offset,2
+bpr_top,bench_slice_held_peak,0
+bpr_top,bench_slice_held_total,0
+bpr_top,bench_slice_hold_longest_cycles,0
+bpr_top,bench_slice_ledger_peak,3
+bpr_top,bench_slice_rx_fifo_peak,3
 bpr_top,bench_window_end_ns,4657
 bpr_top,bench_window_start_ns,1324
-bpr_top,cell_area_um2,1938.05
+bpr_top,cell_area_um2,1733.53
 bpr_top,core_area_um2,56943.1
 bpr_top,die_area_um2,57683.4
 bpr_top,excepted_endpoints,568
 bpr_top,exceptions,20
-bpr_top,hold_slack_ns,0.014398
+bpr_top,hold_slack_ns,0.00806
 bpr_top,max_delays_ns,12.111
 bpr_top,period_ns,1.111
-bpr_top,power_mw,132.825
-bpr_top,setup_slack_ns,0.110524
-bpr_top,synth_cells,8961
-bpr_top,timed_endpoints,13842
-bpr_top,wire_length_um,159237
+bpr_top,power_mw,132.417
+bpr_top,setup_slack_ns,0.125221
+bpr_top,synth_cells,8024
+bpr_top,timed_endpoints,12318
+bpr_top,wire_length_um,154686
 bpr_top_b,bench_admit_latency_cycles,5
 bpr_top_b,bench_admit_rate_pct,99.98
 bpr_top_b,bench_burst_blocks_lost,0
@@ -112,20 +240,52 @@ bpr_top_b,bench_burst_returns_in_24_cycles,6
 bpr_top_b,bench_burst_revokes_open,6
 bpr_top_b,bench_burst_start_ns,12668
 bpr_top_b,bench_cycles,13167
-bpr_top_b,bench_lease_rx_fifo_peak,6
+bpr_top_b,bench_hold_resume_cycles,611
+bpr_top_b,bench_hold_revokes_reclaimed,0
+bpr_top_b,bench_hold_revokes_revoked,0
+bpr_top_b,bench_incast_places_end,5
+bpr_top_b,bench_incast_places_peak,6
+bpr_top_b,bench_incast_pools_revoking_end,0
+bpr_top_b,bench_incast_ready_cycles_slice0,4
+bpr_top_b,bench_incast_ready_cycles_slice1,4
+bpr_top_b,bench_incast_ready_cycles_slice2,4
+bpr_top_b,bench_incast_ready_cycles_slice3,4
+bpr_top_b,bench_incast_returns_slice0,1
+bpr_top_b,bench_incast_returns_slice1,1
+bpr_top_b,bench_incast_returns_slice2,1
+bpr_top_b,bench_incast_returns_slice3,1
+bpr_top_b,bench_incast_revokes,256
+bpr_top_b,bench_incast_want_report_wait_cycles,35
+bpr_top_b,bench_incast_want_wait_cycles,579
+bpr_top_b,bench_lease_held_peak,5
+bpr_top_b,bench_lease_held_total,126
+bpr_top_b,bench_lease_hold_longest_cycles,15
+bpr_top_b,bench_lease_rx_fifo_peak,4
+bpr_top_b,bench_reclaim_burst_first_pool,8
+bpr_top_b,bench_reclaim_burst_reclaim_offset,0
+bpr_top_b,bench_reclaim_burst_slice,2
 bpr_top_b,bench_release_rate_pct,99.98
+bpr_top_b,bench_return_to_lease_cycles_max,36
+bpr_top_b,bench_ring_peak_bursts,32
+bpr_top_b,bench_ring_peak_offsets,32
+bpr_top_b,bench_ring_peak_worst_offset,2
+bpr_top_b,bench_slice_held_peak,0
+bpr_top_b,bench_slice_held_total,0
+bpr_top_b,bench_slice_hold_longest_cycles,0
+bpr_top_b,bench_slice_ledger_peak,3
+bpr_top_b,bench_slice_rx_fifo_peak,3
 bpr_top_b,bench_window_end_ns,4657
 bpr_top_b,bench_window_start_ns,1324
-bpr_top_b,cell_area_um2,1938.05
+bpr_top_b,cell_area_um2,1733.53
 bpr_top_b,core_area_um2,56943.1
 bpr_top_b,die_area_um2,57683.4
 bpr_top_b,excepted_endpoints,568
 bpr_top_b,exceptions,20
-bpr_top_b,hold_slack_ns,0.014398
+bpr_top_b,hold_slack_ns,0.008032
 bpr_top_b,max_delays_ns,12.111
 bpr_top_b,period_ns,1.111
-bpr_top_b,power_mw,132.833
-bpr_top_b,setup_slack_ns,0.11062
-bpr_top_b,synth_cells,8961
-bpr_top_b,timed_endpoints,13842
-bpr_top_b,wire_length_um,159237
+bpr_top_b,power_mw,132.422
+bpr_top_b,setup_slack_ns,0.12527
+bpr_top_b,synth_cells,8024
+bpr_top_b,timed_endpoints,12318
+bpr_top_b,wire_length_um,154686
