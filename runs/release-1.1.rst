@@ -127,6 +127,15 @@ The stepping-B ECO ran again on the new base's routed slice: 76 cells added,
 exceptions were listed anew from its report (``signoff/bpr_slice_b.toml``),
 since the removed gates have other names in the new netlist.
 
+Continuous integration
+======================
+
+``.ci/run`` with an empty HOME on a fresh clone of commit 0c05373, which
+differs from c7f2dc8 in records and documents only, passed 26 of 26 steps in
+13 minutes 45 seconds. The longest steps were the top's bench, coverage and
+mutants (241 s) and the stepping-B slice's (152 s); the ring's unit bench
+took 1 s.
+
 Not run
 =======
 
