@@ -65,7 +65,7 @@ $(foreach level,$(PLACED_LEVELS),$(eval $(call place_rules,$(level))))
 # They time both corners of both modes, so each reads the mode files too.
 define backend_stage_rule
 $(BUILD)/$(1)/$(2).odb: $(call stamp,$(4) flow/$(3).tcl flow/scenes.tcl flow/$(1).tcl constraints/$(1).sdc \
-    constraints/$(1).func.sdc constraints/$(1).shift.sdc $(PNR_HOOKS)/layout.tcl)
+    constraints/$(1)_ghz.func.sdc constraints/$(1).shift.sdc $(PNR_HOOKS)/layout.tcl)
 	DESIGN=$(1) $(PNR) flow/$(3).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(1)/$(2).log; false)
 endef
 

@@ -7,7 +7,7 @@ CELL_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/a
 CASES := tests/cases
 
 checks: $(addprefix check-targets-,$(PLACED_LEVELS)) $(addprefix check-slvt-,$(LEVELS)) check-xcheck \
-  $(addprefix check-scan-,$(LEVELS)) check-flat-timing
+  $(addprefix check-scan-,$(LEVELS)) check-flat-timing check-flat-timing-ghz
 
 # Floorplan and scan targets of a placed partition
 # CI gives CHECK_STAGE=4_global_place, the stage that it places to.
@@ -124,11 +124,19 @@ flat_timing = mkdir -p $(1); for session in $(FLAT_SESSIONS); do \
   done; \
   $(PYTHON) checks/flat_timing.py --dir $(1) --top $(2) --sessions $(FLAT_SESSIONS) $(7)
 
+# The 1.0 GHz grade's run reads the same netlists and parasitics with its own mode files.
 check-flat-timing:
 	@rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
 	@$(foreach level,$(FLAT_LEVELS),$(if $(call estimated,$(level)),$(call estimate,$(level));))
 	@$(call flat_timing,$(FLAT_BUILD),bpr_top,$(foreach level,$(FLAT_LEVELS),$(call level_netlist,$(level))), \
 	  $(foreach level,$(FLAT_LEVELS),$(level) $(call level_spef,$(level))),constraints/bpr_top,$(all_routed), \
+	  $(foreach level,$(FLAT_LEVELS),--level $(level) $(call level_netlist,$(level)) \
+	    $(if $(call estimated,$(level)),"placement estimate from $(call level_stage,$(level)).def","extracted")))
+
+check-flat-timing-ghz: check-flat-timing
+	@rm -rf $(FLAT_BUILD)_ghz && mkdir -p $(FLAT_BUILD)_ghz
+	@$(call flat_timing,$(FLAT_BUILD)_ghz,bpr_top,$(foreach level,$(FLAT_LEVELS),$(call level_netlist,$(level))), \
+	  $(foreach level,$(FLAT_LEVELS),$(level) $(call level_spef,$(level))),constraints/bpr_top_ghz,$(all_routed), \
 	  $(foreach level,$(FLAT_LEVELS),--level $(level) $(call level_netlist,$(level)) \
 	    $(if $(call estimated,$(level)),"placement estimate from $(call level_stage,$(level)).def","extracted")))
 
@@ -172,7 +180,7 @@ check-cases:
 	@$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/block.lef > /dev/null \
 	  && echo "compare_views/block: passed as expected"
 
-.PHONY: checks check-xcheck check-channels check-flat-timing check-cases \
+.PHONY: checks check-xcheck check-channels check-flat-timing check-flat-timing-ghz check-cases \
   $(addprefix check-targets-,$(PLACED_LEVELS)) $(addprefix check-slvt-,$(LEVELS)) $(addprefix check-scan-,$(LEVELS))
 
 # Stepping B
@@ -183,7 +191,8 @@ SLICE_B := $(BUILD)/bpr_slice_b
 TOP_B := $(BUILD)/bpr_top_b
 FLAT_B_BUILD := $(CHECKS_BUILD)/flat_timing_b
 
-checks-b: check-targets-bpr_slice_b check-slvt-bpr_slice_b check-xcheck-b check-scan-bpr_top_b check-flat-timing-b
+checks-b: check-targets-bpr_slice_b check-slvt-bpr_slice_b check-xcheck-b check-scan-bpr_top_b check-flat-timing-b \
+  check-flat-timing-b-ghz
 
 check-targets-bpr_slice_b: $(SLICE_B)/final.odb
 	$(call check_targets,bpr_slice,$(BUILD)/bpr_slice/1_floorplan.def,$(SLICE_B)/final.def,flow/bpr_slice.tcl,$(call stage_scripts,bpr_slice))
@@ -209,5 +218,9 @@ check-flat-timing-b: $(TOP_B)/final.odb $(SLICE_B)/final.odb
 	@rm -rf $(FLAT_B_BUILD) && mkdir -p $(FLAT_B_BUILD)
 	@$(call flat_timing,$(FLAT_B_BUILD),bpr_top,$(FLAT_B_NETLISTS),$(FLAT_B_PARASITICS),constraints/bpr_top,1,$(FLAT_B_ROWS))
 
+check-flat-timing-b-ghz: $(TOP_B)/final.odb $(SLICE_B)/final.odb
+	@rm -rf $(FLAT_B_BUILD)_ghz && mkdir -p $(FLAT_B_BUILD)_ghz
+	@$(call flat_timing,$(FLAT_B_BUILD)_ghz,bpr_top,$(FLAT_B_NETLISTS),$(FLAT_B_PARASITICS),constraints/bpr_top_ghz,1,$(FLAT_B_ROWS))
+
 .PHONY: checks-b check-targets-bpr_slice_b check-slvt-bpr_slice_b check-xcheck-b check-scan-bpr_top_b \
-  check-flat-timing-b
+  check-flat-timing-b check-flat-timing-b-ghz

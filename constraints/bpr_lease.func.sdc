@@ -1,5 +1,9 @@
 # bpr_lease in functional mode, for sign-off
 
+# 900 MHz grade
+set core_period 1111
+set core_setup_uncertainty 33
+
 # Mission mode: scan enable is held low by the tester interface.
 set_case_analysis 0 [get_ports scan_en]
 

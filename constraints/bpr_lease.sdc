@@ -2,9 +2,10 @@
 source /opt/signoff/sdc.tcl
 
 # Mode settings
-# The shift mode file sets these before it sources this file.
-if {![info exists core_period]} { set core_period 1111 }
-if {![info exists core_setup_uncertainty]} { set core_setup_uncertainty 33 }
+# The flow closes the 1.0 GHz grade, which also covers 900 MHz. The sign-off mode files
+# set these for their own grade and mode before they source this file.
+if {![info exists core_period]} { set core_period 1000 }
+if {![info exists core_setup_uncertainty]} { set core_setup_uncertainty 30 }
 if {![info exists scan_port_delay]} { set scan_port_delay [expr {0.4 * $core_period}] }
 
 # clk_core

@@ -1,5 +1,10 @@
 # bpr_slice in functional mode, for sign-off
 
+# 900 MHz grade
+set core_period 1111
+set core_setup_uncertainty 33
+set eco_reserve 150
+
 # Mission mode: scan enable is held low by the tester interface.
 set_case_analysis 0 [get_ports scan_en]
 

@@ -2,9 +2,11 @@
 source /opt/signoff/sdc.tcl
 
 # Mode settings
-# The shift mode file sets these before it sources this file.
-if {![info exists core_period]} { set core_period 1111 }
-if {![info exists core_setup_uncertainty]} { set core_setup_uncertainty 33 }
+# The flow closes the 1.0 GHz grade, which also covers 900 MHz. The sign-off mode files
+# set these for their own grade and mode before they source this file.
+if {![info exists core_period]} { set core_period 1000 }
+if {![info exists core_setup_uncertainty]} { set core_setup_uncertainty 30 }
+if {![info exists eco_reserve]} { set eco_reserve 50 }
 if {![info exists scan_port_delay]} { set scan_port_delay [expr {0.4 * $core_period}] }
 
 # clk_core
@@ -77,9 +79,9 @@ set_output_delay {*}$core_clock -min 0 $scan_outputs
 
 # Stepping-B reserve
 # The stepping-B revision adds a subtract and a select after the pool select in A3, so
-# the A3 compare registers are held to the period less 150 ps. In shift mode the clock
-# runs at 10 ns and the bound is left out.
-set eco_reserve 150
-if {![info exists shift_mode]} {
+# in the base the A3 compare registers are held to the period less a reserve (150 ps at
+# 900 MHz, 50 ps at 1.0 GHz). Stepping B itself, and the shift mode with its 10 ns clock,
+# time A3 against the plain period.
+if {![info exists shift_mode] && $eco_reserve > 0} {
   set_max_delay [expr {$core_period - $eco_reserve}] -to [get_cells {u_decision.a4_admit_if_*}]
 }

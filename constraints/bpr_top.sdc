@@ -2,11 +2,12 @@
 source /opt/signoff/sdc.tcl
 
 # Mode settings
-# The shift mode file sets these before it sources this file.
-if {![info exists core_period]} { set core_period 1111 }
+# The flow closes the 1.0 GHz grade, which also covers 900 MHz. The sign-off mode files
+# set these for their own grade and mode before they source this file.
+if {![info exists core_period]} { set core_period 1000 }
 if {![info exists d2d_period]} { set d2d_period 1000 }
 if {![info exists reg_period]} { set reg_period 10000 }
-if {![info exists core_setup_uncertainty]} { set core_setup_uncertainty 33 }
+if {![info exists core_setup_uncertainty]} { set core_setup_uncertainty 30 }
 if {![info exists d2d_setup_uncertainty]} { set d2d_setup_uncertainty 30 }
 if {![info exists reg_setup_uncertainty]} { set reg_setup_uncertainty 300 }
 if {![info exists scan_port_share]} { set scan_port_share 0.4 }

@@ -47,3 +47,4 @@ set place_density 0.60
 
 # Reports
 set loop_unit ""
+set loop_bounded ""

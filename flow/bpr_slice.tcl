@@ -45,3 +45,4 @@ set place_density 0.60
 # The admission loop is timed between the decision unit's own registers, which holds the
 # pool counters and the A4 decision in both the first-written and the restructured unit.
 set loop_unit "u_decision.*"
+set loop_bounded "u_decision.a4_admit_if_*"

@@ -72,6 +72,16 @@ proc report_placed_timing {stage} {
     }
     report_checks -path_delay max -from $loop_registers -to $loop_registers \
       -fields {slew cap fanout} -digits 1 > $report_dir/$stage.loop.rpt
+
+    # the full-period paths into the counters and the A4 select, apart from the A3 compare
+    set counter_registers {}
+    foreach register $loop_registers {
+      if {![string match $loop_bounded [get_full_name $register]]} {
+        lappend counter_registers $register
+      }
+    }
+    report_checks -path_delay max -from $loop_registers -to $counter_registers \
+      -fields {slew cap fanout} -digits 1 >> $report_dir/$stage.loop.rpt
   }
 }
 

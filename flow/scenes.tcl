@@ -11,9 +11,14 @@ set corners {slow SS fast FF}
 # The two sign-off modes hold scan_en by case analysis. The flow's own constraints leave
 # it free, so that repair also sees the scan enable's buffer tree and the shift paths
 # behind clock gates, which a gate with its test enable held at 1 hides from the timer.
-set mode_files [dict create func constraints/$design.func.sdc shift constraints/$design.shift.sdc \
+# The layout is closed once, at the 1.0 GHz grade, whose functional mode is the harder of
+# the two grades on every path, so the 900 MHz mode file is left to sign-off.
+set mode_files [dict create func constraints/${design}_ghz.func.sdc shift constraints/$design.shift.sdc \
   flow constraints/$design.sdc]
 set modes [dict keys $mode_files]
+
+# Variables that a stage sets for one mode's constraints before they are read
+set mode_presets [dict create]
 
 source flow/$design.tcl
 source $::env(PNR_HOOKS)/layout.tcl
@@ -59,9 +64,12 @@ proc read_scene_views {} {
 # level's constraints through global variables, so those that a file leaves behind are
 # removed before the next file is read.
 proc read_modes {} {
-  global mode_files
+  global mode_files mode_presets
   dict for {mode file} $mode_files {
     set globals [info globals]
+    if {[dict exists $mode_presets $mode]} {
+      dict for {name value} [dict get $mode_presets $mode] { set ::$name $value }
+    }
     read_sdc -mode $mode $file
     foreach name [info globals] {
       if {$name ni $globals} { unset ::$name }
@@ -162,6 +170,17 @@ proc report_stage {stage} {
     set file $report_dir/$stage.loop.rpt
     report_checks -path_delay max -scenes func_slow -from $loop_registers -to $loop_registers \
       -fields {slew cap fanout} -digits 1 > $file
+
+    # The A3 compare is bounded by the stepping-B reserve, so the full-period paths into
+    # the counters and the A4 select are reported on their own as well.
+    set counter_registers {}
+    foreach register $loop_registers {
+      if {![string match $loop_bounded [get_full_name $register]]} {
+        lappend counter_registers $register
+      }
+    }
+    report_checks -path_delay max -scenes func_slow -from $loop_registers -to $counter_registers \
+      -fields {slew cap fanout} -digits 1 >> $file
     report_checks -path_delay min -scenes func_fast -from $loop_registers -to $loop_registers \
       -fields {slew cap fanout} -digits 1 >> $file
   }

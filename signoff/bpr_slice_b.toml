@@ -31,7 +31,7 @@ workload = "test=workload"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bpr_slice.func.sdc"]
+sdc = ["constraints/bpr_slice_b.func.sdc"]
 
 [[mode]]
 name = "shift"

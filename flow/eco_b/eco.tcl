@@ -1,6 +1,10 @@
 # Stepping B as an ECO on the routed base slice
 source flow/scenes.tcl
 source flow/$design.eco.tcl
+
+# Stepping B times its A3 compare against the plain period, as its sign-off does.
+dict set mode_files func constraints/${design}_b_ghz.func.sdc
+dict set mode_presets flow {eco_reserve 0}
 load_scenes final
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

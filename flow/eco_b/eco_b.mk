@@ -13,7 +13,7 @@ $(ECO_B_DIR)/eco/bpr_slice.scan.v: $(call stamp,$(ECO_B_DIR)/synth/bpr_slice.v $
 
 # Layout from the base's routed database to the final views
 $(ECO_B_DIR)/final.odb: $(call stamp,$(ECO_B_DIR)/eco/bpr_slice.scan.v $(BUILD)/bpr_slice/final.odb flow/eco_b/eco.tcl \
-    flow/scenes.tcl flow/bpr_slice.tcl flow/bpr_slice.eco.tcl constraints/bpr_slice.sdc constraints/bpr_slice.func.sdc \
+    flow/scenes.tcl flow/bpr_slice.tcl flow/bpr_slice.eco.tcl constraints/bpr_slice.sdc constraints/bpr_slice_b_ghz.func.sdc \
     constraints/bpr_slice.shift.sdc $(PNR_HOOKS)/layout.tcl)
 	DESIGN=bpr_slice $(PNR) flow/eco_b/eco.tcl > $(ECO_B_DIR)/final.log 2>&1 || (tail -20 $(ECO_B_DIR)/final.log; false)
 

@@ -1,0 +1,85 @@
+include = "signoff/bpr_slice_ghz.limits.toml"
+design = "designs/bpr_slice_ghz.json"
+
+[files]
+synth = "build/bpr_slice/synth/bpr_slice.v"
+def = "build/bpr_slice/final.def"
+gds = "build/bpr_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpr_slice_ghz.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpr_slice.shift.sdc"]
+
+# Partition budgets: the top's admission and release budgets plus 60 ps for the
+# top's port buffer and rim wiring, and 40% of the period for each channel stage
+[[timing.port]]
+name = "adm_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.51]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rel_*"
+modes = ["func"]
+input_ns = [0.0, 0.51]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/macros/fakeram7_256x32.v"]
+
+# Used by the rest of the die in the top's bench
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/macros/fakeram_256x64.v"]
+
+# Used by the rest of the die in the top's bench
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/macros/fakeram7_64x28.v"]
+
+# Used by the rest of the die in the top's bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/macros/fakeregfile_64x64.v"]
+
+# Messages that reach a slice come from the lease engine and are addressed to it, and
+# only REPORT carries a value, so a slice reads neither the value nor the source and
+# destination fields.
+[[allow]]
+what = "unread_input"
+names = ["ring_rx_msg[0]", "ring_rx_msg[1]", "ring_rx_msg[2]", "ring_rx_msg[3]", "ring_rx_msg[4]", "ring_rx_msg[5]", "ring_rx_msg[6]", "ring_rx_msg[7]", "ring_rx_msg[8]", "ring_rx_msg[9]", "ring_rx_msg[10]", "ring_rx_msg[11]", "ring_rx_msg[12]", "ring_rx_msg[13]", "ring_rx_msg[14]", "ring_rx_msg[15]", "ring_rx_msg[16]", "ring_rx_msg[17]", "ring_rx_msg[18]", "ring_rx_msg[33]", "ring_rx_msg[34]", "ring_rx_msg[35]", "ring_rx_msg[36]", "ring_rx_msg[37]", "ring_rx_msg[38]"]
+reason = "fields of the ring message that no message to a slice uses"
+
+# Scan is stitched after placement, so the RTL carries the ports alone
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
