@@ -54,7 +54,7 @@ proc save_stage {stage} {
 
 # Placed timing at SS with ideal clocks
 proc report_placed_timing {stage} {
-  global report_dir loop_unit
+  global report_dir loop_unit loop_bounded
   estimate_parasitics -placement
   set file $report_dir/$stage.timing.rpt
   report_wns -digits 1 > $file

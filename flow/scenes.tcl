@@ -136,7 +136,7 @@ proc report_scene_slack {stage} {
 }
 
 proc report_stage {stage} {
-  global report_dir modes corners loop_unit
+  global report_dir modes corners loop_unit loop_bounded
   report_scene_slack $stage
 
   set file $report_dir/$stage.paths.rpt
