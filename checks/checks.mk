@@ -158,6 +158,9 @@ flat_case = $(call flat_timing,$(CHECKS_BUILD)/cases/flat_timing/$(1),case_top,\
   $(CASES)/flat_timing/$(or $(4),case_top).v $(CASES)/flat_timing/case_part.v,\
   case_top $(CASES)/flat_timing/case_top.spef case_part $(CASES)/flat_timing/$(2),$(CASES)/flat_timing/$(3),0,)
 
+stacked_case = $(PYTHON) scripts/stacked_drop.py --top-ir $(CASES)/stacked_drop/top --def $(CASES)/stacked_drop/top.def \
+  --lef $(CASES)/stacked_drop/case_part.lef --limit-mv 18.9
+
 check-cases:
 	@$(call expect_failure,check_targets/bad_slice,$(call check_targets,bpr_slice,$(CASES)/check_targets/bad_slice.def,$(CASES)/check_targets/bad_slice.def,$(bad_settings),$(bad_settings)))
 	@$(call expect_failure,check_targets/unparsed,$(call check_targets,bpr_slice,$(CASES)/check_targets/unparsed.def,$(CASES)/check_targets/unparsed.def,$(bad_settings),$(bad_settings)))
@@ -175,6 +178,8 @@ check-cases:
 	@$(call expect_failure,flat_timing/foreign_spef,$(call flat_case,foreign_spef,foreign.spef,relaxed))
 	@$(call expect_failure,flat_timing/unlinked,$(call flat_case,unlinked,case_part.spef,relaxed,unlinked_top))
 	@($(call flat_case,good,case_part.spef,relaxed)) > /dev/null && echo "flat_timing/good: passed as expected"
+	@$(call expect_failure,stacked_drop/over_limit,$(stacked_case) --partition u_part $(CASES)/stacked_drop/part)
+	@$(call expect_failure,stacked_drop/missing,$(stacked_case) --partition u_part $(CASES)/stacked_drop/none)
 	@$(call expect_failure,compare_views/truncated,$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/truncated.lef)
 	@$(call expect_failure,compare_views/moved_pin,$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/moved_pin.lef)
 	@$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/block.lef > /dev/null \

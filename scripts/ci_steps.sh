@@ -70,11 +70,13 @@ step synth_top make synth-bpr_top
 step synth_slice_b make synth-bpr_slice_b
 step synth_top_b make synth-bpr_top_b
 
-# The early sign-offs are independent of each other and run side by side.
+# The early sign-offs of both grades are independent of each other and run side by side.
 early_jobs=()
 for early in "slice build/bpr_slice/4_global_place.def" "lease build/bpr_lease/synth/bpr_lease.v" \
     "top build/bpr_top/synth/bpr_top.v" "slice_b build/bpr_slice_b/synth/bpr_slice.v" \
-    "top_b build/bpr_top_b/synth/bpr_top.v"; do
+    "top_b build/bpr_top_b/synth/bpr_top.v" "slice_ghz build/bpr_slice/4_global_place.def" \
+    "lease_ghz build/bpr_lease/synth/bpr_lease.v" "top_ghz build/bpr_top/synth/bpr_top.v" \
+    "slice_b_ghz build/bpr_slice_b/synth/bpr_slice.v" "top_b_ghz build/bpr_top_b/synth/bpr_top.v"; do
   read -r name database <<< "$early"
   ( signoff_early "bpr_$name" "$database" > "$log_dir/early_$name.run" 2>&1; echo $? > "$log_dir/early_$name.status" ) &
   early_jobs+=("$name")

@@ -27,7 +27,7 @@ reason = "Stepping B adds two flops and retires two, which changes the sinks of 
 # Two runs are named after the workload; the plain one gives the activity for power,
 # as in the base.
 [power]
-workload = "test=workload +period_ns=0.996"
+workload = "test=workload,period_ns=0.996"
 
 [[mode]]
 name = "func"

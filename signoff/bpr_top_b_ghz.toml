@@ -19,7 +19,7 @@ gds = "build/bpr_top_b/final.gds"
 # Two runs are named after the workload; the plain one gives the activity for power,
 # as in the base.
 [power]
-workload = "test=workload +period_ns=0.996"
+workload = "test=workload,period_ns=0.996"
 
 [[mode]]
 name = "func"

@@ -7,6 +7,7 @@ HANDOFF_REVISIONS := base stepping_b
 HANDOFF_PARTITIONS := bpr_slice bpr_lease
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func shift
+HANDOFF_GRADE_MODES := func_ghz
 
 # Databases of each revision
 # Stepping B rebuilds the slice and the top. Its lease partition is the base's.
@@ -46,7 +47,7 @@ handoff_partition_views = $(foreach partition,$(HANDOFF_PARTITIONS),$(HANDOFF)/$
   $(HANDOFF)/$(1)/$(partition)/$(partition)_$(2).lib)
 
 # Session settings: revision, level, corner
-handoff_session = LEVEL=$(2) SOURCE_DIR=$(handoff_source.$(1).$(2)) VIEWS_DIR=$(HANDOFF)/$(1) CORNER=$(3) \
+handoff_session = REVISION=$(1) LEVEL=$(2) SOURCE_DIR=$(handoff_source.$(1).$(2)) VIEWS_DIR=$(HANDOFF)/$(1) CORNER=$(3) \
   OUT_DIR=$(HANDOFF)/$(1)/$(2) WORK_DIR=$(HANDOFF_WORK)/$(1)/$(2)
 
 # The die's LEF and timing views, one corner a session: revision, corner
@@ -61,18 +62,20 @@ $(HANDOFF)/$(1)/bpr_top/bpr_top_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF)/$(1
 endef
 
 # Constraints of one mode and corner, written from the final layout: revision, level, mode, corner
-# The die's sessions read the partitions' views of the corner.
+# A mode named with _ghz is the functional mode of the 1.0 GHz grade; the others are the
+# 900 MHz grade's. The die's sessions read the partitions' views of the corner.
 define handoff_sdc_rule
 $(HANDOFF)/$(1)/$(2)/$(2)_$(3)_$(4).sdc: $(handoff_source.$(1).$(2))/final.odb $(handoff_source.$(1).$(2))/final.spef \
     $(if $(filter bpr_top,$(2)),$(call handoff_partition_views,$(1),$(4))) \
-    flow/handoff/mode_sdc.tcl flow/handoff/views.tcl $(wildcard constraints/$(2).*sdc)
+    flow/handoff/mode_sdc.tcl flow/handoff/views.tcl $(wildcard constraints/$(2)*.sdc)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)/$(2)
-	$(call handoff_session,$(1),$(2),$(4)) MODE=$(3) $(PNR) flow/handoff/mode_sdc.tcl \
+	$(call handoff_session,$(1),$(2),$(4)) MODE=$(firstword $(subst _, ,$(3))) GRADE=$(if $(findstring _ghz,$(3)),_ghz,) \
+	  $(PNR) flow/handoff/mode_sdc.tcl \
 	  > $(HANDOFF_WORK)/$(1)/$(2)/sdc_$(3)_$(4).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/$(2)/sdc_$(3)_$(4).log; false)
 endef
 
 handoff_level_files = $(addprefix $(HANDOFF)/$(1)/$(2)/$(2),.gds .lef .v .spef \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib $(foreach mode,$(HANDOFF_MODES) $(HANDOFF_GRADE_MODES),_$(mode)_$(corner).sdc)))
 handoff_files = $(foreach level,$(HANDOFF_PARTITIONS) bpr_top,$(call handoff_level_files,$(1),$(level)))
 
 # Rules of one revision, and its manifest of file, size in bytes and MD5
@@ -80,7 +83,7 @@ define handoff_revision
 $(foreach level,$(HANDOFF_PARTITIONS) bpr_top,$(eval $(call handoff_copies,$(1),$(level))))
 $(foreach partition,$(HANDOFF_PARTITIONS),$(eval $(call handoff_abstracts,$(1),$(partition))))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_die_rule,$(1),$(corner))))
-$(foreach level,$(HANDOFF_PARTITIONS) bpr_top,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach level,$(HANDOFF_PARTITIONS) bpr_top,$(foreach mode,$(HANDOFF_MODES) $(HANDOFF_GRADE_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc_rule,$(1),$(level),$(mode),$(corner))))))
 
 $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1))
@@ -161,3 +164,29 @@ port-margins:
 	    --session $(revision) $(subst :, ,$(session)) $(call port_file,$(revision),$(session)).txt))
 
 .PHONY: port-margins
+
+# The 1.0 GHz grade's port margins and SRAM headroom
+# A folder of links to the hand-off views stands in for the grade, with the grade's
+# functional constraints under the functional mode's names.
+GRADE_VIEWS := $(HANDOFF_WORK)/views_ghz
+
+grade-views: handoff
+	@rm -rf $(GRADE_VIEWS)
+	@for revision in $(HANDOFF_REVISIONS); do for level in $(HANDOFF_PARTITIONS) bpr_top; do \
+	  mkdir -p $(GRADE_VIEWS)/$$revision/$$level; \
+	  for file in $(abspath $(HANDOFF))/$$revision/$$level/*; do ln -s $$file $(GRADE_VIEWS)/$$revision/$$level/; done; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    ln -sf $(abspath $(HANDOFF))/$$revision/$$level/$${level}_func_ghz_$$corner.sdc \
+	      $(GRADE_VIEWS)/$$revision/$$level/$${level}_func_$$corner.sdc; \
+	  done; \
+	done; done
+
+port-margins-ghz: grade-views
+	$(MAKE) port-margins PORT_VIEWS=$(GRADE_VIEWS) PORT_WORK=$(HANDOFF_WORK)/port_margins_ghz \
+	  PORT_REPORT=$(HANDOFF)/port_margins_ghz.rst
+
+sram-headroom-ghz: grade-views
+	$(MAKE) sram-headroom SRAM_VIEWS=$(GRADE_VIEWS) SRAM_WORK=$(HANDOFF_WORK)/sram_headroom_ghz \
+	  SRAM_REPORT=$(HANDOFF)/sram_headroom_ghz.rst
+
+.PHONY: grade-views port-margins-ghz sram-headroom-ghz

@@ -1,0 +1,3 @@
+MACRO case_part
+  SIZE 20 BY 20 ;
+END case_part
