@@ -1090,6 +1090,58 @@ Partition outputs come straight from flops, so the top's channel stages
 can be budgeted. SLVT cells may be at most 25% of the cells, and LVT is
 free. Each timing exception has a written reason in the constraints.
 
+The 1.0 GHz grade
+-----------------
+
+The same layout is signed off at a second grade, with ``clk_core`` at
+1.000 ns and 30 / 10 ps of setup and hold uncertainty. ``clk_d2d``,
+``clk_reg`` and the shift mode are unchanged. The die's port budgets are
+absolute, because the pins and the rim wiring are frozen and the neighbours'
+delays do not shrink with our clock, so the time inside the die shrinks by
+the whole 111 ps.
+
+======================  ==========  =========  ============  ===========
+Interface               Period ns   Outside    Uncertainty   Inside ns
+======================  ==========  =========  ============  ===========
+admission in (south)    1.000       0.500      0.030         0.470
+admission out (south)   1.000       0.450      0.030         0.520
+release in (north)      1.000       0.450      0.030         0.520
+die-to-die in and out   1.000       0.500      0.030         0.470
+register in and out     10.0        5.5        0.300         4.2
+scan in and out         10.0        3.0        0.300         6.7
+======================  ==========  =========  ============  ===========
+
+The period-dependent bounds of the constraints follow the grade as below.
+There is no multicycle path at either grade.
+
+=========================================  ==============  ==============
+Bound                                      900 MHz         1.0 GHz
+=========================================  ==============  ==============
+partition channel stage (40% of period)    444 ps          400 ps
+partition scan ports in functional mode    444 ps          400 ps
+core and link crossings (min of periods)   1.000 ns        1.000 ns
+core and register crossings                1.111 ns        1.000 ns
+core reset pin to its synchronizer         1.111 ns        1.000 ns
+A3 compare, base revision                  961 ps          950 ps
+A3 compare, stepping B                     1.111 ns        1.000 ns
+=========================================  ==============  ==============
+
+The partitions' channel stages take 40% of the period on each side of a
+channel, so a channel of two stages keeps 20% of the period for the top's
+wire and buffers at both grades. The crossing bounds keep a crossing's data
+within one period of the faster clock, so a Gray pointer or a held bus is
+stable before the synchronized control that qualifies it. The A3 reserve
+holds room for the stepping-B subtract in the base only. At 900 MHz it is
+150 ps, and at 1.0 GHz 50 ps, three times what the first form of the ECO
+cost at synthesis (15.7 ps). Stepping B itself times A3 against the plain
+period.
+
+The layout is closed once, at 1.0 GHz, whose functional mode is harder than
+the 900 MHz one on every path, and signed off at both grades. The 1.0 GHz
+configurations run the bench at a core period of 0.996 ns, so that
+``clk_core`` sweeps its phase against the 1.000 ns ``clk_d2d`` every 250
+cycles and the gateway's crossings are exercised at every phase.
+
 Timing margins after routing
 ----------------------------
 
