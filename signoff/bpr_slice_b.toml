@@ -16,10 +16,12 @@ except = [
   "u_decision.selected_lowered$_SDFF_PP0_", "u_lease_agent.revoke_a3$_SDFF_PP0_",
   "u_lease_agent.reclaim_a3$_SDFF_PP0_", "u_lease_agent.return_lowers_a3$_SDFF_PP0_",
   # gates that the patched netlist no longer needs
-  "_22382_", "_22399_", "_22400_", "_22401_", "_22402_", "_22403_", "_22404_", "_22405_",
-  "_22406_", "_22407_", "_35182_", "_35183_", "_35184_", "_35185_", "_35559_", "rebuffer1289",
+  "_21813_", "_21814_", "_21816_", "_21817_", "_21819_", "_21820_", "_21821_", "_21824_",
+  "_24265_", "_24266_", "_24267_", "_24268_", "_24269_", "_24270_", "_24271_", "_24272_",
+  "_24273_", "_24274_", "_24279_", "_24282_", "_24283_", "_24284_", "_24285_", "_24286_",
+  "_24287_", "_24288_", "_24289_", "_24290_", "_24291_", "_24292_", "_24299_", "rebuffer405",
   # cells that the repair on extracted wires shifts to make room
-  "input1454", "input1457",
+  "input1642", "input1646",
 ]
 reason = "Stepping B adds two flops and retires two, which changes the sinks of their clock leaves but no clock cell. The gates that the patched netlist no longer needs are removed, and the repair on extracted wires shifts two input buffers beside cells that it resizes."
 
