@@ -44,6 +44,10 @@ release-1.1-slice-b        bpr_slice   c7f2dc8    ECO (routed)     +52.8       0
                            (B)
 release-1.1-top-b          bpr_top     c7f2dc8    final (routed)   +124.4      0           +10.4   0         0      44,153
                            (B)
+release-1.2-slice (3)      bpr_slice   89a07a2    final (routed)   +52.0       0           +11.0   0 (1)     0      4,486
+release-1.2-lease (3)      bpr_lease   89a07a2    final (routed)   +25.6       0           +5.2    0 (1)     0      6,050
+release-1.2-slice-b (3)    bpr_slice   89a07a2    ECO (routed)     +51.1       0           +11.3   0 (1)     0      4,490
+                           (B)
 =========================  ==========  =========  ===============  ==========  ==========  ======  ========  =====  ==========
 
 (1) No global route edge is over the real track capacity; counted against the
@@ -53,6 +57,10 @@ with extracted parasitics (setup at SS, hold at FF); the top's are timed with
 the partitions' routed timing views.
 (2) The database was rebuilt before its area was read; the row is kept for
 the pin move that it showed.
+(3) From release 1.2 the flow closes every level at 1.0 GHz, so these rows are
+setup at 1.000 ns with 30 ps of uncertainty; the sign-off figures at both
+grades are in the Release 1.2 record. The top's flow figures were not read
+for this table.
 
 Whole sign-off runs, one at a time, on the routed databases:
 
