@@ -18,16 +18,16 @@ the checks ``slack``, ``clocks``, ``electrical``, ``power`` and ``ir`` only,
 and without changing a cell. Setup at SS, func mode, worst slack and failing
 endpoints:
 
-==============  ==========  ===============  =========  ==========
-Configuration   Setup (ps)  Endpoints        TNS (ns)   Hold (ps)
-                            failing / all
-==============  ==========  ===============  =========  ==========
-bpr_slice_ghz   -41.0       197 / 6,987      -3.13      +7.2
-bpr_lease_ghz   -82.6       370 / 11,838     -12.93     +4.0
-bpr_top_ghz     +17.2       0                0          +8.1
-bpr_slice_b_ghz -41.7       (not counted)    \-         (not read)
-bpr_top_b_ghz   +17.3       0                0          (not read)
-==============  ==========  ===============  =========  ==========
+=================  ==========  ===============  =========  ==========
+Configuration      Setup (ps)  Endpoints        TNS (ns)   Hold (ps)
+                               failing / all
+=================  ==========  ===============  =========  ==========
+bpr_slice_ghz      -41.0       197 / 6,987      -3.13      +7.2
+bpr_lease_ghz      -82.6       370 / 11,838     -12.93     +4.0
+bpr_top_ghz        +17.2       0                0          +8.1
+bpr_slice_b_ghz    -41.7       (not counted)    \-         (not read)
+bpr_top_b_ghz      +17.3       0                0          (not read)
+=================  ==========  ===============  =========  ==========
 
 The top's own paths met; its level check read the lease partition's timing
 model at a minimum period of 1.0945 ns (-94.5 ps against 1.000 ns), which is
