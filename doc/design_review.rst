@@ -403,3 +403,98 @@ missing.
      - Section Stepping B lists these gates with the synthesized count:
        18,968 cells against 19,048 in the base, with the same 3,308 flops.
      - synthesis of the stepping-B slice (``make synth-bpr_slice_b``)
+
+Review of the 1.0 GHz grade
+===========================
+
+The section "The 1.0 GHz grade" of the plan and the draft limits of its five
+configurations were reviewed against the budgets, from the requirements, the
+plan and release 1.1's measured figures (G1 to G5). Each case held for the
+draft as written, and the locked limits of the 1.0 GHz configurations carry
+the fixes. The runs below are those of release 1.2 (the Release 1.2 record and
+the 1.0 GHz grade record in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The draft scaled the die's admission and release port budgets with the
+       period (450 ps in, 405 ps out, 405 ps release in). The requirements
+       give 500, 450 and 450 ps as absolute times, and the pins and rim
+       wiring are frozen, so nothing outside gets faster with the clock; the
+       die's admission input margin falls to about +16.5 ps and the flat path
+       ``adm_req_data[122]`` into ``u_slice3`` to about +7.0 ps.
+     - serious
+     - The 1.0 GHz mode files keep the die's budgets in absolute time (500 ps
+       admission in, 450 ps out, 450 ps release in, 500 ps die-to-die each
+       way, 5.5 ns register port), and the partitions' budgets are derived
+       from them (section The 1.0 GHz grade of the Runner-BPR Specification).
+     - the 1.0 GHz mode files of every level; the die's port margins at both
+       grades in the Runner-BPR Integration Notes (admission input +181.8 ps
+       at 900 MHz and +73.8 ps at 1.0 GHz, flow's timer); flat timing at
+       1.0 GHz (``make check-flat-timing-ghz``), which on release 1.1's layout
+       read +7.0 ps on ``adm_req_data[122]`` into ``u_slice3`` and on release
+       1.2's reads +71.0 ps at the worst admission input
+   * - G2
+     - The top's drop scales with the clock: about 138.5 mW and 2.49 to 2.52%
+       against 2.5% at 1.0 GHz, and the top's worst drop plus the lease
+       partition's about 20 mV against 18.9 mV. The M9 straps are the die's
+       frozen supply pins.
+     - serious
+     - An IR run of the top at 1.0 GHz with the partitions' 1.0 GHz power
+       before the timing work, and the stacked drop at each partition's place
+       analysed by ``scripts/stacked_drop.py`` at both grades. No grid change
+       was needed, so M8 and the partitions' grids stay as in release 1.1.
+     - sign-off ``ir`` of every configuration at both grades, with each
+       partition counted at its own run's power of the same grade (top
+       2.38% at 900 MHz and 2.39% at 1.0 GHz); the trial on release
+       1.1's layout before the timing work (2.387%); the stacked drop of
+       ``make signoff`` at both grades (worst 16.02 mV at 900 MHz and 16.71 mV
+       at 1.0 GHz, at ``u_slice0`` on ``VSS``, against 18.9 mV), whose bad inputs
+       ``make check-cases`` runs
+   * - G3
+     - The stepping-B slice shared the base's bound of the A3 compare (the
+       period less the reserve), which leaves the ECO about 8 ps at 900 MHz
+       and nothing at 1.0 GHz.
+     - serious
+     - The reserve bound is set in the base's mode files only (150 ps at
+       900 MHz, 50 ps at 1.0 GHz); the stepping-B mode files time the A3
+       compare against the plain period.
+     - the A3 figures of the Admission loop record for both revisions at
+       both grades: base +73.7 ps against 961 ps at 900 MHz and +65.7 ps
+       against 950 ps at 1.0 GHz; stepping B +222.6 ps at 900 MHz and +114.6 ps at
+       1.0 GHz against the plain period
+   * - G4
+     - The loop's budget only took the flow's loop report to zero, while flat
+       timing reads the slice's adder paths up to 46 ps slower; the admission
+       input stage and the partitions' period-share ports (lease broadcast
+       input, reset fan-out) were not listed.
+     - serious
+     - The loop is budgeted at about 105 ps in the flow's routed loop report,
+       and the grade record sorts release 1.1's failing paths at 1.0 GHz into
+       classes, these included, with their slack before and after.
+     - the 1.0 GHz grade record in ``runs/``: release 1.1's failing
+       endpoints at 1.0 GHz in classes, with count and slack before and after;
+       the flow's routed loop report at 1.0 GHz (+105.6 ps on the loop); flat
+       timing at 1.0 GHz (+24.3 ps); the partitions' port margins at 1.0 GHz
+       (lease broadcast input +50.7 ps, reset fan-out +64.0 ps)
+   * - G5
+     - With ``+period_ns=1.0`` ``clk_core`` and ``clk_d2d`` run at one period
+       with a fixed phase, so the link FIFOs' Gray pointers, ``link_up`` and
+       the credit return are exercised at one phase only; the crossings check
+       is structural.
+     - serious
+     - The 1.0 GHz configurations run the locked bench with
+       ``+period_ns=0.996``, which sweeps the phase every 250 cycles, and
+       their power and IR come from that activity.
+     - the bench check of every 1.0 GHz configuration, whose twelve runs
+       apply 0.996 ns to ``clk_core``, and the power and IR checks on the
+       workload run at that period. Eleven runs pass; the ``lease`` case is
+       not reached at that period and stands open in the bench's pending
+       list

@@ -210,3 +210,61 @@ The loop and A3 figures come from the flow's ``final.loop.rpt`` and from
 sign-off (func, SS). The A3 compare is now the slice's worst path, under its
 bound of the period less 150 ps, and keeps 58.9 ps against it, so the reserve
 for stepping B is intact. Stepping B uses 0.2 ps of it.
+
+The 1.0 GHz grade
+=================
+
+Release 1.2 closes the slice at 1.0 GHz with the RTL of release 1.1, and signs
+the one layout under both grades. Before any change, release 1.1's routed
+slice read +4.6 ps on the pool counters and +50.9 ps on the A3 compare against
+its bound of the period less 50 ps in sign-off at 1.0 GHz (the 1.0 GHz grade
+record in ``runs/``). Flat timing reads the slice's adder paths up to 46 ps
+slower than the flow does and the slice keeps 50 ps for it, so the loop needs
+about 105 ps in the flow's routed loop report at 1.0 GHz.
+
+One restructuring step was tried and not landed. A3 preselected both outcomes
+of the next decision, so that A4's select was one level shallower. Figures of
+the flow at 1.0 GHz (func, SS), on the same floorplan and flow settings:
+
+=================================  ==========  ==========  ======================
+Figure                             RTL 1.1     Preselect   Source
+=================================  ==========  ==========  ======================
+Loop setup slack, placed           +99.5 ps    +101.0 ps   6_detail_place.loop.rpt
+A3 compare setup slack, placed     +75.0 ps    +80.0 ps    6_detail_place.loop.rpt
+Loop setup slack, routed           +105.6 ps   +96.2 ps    final.loop.rpt
+A3 compare setup slack, routed     +65.0 ps    +73.4 ps    final.loop.rpt
+=================================  ==========  ==========  ======================
+
+The A3 figures are against the bound of the period less 50 ps. The step gained
+on the A3 compare, which had room, and lost 9.4 ps routed on the loop, which is
+the path that G4 asks about, so the RTL of release 1.1 stands. With it the
+routed loop report gives +105.6 ps on the loop (``selected_used[13]``), which
+is the figure that G4 asks for, and +14.2 ps of hold at FF.
+
+Both revisions at both grades, from release 1.2's ``make signoff`` run of
+commit 89a07a2 (one layout; the 900 MHz figures are that layout timed
+at 1.111 ns):
+
+==================================  ==========  ==========  ==========  ==========  ======================
+Figure                              Base,       Base,       B,          B,          Source
+                                    900 MHz     1.0 GHz     900 MHz     1.0 GHz
+==================================  ==========  ==========  ==========  ==========  ======================
+Loop setup slack at SS, routed      \-          +105.6 ps   \-          +105.4 ps   final.loop.rpt
+Loop hold slack at FF, routed       \-          +14.2 ps    \-          +14.2 ps    final.loop.rpt
+Loop setup slack at SS              +224.3 ps   +116.3 ps   +224.1 ps   +116.1 ps   sign-off, func SS
+A3 compare setup slack at SS,       +223.7 ps   +115.7 ps   +222.6 ps   +114.6 ps   sign-off, func SS
+against the period
+A3 compare against its bound        +73.7 ps    +65.7 ps    +222.6 ps   +114.6 ps   sign-off, func SS
+Slice worst setup slack at SS       +73.7 ps    +58.2 ps    +121.2 ps   +57.6 ps    sign-off
+Slice worst hold slack at FF        +10.2 ps    +10.2 ps    +10.4 ps    +10.4 ps    sign-off
+==================================  ==========  ==========  ==========  ==========  ======================
+
+The flow closes at 1.0 GHz only, so its loop report has no 900 MHz figures.
+The base's A3 bound is the period less the reserve (961 ps at 900 MHz,
+950 ps at 1.0 GHz); the stepping-B configurations time the A3 compare
+against the plain period (review finding G3), so both rows give the same
+figure for them. The base's row against the period adds the reserve to the
+slack against the bound. The base keeps 115.7 ps of setup on the A3 compare
+at 1.0 GHz, more than the 50 ps that the grade asks for, and stepping B uses
+1.1 ps of it at both grades. The loop figure in sign-off is the worst path
+into a pool counter (``selected_used`` or ``used``) from the decision unit.

@@ -1142,6 +1142,17 @@ configurations run the bench at a core period of 0.996 ns, so that
 ``clk_core`` sweeps its phase against the 1.000 ns ``clk_d2d`` every 250
 cycles and the gateway's crossings are exercised at every phase.
 
+At that period the bench's ``lease`` case is not reached: it counts its waits
+in core cycles, while its register writes take a fixed time on ``clk_reg``, so
+pool 3 of slice 3 is not yet over its lowered limit when the case checks it.
+The design matches the model at every port in that run. A sweep of the same
+bench binary reached the case at 0.999 and 1.111 ns and missed it at 1.000,
+0.998, 0.997, 0.996, 0.995, 0.994, 0.99, 0.98 and 0.95 ns. The bench is released and not changed for this
+grade, so the case and the checks that depend on its run (coverage, mutants,
+gate-level simulation) stand open for the five 1.0 GHz configurations in the
+bench's pending list; the case needs waits that follow the period when the
+bench is next opened.
+
 Timing margins after routing
 ----------------------------
 
