@@ -106,6 +106,14 @@ all five (release)         c7f2dc8    SIGNOFF PASS on each; own checks
                                       pass
 all five (--release)       c7f2dc8    SIGNOFF PASS on each (29, 29, 30,
                                       30, 31 passed)
+900 MHz five (release,     c758623    bpr_slice, bpr_lease, bpr_top       bpr_slice_ghz: bench (lease case),
+first)                                SIGNOFF PASS; stopped at            coverage, mutants, gatesim
+                                      bpr_lease_ghz
+all ten (release)          89a07a2    900 MHz: SIGNOFF PASS on each;      1.0 GHz: open in the bench's pending
+                                      1.0 GHz: SIGNOFF OPEN on each;      list (lease case, coverage, mutants,
+                                      own checks pass                     gatesim; levels at the tops)
+900 MHz five (--release)   89a07a2    SIGNOFF PASS on each (29, 29, 30,
+                                      30, 31 passed)
 =========================  =========  ==================================  ======================================
 
 The trial runs (22ac1d5+) judged the layout built from commit 22ac1d5 with the
@@ -134,3 +142,8 @@ The records of the runs that decided something:
 * Release 1.1: the pin move (``slice-1.1-pins-moved``), the failed first
   release run, the clean run (``release-1.1-*``), the boundary comparison with
   release 1.0 and the release bars.
+* The 1.0 GHz grade: release 1.1's paths at 1.0 GHz by class, the tried
+  decision-unit step, the IR runs and the stacked drop.
+* Release 1.2: the earlier attempts, the clean run of ten configurations
+  (``release-1.2-*``), the boundary comparison with release 1.1 and the
+  release bars.
