@@ -41,6 +41,17 @@ set scan_chains 6
 set scan_entry_edge east
 set scan_column_width 5.0
 set scan_exclude {}
+# Each chain ends on the flop that ended it in release 1.1, so that the scan outputs keep
+# their relation to the functional outputs in the partition's timing views (the same_signal
+# attribute that the views' comparison with release 1.1 reads).
+set scan_chain_tails {
+  0 {u_report.gw_tx_flit\[13\]$_SDFFE_PP0P_}
+  1 {u_estimate.hold_value\[2\]$_SDFFE_PP0P_}
+  2 {u_report.gw_tx_flit\[18\]$_SDFFE_PP0P_}
+  3 {u_report.gw_tx_flit\[48\]$_SDFFE_PP0P_}
+  4 {u_engine.revoking_count\[2\]$_SDFFE_PP0P_}
+  5 {u_free_map.free_bits\[233\]$_SDFFE_PP1P_}
+}
 
 # Placement
 set place_density 0.60

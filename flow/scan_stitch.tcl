@@ -22,9 +22,31 @@ foreach inst [$block getInsts] {
   lappend flops [list $inst $x $y]
 }
 
+# Chain tails named by the level's settings
+# scan_chain_tails maps a chain to the flop that it ends on, so that each scan output keeps
+# the flop, and with it the view's relation to the functional outputs, of an earlier release.
+# A named flop that is missing or not a scan flop stops the stage.
+if {![info exists scan_chain_tails]} { set scan_chain_tails {} }
+set tails {}
+dict for {chain name} $scan_chain_tails {
+  set index -1
+  for {set i 0} {$i < [llength $flops]} {incr i} {
+    if {[[lindex $flops $i 0] getName] eq $name} { set index $i; break }
+  }
+  if {$index < 0} {
+    error "scan_stitch: tail of chain $chain, $name, is not a scan flop of this level"
+  }
+  if {$chain < 0 || $chain >= $scan_chains} {
+    error "scan_stitch: tail named for chain $chain, which the level does not have"
+  }
+  dict set tails $chain [lindex $flops $index 0]
+  set flops [lreplace $flops $index $index]
+}
+
 # Chains
 # The flops are cut into horizontal bands of equal count, one chain each. Within a band
-# the chain snakes through columns, starting at the edge where the scan ports are.
+# the chain snakes through columns, starting at the edge where the scan ports are. A named
+# tail is taken out of the bands and ends its chain.
 set flops [lsort -integer -index 2 $flops]
 set per_chain [expr {int(ceil(double([llength $flops]) / $scan_chains))}]
 set column_width [expr {round($scan_column_width * $dbu)}]
@@ -40,6 +62,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend keyed [list $inst $column $rank]
   }
   set order [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+  if {[dict exists $tails $chain]} {
+    lappend order [list [dict get $tails $chain]]
+  }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -63,6 +88,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
   }
-  puts $report "chain $chain: [llength $order] flops"
+  puts $report "chain $chain: [llength $order] flops, last [[lindex $order end 0] getName]"
 }
 close $report
