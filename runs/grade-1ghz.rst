@@ -112,9 +112,10 @@ read and start it one cycle earlier. It changes the lease engine's cycle
 timing, so it needs the model and the specification with it and a check in the
 Murphi models; it was not made. The flow closed the class instead, with
 synthesis and repair at the 1.0 GHz period (sizing, LVT and SLVT): the path
-ends at +35.7 ps in the lease partition's sign-off at 1.0 GHz, and the
-partition's SLVT share is 4.8% of its routed cells (4.6% in the netlist).
-The estimate bank's read data keep +25.6 ps at SS at 1.0 GHz in the flow's
+ends at +65.1 ps in the lease partition's sign-off at 1.0 GHz (+35.7 ps in
+the first candidate, 89a07a2), and the partition's SLVT share is 7.2% of its
+routed cells (4.6% in the netlist). The estimate bank's read data keep
++38.3 ps at SS at 1.0 GHz (+25.6 ps in 89a07a2) in the flow's
 timer on the hand-off views (the SRAM headroom table of the integration
 notes).
 
@@ -138,7 +139,7 @@ constraints), and the 900 MHz grade is signed on the same layout. Synthesis,
 the placer's timing-driven mode and repair then size and swap cells for the
 shorter period. The classes left over after synthesis (2, 5, 6, 7, 8, 11)
 closed that way. SLVT shares (``make checks``): slice 8.0% of its routed cells
-(12.8% in the synthesized netlist), lease partition 4.8%
+(12.8% in the synthesized netlist), lease partition 7.2%
 (4.6%), top netlist 0.2%, against 25%.
 
 Changes of cycle timing
@@ -152,7 +153,7 @@ passes unchanged on every configuration.
 Release 1.2 at both grades
 ==========================
 
-The release run of commit 89a07a2 (the Release 1.2 record) signed the one
+The release run of commit f155a6a (the Release 1.2 record) signed the one
 layout under both grades. Setup at SS and hold at FF in sign-off, with no
 failing endpoint at any level:
 
@@ -161,20 +162,24 @@ Level              Setup,      Setup,      Hold, FF    Verdict at 1.0 GHz
                    900 MHz     1.0 GHz
 =================  ==========  ==========  ==========  ==========
 slice              +73.7       +58.2       +10.2       OPEN (bench)
-lease partition    +124.0      +35.7       +1.0        OPEN (bench)
-die                +184.0      +76.0       +9.4        OPEN (bench)
+lease partition    +119.8      +46.2       +5.5        OPEN (bench)
+die                +129.7      +21.7       +11.2       OPEN (bench)
 slice, stepping B  +121.2      +57.6       +10.4       OPEN (bench)
-die, stepping B    +184.4      +76.4       +9.3        OPEN (bench)
+die, stepping B    +130.1      +22.1       +11.2       OPEN (bench)
 =================  ==========  ==========  ==========  ==========
 
 The 900 MHz configurations give SIGNOFF PASS. The 1.0 GHz ones give SIGNOFF
 OPEN on the bench's ``lease`` case only, which the released bench does not
 reach at a 0.996 ns core period, and on the checks that stop on that run
 (section The 1.0 GHz grade of the Runner-BPR Specification). Flat timing
-across the die at 1.0 GHz gives +24.3 ps of setup at SS (+22.4 ps in stepping
-B), on ``u_slice1``'s path from ``u_lease_agent.return_ready`` into
-``u_decision.selected_blocks[9]``, which the slice's own sign-off reads at
-+60.6 ps; hold is +5.3 ps at FF.
+across the die at 1.0 GHz gives +21.1 ps of setup at SS (the same in
+stepping B), on the admission input ``adm_req_data[84]`` into ``u_slice2``,
+and +6.1 ps of hold at FF. The die's sign-off setup at 1.0 GHz, +21.7 ps, is
+on the same inputs: they carry the hold buffers that the top's flow puts on
+them so that flat timing keeps its hold margin (section Timing margins after
+routing of the Runner-BPR Specification). In the first candidate, commit
+89a07a2, the die read +76.0 ps and flat timing +24.3 ps on a path inside a
+slice.
 
 The classes of the first table, in the release's sign-off at 1.0 GHz (worst
 endpoint of each, ps):
@@ -182,12 +187,12 @@ endpoint of each, ps):
 ==  ===============================================  ==========  ==========
 #   Class                                            Before      After
 ==  ===============================================  ==========  ==========
-1   lease: estimate bank read to the engine          -82.6       +35.7
-2   lease: engine to engine                          -61.1       +75.0
-3   lease: estimate read to the table and registers  -64.0       +40.4
-4   lease: estimate read to the table SRAM's pins    -39.9       +61.2
-5   lease: report unit                               -50.1       +70.5
-6   lease: register port address to registers        -15.9       +64.5
+1   lease: estimate bank read to the engine          -82.6       +65.1
+2   lease: engine to engine                          -61.1       +82.3
+3   lease: estimate read to the table and registers  -64.0       +46.2 (1)
+4   lease: estimate read to the table SRAM's pins    -39.9       +87.3
+5   lease: report unit                               -50.1       +90.9
+6   lease: register port address to registers        -15.9       +62.4
 7   slice: lease agent to ``ring_tx_msg``            -41.0       +91.6
 8   slice: decision to ``return_ready``              -40.0       +60.6
 9   slice: record pipeline registers                 -36.0       +61.3
@@ -202,6 +207,15 @@ endpoint of each, ps):
 The after figures are the worst endpoints that the same patterns select in
 the release's ``sta.tsv`` of ``bpr_slice_ghz`` and ``bpr_lease_ghz``; the
 before figures are the classes as first sorted.
+
+(1) In the release run the worst path into the table SRAM's clock gate, class
+3's endpoint, starts at the configuration register ``u_regs.reserve[7]``
+(+46.2 ps, the lease partition's worst setup at 1.0 GHz), not at the estimate
+read; no endpoint's worst path starts at the read in that class. In the first
+candidate of release 1.2 (commit 89a07a2) the same endpoint read +40.4 ps from
+the read, and the worst path from ``reserve`` read +94.4 ps (into the table's
+write data); the lease partition was
+placed and routed again when its scan chains were fixed at release 1.1's ends.
 
 Power and IR at 1.0 GHz
 =======================
@@ -227,16 +241,16 @@ partitions' grids were not changed. Release 1.2's figures at both grades:
 ==========  =====  ================  ================
 Partition   Rail   900 MHz (mV)      1.0 GHz (mV)
 ==========  =====  ================  ================
-u_lease     VSS    10.22             10.30
+u_lease     VSS    10.23             10.30
 u_slice0    VSS    16.02             16.71
-u_slice3    VSS    15.75             16.43
+u_slice3    VSS    15.76             16.43
 u_slice2    VDD    14.32             14.99
 ==========  =====  ================  ================
 
 The worst stacked drop is at ``u_slice0`` on ``VSS`` at both grades (13.82 mV
 of the top and 2.89 mV of the slice at 1.0 GHz), under 18.9 mV, and every
 level keeps its own limit at both grades (slice 0.43% and 0.48%, lease
-partition 0.31% and 0.32%, top 2.38% and 2.39%). The full table is in the
+partition 0.31% and 0.32%, top 2.39% at both). The full table is in the
 integration notes.
 
 Power per level at both grades (sign-off's ``power`` check, typical corner,
@@ -247,9 +261,9 @@ bench activity):
 Level                   900 MHz                     1.0 GHz
 ======================  ==========================  ==========================
 slice (each of four)    23.70 mW, leakage 2.8%      24.39 mW, leakage 2.8%
-lease partition         25.52 mW, leakage 3.1%      26.94 mW, leakage 3.0%
-top's own cells         11.66 mW, leakage 2.2%      12.15 mW, leakage 2.1%
-die                     131.97 mW, leakage 2.8%     136.64 mW, leakage 2.7%
+lease partition         25.48 mW, leakage 3.2%      26.89 mW, leakage 3.0%
+top's own cells         11.68 mW, leakage 2.2%      12.18 mW, leakage 2.1%
+die                     131.95 mW, leakage 2.8%     136.62 mW, leakage 2.8%
 ======================  ==========================  ==========================
 
 Stepping B's figures are within 0.01 mW of these. Leakage at SS and 100 C was

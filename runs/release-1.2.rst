@@ -3,7 +3,7 @@ Release 1.2
 ===========
 
 Release 1.2 is the clean ``make signoff SIGNOFF_RECORD=1`` run of commit
-89a07a2: a fresh clone with an empty build folder, beside the locked limits,
+f155a6a: a fresh clone with an empty build folder, beside the locked limits,
 on 8 threads. It built both revisions to GDS, ran the sign-off command on all
 ten configurations one at a time, the own checks of both revisions at both
 grades, the stacked IR drop at both grades, and the hand-off views with their
@@ -12,50 +12,74 @@ port margins and SRAM headroom at both grades:
 =========================  ========  ==========================================
 Step                       Time (s)  Result
 =========================  ========  ==========================================
-layout                     351       base partitions, abstracts and top
-stepping-b sources         0         patches applied with no fuzz
-layout of stepping B       128       ECO on the slice, abstracts, top
-sign-off bpr_slice         742       SIGNOFF PASS, 28 checks passed
-sign-off bpr_lease         621       SIGNOFF PASS, 28 checks passed
-sign-off bpr_top           879       SIGNOFF PASS, 29 checks passed
-sign-off bpr_slice_ghz     589       SIGNOFF OPEN, 24 passed; open: bench,
+layout                     360       base partitions, abstracts and top
+stepping-b sources         1         patches applied with no fuzz
+layout of stepping B       138       ECO on the slice, abstracts, top
+sign-off bpr_slice         665       SIGNOFF PASS, 28 checks passed
+sign-off bpr_lease         652       SIGNOFF PASS, 28 checks passed
+sign-off bpr_top           1005      SIGNOFF PASS, 29 checks passed
+sign-off bpr_slice_ghz     719       SIGNOFF OPEN, 24 passed; open: bench,
                                      coverage, mutants, gatesim
-sign-off bpr_lease_ghz     625       SIGNOFF OPEN, 24 passed; the same open
-sign-off bpr_top_ghz       811       SIGNOFF OPEN, 24 passed; the same and
+sign-off bpr_lease_ghz     785       SIGNOFF OPEN, 24 passed; the same open
+sign-off bpr_top_ghz       885       SIGNOFF OPEN, 24 passed; the same and
                                      levels (its partitions are OPEN)
-sign-off bpr_slice_b       788       SIGNOFF PASS, 29 checks passed
-sign-off bpr_top_b         1011      SIGNOFF PASS, 30 checks passed
-sign-off bpr_slice_b_ghz   641       SIGNOFF OPEN, 25 passed; open: bench,
+sign-off bpr_slice_b       642       SIGNOFF PASS, 29 checks passed
+sign-off bpr_top_b         1127      SIGNOFF PASS, 30 checks passed
+sign-off bpr_slice_b_ghz   909       SIGNOFF OPEN, 25 passed; open: bench,
                                      coverage, mutants, gatesim
-sign-off bpr_top_b_ghz     826       SIGNOFF OPEN, 25 passed; the same and
+sign-off bpr_top_b_ghz     988       SIGNOFF OPEN, 25 passed; the same and
                                      levels
 own checks, base           154       targets, SLVT, four-state reset, scan
                                      shift through 34 chains, flat timing at
                                      both grades
 channels                   4         channel and rim widths
-own checks, stepping B     121       the same on the stepping-B slice and die
+own checks, stepping B     108       the same on the stepping-B slice and die
 stacked drop, both grades  3, 4      16.02 and 16.71 mV worst, under 18.9 mV
-hand-off views             98        both revisions, constraints of both grades
-port margins               29, 37    900 MHz and 1.0 GHz
-SRAM headroom              21, 22    900 MHz and 1.0 GHz
+hand-off views             101       both revisions, constraints of both grades
+port margins               28, 32    900 MHz and 1.0 GHz
+SRAM headroom              18, 21    900 MHz and 1.0 GHz
 =========================  ========  ==========================================
 
-The script printed ``23 passed, 0 failed`` in 8,505 s (2 hours 22 minutes). It
-counts a sign-off step as passed when the command exits with 0, which it does
-for SIGNOFF OPEN; the five 1.0 GHz configurations are OPEN, not signed off.
+The script printed ``23 passed, 0 failed`` in 9,348 s (2 hours 36 minutes). It counts a sign-off step as passed
+when the command exits with 0, which it does for SIGNOFF OPEN; the five
+1.0 GHz configurations are OPEN, not signed off.
 
 ``record`` reads N/A in these runs, because they wrote their figures into
 ``runs/signoff.csv`` (``--record``) instead of comparing them.
 
-The release bars, ``signoff run --release`` on each 900 MHz configuration in
-the same checkout afterwards, one at a time, each with its own output folder,
-all gave SIGNOFF PASS: bpr_slice 29 checks (568 s), bpr_lease 29 (647 s),
-bpr_top 30 (970 s), bpr_slice_b 30 (1,009 s) and bpr_top_b 31 (1,082 s). Their
-``record`` check compared each run's figures with the recorded
-``runs/signoff.csv`` and passed (60 of 60 items for the slice).
+The release bars, ``signoff run --release``, were not run on this commit in
+this session: the clean run ended too close to the session's end for the five
+900 MHz runs (about 65 minutes one at a time). They passed on each 900 MHz
+configuration of the first candidate, commit 89a07a2 (below), whose slice is
+the same layout; on f155a6a they are open until run.
 
 Earlier attempts
 ================
+
+Commit 89a07a2 was release 1.2's first release candidate. Its clean ``make
+signoff`` passed 23 of 23 steps (8,505 s), with SIGNOFF PASS on the five
+900 MHz configurations and SIGNOFF OPEN on the five 1.0 GHz ones for the same
+bench case, and ``signoff run --release`` passed afterwards on each 900 MHz
+configuration (29, 29, 30, 30 and 31 checks). Its hand-off views differed from
+release 1.1's in one structural respect: the lease partition's Liberty
+``same_signal`` attribute of ``scan_out[0]``, ``[1]`` and ``[3]``, because
+its scan chains, stitched by location after the 1.0 GHz placement, ended on
+other flops. Commit 6400328 added a setting that ends each chain on release
+1.1's flop, after which ``make compare-views`` read the boundary as the same at
+every level of both revisions.
+
+The clean ``make signoff`` of 6400328 passed every sign-off as 89a07a2's had
+(lease partition +119.8 ps setup and +5.5 ps hold at 900 MHz), but 21 of 23
+steps: the own flat timing check read -3.6 ps of hold at FF in both
+revisions, on ``adm_req_valid[0]`` into ``u_slice0``'s admission input stage,
+where the top's flow had left +10.2 ps. The lease partition's tree, built
+again with the new chains, stood about 10 ps earlier at FF, which moved flat
+timing's reference (the mean arrival over every register of the die) away
+from the flow's. Commit f155a6a makes the top's flow time the die's admission
+and release inputs 15 ps early for hold (section Timing margins after routing
+of the Runner-BPR Specification). On the rebuilt top flat timing read +6.1 ps
+of hold, and a partial sign-off of ``bpr_top_ghz`` (slack only) passed before
+the release run started.
 
 The same run on commit c758623 built both revisions and passed sign-off of
 ``bpr_slice``, ``bpr_lease`` and ``bpr_top``, then gave SIGNOFF FAIL on
@@ -96,36 +120,35 @@ Configuration     Setup (ps)  Hold (ps)   IR drop   Power      Placed    Coverag
                                                     (mW)       cells     lines/branch
 ================  ==========  ==========  ========  =========  ========  =============  ============
 bpr_slice         +73.7       +10.2       0.43%     23.70      21,313    99.7 / 99.1%   28/30, 17/20
-bpr_lease         +124.0      +1.0        0.31%     25.52      27,239    98.4 / 96.6%   27/30, 20/20
-bpr_top           +184.0      +9.4        2.38%     131.97     11,427    99.3 / 98.2%   28/30, 19/20
+bpr_lease         +119.8      +5.5        0.31%     25.48      27,523    98.4 / 96.6%   27/30, 20/20
+bpr_top           +129.7      +11.2       2.39%     131.95     11,732    99.3 / 98.2%   28/30, 19/20
 bpr_slice_b       +121.2      +10.4       0.43%     23.70      21,373    99.7 / 99.1%   28/30, 18/20
-bpr_top_b         +184.4      +9.3        2.38%     131.97     11,427    99.3 / 98.2%   28/30, 19/20
+bpr_top_b         +130.1      +11.2       2.39%     131.95     11,732    99.3 / 98.2%   28/30, 19/20
 bpr_slice_ghz     +58.2       +10.2       0.48%     24.39      21,313    open           open
-bpr_lease_ghz     +35.7       +1.0        0.32%     26.94      27,239    open           open
-bpr_top_ghz       +76.0       +9.4        2.39%     136.64     11,427    open           open
+bpr_lease_ghz     +46.2       +5.5        0.32%     26.89      27,523    open           open
+bpr_top_ghz       +21.7       +11.2       2.39%     136.62     11,732    open           open
 bpr_slice_b_ghz   +57.6       +10.4       0.48%     24.39      21,373    open           open
-bpr_top_b_ghz     +76.4       +9.3        2.39%     136.64     11,427    open           open
+bpr_top_b_ghz     +22.1       +11.2       2.39%     136.61     11,732    open           open
 ================  ==========  ==========  ========  =========  ========  =============  ============
 
 The die's power counts each partition with its own run's power. The top's
 1.0 GHz levels check reads the partitions' 1.0 GHz reports, which are OPEN,
-so it is open too; its minimum-period item keeps +25.6 ps at the lease
-partition's clock pin.
+so it is open too.
 
 Own checks (both revisions unless named; ``runs/signoff/checks.txt``):
 
 ==============================  ==========================================
 Check                           Result
 ==============================  ==========================================
-flat timing, 900 MHz            func +132.3 ps setup at SS (+130.4 in
-                                stepping B), +5.3 ps hold at FF; shift
-                                +3,997.1 / +5.9 ps
-flat timing, 1.0 GHz            func +24.3 ps setup at SS (+22.4 in
-                                stepping B), +5.3 ps hold at FF
+flat timing, 900 MHz            func +129.1 ps setup at SS (the same in
+                                stepping B), +6.1 ps hold at FF; shift
+                                +3,996.3 / +6.1 ps
+flat timing, 1.0 GHz            func +21.1 ps setup at SS (the same in
+                                stepping B), +6.1 ps hold at FF
 targets                         52.4% (slice) and 52.2% (lease) at the
                                 floorplan, pin sides, keep-outs, chains,
                                 routing layers
-SLVT share, routed              slice 8.0%, lease 4.8%; top netlist 0.2%
+SLVT share, routed              slice 8.0%, lease 7.2%; top netlist 0.2%
 four-state reset                4,860 samples, none unknown
 scan shift                      34 of 34 chains traced and shifted
 channels                        8.10 to 8.37 um; rims 8.64 and 7.56 um
@@ -144,21 +167,19 @@ Level, revision     Boundary  What changed
 ==================  ========  ===============================================
 slice, base         same      values: area, 744 pin capacitances, 390 arcs
                               (largest entry 175.7 ps at SS)
-lease, base         differs   3 ``scan_out`` pins' ``same_signal`` attribute
-                              at each corner (6); values: area, 857 pin
-                              capacitances, 421 arcs (largest 205.6 ps)
-die, base           same      values: area, 1,043 arcs (largest 270.3 ps)
+lease, base         same      values: area, 849 pin capacitances, 421 arcs
+                              (largest 189.1 ps)
+die, base           same      values: area, 1,475 pin capacitances, 1,043
+                              arcs (largest 303.7 ps)
 slice, stepping B   same      as the base's slice (largest 177.2 ps)
-lease, stepping B   differs   as the base's lease partition
+lease, stepping B   same      as the base's lease partition
 die, stepping B     same      as the base's die
 ==================  ========  ===============================================
 
-The lease partition's scan chains are stitched by location after placement,
-and at the 1.0 GHz placement chains 0, 1 and 3 end on other flops. Where the
-last flop also drives a functional output, the timing model marks
-``scan_out`` as the inverted same signal of that output. The release was
-required to show no structural difference, so this is open; a setting that
-ends each chain on its release 1.1 flop would remove it.
+No level of either revision shows a structural difference. The lease
+partition's chains end on release 1.1's flops (``scan_chain_tails`` in its
+flow settings), so its ``scan_out`` pins keep release 1.1's ``same_signal``
+attributes.
 
 The stepping-B ECO ran again on the new base's routed slice: 94 cells added, 2
 moved, 34 removed and 9 resized, 96 of the 300 allowed. The two new flops

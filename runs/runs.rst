@@ -48,6 +48,7 @@ release-1.2-slice (3)      bpr_slice   89a07a2    final (routed)   +52.0       0
 release-1.2-lease (3)      bpr_lease   89a07a2    final (routed)   +25.6       0           +5.2    0 (1)     0      6,050
 release-1.2-slice-b (3)    bpr_slice   89a07a2    ECO (routed)     +51.1       0           +11.3   0 (1)     0      4,490
                            (B)
+release-1.2-lease (3)      bpr_lease   f155a6a    final (routed)   +33.2       0           +6.1    0 (1)     0      6,058
 =========================  ==========  =========  ===============  ==========  ==========  ======  ========  =====  ==========
 
 (1) No global route edge is over the real track capacity; counted against the
@@ -114,6 +115,13 @@ all ten (release)          89a07a2    900 MHz: SIGNOFF PASS on each;      1.0 GH
                                       own checks pass                     gatesim; levels at the tops)
 900 MHz five (--release)   89a07a2    SIGNOFF PASS on each (29, 29, 30,
                                       30, 31 passed)
+all ten (release, own       6400328    900 MHz: SIGNOFF PASS on each;      own flat timing check: -3.6 ps hold
+checks failed)                        1.0 GHz: SIGNOFF OPEN on each       at FF into the slices' admission
+                                                                          inputs (21 of 23 steps)
+all ten (release)          f155a6a    900 MHz: SIGNOFF PASS on each;      1.0 GHz: open in the bench's pending
+                                      1.0 GHz: SIGNOFF OPEN on each;      list (lease case, coverage, mutants,
+                                      own checks pass (23 of 23 steps)    gatesim; levels at the tops);
+                                                                          --release not run on this commit
 =========================  =========  ==================================  ======================================
 
 The trial runs (22ac1d5+) judged the layout built from commit 22ac1d5 with the

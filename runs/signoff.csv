@@ -44,18 +44,18 @@ bpr_lease,bench_slice_ledger_peak,3
 bpr_lease,bench_slice_rx_fifo_peak,3
 bpr_lease,bench_window_end_ns,4657
 bpr_lease,bench_window_start_ns,1324
-bpr_lease,cell_area_um2,4245.51
+bpr_lease,cell_area_um2,4253.41
 bpr_lease,core_area_um2,10153.1
 bpr_lease,die_area_um2,10377.3
 bpr_lease,excepted_endpoints,0
 bpr_lease,exceptions,2
-bpr_lease,hold_slack_ns,0.001
+bpr_lease,hold_slack_ns,0.005484
 bpr_lease,period_ns,1.111
-bpr_lease,power_mw,25.5184
-bpr_lease,setup_slack_ns,0.124032
+bpr_lease,power_mw,25.4768
+bpr_lease,setup_slack_ns,0.119807
 bpr_lease,synth_cells,24824
 bpr_lease,timed_endpoints,23974
-bpr_lease,wire_length_um,183634
+bpr_lease,wire_length_um,188546
 bpr_lease_ghz,bench_admit_latency_cycles,5
 bpr_lease_ghz,bench_admit_rate_pct,100
 bpr_lease_ghz,bench_burst_blocks_lost,0
@@ -101,18 +101,18 @@ bpr_lease_ghz,bench_slice_ledger_peak,3
 bpr_lease_ghz,bench_slice_rx_fifo_peak,3
 bpr_lease_ghz,bench_window_end_ns,4183
 bpr_lease_ghz,bench_window_start_ns,1195
-bpr_lease_ghz,cell_area_um2,4245.51
+bpr_lease_ghz,cell_area_um2,4253.41
 bpr_lease_ghz,core_area_um2,10153.1
 bpr_lease_ghz,die_area_um2,10377.3
 bpr_lease_ghz,excepted_endpoints,0
 bpr_lease_ghz,exceptions,2
-bpr_lease_ghz,hold_slack_ns,0.001
+bpr_lease_ghz,hold_slack_ns,0.005484
 bpr_lease_ghz,period_ns,1
-bpr_lease_ghz,power_mw,26.9365
-bpr_lease_ghz,setup_slack_ns,0.035672
+bpr_lease_ghz,power_mw,26.8886
+bpr_lease_ghz,setup_slack_ns,0.0462
 bpr_lease_ghz,synth_cells,24824
 bpr_lease_ghz,timed_endpoints,23974
-bpr_lease_ghz,wire_length_um,183634
+bpr_lease_ghz,wire_length_um,188546
 bpr_slice,bench_admit_latency_cycles,5
 bpr_slice,bench_admit_rate_pct,99.98
 bpr_slice,bench_burst_blocks_lost,0
@@ -394,19 +394,19 @@ bpr_top,bench_slice_ledger_peak,3
 bpr_top,bench_slice_rx_fifo_peak,3
 bpr_top,bench_window_end_ns,4657
 bpr_top,bench_window_start_ns,1324
-bpr_top,cell_area_um2,1733.96
+bpr_top,cell_area_um2,1753
 bpr_top,core_area_um2,56943.1
 bpr_top,die_area_um2,57683.4
 bpr_top,excepted_endpoints,566
 bpr_top,exceptions,20
-bpr_top,hold_slack_ns,0.00936
+bpr_top,hold_slack_ns,0.01121
 bpr_top,max_delays_ns,12.111
 bpr_top,period_ns,1.111
-bpr_top,power_mw,131.973
-bpr_top,setup_slack_ns,0.184021
+bpr_top,power_mw,131.953
+bpr_top,setup_slack_ns,0.129738
 bpr_top,synth_cells,8004
 bpr_top,timed_endpoints,12317
-bpr_top,wire_length_um,153434
+bpr_top,wire_length_um,154136
 bpr_top_b,bench_admit_latency_cycles,5
 bpr_top_b,bench_admit_rate_pct,99.98
 bpr_top_b,bench_burst_blocks_lost,0
@@ -452,19 +452,19 @@ bpr_top_b,bench_slice_ledger_peak,3
 bpr_top_b,bench_slice_rx_fifo_peak,3
 bpr_top_b,bench_window_end_ns,4657
 bpr_top_b,bench_window_start_ns,1324
-bpr_top_b,cell_area_um2,1733.96
+bpr_top_b,cell_area_um2,1753
 bpr_top_b,core_area_um2,56943.1
 bpr_top_b,die_area_um2,57683.4
 bpr_top_b,excepted_endpoints,566
 bpr_top_b,exceptions,20
-bpr_top_b,hold_slack_ns,0.00933
+bpr_top_b,hold_slack_ns,0.01121
 bpr_top_b,max_delays_ns,12.111
 bpr_top_b,period_ns,1.111
-bpr_top_b,power_mw,131.971
-bpr_top_b,setup_slack_ns,0.18441
+bpr_top_b,power_mw,131.951
+bpr_top_b,setup_slack_ns,0.130128
 bpr_top_b,synth_cells,8004
 bpr_top_b,timed_endpoints,12317
-bpr_top_b,wire_length_um,153434
+bpr_top_b,wire_length_um,154136
 bpr_top_b_ghz,admit_mcells_per_s,1000
 bpr_top_b_ghz,bench_admit_latency_cycles,5
 bpr_top_b_ghz,bench_admit_rate_pct,100
@@ -511,20 +511,20 @@ bpr_top_b_ghz,bench_slice_ledger_peak,3
 bpr_top_b_ghz,bench_slice_rx_fifo_peak,3
 bpr_top_b_ghz,bench_window_end_ns,4183
 bpr_top_b_ghz,bench_window_start_ns,1195
-bpr_top_b_ghz,cell_area_um2,1733.96
+bpr_top_b_ghz,cell_area_um2,1753
 bpr_top_b_ghz,core_area_um2,56943.1
 bpr_top_b_ghz,die_area_um2,57683.4
 bpr_top_b_ghz,excepted_endpoints,566
 bpr_top_b_ghz,exceptions,20
-bpr_top_b_ghz,hold_slack_ns,0.00933
+bpr_top_b_ghz,hold_slack_ns,0.01121
 bpr_top_b_ghz,max_delays_ns,11
 bpr_top_b_ghz,period_ns,1
-bpr_top_b_ghz,power_mw,136.638
+bpr_top_b_ghz,power_mw,136.615
 bpr_top_b_ghz,release_mcells_per_s,1000
-bpr_top_b_ghz,setup_slack_ns,0.076411
+bpr_top_b_ghz,setup_slack_ns,0.022128
 bpr_top_b_ghz,synth_cells,8004
 bpr_top_b_ghz,timed_endpoints,12317
-bpr_top_b_ghz,wire_length_um,153434
+bpr_top_b_ghz,wire_length_um,154136
 bpr_top_ghz,admit_mcells_per_s,1000
 bpr_top_ghz,bench_admit_latency_cycles,5
 bpr_top_ghz,bench_admit_rate_pct,100
@@ -571,17 +571,17 @@ bpr_top_ghz,bench_slice_ledger_peak,3
 bpr_top_ghz,bench_slice_rx_fifo_peak,3
 bpr_top_ghz,bench_window_end_ns,4183
 bpr_top_ghz,bench_window_start_ns,1195
-bpr_top_ghz,cell_area_um2,1733.96
+bpr_top_ghz,cell_area_um2,1753
 bpr_top_ghz,core_area_um2,56943.1
 bpr_top_ghz,die_area_um2,57683.4
 bpr_top_ghz,excepted_endpoints,566
 bpr_top_ghz,exceptions,20
-bpr_top_ghz,hold_slack_ns,0.00936
+bpr_top_ghz,hold_slack_ns,0.01121
 bpr_top_ghz,max_delays_ns,11
 bpr_top_ghz,period_ns,1
-bpr_top_ghz,power_mw,136.641
+bpr_top_ghz,power_mw,136.617
 bpr_top_ghz,release_mcells_per_s,1000
-bpr_top_ghz,setup_slack_ns,0.076021
+bpr_top_ghz,setup_slack_ns,0.021738
 bpr_top_ghz,synth_cells,8004
 bpr_top_ghz,timed_endpoints,12317
-bpr_top_ghz,wire_length_um,153434
+bpr_top_ghz,wire_length_um,154136
