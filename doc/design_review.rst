@@ -436,11 +436,12 @@ the 1.0 GHz grade record in ``runs/``).
        way, 5.5 ns register port), and the partitions' budgets are derived
        from them (section The 1.0 GHz grade of the Runner-BPR Specification).
      - the 1.0 GHz mode files of every level; the die's port margins at both
-       grades in the Runner-BPR Integration Notes (admission input +181.8 ps
-       at 900 MHz and +73.8 ps at 1.0 GHz, flow's timer); flat timing at
+       grades in the Runner-BPR Integration Notes (admission input +133.3 ps
+       at 900 MHz and +25.4 ps at 1.0 GHz, flow's timer, after the hold
+       buffers that flat timing asks for at these inputs); flat timing at
        1.0 GHz (``make check-flat-timing-ghz``), which on release 1.1's layout
        read +7.0 ps on ``adm_req_data[122]`` into ``u_slice3`` and on release
-       1.2's reads +71.0 ps at the worst admission input
+       1.2's reads +21.1 ps at the worst admission input
    * - G2
      - The top's drop scales with the clock: about 138.5 mW and 2.49 to 2.52%
        against 2.5% at 1.0 GHz, and the top's worst drop plus the lease
@@ -453,7 +454,7 @@ the 1.0 GHz grade record in ``runs/``).
        was needed, so M8 and the partitions' grids stay as in release 1.1.
      - sign-off ``ir`` of every configuration at both grades, with each
        partition counted at its own run's power of the same grade (top
-       2.38% at 900 MHz and 2.39% at 1.0 GHz); the trial on release
+       2.39% at both grades); the trial on release
        1.1's layout before the timing work (2.387%); the stacked drop of
        ``make signoff`` at both grades (worst 16.02 mV at 900 MHz and 16.71 mV
        at 1.0 GHz, at ``u_slice0`` on ``VSS``, against 18.9 mV), whose bad inputs
@@ -483,7 +484,7 @@ the 1.0 GHz grade record in ``runs/``).
        endpoints at 1.0 GHz in classes, with count and slack before and after;
        the flow's routed loop report at 1.0 GHz (+105.6 ps on the loop); flat
        timing at 1.0 GHz (+24.3 ps); the partitions' port margins at 1.0 GHz
-       (lease broadcast input +50.7 ps, reset fan-out +64.0 ps)
+       (lease broadcast input +52.5 ps, reset fan-out +87.4 ps)
    * - G5
      - With ``+period_ns=1.0`` ``clk_core`` and ``clk_d2d`` run at one period
        with a fixed phase, so the link FIFOs' Gray pointers, ``link_up`` and

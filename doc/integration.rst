@@ -79,30 +79,29 @@ Level, revision     Boundary  What the comparison showed
 ==================  ========  ==============================================
 slice, base         same      LEF the same; 390 arcs changed (largest entry
                               175.7 ps at SS), area 4,386.7 to 4,414.1 um2
-lease, base         differs   LEF the same, and the same Liberty pins and
-                              arcs; 3 Liberty attributes of ``scan_out``
-                              pins differ at each corner (below); area
-                              5,898.9 to 5,922.4 um2, largest arc change
-                              205.6 ps at SS
+lease, base         same      LEF the same, and the same Liberty pins,
+                              attributes and arcs; 421 arcs changed (largest
+                              189.1 ps at SS), area 5,898.9 to 5,930.3 um2
 die, base           same      LEF the same; 1,043 arcs changed (largest
-                              270.3 ps at SS), area 25,637.9 to 25,771.6 um2
+                              303.7 ps at SS), area 25,637.9 to 25,798.5 um2
 slice, stepping B   same      as the base's slice (largest 177.2 ps)
-lease, stepping B   differs   as the base's lease partition
+lease, stepping B   same      as the base's lease partition
 die, stepping B     same      as the base's die
 ==================  ========  ==============================================
 
-The lease partition's difference: its scan chains are stitched by location
-after placement, and at the new placement chains 0, 1 and 3 end on other
-flops. Where a chain's last flop also drives a functional output, the timing
-model marks ``scan_out`` as the inverted same signal of that output:
-``scan_out[0]`` was ``!gw_tx_flit[13]`` and is ``!gw_tx_flit[7]``,
-``scan_out[3]`` was ``!gw_tx_flit[48]`` and is ``!gw_tx_flit[49]``, and
-``scan_out[1]``, which had no such attribute, is ``!gw_tx_flit[21]``. The
-pins, their shapes and layers, and the arcs are unchanged, and so is the die's
-scan order from outside. This is a structural difference in the Liberty view
-that the release was required not to have; it is open (section `Estimates
-and open points`_). A setting that ends each of the lease partition's chains
-on its release 1.1 flop would remove it.
+The scan chains are stitched by location after placement. In the lease
+partition, where a chain's last flop also drives a functional output, the
+timing model marks ``scan_out`` as the inverted same signal of that output
+(``scan_out[0]`` is ``!gw_tx_flit[13]`` and ``scan_out[3]`` is
+``!gw_tx_flit[48]``). Stitched by location alone at the 1.0 GHz placement,
+chains 0, 1 and 3 ended on other flops, and the attribute of three
+``scan_out`` pins differed from release 1.1's (an earlier build of release
+1.2, commit 89a07a2). The lease partition's flow settings therefore name the
+flop that ends each chain (``scan_chain_tails``), which are release 1.1's,
+and the stitch takes them out of the bands and puts each at its chain's end.
+Each chain of the lease partition now ends on the same flop as in release
+1.1; the order inside the chains follows the new placement, and the chains'
+lengths are those of release 1.1 (973 flops, 968 in chain 5).
 
 Views and constraints of each grade
 -----------------------------------
@@ -126,14 +125,14 @@ port-margins`` and ``make port-margins-ghz`` on the hand-off build):
 Clock         Pin        Period               Insertion at SS   Insertion at FF   Mean arrival
                          900 MHz / 1.0 GHz    (ps)              (ps)              SS / FF (ps)
 ============  =========  ===================  ================  ================  ===============
-``clk_core``  north, M5  1.111 / 1.000 ns     331.7 to 370.9    205.6 to 240.4    356.9 / 222.3
-``clk_d2d``   west, M4   1.000 ns             94.6 to 103.5     53.9 to 64.5      106.6 / 64.5
-``clk_reg``   east, M4   10.0 ns              67.4 to 72.8      43.0 to 46.1      72.5 / 44.7
+``clk_core``  north, M5  1.111 / 1.000 ns     319.4 to 368.8    196.0 to 239.8    353.5 / 220.7
+``clk_d2d``   west, M4   1.000 ns             103.9 to 130.1    64.7 to 74.7      111.9 / 67.9
+``clk_reg``   east, M4   10.0 ns              71.7 to 77.3      45.0 to 48.5      77.2 / 46.9
 ============  =========  ===================  ================  ================  ===============
 
 At a partition's clock pin the insertion is 109.3 to 127.2 ps at SS and 68.5
-to 84.4 ps at FF for a slice (up to 127.3 ps in stepping B), and 179.1 to
-214.2 ps at SS and 103.5 to 126.2 ps at FF for the lease partition.
+to 84.4 ps at FF for a slice (up to 127.3 ps in stepping B), and 167.1 to
+205.5 ps at SS and 94.3 to 126.7 ps at FF for the lease partition.
 
 Port margins at both grades
 ---------------------------
@@ -146,20 +145,28 @@ Hold does not depend on the grade.
 Interface of the   Outside (ps)  Setup, 900 MHz   Setup, 1.0 GHz   Hold, FF
 die                                                                  
 =================  ============  ===============  ===============  =============
-admission in       500           +181.8           +73.8            +10.4
-admission out      450           +299.5           +191.5           +51.4
-release in         450           +328.2           +220.2           +20.1
-die-to-die in      500           +307.2           +307.2           +14.0
-die-to-die out     500           +224.2           +224.2           +55.9
-register port in   5,500         +4,062.4         +4,062.4         +16.6
-register port out  5,500         +3,996.8         +3,996.8         +56.2
-scan in, shift     3,000         +6,049.2         +6,049.2         +24.1
-scan out, shift    3,000         +5,707.8         +5,707.8         +81.0
+admission in       500           +133.3           +25.4            +25.3
+admission out      450           +296.4           +188.4           +53.4
+release in         450           +297.1           +189.1           +39.7
+die-to-die in      500           +304.1           +304.1           +11.0
+die-to-die out     500           +220.1           +220.1           +56.3
+register port in   5,500         +4,059.2         +4,059.2         +19.0
+register port out  5,500         +3,990.6         +3,990.6         +58.4
+scan in, shift     3,000         +5,888.3         +5,888.3         +13.7
+scan out, shift    3,000         +5,818.3         +5,818.3         +74.4
 =================  ============  ===============  ===============  =============
 
-The reset pins' thinnest setup margin at SS is +952.4 ps (``rst_d2d_n``) at
-900 MHz and +868.3 ps (``rst_core_n``) at 1.0 GHz, against one period of
+The reset pins' thinnest setup margin at SS is +952.0 ps (``rst_d2d_n``) at
+900 MHz and +873.5 ps (``rst_core_n``) at 1.0 GHz, against one period of
 their own clock.
+
+The admission inputs carry hold buffers at the top: the top's flow times the
+die's admission and release inputs 15 ps early for hold, because flat timing
+refers them to the mean clock arrival over every register of the die and read
+their hold into the slices at -3.6 ps at FF without it (section Timing
+margins after routing of the Runner-BPR Specification, and the Release 1.2
+record). This costs the admission input's setup: +25.4 ps at 1.0 GHz, the
+thinnest margin at the die's ports, against +73.8 ps before.
 
 The partitions' ports, with their budgets at each grade (the die's budgets
 less the rim's, or 40% of the period for a channel stage):
@@ -176,18 +183,18 @@ slice broadcast in   444 / 400   +120.9 / +235.9    +57.3 / +172.3     +15.5 / +
 / out
 slice reset          444 / 400   +92.9              +81.5              +25.0 (SRAM)
 slice scan in / out  444 / 400   +456.3 / +185.7    +392.7 / +122.1    +12.3 / +112.0
-lease ring in / out  444 / 400   +180.2 / +276.4    +116.5 / +212.8    +8.8 / +43.8
-lease broadcast in   444 / 400   +114.3 / +223.0    +50.7 / +159.4     +13.7 (SRAM) / +45.9
+lease ring in / out  444 / 400   +163.2 / +254.9    +99.6 / +191.3     +13.4 / +51.1
+lease broadcast in   444 / 400   +116.1 / +289.4    +52.5 / +225.8     +26.9 (SRAM) / +49.2
 / out
-lease gateway in /   444 / 400   +287.7 / +263.5    +224.1 / +199.9    +6.3 / +52.5
+lease gateway in /   444 / 400   +281.7 / +245.6    +218.1 / +182.0    +13.6 / +61.2
 out
-lease reset          444 / 400   +127.6             +64.0              +23.8
-lease scan in / out  444 / 400   +446.2 / +192.4    +382.6 / +128.8    +1.1 / +100.2
+lease reset          444 / 400   +151.0             +87.4              +37.3
+lease scan in / out  444 / 400   +434.8 / +211.0    +371.2 / +147.4    +8.0 / +104.3
 ===================  ==========  =================  =================  ====================
 
 The lease broadcast input and the reset fan-out, which the plan's review
-expected to fail at 1.0 GHz (about -21 ps and -5 ps), keep +50.7 ps (+57.3 ps
-at a slice) and +64.0 ps (+81.5 ps at a slice). Stepping B is within 0.4 ps of the base on every die
+expected to fail at 1.0 GHz (about -21 ps and -5 ps), keep +52.5 ps (+57.3 ps
+at a slice) and +87.4 ps (+81.5 ps at a slice). Stepping B is within 0.8 ps of the base on every die
 margin at both grades; its slice's margins are within 5.4 ps of the base
 slice's (the broadcast input is 4.1 ps lower, +53.2 ps at 1.0 GHz), and its
 reset input at 900 MHz is 52.5 ps higher. The complete tables, with the port and far end of each
@@ -208,15 +215,17 @@ Level   SRAM                    Launched,   Launched,   Captured,    Captured,
 ======  ======================  ==========  ==========  ===========  ===========
 slice   ``fakeregfile_128x64``  +247.3      +139.3      +179.9       +72.1
 slice   ``fakeram7_256x32``     +425.4      +317.4      +215.4       +151.8
-lease   ``fakeram7_64x28``      +133.6      +25.6       +150.5       +86.9
-lease   ``fakeram_256x64``      +595.2      +487.2      +162.6       +54.6
-die     ``fakeregfile_64x64``   +586.1      +478.1      +424.6       +399.4
+lease   ``fakeram7_64x28``      +146.3      +38.3       +153.3       +89.7
+lease   ``fakeram_256x64``      +612.0      +504.0      +143.1       +35.1
+die     ``fakeregfile_64x64``   +566.7      +458.7      +394.3       +393.6
 ======  ======================  ==========  ==========  ===========  ===========
 
 Every SRAM path keeps at least 20 ps of setup at SS at 1.0 GHz. The least is
-the lease partition's estimate bank read (``fakeram7_64x28``), +25.6 ps: its
-clock-to-output may grow from 239.8 to 265.4 ps at SS before the path fails
-at 1.0 GHz, and to 373.4 ps at 900 MHz. Hold at FF is the same at both grades.
+the lease partition's table address (``fakeram_256x64``), +35.1 ps, from the
+register that holds the estimate bank's read sum: the address's setup may
+grow from 50.0 to 85.1 ps before the path fails at 1.0 GHz. The estimate bank
+read (``fakeram7_64x28``) keeps +38.3 ps: its clock-to-output may grow from
+239.8 to 278.1 ps at SS at 1.0 GHz, and to 386.1 ps at 900 MHz. Hold at FF is the same at both grades.
 
 Power, IR drop and the stacked drop
 -----------------------------------
@@ -232,7 +241,7 @@ Level            Share   Drop, 900 MHz           Drop, 1.0 GHz           Worst p
 ===============  ======  ======================  ======================  ===================================
 slice            0.5%    0.43% (3.04 mV)         0.48% (3.39 mV)         the record pipeline of bank 3
 lease partition  0.5%    0.31% (2.15 mV)         0.32% (2.22 mV)         an estimate bank, south-west corner
-top grid         2.5%    2.38% (16.7 mV)         2.39% (16.7 mV)         the link FIFOs in the gateway bay
+top grid         2.5%    2.39% (16.7 mV)         2.39% (16.7 mV)         the link FIFOs in the gateway bay
 ===============  ======  ======================  ======================  ===================================
 
 The stacked drop is the top's worst drop within 10 um of a partition's
@@ -246,12 +255,12 @@ Partition   Rail   900 MHz: top + own = stacked   1.0 GHz: top + own = stacked
                    (mV)                           (mV)
 ==========  =====  =============================  =============================
 u_lease     VDD    7.23 + 2.15 = 9.39             7.24 + 2.22 = 9.46
-u_lease     VSS    8.22 + 2.00 = 10.22            8.24 + 2.06 = 10.30
+u_lease     VSS    8.22 + 2.00 = 10.23            8.24 + 2.06 = 10.30
 u_slice0    VDD    10.04 + 3.04 = 13.08           10.34 + 3.39 = 13.72
 u_slice0    VSS    13.43 + 2.60 = 16.02           13.82 + 2.89 = 16.71
 u_slice1    VSS    11.44 + 2.60 = 14.03           11.77 + 2.89 = 14.66
 u_slice2    VSS    12.54 + 2.60 = 15.13           12.90 + 2.89 = 15.79
-u_slice3    VSS    13.16 + 2.60 = 15.75           13.54 + 2.89 = 16.43
+u_slice3    VSS    13.16 + 2.60 = 15.76           13.54 + 2.89 = 16.43
 ==========  =====  =============================  =============================
 
 The worst is 16.02 mV at 900 MHz and 16.71 mV at 1.0 GHz, both at
@@ -266,14 +275,14 @@ run's power; its own cells are the rest:
 Level                   900 MHz                     1.0 GHz
 ======================  ==========================  ==========================
 slice (each of four)    23.70 mW, leakage 2.8%      24.39 mW, leakage 2.8%
-lease partition         25.52 mW, leakage 3.1%      26.94 mW, leakage 3.0%
-top's own cells         11.66 mW, leakage 2.2%      12.15 mW, leakage 2.1%
-die                     131.97 mW, leakage 2.8%     136.64 mW, leakage 2.7%
+lease partition         25.48 mW, leakage 3.2%      26.89 mW, leakage 3.0%
+top's own cells         11.68 mW, leakage 2.2%      12.18 mW, leakage 2.1%
+die                     131.95 mW, leakage 2.8%     136.62 mW, leakage 2.8%
 ======================  ==========================  ==========================
 
 Leakage does not change between the grades, since they share one layout
-(0.67 mW a slice, 0.80 mW in the lease partition, 3.75 mW for the die). The
-SLVT share of the routed slice is 8.0% and of the lease partition 4.8%
+(0.67 mW a slice, 0.81 mW in the lease partition, 3.76 mW for the die). The
+SLVT share of the routed slice is 8.0% and of the lease partition 7.2%
 (``make checks``). Leakage at SS and 100 C was not analysed; the sign-off
 command gives power at its typical corner.
 
@@ -819,22 +828,20 @@ Estimates and open points
   measured activity. The stacked drop of release 1.2 is analysed at both
   grades (section `Power, IR drop and the stacked drop`_): 16.71 mV at worst
   against 18.9 mV, at ``u_slice0`` on ``VSS``.
-* The lease partition's Liberty views of release 1.2 differ from release
-  1.1's in the ``same_signal`` attribute of ``scan_out[0]``, ``[1]`` and
-  ``[3]`` (section `What changed from release 1.1`_). The pins, shapes,
-  layers and arcs are unchanged.
 * The 1.0 GHz grade is not signed off: the released bench's ``lease`` case is
   not reached at the grade's 0.996 ns bench period, so its configurations give
   SIGNOFF OPEN, and coverage and mutants are not measured at that grade.
-* The lease partition's own sign-off hold is +1.0 ps at FF (a scan input),
-  and the slice's drop at 1.0 GHz is 0.48% against 0.5%.
+* The slice's drop at 1.0 GHz is 0.48% against 0.5%.
+* The die's admission inputs keep +25.4 ps of setup at 1.0 GHz in the
+  hand-off views, after the hold buffers that flat timing asks for (section
+  `Port margins at both grades`_).
 
 
 Runs behind the figures
 =======================
 
 The figures of section `Release 1.2 and the 1.0 GHz grade`_ come from the
-release run of release 1.2 (commit 89a07a2), a clean ``make signoff`` whose
+release run of release 1.2 (commit f155a6a), a clean ``make signoff`` whose
 900 MHz configurations passed sign-off at every level of both revisions and
 whose 1.0 GHz configurations gave SIGNOFF OPEN on the bench's ``lease`` case
 only; its own checks passed at both grades. Its hand-off build gave the port

@@ -242,8 +242,9 @@ routed loop report gives +105.6 ps on the loop (``selected_used[13]``), which
 is the figure that G4 asks for, and +14.2 ps of hold at FF.
 
 Both revisions at both grades, from release 1.2's ``make signoff`` run of
-commit 89a07a2 (one layout; the 900 MHz figures are that layout timed
-at 1.111 ns):
+commit f155a6a (one layout; the 900 MHz figures are that layout timed
+at 1.111 ns). The slice's layout is the same as in the first candidate of
+release 1.2, commit 89a07a2, whose run gave the same figures:
 
 ==================================  ==========  ==========  ==========  ==========  ======================
 Figure                              Base,       Base,       B,          B,          Source

@@ -1180,6 +1180,19 @@ within 10 ps. The 43 ps once quoted for the bay was the whole hold window of
 flat timing, derates included. The Top ports and repair buffers record in
 ``runs/`` has the figures.
 
+Flat timing refers the die's ports to the mean clock arrival over every
+register of the die, the partitions' included, and the flow to the arrival
+that it finds from the top's registers and the partitions' timing views. The
+two move apart when a partition's tree changes. In release 1.2, once the lease
+partition's scan chains were fixed at their release 1.1 ends and its tree was
+built again about 10 ps earlier at FF, flat timing read the admission inputs
+into the slices at -3.6 ps of hold, where the top's flow had left +10.2 ps.
+The top's flow constraints therefore time the die's admission and release
+inputs 15 ps early for hold (a tighter constraint of the flow, not an
+exception; sign-off's modes do not read it). Flat timing then read +6.1 ps,
+and the admission input's setup at 1.0 GHz fell from +73.8 to +25.4 ps in the
+hand-off views, which is the cost of the hold buffers at SS.
+
 Hold near the loop
 ------------------
 
