@@ -47,11 +47,20 @@ when the command exits with 0, which it does for SIGNOFF OPEN; the five
 ``record`` reads N/A in these runs, because they wrote their figures into
 ``runs/signoff.csv`` (``--record``) instead of comparing them.
 
-The release bars, ``signoff run --release``, were not run on this commit in
-this session: the clean run ended too close to the session's end for the five
-900 MHz runs (about 65 minutes one at a time). They passed on each 900 MHz
-configuration of the first candidate, commit 89a07a2 (below), whose slice is
-the same layout; on f155a6a they are open until run.
+The release bars, ``signoff run --release``, ran afterwards in the same
+checkout and build, one configuration at a time, each with its own output
+folder. Each gave SIGNOFF PASS, and each run's record check found its figures
+equal to ``runs/signoff.csv`` (excerpt in ``runs/signoff/release_bars.txt``):
+
+===============  =================  ==========
+Configuration    Checks passed      Run time
+===============  =================  ==========
+bpr_slice        29                 663 s
+bpr_lease        29                 785 s
+bpr_top          30                 908 s
+bpr_slice_b      30                 819 s
+bpr_top_b        31                 1,097 s
+===============  =================  ==========
 
 Earlier attempts
 ================

@@ -120,8 +120,9 @@ checks failed)                        1.0 GHz: SIGNOFF OPEN on each       at FF 
                                                                           inputs (21 of 23 steps)
 all ten (release)          f155a6a    900 MHz: SIGNOFF PASS on each;      1.0 GHz: open in the bench's pending
                                       1.0 GHz: SIGNOFF OPEN on each;      list (lease case, coverage, mutants,
-                                      own checks pass (23 of 23 steps)    gatesim; levels at the tops);
-                                                                          --release not run on this commit
+                                      own checks pass (23 of 23 steps)    gatesim; levels at the tops)
+900 MHz five (--release)   f155a6a    SIGNOFF PASS on each (29, 29, 30,
+                                      30, 31 passed)
 =========================  =========  ==================================  ======================================
 
 The trial runs (22ac1d5+) judged the layout built from commit 22ac1d5 with the
