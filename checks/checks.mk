@@ -178,6 +178,8 @@ check-cases:
 	@$(call expect_failure,flat_timing/foreign_spef,$(call flat_case,foreign_spef,foreign.spef,relaxed))
 	@$(call expect_failure,flat_timing/unlinked,$(call flat_case,unlinked,case_part.spef,relaxed,unlinked_top))
 	@($(call flat_case,good,case_part.spef,relaxed)) > /dev/null && echo "flat_timing/good: passed as expected"
+	@rm -rf $(CHECKS_BUILD)/cases/flat_timing/bad_reference && cp -R $(CASES)/flat_timing/bad_reference $(CHECKS_BUILD)/cases/flat_timing/
+	@$(call expect_failure,flat_timing/bad_reference,$(PYTHON) checks/flat_timing.py --dir $(CHECKS_BUILD)/cases/flat_timing/bad_reference --top case_top --sessions func_fast)
 	@$(call expect_failure,stacked_drop/over_limit,$(stacked_case) --partition u_part $(CASES)/stacked_drop/part)
 	@$(call expect_failure,stacked_drop/missing,$(stacked_case) --partition u_part $(CASES)/stacked_drop/none)
 	@$(call expect_failure,compare_views/truncated,$(PYTHON) scripts/compare_views.py --lef $(CASES)/compare_views/block.lef $(CASES)/compare_views/truncated.lef)

@@ -20,6 +20,15 @@ def last_error(directory, session):
     return f": {errors[-1]}" if errors else ""
 
 
+def mean_value(word, count):
+    """A mean arrival, which is 'none' exactly when no register counted."""
+    if word == "none" and int(count) == 0:
+        return None
+    if int(count) == 0:
+        raise ValueError(word)
+    return float(word)
+
+
 def read_figures(path):
     """Reads the figures file of one session into a dict of lists of its lines' words."""
     try:
@@ -27,13 +36,13 @@ def read_figures(path):
             lines = handle.read().splitlines()
     except OSError as error:
         raise SessionError(f"no figures ({error.strerror}), so the session did not finish")
-    figures = {"boundary": []}
+    figures = {"boundary": [], "arrival": [], "reference": []}
     for line in lines:
         words = line.split()
         if not words:
             continue
-        if words[0] == "boundary":
-            figures["boundary"].append(words[1:])
+        if words[0] in ("boundary", "arrival", "reference"):
+            figures[words[0]].append(words[1:])
         else:
             figures[words[0]] = words[1:]
     for key in ("clocks", "instances", "unannotated", "setup", "hold"):
@@ -45,8 +54,25 @@ def read_figures(path):
         figures["unannotated"][0] = int(figures["unannotated"][0])
         for path_words in figures["boundary"]:
             path_words[1] = float(path_words[1])
+        arrivals = {}
+        for clock, group, count, mean in figures["arrival"]:
+            arrivals.setdefault(clock, {})[group] = (int(count), mean_value(mean, count))
+        figures["arrival"] = arrivals
+        references = []
+        for words in figures["reference"]:
+            if words[1:] == ["none"]:
+                references.append((words[0], None, None, None))
+            else:
+                clock, pin, early, late = words
+                references.append((clock, pin, float(early), float(late)))
+        figures["reference"] = references
     except (ValueError, IndexError):
         raise SessionError(f"{path} has a figure that is not a number")
+    if not figures["arrival"]:
+        raise SessionError(f"{path} has no 'arrival' line")
+    for clock, groups in figures["arrival"].items():
+        if "die" not in groups or groups["die"][1] is None:
+            raise SessionError(f"{path} has no mean arrival of {clock} over the die")
     return figures
 
 
@@ -101,6 +127,29 @@ def main():
             faults.append(f"{name}: {count} loaded nets have no parasitics, such as "
                           f"{', '.join(figures['unannotated'][1:])}")
     lines.append("")
+
+    lines.append("Mean clock arrival at the registers (ps): over every register of the die, which")
+    lines.append("flat timing refers the ports to, and over each group's registers against it")
+    lines.append(f"  {'Session':12s}{'Clock':10s}{'Group':10s}{'Registers':>10s}{'Mean':>9s}{'Against die':>13s}")
+    for session in args.sessions:
+        for clock, groups in results.get(session, {}).get("arrival", {}).items():
+            die = groups["die"][1]
+            for group, (count, mean) in groups.items():
+                if group != "die" and count == 0:
+                    continue
+                mean_text = "-" if mean is None else f"{mean:.1f}"
+                against = "" if group == "die" else f"{mean - die:+.1f}"
+                lines.append(f"  {session.replace('_', ' '):12s}{clock:10s}{group:10s}{count:10d}{mean_text:>9s}{against:>13s}".rstrip())
+    lines.append("")
+
+    if any(results.get(session, {}).get("reference") for session in args.sessions):
+        lines.append("Register that the constraints take for the mean arrival, with its early and late")
+        lines.append("arrival (ps)")
+        for session in args.sessions:
+            for clock, pin, early, late in results.get(session, {}).get("reference", []):
+                arrival = "none" if pin is None else f"{early:.1f} / {late:.1f}  {pin}"
+                lines.append(f"  {session.replace('_', ' '):12s}{clock:10s}{arrival}")
+        lines.append("")
 
     lines.append("Worst paths across a partition boundary (ps)")
     for session in args.sessions:

@@ -40,16 +40,6 @@ if {[llength $unlinked]} {
   error "[llength $unlinked] instances have no timing view: [join [lrange $unlinked 0 4] {, }]"
 }
 
-# Constraints
-# Once every level has its tree, the port budgets count from the mean clock arrival,
-# which the constraints find only with clock_tree_built set.
-set propagated $::env(FLAT_PROPAGATED)
-set ::clock_tree_built $propagated
-read_sdc $::env(FLAT_SDC)
-if {$propagated} {
-  set_propagated_clock [all_clocks]
-}
-
 # Parasitics
 # FLAT_PARASITICS pairs each module with its SPEF. Every instance of a partition gets
 # the partition's file, read at its own path.
@@ -62,6 +52,20 @@ foreach partition $partitions {
     error "no parasitics for [get_full_name $partition] ($module)"
   }
   read_spef -path [get_full_name $partition] [dict get $parasitics $module]
+}
+
+# Constraints
+# Once every level has its tree, the port budgets count from the mean clock arrival,
+# which the constraints find only with clock_tree_built set. They are read after the
+# parasitics, so that the register that stands for the mean is chosen on the routed
+# wires: chosen without them, it was once the gateway's receive register file, whose
+# clock arrived 14 ps before that of the register chosen on the wires, and the die's
+# inputs read that much less hold into the partitions.
+set propagated $::env(FLAT_PROPAGATED)
+set ::clock_tree_built $propagated
+read_sdc $::env(FLAT_SDC)
+if {$propagated} {
+  set_propagated_clock [all_clocks]
 }
 
 # Nets left without parasitics
@@ -87,6 +91,67 @@ puts $figures "instances [llength [get_cells -hierarchical * -filter {is_hierarc
 puts $figures "unannotated [llength $unannotated] [lrange $unannotated 0 4]"
 puts $figures "setup [worst_slack -max] [sta::total_negative_slack -max]"
 puts $figures "hold [worst_slack -min] [sta::total_negative_slack -min]"
+
+# The register that the constraints' helper takes for each clock's mean arrival, with
+# its early and late arrival; constraints without the helper name none
+if {[llength [info commands at_mean_arrival]]} {
+  foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    set reference [at_mean_arrival $name]
+    set index [lsearch -exact $reference -reference_pin]
+    if {$index < 0} {
+      puts $figures "reference $name none"
+      continue
+    }
+    set pin [lindex $reference [expr {$index + 1}]]
+    puts $figures [format "reference %s %s %.3f %.3f" $name [get_full_name $pin] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+  }
+}
+
+# Mean clock arrival at the registers: of the whole die, of the top's own registers and
+# of each partition instance's
+# Flat timing refers the die's ports to the mean over every register, the partitions'
+# included, while the top's flow sees only the top's registers and the partitions'
+# timing views. A port's hold into a partition depends on where that partition's
+# registers stand against the reference. Each register counts with the midpoint of its
+# early and late arrival. SRAMs and clock gates are no registers of the tree and are
+# left out.
+set groups [concat [list die top] [lmap partition $partitions {get_full_name $partition}]]
+foreach clock [all_clocks] {
+  set name [get_property $clock name]
+  set arrivals [dict create]
+  foreach group $groups {
+    dict set arrivals $group {}
+  }
+  foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] in $::env(FLAT_MACROS)} continue
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set gate 1
+      }
+    }
+    if {$gate} continue
+    set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    dict lappend arrivals die $arrival
+    set owner top
+    set cell_name [get_full_name $cell]
+    foreach group [lrange $groups 2 end] {
+      if {[string first "$group/" $cell_name] == 0} {
+        set owner $group
+        break
+      }
+    }
+    dict lappend arrivals $owner $arrival
+  }
+  dict for {group values} $arrivals {
+    set count [llength $values]
+    set mean [expr {$count ? [format %.3f [expr {[tcl::mathop::+ {*}$values] / $count}]] : "none"}]
+    puts $figures "arrival $name $group $count $mean"
+  }
+}
 
 # Worst paths that enter or leave a partition
 set boundary [get_pins -of_objects $partitions]
