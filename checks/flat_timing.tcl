@@ -92,8 +92,8 @@ puts $figures "unannotated [llength $unannotated] [lrange $unannotated 0 4]"
 puts $figures "setup [worst_slack -max] [sta::total_negative_slack -max]"
 puts $figures "hold [worst_slack -min] [sta::total_negative_slack -min]"
 
-# The register that the constraints' helper takes for each clock's mean arrival, with
-# its early and late arrival; constraints without the helper name none
+# The register that the constraints' at_mean_arrival takes for each clock's mean
+# arrival, with its early and late arrival; constraints without it name none
 if {[llength [info commands at_mean_arrival]]} {
   foreach clock [all_clocks] {
     set name [get_property $clock name]
