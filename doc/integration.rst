@@ -166,7 +166,12 @@ refers them to the mean clock arrival over every register of the die and read
 their hold into the slices at -3.6 ps at FF without it (section Timing
 margins after routing of the Runner-BPR Specification, and the Release 1.2
 record). This costs the admission input's setup: +25.4 ps at 1.0 GHz, the
-thinnest margin at the die's ports, against +73.8 ps before.
+thinnest margin at the die's ports, against +73.8 ps before. That -3.6 ps was
+later traced to the flat timing check's own order (it chose its reference
+register before reading the parasitics); with the check mended, the layout
+without the offset passes, so a later revision of the die can give the
+admission inputs their setup back. The hand-off views of release 1.2 carry
+the offset's buffers.
 
 The partitions' ports, with their budgets at each grade (the die's budgets
 less the rim's, or 40% of the period for a channel stage):

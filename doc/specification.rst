@@ -1180,18 +1180,33 @@ within 10 ps. The 43 ps once quoted for the bay was the whole hold window of
 flat timing, derates included. The Top ports and repair buffers record in
 ``runs/`` has the figures.
 
-Flat timing refers the die's ports to the mean clock arrival over every
-register of the die, the partitions' included, and the flow to the arrival
-that it finds from the top's registers and the partitions' timing views. The
-two move apart when a partition's tree changes. In release 1.2, once the lease
-partition's scan chains were fixed at their release 1.1 ends and its tree was
-built again about 10 ps earlier at FF, flat timing read the admission inputs
-into the slices at -3.6 ps of hold, where the top's flow had left +10.2 ps.
-The top's flow constraints therefore time the die's admission and release
-inputs 15 ps early for hold (a tighter constraint of the flow, not an
-exception; sign-off's modes do not read it). Flat timing then read +6.1 ps,
-and the admission input's setup at 1.0 GHz fell from +73.8 to +25.4 ps in the
-hand-off views, which is the cost of the hold buffers at SS.
+Flat timing refers the die's ports to the register that the constraints'
+``at_mean_arrival`` takes for the mean clock arrival over every register of the die, the
+partitions' included. In release 1.2, on the build of commit 6400328, the flat
+timing check read the admission inputs into the slices at -3.6 ps of hold,
+where the top's flow had left +10.2 ps, and commit f155a6a made the top's flow
+constraints time the die's admission and release inputs 15 ps early for hold
+(a tighter constraint of the flow, not an exception; sign-off's modes do not
+read it). The check then read +6.1 ps, and the admission input's setup at
+1.0 GHz fell from +73.8 to +25.4 ps in the hand-off views, which is the cost
+of the hold buffers at SS.
+
+The cause given for that miss at the time, the lease partition's tree built
+again about 10 ps earlier, was measured afterwards and does not hold. The die's
+mean clock arrival at FF moved 2.7 ps between the builds of 89a07a2 and
+6400328 (224.0 to 221.3 ps), and the top's own registers stand within 2 ps of
+it in both. The miss came from the check itself, which read its constraints
+before the parasitics, the trap that the top's flow avoids (above): on
+arrivals without wires ``at_mean_arrival`` took the read clock of the gateway's receive
+register file, which on the routed wires arrives 13.9 ps before the flop that
+it takes once the wires are read. With the check reading the parasitics first,
+the 6400328 build reads +10.3 ps on that input and passes, and the f155a6a
+build reads +23.9 ps. The offset therefore answers a miss of the check, not of
+the layout. It stays in release 1.2, whose layout is signed off with it, and
+its comment in the top's flow constraints still gives the first explanation;
+taking it out, which gives the admission inputs their setup back, is the next
+change of the top's flow. The runs are in the Release 1.2 record in
+``runs/``.
 
 Hold near the loop
 ------------------

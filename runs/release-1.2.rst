@@ -194,6 +194,52 @@ The stepping-B ECO ran again on the new base's routed slice: 94 cells added, 2
 moved, 34 removed and 9 resized, 96 of the 300 allowed. The two new flops
 joined clock leaves 70 and 68 and chain 4 (flops 182 and 215 of 552).
 
+After the release: the flat timing check's reference register
+===============================================================
+
+The flat timing check of commit 6400328's build, which f155a6a answered with
+the top flow's 15 ps hold offset, was traced after the release. The check was
+extended to name the register that the constraints' ``at_mean_arrival`` takes for each
+clock's mean arrival, and to give the mean clock arrival over the die's
+registers, the top's own and each partition instance's; it was then run on
+the routed databases of the three builds (each build's own ``final.v`` and
+``final.spef`` of every level), first in the check's old order, with the
+constraints read before the parasitics, and then in its new one (commit
+d6f0e7b), with the parasitics first. Figures are ``func`` at FF, in ps; the
+arrivals are the midpoints of early and late, and the reference's arrival is
+its early one, which the admission input's hold path launches from.
+
+===========  ========  ===========  =======  =========  ===========================  ===========================
+Build        Die mean  Top's own    Lease    Slice 0    Old order: reference,        New order: reference,
+                       registers                        adm_req_valid[0] hold        adm_req_valid[0] hold
+===========  ========  ===========  =======  =========  ===========================  ===========================
+89a07a2      224.0     222.3        214.6    224.7      a top flop, 204.5; +5.3      a slice flop, 208.8; +9.6
+6400328      221.3     220.2        206.1    225.1      the receive register         a top flop, 206.6; +10.3
+                                                        file's read clock, 192.7;
+                                                        -3.6
+f155a6a      221.4     220.7        206.0    225.1      not named in that report,    a top flop, 206.7; +23.9
+                                                        192.8; +10.0 (worst          (worst admission input)
+                                                        admission input)
+===========  ========  ===========  =======  =========  ===========================  ===========================
+
+The lease partition's registers moved 8.5 ps earlier between 89a07a2 and
+6400328, but the die's mean only 2.7 ps, and the top's own registers stand
+within 2 ps of it in every build, so the reference of flat timing and the
+top's registers that the flow refers to did not move apart. What moved was
+the register that ``at_mean_arrival`` took: chosen on arrivals without wires, it was
+the read clock of the gateway's receive register file
+(``u_gateway.u_rx_fifo.u_ram.u_macro/rclk``), which on the routed wires
+arrives 13.9 ps before the flop taken once the wires are read. In the new
+order the 6400328 build passes the whole check: +6.1 ps of hold at FF (inside
+the lease partition), +132.3 ps of setup at SS. Sign-off had passed
+``bpr_top`` on that build with +7.6 ps of hold. The f155a6a build, in the new
+order, reads +129.8 ps (900 MHz) and +21.8 ps (1.0 GHz) of setup at SS and
++6.1 ps of hold at FF, where the release run read +129.1, +21.1 and +6.1 ps.
+
+The offset is kept in release 1.2, since its layout is signed off with it;
+its setup cost on the admission inputs at 1.0 GHz (+25.4 ps in the hand-off
+views, against +73.8 ps in 89a07a2) is listed as open in the README.
+
 Not run
 =======
 

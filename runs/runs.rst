@@ -127,6 +127,9 @@ all ten (release)          f155a6a    900 MHz: SIGNOFF PASS on each;      1.0 GH
 
 The trial runs (22ac1d5+) judged the layout built from commit 22ac1d5 with the
 working tree's testbench as it was being extended, before the release run.
+The own check that failed on 6400328 was later found to have chosen its
+reference register before reading the parasitics; mended (commit d6f0e7b), it
+passes that build (the Release 1.2 record).
 
 The records of the runs that decided something:
 
