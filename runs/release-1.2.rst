@@ -238,7 +238,14 @@ order, reads +129.8 ps (900 MHz) and +21.8 ps (1.0 GHz) of setup at SS and
 
 The offset is kept in release 1.2, since its layout is signed off with it;
 its setup cost on the admission inputs at 1.0 GHz (+25.4 ps in the hand-off
-views, against +73.8 ps in 89a07a2) is listed as open in the README.
+views, against +73.8 ps in 89a07a2) is listed as open in the README. As a
+trial, the layout step (``make -j 2 final-bpr_slice final-bpr_lease abstracts
+final-bpr_top``, 396 s) ran on a clone of commit ff244b6 with the top's flow
+constraints taken back to those of 6400328, in an empty build folder; the
+slice's, the lease partition's and the top's routed DEF, and the top's
+netlist and SPEF, have the same MD5 sums as those of the 6400328 build. The
+trial was not committed; its sign-off was not run, and the 6400328 build's
+is the one above.
 
 Not run
 =======
