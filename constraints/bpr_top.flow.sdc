@@ -35,14 +35,3 @@ foreach {clock first last} {clk_core 0 31 clk_d2d 32 32 clk_reg 33 33} {
 set_max_delay $shift_period -from [get_ports scan_in*]
 # Scan data leaves the last flop of a chain once a shift cycle.
 set_max_delay $shift_period -to [get_ports scan_out*]
-
-# Hold of the die's admission and release inputs
-# Flat timing refers the die's ports to the mean clock arrival over every register of the
-# die, the partitions' included, while the flow refers them to the arrival that it finds
-# from the top's registers and the partitions' timing views. The two differ by how the
-# partitions' trees are built: with the lease partition's tree about 10 ps earlier at FF
-# than in the build before it, flat timing read the admission inputs into the slices at
-# -3.6 ps of hold where the flow had left +10.2 ps. The flow therefore times these inputs
-# 15 ps early for hold, so that its repair leaves flat timing a margin. Setup and the
-# sign-off modes, which do not read this file, are unchanged.
-set_input_delay {*}[at_mean_arrival clk_core] -min -15 [get_ports {adm_req_valid* adm_req_data* rel_valid* rel_data*}]
