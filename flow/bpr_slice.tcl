@@ -30,6 +30,7 @@ set rail_width 0.018
 set m3_straps {0.090 0.144 10.8 2.7}
 set m4_straps {0.12 0.192 10.8 2.7}
 set m5_straps {0.12 0.072 5.4 0.3}
+set complete_rail_stacks 1
 
 # Scan
 # Chains start at the edge that holds the scan ports.
