@@ -16,14 +16,16 @@ except = [
   "u_decision.selected_lowered$_SDFF_PP0_", "u_lease_agent.revoke_a3$_SDFF_PP0_",
   "u_lease_agent.reclaim_a3$_SDFF_PP0_", "u_lease_agent.return_lowers_a3$_SDFF_PP0_",
   # gates that the patched netlist no longer needs
-  "_21813_", "_21814_", "_21816_", "_21817_", "_21819_", "_21820_", "_21821_", "_21824_",
-  "_24265_", "_24266_", "_24267_", "_24268_", "_24269_", "_24270_", "_24271_", "_24272_",
-  "_24273_", "_24274_", "_24279_", "_24282_", "_24283_", "_24284_", "_24285_", "_24286_",
-  "_24287_", "_24288_", "_24289_", "_24290_", "_24291_", "_24292_", "_24299_", "rebuffer405",
-  # cells that the repair on extracted wires shifts to make room
-  "input1642", "input1646",
+  "_21636_", "_21641_", "_21647_", "_21653_", "_21659_", "_21665_", "_21685_", "_21692_",
+  "_21693_", "_21765_", "_21766_", "_21798_", "_21799_", "_21813_", "_21814_", "_21816_",
+  "_21817_", "_21819_", "_21820_", "_21821_", "_21824_", "_21973_", "_21974_", "_21975_",
+  "_23419_", "_23429_", "_23431_", "_23432_", "_23458_", "_23459_", "_24265_", "_24270_",
+  "_24283_", "_24288_", "_35490_", "_35504_", "_35505_", "_35506_", "_35519_", "_35520_",
+  "rebuffer1199",
+  # cells that the repair on extracted wires resizes or shifts to make room
+  "_20730_", "_21010_", "_22439_", "_22713_", "_24287_", "_35459_",
 ]
-reason = "Stepping B adds two flops and retires two, which changes the sinks of their clock leaves but no clock cell. The gates that the patched netlist no longer needs are removed, and the repair on extracted wires shifts two input buffers beside cells that it resizes."
+reason = "Stepping B adds two flops and retires two, which changes the sinks of their clock leaves but no clock cell. The gates that the patched netlist no longer needs are removed, and the repair on extracted wires shifts six cells, three of them resized, to make room."
 
 
 # Two runs are named after the workload; the plain one gives the activity for power,
