@@ -1997,9 +1997,30 @@ module bpr_tb;
                      expected_used[s][pool], blocks));
   endtask
 
+  // A full pool holds at least two blocks and more cells than it could keep
+  // after giving one back. Its REVOKE then cannot be answered by a RETURN.
+  task automatic wait_pool_full(input int s, input int pool, input longint deadline);
+    while (!(pool_blocks[s][pool] >= 2 && pool_used[s][pool] > BLOCK_CELLS * (pool_blocks[s][pool] - 1))
+           && core_cycle < deadline)
+      @(negedge clk_core);
+    if (!(pool_blocks[s][pool] >= 2 && pool_used[s][pool] > BLOCK_CELLS * (pool_blocks[s][pool] - 1)))
+      fail($sformatf("slice %0d pool %0d: %0d cells in %0d blocks, the pool did not fill", s, pool,
+                     pool_used[s][pool], pool_blocks[s][pool]));
+  endtask
+
+  task automatic wait_pool_reclaimed(input int s, input int pool, input longint deadline, input int rounds);
+    while (!pool_reclaimed[s][pool] && core_cycle < deadline)
+      @(negedge clk_core);
+    if (!pool_reclaimed[s][pool])
+      fail($sformatf("slice %0d pool %0d: no RECLAIM within %0d REPORT rounds of the lowered limits", s, pool,
+                     rounds));
+  endtask
+
   // Grant, revoke, return and reclaim churn on two hot pools per slice, with
   // the revoke time-out short enough that RETURN and RECLAIM cross.
   task automatic run_lease();
+    localparam int RECLAIM_ROUNDS = 8;
+    longint deadline;
     int timeouts [3];
     int blocks;
     int held_total;
@@ -2039,14 +2060,22 @@ module bpr_tb;
       request_load[s] = 100;
       release_pattern[s] = RELEASE_IDLE;
     end
+    // three REPORT rounds of grants
     core_wait(3 * REPORT_ROUND);
+    deadline = core_cycle + REPORT_ROUND;
+    wait_pool_full(1, 0, deadline);
+    wait_pool_full(3, 3, deadline);
     reg_write_word(LEASE_TIMEOUT, 16);
     reg_write_word(LEASE_LOW, 0);
     reg_write_word(LEASE_HIGH, 0);
 
-    // Revokes are paced at six open at a time, so a pool's REVOKE can wait for
-    // its next REPORTs.
-    core_wait(3 * REPORT_ROUND + 200);
+    // Revokes are paced at six open at a time, and a pool's REVOKE goes out
+    // only at its own REPORT. How many rounds pass before both pools find a
+    // place depends on where the writes end in the REPORT round, so we wait
+    // for their RECLAIMs and not for a fixed count of cycles.
+    deadline = core_cycle + RECLAIM_ROUNDS * REPORT_ROUND;
+    wait_pool_reclaimed(1, 0, deadline, RECLAIM_ROUNDS);
+    wait_pool_reclaimed(3, 3, deadline, RECLAIM_ROUNDS);
     lease_snapshot(1, 0, 1);
     lease_snapshot(3, 3, 1);
     check_over_limit(1, 0);
