@@ -67,22 +67,14 @@ step ring_bench make ring-bench
 step stepping_b_sources make stepping-b-sources
 
 # Three lanes run in the background, one bench sign-off at a time each:
-#   A: the base's top.
+#   A: the base's top, then the bench of both revisions at the 1.0 GHz grade's core
+#      period (0.996 ns), once stepping B's sources are in place.
 #   B: the base's slice and lease partition.
 #   C: stepping B's synthesis, then its bench sign-offs. Stepping B runs its bench,
 #      coverage and mutants on the patched copy of the sources, which only this lane
 #      writes while it runs. Its top draws the same mutants as the base's top, whose
 #      RTL it shares apart from the slice, so the slice's configuration carries the
 #      stepping-B mutants.
-(
-  run_step bench_top signoff_only bpr_top lock,design,bench,coverage,mutants
-) &
-lane_a=$!
-(
-  run_step bench_slice signoff_only bpr_slice lock,design,bench,coverage,mutants
-  run_step bench_lease signoff_only bpr_lease lock,design,bench,coverage,mutants
-) &
-lane_b=$!
 (
   run_step synth_slice_b make synth-bpr_slice_b
   run_step synth_top_b make synth-bpr_top_b
@@ -91,6 +83,20 @@ lane_b=$!
   run_step bench_top_b signoff_only bpr_top_b lock,design,bench,coverage
 ) &
 lane_c=$!
+(
+  run_step bench_slice signoff_only bpr_slice lock,design,bench,coverage,mutants
+  run_step bench_lease signoff_only bpr_lease lock,design,bench,coverage,mutants
+) &
+lane_b=$!
+(
+  run_step bench_top signoff_only bpr_top lock,design,bench,coverage,mutants
+  run_step bench_slice_ghz signoff_only bpr_slice_ghz lock,design,bench,coverage
+  while [ ! -e "$log_dir/lane_c_synth.done" ] && kill -0 "$lane_c" 2>/dev/null; do
+    sleep 5
+  done
+  run_step bench_slice_b_ghz signoff_only bpr_slice_b_ghz lock,design,bench
+) &
+lane_a=$!
 
 step place_slice make ci-place
 step equiv_slice make equiv
@@ -127,7 +133,7 @@ for name in "${early_jobs[@]}"; do
 done
 
 wait "$lane_a" "$lane_b" "$lane_c"
-for name in bench_top bench_slice bench_lease bench_slice_b bench_top_b; do
+for name in bench_top bench_slice_ghz bench_slice_b_ghz bench_slice bench_lease bench_slice_b bench_top_b; do
   report "$name"
 done
 
