@@ -1580,6 +1580,14 @@ need a coincidence in the design that the bench cannot steer:
 * the constant of ``free_cells > 0``, whose mutant reads ``free >= 0`` and
   differs only at free = 0, where the threshold compare fails anyway;
 * bit 23 of the 32-bit dropped-cells counter, which needs 2^23 drops;
+* bit 5 of the block constant in the admitted outcome's lowered limit
+  (``free_if_admitted_less``), which takes 96 cells off in place of 64. It
+  drops a cell only while a pool with a decrease pending stands within 32
+  cells of its lowered limit, behind an admitted cell, with the threshold
+  otherwise met. At 900 MHz the lease case's first churn phase brings that
+  about (a mismatch on ``adm_rsp_admit`` at core cycle 3,565). At the
+  1.0 GHz grade's 0.996 ns none of the twelve runs shows a difference at a
+  port, so this mutant survives at that grade only;
 * the A1 pool register loaded without an accepted request, since a later valid
   bit gates every use;
 * the lease engine's ``apply_revoke`` term of ``reclaimed``, which is always 0
