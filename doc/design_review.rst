@@ -496,6 +496,82 @@ the 1.0 GHz grade record in ``runs/``).
        their power and IR come from that activity.
      - the bench check of every 1.0 GHz configuration, whose twelve runs
        apply 0.996 ns to ``clk_core``, and the power and IR checks on the
-       workload run at that period. Eleven runs pass; the ``lease`` case is
-       not reached at that period and stands open in the bench's pending
-       list
+       workload run at that period. In release 1.2 eleven runs passed and the
+       ``lease`` case was not reached at that period; since release 1.3 all
+       twelve pass (H1)
+
+Review of release 1.2
+=====================
+
+Release 1.2 was reviewed as landed: its README, the 1.0 GHz grade record,
+the Release 1.2 record, the sign-off excerpts of all ten configurations, the
+integration notes, the layout picture and the bench's pending list (H1 to
+H4). The runs below are those of release 1.3 unless a row names another (the
+Release 1.3 record in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 28 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - H1
+     - The bench's lease case waits fixed counts of core cycles around
+       register writes that take a fixed time on ``clk_reg``. At a core
+       period of 1.000 ns and below (0.996 ns included) pool 3 of slice 3
+       holds 251 cells against 4 blocks when ``check_over_limit`` reads it,
+       so the case is not reached, although the design matches the model at
+       every port. The grade's sign-off is OPEN on the bench, coverage,
+       mutants and gate-level simulation.
+     - serious
+     - The case's waits follow events: after its fill rounds until both
+       pools are full in the bench's model (at most one more REPORT round),
+       and after lowering the limits until the model shows both pools
+       reclaimed (at most 8 REPORT rounds), each bound with its own failure.
+       The check that the case is reached is unchanged, and no other case
+       changed (commit 633edc6). The bench's pending list is empty.
+     - the lease case alone at core periods of 0.900 to 1.200 ns on both
+       revisions, and the whole bench at 1.111 and 0.996 ns, with the old
+       bench's failures beside them (record "The lease case and the core
+       period" in ``runs/``); the bench, coverage, mutant and gate-level
+       checks of all ten configurations in the release run
+   * - H2
+     - The top's flow times the die's admission and release inputs 15 ps
+       early for hold, to answer a -3.6 ps miss that came from the flat
+       timing check's own order, and its hold buffers cost the admission
+       inputs their 1.0 GHz setup (+25.4 ps in the hand-off views).
+     - serious
+     - The offset and its comment are taken out of the top's flow
+       constraints (commit 14e415b). The mended check shows no hold miss on
+       those inputs, so no capture-side fix was needed.
+     - flat timing of both revisions at both grades, both modes, SS and FF
+       (``make checks`` and ``make checks-b`` in the release run), and the
+       die's port margins at both grades in the integration notes (record
+       "The top flow's hold offset" in ``runs/``)
+   * - H3
+     - The slice's static drop went from 0.20% to 0.43% at 900 MHz and
+       0.48% at 1.0 GHz with the grid unchanged, unexplained.
+     - moderate
+     - Cause: the M4 straps lie over the rails of every 40th row, where
+       pdngen places no M2 to M4 vias, so those rails are fed from the M3
+       straps 10.8 um apart; the tree closed at 1.0 GHz drives about 43
+       registers a leaf (20 in release 1.1), and a leaf buffer of twice the
+       current sat on such a rail. No cluster of upsized or SLVT cells was
+       found. The slice's grid stage completes those stacks (commit
+       5f88c21), with the slice's abstract unchanged.
+     - sign-off ``ir`` of the slice at both grades, ``make compare-views``
+       against release 1.1, and the stacked drop at both grades in the
+       release run (record "Static IR drop of the slice" in ``runs/``)
+   * - H4
+     - The lease partition's estimate-bank read closes at 1.0 GHz by cell
+       speed on a typical-only SRAM view, not by registering the raw read
+       one cycle earlier.
+     - accepted, listed
+     - Not changed: the margin meets the 20 ps SRAM bound, and the RTL step
+       would change the lease engine's cycle timing and the protocol models.
+       It stays listed as a weakness in the README.
+     - the SRAM headroom of the lease partition at both grades (``make
+       sram-headroom-ghz``) in the integration notes

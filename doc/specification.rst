@@ -1056,6 +1056,16 @@ carries a mesh on M8 and M9. The bumps form a checkerboard of VDD and VSS on a
 20 um grid, so each rail has its own lattice at a 40 um pitch, and each 16 um
 pad feeds the M9 straps under its whole area.
 
+The M4 straps of a partition lie exactly over the two rails of every 40th
+row, and there pdngen places only the M4 to M5 via at each M5 strap, so such
+a rail is fed from the M3 straps alone, 10.8 um apart. The slice's grid stage
+completes those stacks with the M2 and M3 vias of pdngen's own stacks and
+their M3 pad, because the slice's leaf clock buffers, which drive about 43
+registers each since the layout was closed at 1.0 GHz, set its worst drop on
+such a rail (0.48% at 1.0 GHz before, 0.24% after). The lease partition keeps
+the plain grid, where the worst drop is 0.32%. The record "Static IR drop of
+the slice" in ``runs/`` has the figures.
+
 Static IR drop may reach 3% of 0.63 V per rail (18.9 mV). Since the drop of a
 partition adds to the drop of the top grid feeding it, we share it out as
 0.5% (3.15 mV) inside each partition and 2.5% (15.75 mV) in the top grid. The
@@ -1142,16 +1152,19 @@ configurations run the bench at a core period of 0.996 ns, so that
 ``clk_core`` sweeps its phase against the 1.000 ns ``clk_d2d`` every 250
 cycles and the gateway's crossings are exercised at every phase.
 
-At that period the bench's ``lease`` case is not reached: it counts its waits
-in core cycles, while its register writes take a fixed time on ``clk_reg``, so
-pool 3 of slice 3 is not yet over its lowered limit when the case checks it.
-The design matches the model at every port in that run. A sweep of the same
-bench binary reached the case at 0.999 and 1.111 ns and missed it at 1.000,
-0.998, 0.997, 0.996, 0.995, 0.994, 0.99, 0.98 and 0.95 ns. The bench is released and not changed for this
-grade, so the case and the checks that depend on its run (coverage, mutants,
-gate-level simulation) stand open for the five 1.0 GHz configurations in the
-bench's pending list; the case needs waits that follow the period when the
-bench is next opened.
+In release 1.2 the bench's ``lease`` case was not reached at that period. It
+counted its waits in core cycles, while its register writes take a fixed time
+on ``clk_reg``, so where the writes ended in the REPORT round followed the
+clock ratio. A pool's REVOKE goes out only at its own REPORT and only while
+fewer than six blocks are revoking, and at 1.000 ns and below pool 3 of slice
+3 found its place one REPORT after the case read it. Since release 1.3 the
+case waits for events: after its fill rounds until both pools are full in the
+bench's model (at most one more REPORT round), and after lowering the limits
+until the model shows both pools reclaimed (at most 8 REPORT rounds), each
+bound with its own failure. It reaches its condition at every core period
+from 0.90 to 1.20 ns on both revisions, and the whole bench passes at 1.111
+and 0.996 ns. The record "The lease case and the core period" in ``runs/``
+has the runs.
 
 Timing margins after routing
 ----------------------------
@@ -1181,32 +1194,21 @@ flat timing, derates included. The Top ports and repair buffers record in
 ``runs/`` has the figures.
 
 Flat timing refers the die's ports to the register that the constraints'
-``at_mean_arrival`` takes for the mean clock arrival over every register of the die, the
-partitions' included. In release 1.2, on the build of commit 6400328, the flat
-timing check read the admission inputs into the slices at -3.6 ps of hold,
-where the top's flow had left +10.2 ps, and commit f155a6a made the top's flow
-constraints time the die's admission and release inputs 15 ps early for hold
-(a tighter constraint of the flow, not an exception; sign-off's modes do not
-read it). The check then read +6.1 ps, and the admission input's setup at
-1.0 GHz fell from +73.8 to +25.4 ps in the hand-off views, which is the cost
-of the hold buffers at SS.
-
-The cause given for that miss at the time, the lease partition's tree built
-again about 10 ps earlier, was measured afterwards and does not hold. The die's
-mean clock arrival at FF moved 2.7 ps between the builds of 89a07a2 and
-6400328 (224.0 to 221.3 ps), and the top's own registers stand within 2 ps of
-it in both. The miss came from the check itself, which read its constraints
-before the parasitics, the trap that the top's flow avoids (above): on
-arrivals without wires ``at_mean_arrival`` took the read clock of the gateway's receive
-register file, which on the routed wires arrives 13.9 ps before the flop that
-it takes once the wires are read. With the check reading the parasitics first,
-the 6400328 build reads +10.3 ps on that input and passes, and the f155a6a
-build reads +23.9 ps. The offset therefore answers a miss of the check, not of
-the layout. It stays in release 1.2, whose layout is signed off with it, and
-its comment in the top's flow constraints still gives the first explanation;
-taking it out, which gives the admission inputs their setup back, is the next
-change of the top's flow. The runs are in the Release 1.2 record in
-``runs/``.
+``at_mean_arrival`` takes for the mean clock arrival over every register of the
+die, the partitions' included. The check reads the parasitics before the
+constraints, for the same reason as the top's flow. Read the other way, on
+the build of commit 6400328, it took the read clock of the gateway's receive
+register file, which arrives 13.9 ps before the register that it takes on
+the routed wires, and read the admission inputs into the slices at -3.6 ps
+of hold. Release 1.2 answered that with a 15 ps hold offset on the die's
+admission and release inputs in the top's flow, whose buffers cost those
+inputs 26.6 ps of setup at 1.0 GHz in flat timing. The top's flow has no such
+offset since release 1.3, and no input of the die is timed early for hold. A
+hold miss that flat timing shows on an input is fixed at the capture side, on
+the branch that only the failing endpoint uses, as "How are hold violations
+fixed with delay cells, and where should they go?" (PnR Interview Handbook,
+Technical Explanation) describes. The record "The top flow's hold offset" in
+``runs/`` has the runs.
 
 Hold near the loop
 ------------------
@@ -1580,11 +1582,12 @@ need a coincidence in the design that the bench cannot steer:
 * the constant of ``free_cells > 0``, whose mutant reads ``free >= 0`` and
   differs only at free = 0, where the threshold compare fails anyway;
 * bit 23 of the 32-bit dropped-cells counter, which needs 2^23 drops;
-* bit 5 of the block constant in the admitted outcome's lowered limit
-  (``free_if_admitted_less``), which takes 96 cells off in place of 64. It
-  drops a cell only while a pool with a decrease pending stands within 32
-  cells of its lowered limit, behind an admitted cell, with the threshold
-  otherwise met. At 900 MHz the lease case's first churn phase brings that
+* bit 5 of the limit in the admitted outcome's lowered free space
+  (``free_if_admitted_less``), which is always 0 since the limit is a whole
+  number of blocks. Its mutant raises the lowered limit by 32 cells, so it
+  admits a cell that the design drops only while a pool with a decrease
+  pending stands within 32 cells of its lowered limit, behind an admitted
+  cell, with the threshold otherwise met. At 900 MHz the lease case's first churn phase brings that
   about (a mismatch on ``adm_rsp_admit`` at core cycle 3,565). At the
   1.0 GHz grade's 0.996 ns none of the twelve runs shows a difference at a
   port, so this mutant survives at that grade only;

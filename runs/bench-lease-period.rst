@@ -9,7 +9,7 @@ checks that both pools end up storing more cells than their blocks allow
 (``check_over_limit``). On the released bench (commit c7f2dc8) that check
 failed at a core period of 1.000 ns and below, which includes the 0.996 ns of
 the 1.0 GHz configurations. The design matched the model at every port in those
-runs. Commit 69638c0 fixes the case, and this record gives the cause, the fix
+runs. Commit 633edc6 fixes the case, and this record gives the cause, the fix
 and the runs before and after it.
 
 Cause
@@ -79,7 +79,7 @@ period passed on a margin of one place, not by a different mechanism.
 Fix
 ===
 
-Commit 69638c0 changes ``run_lease`` and adds two helper tasks, and no other
+Commit 633edc6 changes ``run_lease`` and adds two helper tasks, and no other
 case. After the three REPORT rounds of grants, which are core cycles by design,
 ``wait_pool_full`` waits until each pool holds at least two blocks in the
 bench's model, with more cells than one block fewer could hold, for at most
@@ -231,5 +231,7 @@ no synthesized or routed netlist. The bench checks of ``bpr_lease``,
 ``bpr_top`` and ``bpr_top_b`` at 900 MHz were not run, nor coverage and mutants
 beyond the four slice configurations. The sweeps used seed 1 only, and the
 lease case alone ran in Verilator on the base RTL only. The four
-pending rows of this fault must be removed before the 1.0 GHz configurations
-can pass. The lock check passes.
+pending rows of this fault were then removed (commit 2c86e62). The lock check
+passes. The release run of release 1.3 runs the whole bench, coverage,
+mutants and gate-level simulation of all ten configurations (the Release 1.3
+record).
