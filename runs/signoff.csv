@@ -158,19 +158,19 @@ bpr_slice,bench_slice_ledger_peak,3
 bpr_slice,bench_slice_rx_fifo_peak,3
 bpr_slice,bench_window_end_ns,4657
 bpr_slice,bench_window_start_ns,1324
-bpr_slice,cell_area_um2,2969.39
+bpr_slice,cell_area_um2,2987.91
 bpr_slice,core_area_um2,7698.74
 bpr_slice,die_area_um2,7890.08
 bpr_slice,excepted_endpoints,4
 bpr_slice,exceptions,3
-bpr_slice,hold_slack_ns,0.010244
+bpr_slice,hold_slack_ns,0.010486
 bpr_slice,max_delays_ns,0.961
 bpr_slice,period_ns,1.111
-bpr_slice,power_mw,23.6981
-bpr_slice,setup_slack_ns,0.07368
+bpr_slice,power_mw,23.7406
+bpr_slice,setup_slack_ns,0.069628
 bpr_slice,synth_cells,19275
 bpr_slice,timed_endpoints,14198
-bpr_slice,wire_length_um,143564
+bpr_slice,wire_length_um,145292
 bpr_slice_b,bench_admit_latency_cycles,5
 bpr_slice_b,bench_admit_rate_pct,99.98
 bpr_slice_b,bench_burst_blocks_lost,0
@@ -216,19 +216,19 @@ bpr_slice_b,bench_slice_ledger_peak,3
 bpr_slice_b,bench_slice_rx_fifo_peak,3
 bpr_slice_b,bench_window_end_ns,4657
 bpr_slice_b,bench_window_start_ns,1324
-bpr_slice_b,cell_area_um2,2973.75
+bpr_slice_b,cell_area_um2,3003.77
 bpr_slice_b,core_area_um2,7698.74
 bpr_slice_b,die_area_um2,7890.08
-bpr_slice_b,eco_cells,96
+bpr_slice_b,eco_cells,239
 bpr_slice_b,excepted_endpoints,0
 bpr_slice_b,exceptions,2
-bpr_slice_b,hold_slack_ns,0.01036
+bpr_slice_b,hold_slack_ns,0.010418
 bpr_slice_b,period_ns,1.111
-bpr_slice_b,power_mw,23.6976
-bpr_slice_b,setup_slack_ns,0.121234
+bpr_slice_b,power_mw,23.7479
+bpr_slice_b,setup_slack_ns,0.118498
 bpr_slice_b,synth_cells,19465
 bpr_slice_b,timed_endpoints,14198
-bpr_slice_b,wire_length_um,144140
+bpr_slice_b,wire_length_um,146885
 bpr_slice_b_ghz,admit_mcells_per_s,1000
 bpr_slice_b_ghz,bench_admit_latency_cycles,5
 bpr_slice_b_ghz,bench_admit_rate_pct,100
@@ -275,20 +275,20 @@ bpr_slice_b_ghz,bench_slice_ledger_peak,3
 bpr_slice_b_ghz,bench_slice_rx_fifo_peak,3
 bpr_slice_b_ghz,bench_window_end_ns,4183
 bpr_slice_b_ghz,bench_window_start_ns,1195
-bpr_slice_b_ghz,cell_area_um2,2973.75
+bpr_slice_b_ghz,cell_area_um2,3003.77
 bpr_slice_b_ghz,core_area_um2,7698.74
 bpr_slice_b_ghz,die_area_um2,7890.08
-bpr_slice_b_ghz,eco_cells,96
+bpr_slice_b_ghz,eco_cells,239
 bpr_slice_b_ghz,excepted_endpoints,0
 bpr_slice_b_ghz,exceptions,2
-bpr_slice_b_ghz,hold_slack_ns,0.01036
+bpr_slice_b_ghz,hold_slack_ns,0.010418
 bpr_slice_b_ghz,period_ns,1
-bpr_slice_b_ghz,power_mw,24.387
+bpr_slice_b_ghz,power_mw,24.4396
 bpr_slice_b_ghz,release_mcells_per_s,1000
-bpr_slice_b_ghz,setup_slack_ns,0.057634
+bpr_slice_b_ghz,setup_slack_ns,0.054898
 bpr_slice_b_ghz,synth_cells,19465
 bpr_slice_b_ghz,timed_endpoints,14198
-bpr_slice_b_ghz,wire_length_um,144140
+bpr_slice_b_ghz,wire_length_um,146885
 bpr_slice_ghz,admit_mcells_per_s,1000
 bpr_slice_ghz,bench_admit_latency_cycles,5
 bpr_slice_ghz,bench_admit_rate_pct,100
@@ -335,20 +335,20 @@ bpr_slice_ghz,bench_slice_ledger_peak,3
 bpr_slice_ghz,bench_slice_rx_fifo_peak,3
 bpr_slice_ghz,bench_window_end_ns,4183
 bpr_slice_ghz,bench_window_start_ns,1195
-bpr_slice_ghz,cell_area_um2,2969.39
+bpr_slice_ghz,cell_area_um2,2987.91
 bpr_slice_ghz,core_area_um2,7698.74
 bpr_slice_ghz,die_area_um2,7890.08
 bpr_slice_ghz,excepted_endpoints,4
 bpr_slice_ghz,exceptions,3
-bpr_slice_ghz,hold_slack_ns,0.010244
+bpr_slice_ghz,hold_slack_ns,0.010486
 bpr_slice_ghz,max_delays_ns,0.95
 bpr_slice_ghz,period_ns,1
-bpr_slice_ghz,power_mw,24.3876
+bpr_slice_ghz,power_mw,24.431
 bpr_slice_ghz,release_mcells_per_s,1000
-bpr_slice_ghz,setup_slack_ns,0.058197
+bpr_slice_ghz,setup_slack_ns,0.055339
 bpr_slice_ghz,synth_cells,19275
 bpr_slice_ghz,timed_endpoints,14198
-bpr_slice_ghz,wire_length_um,143564
+bpr_slice_ghz,wire_length_um,145292
 bpr_top,bench_admit_latency_cycles,5
 bpr_top,bench_admit_rate_pct,99.98
 bpr_top,bench_burst_blocks_lost,0
@@ -394,19 +394,19 @@ bpr_top,bench_slice_ledger_peak,3
 bpr_top,bench_slice_rx_fifo_peak,3
 bpr_top,bench_window_end_ns,4657
 bpr_top,bench_window_start_ns,1324
-bpr_top,cell_area_um2,1753
+bpr_top,cell_area_um2,1734.67
 bpr_top,core_area_um2,56943.1
 bpr_top,die_area_um2,57683.4
 bpr_top,excepted_endpoints,566
 bpr_top,exceptions,20
-bpr_top,hold_slack_ns,0.01121
+bpr_top,hold_slack_ns,0.008628
 bpr_top,max_delays_ns,12.111
 bpr_top,period_ns,1.111
-bpr_top,power_mw,131.953
-bpr_top,setup_slack_ns,0.129738
+bpr_top,power_mw,132.051
+bpr_top,setup_slack_ns,0.144331
 bpr_top,synth_cells,8004
 bpr_top,timed_endpoints,12317
-bpr_top,wire_length_um,154136
+bpr_top,wire_length_um,152621
 bpr_top_b,bench_admit_latency_cycles,5
 bpr_top_b,bench_admit_rate_pct,99.98
 bpr_top_b,bench_burst_blocks_lost,0
@@ -452,19 +452,19 @@ bpr_top_b,bench_slice_ledger_peak,3
 bpr_top_b,bench_slice_rx_fifo_peak,3
 bpr_top_b,bench_window_end_ns,4657
 bpr_top_b,bench_window_start_ns,1324
-bpr_top_b,cell_area_um2,1753
+bpr_top_b,cell_area_um2,1734.67
 bpr_top_b,core_area_um2,56943.1
 bpr_top_b,die_area_um2,57683.4
 bpr_top_b,excepted_endpoints,566
 bpr_top_b,exceptions,20
-bpr_top_b,hold_slack_ns,0.01121
+bpr_top_b,hold_slack_ns,0.008586
 bpr_top_b,max_delays_ns,12.111
 bpr_top_b,period_ns,1.111
-bpr_top_b,power_mw,131.951
-bpr_top_b,setup_slack_ns,0.130128
+bpr_top_b,power_mw,132.081
+bpr_top_b,setup_slack_ns,0.144405
 bpr_top_b,synth_cells,8004
 bpr_top_b,timed_endpoints,12317
-bpr_top_b,wire_length_um,154136
+bpr_top_b,wire_length_um,152621
 bpr_top_b_ghz,admit_mcells_per_s,1000
 bpr_top_b_ghz,bench_admit_latency_cycles,5
 bpr_top_b_ghz,bench_admit_rate_pct,100
@@ -511,20 +511,20 @@ bpr_top_b_ghz,bench_slice_ledger_peak,3
 bpr_top_b_ghz,bench_slice_rx_fifo_peak,3
 bpr_top_b_ghz,bench_window_end_ns,4183
 bpr_top_b_ghz,bench_window_start_ns,1195
-bpr_top_b_ghz,cell_area_um2,1753
+bpr_top_b_ghz,cell_area_um2,1734.67
 bpr_top_b_ghz,core_area_um2,56943.1
 bpr_top_b_ghz,die_area_um2,57683.4
 bpr_top_b_ghz,excepted_endpoints,566
 bpr_top_b_ghz,exceptions,20
-bpr_top_b_ghz,hold_slack_ns,0.01121
+bpr_top_b_ghz,hold_slack_ns,0.008586
 bpr_top_b_ghz,max_delays_ns,11
 bpr_top_b_ghz,period_ns,1
-bpr_top_b_ghz,power_mw,136.615
+bpr_top_b_ghz,power_mw,136.744
 bpr_top_b_ghz,release_mcells_per_s,1000
-bpr_top_b_ghz,setup_slack_ns,0.022128
+bpr_top_b_ghz,setup_slack_ns,0.036405
 bpr_top_b_ghz,synth_cells,8004
 bpr_top_b_ghz,timed_endpoints,12317
-bpr_top_b_ghz,wire_length_um,154136
+bpr_top_b_ghz,wire_length_um,152621
 bpr_top_ghz,admit_mcells_per_s,1000
 bpr_top_ghz,bench_admit_latency_cycles,5
 bpr_top_ghz,bench_admit_rate_pct,100
@@ -571,17 +571,17 @@ bpr_top_ghz,bench_slice_ledger_peak,3
 bpr_top_ghz,bench_slice_rx_fifo_peak,3
 bpr_top_ghz,bench_window_end_ns,4183
 bpr_top_ghz,bench_window_start_ns,1195
-bpr_top_ghz,cell_area_um2,1753
+bpr_top_ghz,cell_area_um2,1734.67
 bpr_top_ghz,core_area_um2,56943.1
 bpr_top_ghz,die_area_um2,57683.4
 bpr_top_ghz,excepted_endpoints,566
 bpr_top_ghz,exceptions,20
-bpr_top_ghz,hold_slack_ns,0.01121
+bpr_top_ghz,hold_slack_ns,0.008628
 bpr_top_ghz,max_delays_ns,11
 bpr_top_ghz,period_ns,1
-bpr_top_ghz,power_mw,136.617
+bpr_top_ghz,power_mw,136.71
 bpr_top_ghz,release_mcells_per_s,1000
-bpr_top_ghz,setup_slack_ns,0.021738
+bpr_top_ghz,setup_slack_ns,0.036331
 bpr_top_ghz,synth_cells,8004
 bpr_top_ghz,timed_endpoints,12317
-bpr_top_ghz,wire_length_um,154136
+bpr_top_ghz,wire_length_um,152621
