@@ -50,6 +50,118 @@ mostly from the smaller lease receive FIFO, and the slice's own clock tree
 is about 46 ps shorter at SS, which the die's tree balances.
 
 
+Release 1.3
+===========
+
+Release 1.3 signs off both grades with one layout, as release 1.2 did, and
+its boundary is release 1.1's. The figures in this section come from the
+hand-off build and the sign-off runs of the release run of commit 0039830;
+the complete tables, as the scripts wrote them, are in ``runs/handoff-1.3/``.
+
+What changed from release 1.2
+-----------------------------
+
+* The top's flow no longer times the die's admission and release inputs
+  15 ps early for hold, so the hold buffers on those inputs are gone. The
+  admission input keeps +11.1 ps of hold at FF and has +40.7 ps of setup at
+  1.0 GHz, against +25.4 ps in release 1.2. No input of the die is timed
+  early for hold in the flow.
+* The slice's power grid completes the via stacks on the rails under its M4
+  straps. Its static drop is 0.21% at 900 MHz and 0.24% at 1.0 GHz (0.43%
+  and 0.48% before). The slice's placement and clock tree are release 1.2's;
+  its routing changed, and with it the repair after routing, which resized
+  2,774 cells (2,147 of them to a faster Vt) and added 182 buffers. The
+  routed slice is 17.0% SLVT (8.0% in release 1.2), under the 25% limit.
+* The bench's ``lease`` case follows the core period, so the 1.0 GHz grade's
+  bench, coverage, mutants and gate-level checks now pass. The RTL and the
+  ports' behaviour are unchanged.
+
+``make compare-views OLD=...`` against release 1.1's hand-off views found no
+structural difference at any level of either revision (slice 2,496 value
+changes, lease partition 2,808, die 5,163). The lease partition's views are
+release 1.2's.
+
+Clocks of release 1.3
+---------------------
+
+============  =========  ===================  ================  ================  ===============
+Clock         Pin        Period               Insertion at SS   Insertion at FF   Mean arrival
+                         900 MHz / 1.0 GHz    (ps)              (ps)              SS / FF (ps)
+============  =========  ===================  ================  ================  ===============
+``clk_core``  north, M5  1.111 / 1.000 ns     319.7 to 370.8    196.1 to 241.3    351.2 / 219.1
+``clk_d2d``   west, M4   1.000 ns             94.4 to 103.8     53.8 to 64.8      106.8 / 64.6
+``clk_reg``   east, M4   10.0 ns              67.8 to 73.3      43.1 to 46.7      72.9 / 45.0
+============  =========  ===================  ================  ================  ===============
+
+At a partition's clock pin the insertion is 109.7 to 126.9 ps at SS and 68.0
+to 84.1 ps at FF for a slice, and 167.1 to 205.5 ps at SS and 94.3 to
+126.7 ps at FF for the lease partition.
+
+Port margins of release 1.3
+---------------------------
+
+Setup at SS and hold at FF of the die's ports, in ps, base revision (``make
+port-margins`` and ``make port-margins-ghz``). Hold does not depend on the
+grade.
+
+=================  ============  ===============  ===============  =============
+Interface of the   Outside (ps)  Setup, 900 MHz   Setup, 1.0 GHz   Hold, FF
+die
+=================  ============  ===============  ===============  =============
+admission in       500           +148.7           +40.7            +11.1
+admission out      450           +298.5           +190.5           +55.0
+release in         450           +304.0           +196.0           +21.0
+die-to-die in      500           +304.4           +304.4           +17.2
+die-to-die out     500           +223.6           +223.6           +55.5
+register port in   5,500         +4,062.9         +4,062.9         +16.6
+register port out  5,500         +3,989.8         +3,989.8         +58.4
+scan in, shift     3,000         +5,925.0         +5,925.0         +28.3
+scan out, shift    3,000         +5,922.1         +5,922.1         +73.5
+=================  ============  ===============  ===============  =============
+
+The thinnest reset setup margin at 1.0 GHz is +870.9 ps (``rst_core_n``). The
+partitions' port margins at 1.0 GHz are at least +52.5 ps of setup (the lease
+partition's broadcast input) and +8.0 ps of hold (its scan input); the
+tables of ``runs/handoff-1.3/`` give each port at both grades.
+
+SRAM headroom of release 1.3
+----------------------------
+
+The least setup slack at SS of the paths that each SRAM type launches and
+captures, in ps (``make sram-headroom`` and ``make sram-headroom-ghz``, base
+revision):
+
+======  ======================  ==========  ==========  ===========  ===========
+Level   SRAM                    Launched,   Launched,   Captured,    Captured,
+                                900 MHz     1.0 GHz     900 MHz      1.0 GHz
+======  ======================  ==========  ==========  ===========  ===========
+slice   ``fakeregfile_128x64``  +268.1      +160.1      +159.4       +95.8
+slice   ``fakeram7_256x32``     +418.6      +310.6      +213.3       +149.7
+lease   ``fakeram7_64x28``      +146.3      +38.3       +153.3       +89.7
+lease   ``fakeram_256x64``      +612.0      +504.0      +143.1       +35.1
+die     ``fakeregfile_64x64``   +555.4      +447.4      +378.7       +350.4
+======  ======================  ==========  ==========  ===========  ===========
+
+Every SRAM path keeps at least 20 ps of setup at SS at 1.0 GHz. The least are
+the lease partition's, unchanged from release 1.2: the table address
+(+35.1 ps) and the estimate bank's read data (+38.3 ps).
+
+IR drop and power of release 1.3
+--------------------------------
+
+===============  ======  ===============  ===============  ==================  ==================
+Level            Share   Drop, 900 MHz    Drop, 1.0 GHz    Power, 900 MHz      Power, 1.0 GHz
+===============  ======  ===============  ===============  ==================  ==================
+slice            0.5%    0.21% (1.50 mV)  0.24% (1.67 mV)  23.74 mW            24.43 mW
+lease partition  0.5%    0.31% (2.15 mV)  0.32% (2.22 mV)  25.48 mW            26.89 mW
+top grid         2.5%    2.38% (16.7 mV)  2.38% (16.7 mV)  132.05 mW (die)     136.67 mW (die)
+===============  ======  ===============  ===============  ==================  ==================
+
+The stacked drop (the top's worst drop near a partition plus that
+partition's own) is at worst 14.92 mV at 900 MHz and 15.49 mV at 1.0 GHz,
+both at ``u_slice0`` on ``VSS``, against 18.9 mV (``runs/signoff/checks.txt``).
+The slice's leakage is 0.70 mW at sign-off's typical corner.
+
 Release 1.2 and the 1.0 GHz grade
 =================================
 

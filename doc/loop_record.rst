@@ -269,3 +269,34 @@ slack against the bound. The base keeps 115.7 ps of setup on the A3 compare
 at 1.0 GHz, more than the 50 ps that the grade asks for, and stepping B uses
 1.1 ps of it at both grades. The loop figure in sign-off is the worst path
 into a pool counter (``selected_used`` or ``used``) from the decision unit.
+
+Release 1.3
+===========
+
+Release 1.3 keeps the RTL and the slice's placement and clock tree, and
+completes the via stacks of the slice's power grid on the rails under its M4
+straps. That changed the slice's routing, and the repair on extracted wires
+after routing resized 2,774 cells and added 182 buffers (121 resized in
+release 1.2). Both revisions at both grades, from the release run of commit
+0039830:
+
+==================================  ==========  ==========  ==========  ==========  ======================
+Figure                              Base,       Base,       B,          B,          Source
+                                    900 MHz     1.0 GHz     900 MHz     1.0 GHz
+==================================  ==========  ==========  ==========  ==========  ======================
+Loop setup slack at SS, routed      \-          +121.6 ps   \-          +109.0 ps   final.loop.rpt
+Loop hold slack at FF, routed       \-          +14.6 ps    \-          +14.7 ps    final.loop.rpt
+Loop setup slack at SS              +236.6 ps   +128.6 ps   +229.9 ps   +121.9 ps   sign-off, func SS
+A3 compare setup slack at SS,       +219.6 ps   +111.6 ps   +219.6 ps   +111.6 ps   sign-off, func SS
+against the period
+A3 compare against its bound        +69.6 ps    +61.6 ps    +219.6 ps   +111.6 ps   sign-off, func SS
+Slice worst setup slack at SS       +69.6 ps    +55.3 ps    +118.5 ps   +54.9 ps    sign-off
+Slice worst hold slack at FF        +10.5 ps    +10.5 ps    +10.4 ps    +10.4 ps    sign-off
+==================================  ==========  ==========  ==========  ==========  ======================
+
+The flow's routed loop report gives +121.6 ps, more than the about 105 ps
+that the grade asks for (G4). The base keeps 111.6 ps of setup on the A3
+compare at 1.0 GHz, more than the 50 ps that the grade asks for, and stepping
+B, whose ECO adds 233 cells and moves 6 on this base (239 of 300), leaves the
+A3 compare where the base has it at both grades. The stepping-B flow's own
+A3 report gives +102.8 ps.

@@ -123,6 +123,10 @@ all ten (release)          f155a6a    900 MHz: SIGNOFF PASS on each;      1.0 GH
                                       own checks pass (23 of 23 steps)    gatesim; levels at the tops)
 900 MHz five (--release)   f155a6a    SIGNOFF PASS on each (29, 29, 30,
                                       30, 31 passed)
+all ten (release)          0039830    SIGNOFF PASS on each (28, 28, 29,
+                                      28, 28, 29, 29, 30, 29, 30
+                                      passed); own checks pass (23 of
+                                      23 steps)
 =========================  =========  ==================================  ======================================
 
 The trial runs (22ac1d5+) judged the layout built from commit 22ac1d5 with the
@@ -159,3 +163,11 @@ The records of the runs that decided something:
 * Release 1.2: the earlier attempts, the clean run of ten configurations
   (``release-1.2-*``), the boundary comparison with release 1.1 and the
   release bars.
+* The lease case and the core period: the bench's lease case at seven core
+  periods on both revisions, before and after its fix.
+* The top flow's hold offset: why it was there, its cost, and the trial
+  layout without it.
+* Static IR drop of the slice: the drop maps of releases 1.1 and 1.2, the
+  completed rail stacks and their cost in repair.
+* Release 1.3: the clean run of ten configurations, the boundary comparison
+  with release 1.1 and the release bars.

@@ -162,3 +162,27 @@ A trial that capped the leaf clusters at 20 registers
 (``set_cts_config -sink_clustering_size 20``) was laid out and not signed off.
 Its flow report lost 26.7 ps on the loop (+78.9 ps against +105.6 ps), below
 the about 105 ps that the loop needs there, so it was dropped.
+
+The release run
+===============
+
+The clean ``make signoff`` of commit 0039830 built the same databases as the
+trial (the same MD5 sums of every level's DEF) and signed them off at both
+grades: the slice's drop is 0.21% (1.50 mV) at 900 MHz and 0.24% (1.67 mV) at
+1.0 GHz, and the stacked drop at each partition's place is at worst 14.92 mV
+and 15.49 mV (16.02 and 16.71 mV in release 1.2). The same run shows a cost
+that the trial did not read. The new vias changed the slice's routing, and
+the repair on extracted wires after routing met 139 endpoints under its
+50 ps target where release 1.2's met 53 (``10_eco.log``)::
+
+   rel 1.2   Resized 121 instances: 12 up, 0 up match, 3 down, 106 VT
+   rel 1.3   Inserted 182 buffers.
+             Resized 2774 instances: 456 up, 0 up match, 171 down, 2147 VT
+
+The routed slice is therefore 17.0% SLVT (3,638 of 21,406 cells) against 8.0%
+in release 1.2, under the limit of 25%, and its leakage at sign-off's typical
+corner is 0.70 mW. The count of SLVT instances under Cause above (6,722 to
+6,448) compares releases 1.1 and 1.2 and was not made as the project's SLVT
+check counts, which reads 8.0% for release 1.2's routed slice and 17.0% for
+this one. Why the rerouted wires needed so much more repair was not
+analysed.

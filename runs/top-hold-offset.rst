@@ -61,5 +61,11 @@ failing endpoint's own branch in front of its flop, not on every input
 ("How are hold violations fixed with delay cells, and where should they go?",
 PnR Interview Handbook, Technical Explanation).
 
-The figures of the released layout, with the port margins of the hand-off
-views at both grades, are in the Release 1.3 record and the integration notes.
+The released layout of commit 0039830 also carries the slice's completed
+rail stacks, so its figures differ from the trial's. Flat timing in its
+release run reads +141.2 / +33.2 ps of setup at SS at 900 MHz and 1.0 GHz
+and +6.1 ps of hold at FF (in the lease partition), with +12.8 ps of hold on
+the admission inputs. In the hand-off views the die's admission input keeps
++148.7 / +40.7 ps of setup and +11.1 ps of hold, and the release input
++304.0 / +196.0 ps and +21.0 ps (the integration notes, and the Release 1.3
+record).
