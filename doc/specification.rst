@@ -1571,7 +1571,10 @@ revisions). The Runner-BPR Design Review lists which run covers which finding.
 Sign-off draws its mutants per level. In the release run of commit c7f2dc8 the
 bench catches 28 of 30 in the slice (18 of 20 in control logic), 27 of 30 in
 the lease partition (20 of 20), 28 of 30 at the top (19 of 20) and 28 of 30 in
-the stepping-B slice (18 of 20). The survivors of these and earlier draws are
+the stepping-B slice (18 of 20). The release run of commit 0039830 gives the
+same counts at 900 MHz except 17 of 20 in the slice's control logic, and at the
+1.0 GHz grade's 0.996 ns 27 of 30 in the slice (18 of 20), with the other
+levels as at 900 MHz. The survivors of these and earlier draws are
 known. No port can show the first ones below, and the others
 need a coincidence in the design that the bench cannot steer:
 
