@@ -134,12 +134,13 @@ bpr_slice_ghz     29                 739 s
 bpr_lease_ghz     29                 630 s
 bpr_slice_b_ghz   30                 764 s
 bpr_top_ghz       30                 981 s
+bpr_top_b_ghz     31                 1,121 s
 ================  =================  ==========
 
-The bars of ``bpr_slice``, ``bpr_lease``, ``bpr_top``, ``bpr_slice_b``,
-``bpr_top_b`` and ``bpr_top_b_ghz`` did not fit into the session that made the
-release run, and were not run. They must run on this commit's build, with this
-``runs/signoff.csv``, before the release is complete.
+The bars of ``bpr_slice``, ``bpr_lease``, ``bpr_top``, ``bpr_slice_b`` and
+``bpr_top_b`` did not fit into the session that made the release run, and were
+not run. They must run on this commit's build, with this ``runs/signoff.csv``,
+before the release is complete.
 
 Not run
 =======
