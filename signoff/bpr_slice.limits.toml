@@ -26,9 +26,10 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
+# 781.25 M cells/s plus 15% speedup is 898.4 M decisions/s, 99.83% of 900 MHz cycles
 [[goal]]
 figure = "bench_admit_rate_pct"
-min = 99.0
+min = 99.83
 
 [[goal]]
 figure = "bench_admit_latency_cycles"

@@ -81,9 +81,10 @@ output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# 781.25 M cells/s plus 15% speedup is 898.4 M decisions/s, 99.83% of 900 MHz cycles
 [[goal]]
 figure = "bench_admit_rate_pct"
-min = 99.0
+min = 99.83
 
 [[goal]]
 figure = "bench_admit_latency_cycles"
