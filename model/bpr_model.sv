@@ -1509,10 +1509,10 @@ module bpr_model
 
   always @(posedge clk_core) begin
     if (!rst_core_pipe_n) begin
-      req_sync <= '0;
+      // the done flag and its data are kept through a core reset, and the
+      // flag still falls with the request
+      if (!req_sync[1]) done_core <= 1'b0;
       busy <= 1'b0;
-      done_core <= 1'b0;
-      rdata_core <= '0;
       issue_valid <= 1'b0;
       issue_write <= 1'b0;
       issue_addr <= '0;
@@ -1542,7 +1542,6 @@ module bpr_model
       logic [CFG_DATA_W-1:0] response_data;
       logic [CFG_DATA_W-1:0] local_read;
 
-      req_sync <= {req_sync[0], req_q};
       link_up_sync <= {link_up_sync[0], link_up_q};
       reg_reset_in_core <= {reg_reset_in_core[0], rst_reg_sync_n};
 
@@ -1597,14 +1596,20 @@ module bpr_model
         busy <= 1'b0;
         discard <= 1'b0;
       end else if (response) begin
-        rdata_core <= response_data;
-        done_core <= 1'b1;
+        if (busy) begin
+          rdata_core <= response_data;
+          done_core <= 1'b1;
+        end
         busy <= 1'b0;
       end else if (!req_sync[1] && done_core) begin
         done_core <= 1'b0;
       end
     end
   end
+
+  // the request's synchronizer runs through a core reset
+  always @(posedge clk_core)
+    req_sync <= {req_sync[0], req_q};
 
   // ring stations
   logic                  slot_valid [N_STATIONS];

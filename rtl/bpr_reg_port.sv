@@ -90,14 +90,21 @@ module bpr_reg_port
   assign reg_ack = ack_q;
   assign reg_rdata = rdata_q;
 
-  // request and clk_reg reset into clk_core
-  bpr_sync #(
-    .WIDTH (2)
-  ) u_request_sync (
+  // clk_reg reset into clk_core
+  bpr_sync u_reg_up_sync (
     .clk      (clk_core),
     .rst_n    (rst_core_n),
-    .async_in ({rst_reg_n, req_q}),
-    .sync_out ({reg_up_sync, req_sync})
+    .async_in (rst_reg_n),
+    .sync_out (reg_up_sync)
+  );
+
+  // The request's synchronizer keeps running through a core reset, because
+  // done_q below must see the request fall while the core is in reset.
+  bpr_sync u_request_sync (
+    .clk      (clk_core),
+    .rst_n    (1'b1),
+    .async_in (req_q),
+    .sync_out (req_sync)
   );
 
   // issue register
@@ -155,14 +162,12 @@ module bpr_reg_port
 
   // A request still in flight when clk_reg is reset is finished but not
   // acknowledged, so a new request after that reset never sees the old data.
-  assign accept = response_valid & !stale_q & reg_up_sync;
+  assign accept = response_valid & busy_q & !stale_q & reg_up_sync;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       busy_q <= 1'b0;
       stale_q <= 1'b0;
-      done_q <= 1'b0;
-      rdata_core_q <= '0;
     end else begin
       if (issue) begin
         busy_q <= 1'b1;
@@ -175,13 +180,19 @@ module bpr_reg_port
       end else if (busy_q && !reg_up_sync) begin
         stale_q <= 1'b1;
       end
+    end
+  end
 
-      if (accept) begin
-        done_q <= 1'b1;
-        rdata_core_q <= response_rdata;
-      end else if (!req_sync) begin
-        done_q <= 1'b0;
-      end
+  // A core reset leaves done_q and its data alone. The clk_reg side may
+  // already be acknowledging that access, so it must neither lose its data
+  // nor be issued again. An access not yet answered is issued again after the
+  // reset, and done_q falls with the request as usual, in reset or not.
+  always_ff @(posedge clk_core) begin
+    if (rst_core_n && accept) begin
+      done_q <= 1'b1;
+      rdata_core_q <= response_rdata;
+    end else if (!req_sync) begin
+      done_q <= 1'b0;
     end
   end
 
