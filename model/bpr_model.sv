@@ -835,7 +835,7 @@ module bpr_model_lease
   int          held_count [N_SLICES];
   int          revoking_count;
   int          sweep_count;
-  logic [15:0] now;
+  longint      now;
   logic [31:0] error_total;
 
   // thresholds, and die_id as registered on entry
@@ -853,7 +853,7 @@ module bpr_model_lease
   logic        revoke_out [N_SLICES][N_POOLS];
   logic [8:0]  revoke_block [N_SLICES][N_POOLS];
   logic        reclaimed [N_SLICES][N_POOLS];
-  logic [15:0] revoke_start [N_SLICES][N_POOLS];
+  longint      revoke_start [N_SLICES][N_POOLS];
 
   // engine and tx register
   int          stage;
@@ -947,7 +947,7 @@ module bpr_model_lease
         revoke_out[s][p] = 1'b0;
         revoke_block[s][p] = '0;
         reclaimed[s][p] = 1'b0;
-        revoke_start[s][p] = '0;
+        revoke_start[s][p] = 0;
       end
     end
     for (int i = 0; i < MEM_READ_RSP_DELAY; i++) begin
@@ -957,7 +957,7 @@ module bpr_model_lease
     free_count = N_BLOCKS;
     revoking_count = 0;
     sweep_count = 0;
-    now = '0;
+    now = 0;
     error_total = '0;
     low = 32'd64;
     high = 32'd256;
@@ -1186,7 +1186,7 @@ module bpr_model_lease
       scan_slice = scan_pointer / N_POOLS;
       scan_pool = scan_pointer % N_POOLS;
       if (revoke_out[scan_slice][scan_pool] && !reclaimed[scan_slice][scan_pool]
-          && longint'(16'(now - revoke_start[scan_slice][scan_pool])) >= longint'(timeout)) begin
+          && timeout < 32'h10000 && now - revoke_start[scan_slice][scan_pool] >= longint'(timeout)) begin
         if (tx_can_load && !loaded_last) begin
           load = 1'b1;
           load_msg = make_msg(MSG_RECLAIM, scan_slice + 1, 0, scan_pool,

@@ -95,8 +95,11 @@ module bpr_lease_engine
   logic [N_SLICES-1:0][N_POOLS-1:0][BLOCK_W-1:0]   revoke_block;
   logic [N_SLICES-1:0][N_POOLS-1:0]                reclaimed;
   logic [N_SLICES-1:0][N_POOLS-1:0][15:0]          revoke_start;
+  logic [N_SLICES-1:0][N_POOLS-1:0][1:0]           revoke_halves;
 
   logic [15:0] now;
+  logic        half_now;
+  logic        half_next;
 
   // message being handled
   ring_msg_t          rx_msg;
@@ -176,12 +179,15 @@ module bpr_lease_engine
   logic               sel_scan_reclaimed;
   logic [BLOCK_W-1:0] sel_scan_revoke_block;
   logic [15:0]        sel_scan_revoke_start;
+  logic [1:0]         sel_scan_revoke_halves;
   logic               scan_on_update;
   logic               scan_revoke_out;
   logic               scan_reclaimed;
   logic [BLOCK_W-1:0] scan_revoke_block;
   logic [15:0]        scan_revoke_start;
+  logic [1:0]         scan_revoke_halves;
   logic [15:0]        elapsed;
+  logic               wrapped;
   logic               overdue;
   logic               scan_active;
   logic               reclaim_load;
@@ -322,6 +328,9 @@ module bpr_lease_engine
       now <= now + 16'd1;
     end
   end
+
+  assign half_now = now[14:0] == '0;
+  assign half_next = now[14:0] == '1;
 
   // Gather. The pair state, the counts and the lowest free block stay as they
   // are from the read cycle to the decision, because only the decision and
@@ -530,6 +539,7 @@ module bpr_lease_engine
       revoke_block <= '0;
       reclaimed <= '0;
       revoke_start <= '0;
+      revoke_halves <= '0;
     end else begin
       for (int s = 0; s < N_SLICES; s++) begin
         for (int p = 0; p < N_POOLS; p++) begin
@@ -542,6 +552,12 @@ module bpr_lease_engine
             revoke_out[s][p] <= 1'b1;
             revoke_block[s][p] <= head_block_q;
             revoke_start[s][p] <= decide_time_q;
+          end
+
+          if (apply_revoke && pair_select[s][p]) begin
+            revoke_halves[s][p] <= {1'b0, half_now | half_next};
+          end else if (half_next && revoke_halves[s][p] != 2'd3) begin
+            revoke_halves[s][p] <= revoke_halves[s][p] + 2'd1;
           end
 
           if ((apply_revoke || apply_clear) && pair_select[s][p]) begin
@@ -564,12 +580,14 @@ module bpr_lease_engine
     sel_scan_reclaimed = 1'b0;
     sel_scan_revoke_block = '0;
     sel_scan_revoke_start = '0;
+    sel_scan_revoke_halves = '0;
     for (int s = 0; s < N_SLICES; s++) begin
       for (int p = 0; p < N_POOLS; p++) begin
         sel_scan_revoke_out |= revoke_out[s][p] & scan_select[s * N_POOLS + p];
         sel_scan_reclaimed |= reclaimed[s][p] & scan_select[s * N_POOLS + p];
         sel_scan_revoke_block |= revoke_block[s][p] & {BLOCK_W{scan_select[s * N_POOLS + p]}};
         sel_scan_revoke_start |= revoke_start[s][p] & {16{scan_select[s * N_POOLS + p]}};
+        sel_scan_revoke_halves |= revoke_halves[s][p] & {2{scan_select[s * N_POOLS + p]}};
       end
     end
   end
@@ -582,19 +600,27 @@ module bpr_lease_engine
     scan_reclaimed = sel_scan_reclaimed;
     scan_revoke_block = sel_scan_revoke_block;
     scan_revoke_start = sel_scan_revoke_start;
+    scan_revoke_halves = sel_scan_revoke_halves;
     if (scan_on_update && apply_revoke) begin
       scan_revoke_out = 1'b1;
       scan_reclaimed = 1'b0;
       scan_revoke_block = head_block_q;
       scan_revoke_start = decide_time_q;
+      scan_revoke_halves = {1'b0, half_now};
     end else if (scan_on_update && apply_clear) begin
       scan_revoke_out = 1'b0;
       scan_reclaimed = 1'b0;
     end
   end
 
+  // The age is kept in 16 bits, so each pair also counts, up to 3, the cycles
+  // since its revoke in which the count's low 15 bits are 0. Two of them with
+  // an age below 32,768, or three, mean that the age has wrapped, and then a
+  // revoke is overdue under every TIMEOUT below 65,536, however late the scan
+  // comes back to it.
   assign elapsed = now - scan_revoke_start;
-  assign overdue = scan_revoke_out & !scan_reclaimed & (32'(elapsed) >= timeout);
+  assign wrapped = scan_revoke_halves == 2'd3 || (scan_revoke_halves == 2'd2 && !elapsed[15]);
+  assign overdue = scan_revoke_out & !scan_reclaimed & ((32'(elapsed) >= timeout) | (wrapped & (timeout[31:16] == '0)));
   assign scan_active = state == ENGINE_IDLE && !sweep_active;
   assign reclaim_load = scan_active & overdue & tx_free & !tx_loaded_q;
   assign scan_step = scan_active & (!overdue | reclaim_load);
