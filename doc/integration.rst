@@ -628,11 +628,11 @@ on the admission inputs that go straight into a slice: +10.7 ps on
 ``adm_req_data[82]`` (into ``u_slice2``), +11.0 ps on ``adm_req_data[42]`` and
 +11.4 ps on ``adm_req_valid[2]``. Each reset pin is bounded at one period of
 its own clock from the pin to its synchronizer and test-mode bypass
-(+952.0 ps at SS for ``rst_d2d_n``) and has no hold check, because it is
-asserted asynchronously. In shift mode the functional ports keep their
-budgets at the 10 ns clock, and the scan ports get 3.0 ns outside.
-``scan_en`` and ``test_mode`` are held at their mode's value, so no path from
-them is timed. Stepping B gives the die's port margins within 0.1 ps.
+(+952.0 ps at SS for ``rst_d2d_n``) and has no hold check, because its
+assertion is asynchronous at the synchronizer. In shift mode the functional
+ports keep their budgets at the 10 ns clock, and the scan ports get 3.0 ns
+outside. ``scan_en`` and ``test_mode`` are held at their mode's value, so no
+path from them is timed. Stepping B gives the die's port margins within 0.1 ps.
 
 The partitions' budgets toward the top's channel stages are given for the
 reuse of their views. Admission and release ports get the die's budget plus
@@ -670,10 +670,15 @@ end of each margin, and the five thinnest hold margins of each level, to
 Resets
 ======
 
-Each clock has an active-low reset pin, asserted asynchronously and released
-through a two-flop synchronizer at the top. A reset of one domain leaves the
-others running, and no port accepts a transfer while the logic behind it is in
-reset.
+Each clock has an active-low reset pin, released through a two-flop
+synchronizer at the top. Its assertion is asynchronous at the synchronizer
+only, and the rest of the logic takes the reset at edges of its own clock. A
+reset of one domain leaves the others running, and no port accepts a transfer
+while the logic behind it is in reset.
+
+``rst_d2d_n`` and ``rst_reg_n`` act at rising edges of their own clocks, so
+``clk_d2d`` and ``clk_reg`` must run while these pins are low, for at least two
+rising edges before ``rst_core_n`` is released.
 
 ================  ===========================================  ==================================
 Reset             Resets                                       Goes on meanwhile

@@ -32,9 +32,11 @@ Port            Dir    Width  Meaning
 ``clk_d2d``     in     1      link clock, 1.000 ns
 ``clk_reg``     in     1      register port clock, 10.0 ns
 ``rst_core_n``  in     1      core reset, active low, asserted asynchronously
+                              at its synchronizer only
 ``rst_d2d_n``   in     1      link reset, active low, asserted asynchronously
+                              at its synchronizer only
 ``rst_reg_n``   in     1      register port reset, active low, asserted
-                              asynchronously
+                              asynchronously at its synchronizer only
 ==============  =====  =====  ==================================================
 
 In the ``shift`` mode all three clocks run at 10 ns.
@@ -298,11 +300,14 @@ Die-to-die link
 ---------------
 
 Cycles here are cycles of ``clk_d2d``. The link half of the gateway is active
-while the synchronized ``rst_d2d_n`` is released and the core reset, passed
-through two ``clk_d2d`` flops, is released. The inputs ``d2d_rx_valid``,
-``d2d_rx_flit``, ``d2d_tx_credit`` and ``d2d_tx_ready`` pass one pin flop each,
-so a value at the pins in cycle t acts in t + 1. Credits count free entries of
-the receiver's 64-entry FIFO.
+while the link reset, after its synchronizer and one more ``clk_d2d`` flop, is
+released and the core reset, passed through two ``clk_d2d`` flops that the
+link reset also clears, is released. After a link reset alone it is therefore
+active from the fifth rising edge of ``clk_d2d`` after ``rst_d2d_n`` rises,
+and ``d2d_rx_ready`` rises at the 21st. The inputs ``d2d_rx_valid``,
+``d2d_rx_flit``, ``d2d_tx_credit`` and ``d2d_tx_ready`` pass one pin flop
+each, so a value at the pins in cycle t acts in t + 1. Credits count free
+entries of the receiver's 64-entry FIFO.
 
 * ``d2d_rx_ready`` is 0 while the link half is inactive and in its first 16
   active cycles, and 1 after.
@@ -313,7 +318,8 @@ the receiver's 64-entry FIFO.
   then show in t + 1. The head register is filled one cycle ahead from the TX
   FIFO, so a flit shows on ``d2d_tx_valid`` at the earliest two cycles after
   the first cycle in which the synchronized write pointer of the core side
-  counts it.
+  counts it. The TX path holds 65 flits, 64 in the FIFO and one in its head
+  register, before ``gw_tx_ready`` falls.
 * The sender's credits are 0 after a cycle in which the link is down.
   Otherwise, at the end of t, they lose one for a send in t and gain one for a
   ``d2d_tx_credit`` at 1 in t - 1.
@@ -389,10 +395,12 @@ Slice registers
      - [3:0] coalescing buffer entries in use, 0 to 8
    * - 0xC02
      - RO
-     - cells admitted since reset, 32 bits, wraps
+     - cells admitted since reset, 32 bits, wraps, counted at the end of the
+       cell's A4 (n0 + 4)
    * - 0xC03
      - RO
-     - cells dropped since reset, 32 bits, wraps
+     - cells dropped since reset, 32 bits, wraps, counted at the end of the
+       cell's A4 (n0 + 4)
    * - 0xC04
      - RO
      - ring messages refused by the lease agent (GRANTs to a pool at or above
@@ -481,7 +489,8 @@ die until one of them returns.
 The error count 0x811 counts RETURNs that do not match a revoking table entry,
 messages from an unknown source or of another kind than REPORT and RETURN, and
 dropped flits. The estimate entry of this die's ``die_id`` is not written and
-reads 0.
+the engine skips it. It reads 0 unless it was written while ``die_id`` had
+another value.
 
 Top registers
 -------------
@@ -651,11 +660,16 @@ keeps ``cfg_rsp_valid`` and ``cfg_rsp_rdata`` at 0.
 Resets
 ======
 
-Each reset pin is asserted asynchronously and released through a two-flop
-synchronizer, and a reset of one domain leaves the others running. No port
+Each reset pin is released through a two-flop synchronizer, and its assertion
+is asynchronous at the synchronizer only. The rest of the logic resets
+synchronously. A reset of one domain leaves the others running, and no port
 accepts a transfer while the logic behind it is in reset. For ``rst_core_n``,
 cycle s starts at the fourth rising edge of ``clk_core`` after the pin rises,
 and the clear sweep takes cycles s to s + 255.
+
+``rst_d2d_n`` and ``rst_reg_n`` act at rising edges of their own clocks, so
+``clk_d2d`` and ``clk_reg`` must run while these pins are low, for at least
+two rising edges before ``rst_core_n`` is released.
 
 Core reset alone
 ----------------
@@ -702,7 +716,7 @@ first d2d report at s + 256.
 Link reset alone
 ----------------
 
-From the first rising edge of ``clk_d2d`` after ``rst_d2d_n`` falls,
+From the second rising edge of ``clk_d2d`` after ``rst_d2d_n`` falls,
 ``d2d_rx_ready``, ``d2d_tx_valid`` and ``d2d_rx_credit`` are 0, and both
 gateway FIFOs are emptied. The peer sees the link down, clears its credits and
 discards arriving flits. ``d2d_rx_ready`` rises after the hold-off of section
@@ -718,10 +732,11 @@ values until new reports replace them.
 Register port reset alone
 -------------------------
 
-From the first rising edge of ``clk_reg`` after ``rst_reg_n`` falls,
-``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is not sampled. The core
-side issues nothing while it sees the reset. An access in flight while it sees
-the reset runs to its end, so a write takes effect, and its response is
+From the second rising edge of ``clk_reg`` after ``rst_reg_n`` falls,
+``reg_ack`` and ``reg_rdata`` are 0 and ``reg_req`` is not sampled. ``reg_req``
+is sampled again from the fourth rising edge after ``rst_reg_n`` rises. The
+core side issues nothing while it sees the reset. An access in flight while it
+sees the reset runs to its end, so a write takes effect, and its response is
 dropped. A request raised in the first cycle after the reset ends is carried
 out once that earlier access has finished. Nothing else is affected.
 

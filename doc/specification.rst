@@ -310,7 +310,10 @@ release, the admission rate a obeys ``a + a / k <= 1``, that is
 ``a <= k / (k + 1)``. Single-cell releases give at most 0.5 admissions per
 cycle (450 M cells/s, 58% of the line rate), and releases of four cells give
 0.8. Uniform and class-concentrated traffic put a quarter of the load on each
-bank and run at one admission and one release per cycle.
+bank on average. At full load (a request and a single-cell release in every
+cycle) they keep ``adm_req_ready`` at 1 in at least 99.9% of cycles. Random
+runs of one bank now and then fill the buffer to 6 entries and close the port.
+The 898 M decisions per second need 99.83% at 900 MHz.
 
 
 Clear sweep after a core reset
@@ -380,8 +383,9 @@ The agent keeps the slice's ledger in a 256x32 single-port SRAM, one 16-bit
 half per block (word ``b[8:1]``, half ``b[0]``). Each ledger update is a
 read-modify-write queued in a 4-entry ledger queue. The update at the head
 reads in one cycle and writes in the next, so updates take two cycles each,
-back to back. In a cycle with both, a message's update is queued ahead of a
-RETURN's. Nothing in the admission path reads the ledger.
+back to back. An update leaves the ledger queue in its read cycle. In a cycle
+with both, a message's update is queued ahead of a RETURN's. Nothing in the
+admission path reads the ledger.
 
 ``ring_rx_ready`` is a flop, and is 1 in cycle c when the sweep has ended, no
 message was popped in cycle c - 1 and the ledger queue holds at most two
@@ -403,7 +407,8 @@ A return pointer visits one pool per cycle. It is 0 in cycle s + 256 and steps
 through 0 to ``N_POOLS - 1`` every cycle from then on. In cycle c it starts a
 RETURN for the pool p it visits when ``revoke_pending_p`` is set, the agent's
 transmit register is empty in c, the ledger queue has a free entry after the
-update of a message handled in c, and one of these holds:
+update of a message handled in c, counting a RECLAIM of that pool that the
+RETURN makes ignored, and one of these holds:
 
 * without a reclaim, ``free_p - k >= 64``, where ``free_p`` uses the values of
   cycle c and k counts the admissions of pool p in A3 and A4 in cycle c. Then
@@ -503,9 +508,9 @@ s = src - 1.
 
 REPORT from slice s for pool p, with value v and block count B:
 
-* m + 1: if s and p are valid, the reported level of (s, p) becomes v and the
-  table entry at the list head is read (also when the list is empty). The four
-  estimate banks are read at ``{0, p}``.
+* m + 1: if s and p are valid, the reported level of (s, p) takes v at the end
+  of m + 1 and the table entry at the list head is read (also when the list is
+  empty). The four estimate banks are read at ``{0, p}``.
 * m + 2: the four estimate banks are read at ``{1, p}``.
 * m + 3: the engine decides, with ``F_own(p)`` the sum of the four slices'
   reported levels for p plus ``64 * free_count``, and ``estimate(p)`` equal to
@@ -523,15 +528,15 @@ The decision is one of three.
   no revoke is outstanding for (s, p), the list is not empty and fewer than six
   blocks are revoking (section Revoke pacing). The head
   block b is taken, the head becomes its link (read in m + 1), entry b becomes
-  revoking, the revoke state records b and ``now``, and the transmit register
-  takes REVOKE(b, p).
+  revoking with link valid and link 0, the revoke state records b and
+  ``now``, and the transmit register takes REVOKE(b, p).
 * Otherwise, and for a REPORT with an invalid source or a pool at or above
   ``N_POOLS``, nothing is sent and nothing is counted.
 
 RETURN(b, p) from slice s reads table entry b in m + 1. At m + 3, if the entry
-is revoking for slice s and pool p, it becomes free, b goes back on the free
-map, ``free_count`` rises and ``held_count[s]`` falls, and if b is the
-recorded revoke of (s, p) that revoke ends. Otherwise, and for a RETURN from
+is revoking for slice s and pool p, it becomes free (a freed entry reads 0), b
+goes back on the free map, ``free_count`` rises and ``held_count[s]`` falls,
+and if b is the recorded revoke of (s, p) that revoke ends. Otherwise, and for a RETURN from
 an invalid source or a message of any kind but REPORT and RETURN, the lease
 error count (0x811) rises by one at m + 3.
 
@@ -549,7 +554,8 @@ outstanding, not yet reclaimed and older than TIMEOUT cycles
 (``(now - start) mod 2^16 >= TIMEOUT``), the scan loads RECLAIM(b, p) to
 station s + 1 and marks the revoke reclaimed, provided the transmit register
 can be loaded and no message was loaded in the previous cycle. Otherwise the
-scan waits at that pair.
+scan waits at that pair. The scan is at pair 0 in s + 256 and takes no step
+during the sweep.
 
 The engine uses the table macro of the list head in m + 1 of each REPORT with
 a valid source and pool, the macro of b in m + 1 of each RETURN, and the macro
@@ -723,8 +729,8 @@ every cycle. The registered request passes two ``clk_core`` flops, and when it
 is high and the core side is neither busy nor done, the core side captures
 write, address and data (held steady by the handshake) and drives a one-cycle
 request from its issue register. It issues nothing while it sees the
-``clk_reg`` reset, which reaches it through the ``clk_reg`` synchronizer and
-two ``clk_core`` flops.
+``clk_reg`` reset, which reaches it through the ``clk_reg`` synchronizer, the
+plain flop after it and two ``clk_core`` flops.
 
 The request runs west through one register stage per channel. If the issue
 register holds it in cycle c0, stage B0 in the east bay feeds slice 3 in
@@ -756,10 +762,10 @@ reads), with Gray pointers crossing through ``bpr_sync``. Each half of both
 FIFOs runs only while neither domain is in reset, because a reset of one side
 alone would leave the pointers out of step. For example, a write pointer of 0
 against a read pointer of 37 reads as 91 words. The core half is active while
-the core reset is released and the synchronized ``rst_d2d_n``, passed through
-two ``clk_core`` flops, is released, and the link half likewise. The core side
-shows ``gw_tx_ready`` only while it is active and the TX FIFO, as it sees it,
-is not full.
+the core reset is released and the plain flop after the ``rst_d2d_n``
+synchronizer, passed through two ``clk_core`` flops, is released, and the link
+half likewise. The core side shows ``gw_tx_ready`` only while it is active and
+the TX FIFO, as it sees it, is not full.
 
 The four link inputs pass one pin flop each, so that the 500 ps outside the
 pins meets no logic. The TX FIFO's head is fetched one cycle ahead into the
@@ -806,17 +812,18 @@ Resets
 ------
 
 Each clock has an active-low reset pin (``rst_core_n``, ``rst_d2d_n``,
-``rst_reg_n``), asserted asynchronously and released through a two-flop
-``bpr_reset_sync``. All other flops use a synchronous reset, because ASAP7
-has no scan flop with an asynchronous reset. For the core, two more plain
-flops pipeline the synchronized reset. The second of them is copied for each
-site it feeds (each slice, the lease partition, each station and broadcast
-stage, the register port and the gateway), so that layout can place each copy
-beside its loads. In simulation the partitions therefore see ``rst_core_n``
-low from the second rising edge of ``clk_core`` after the pin falls, and cycle
-s of the sweep starts at the fourth rising edge after the pin rises. In
-silicon the synchronizer can add one edge. The reference model holds the same
-flop chain.
+``rst_reg_n``), released through a two-flop ``bpr_reset_sync``. Its assertion
+is asynchronous at the synchronizer only. All other flops use a synchronous
+reset, because ASAP7 has no scan flop with an asynchronous reset. For the link
+and the register port, one more plain flop follows the synchronizer. For the
+core, two more plain flops pipeline the synchronized reset. The second of them
+is copied for each site it feeds (each slice, the lease partition, each
+station and broadcast stage, the register port and the gateway), so that
+layout can place each copy beside its loads. In simulation the partitions
+therefore see ``rst_core_n`` low from the second rising edge of ``clk_core``
+after the pin falls, and cycle s of the sweep starts at the fourth rising edge
+after the pin rises. In silicon the synchronizer can add one edge. The
+reference model holds the same flop chain.
 
 A reset of each domain alone does this.
 
