@@ -465,8 +465,10 @@ Lease partition registers
      - [8:0] blocks held by slice s, s from 0 to 3
 
 The five thresholds are full 32-bit registers, read back as written and
-compared at full width. A revoke's age is counted in 16 bits, so a TIMEOUT of
-65,536 or more never turns a revoke into a RECLAIM.
+compared at full width. Under a TIMEOUT below 65,536 a revoke is reclaimed once
+its age reaches TIMEOUT cycles, at the reclaim scan's next visit of its pool,
+however large TIMEOUT is. A TIMEOUT of 65,536 or more never turns a revoke into
+a RECLAIM.
 
 A REPORT at or above HIGH leads to a revoke only while fewer than six blocks of
 the die are revoking, counted from the REVOKE until the lease has taken the
@@ -708,6 +710,11 @@ traffic manager never releases a cell admitted before the reset.
 
 A register access in flight when the pin falls is either done before the reset
 takes hold, and its effect may then be cleared, or carried out again after it.
+An access whose answer reached the port before the reset is acknowledged once,
+with that answer. An access not yet answered is carried out again after the
+reset and acknowledged once, with the answer of that second run. Either way
+the host sees one ``reg_ack`` for the request, and the next request gets its
+own answer.
 The host therefore writes ``die_id`` and any other setting again after each
 core reset. It may raise that request while ``rst_core_n`` is still low. The
 port then carries it out within the first cycles after s, long before the

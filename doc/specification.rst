@@ -549,13 +549,21 @@ In the RTL the pair registers take the decision at the end of m + 4 behind a
 bypass, which no port can tell from m + 3.
 
 A reclaim scan walks the (slice, pool) pairs (index ``s * N_POOLS + p``), one
-step in each cycle in which the engine is idle. At a pair whose revoke is
-outstanding, not yet reclaimed and older than TIMEOUT cycles
-(``(now - start) mod 2^16 >= TIMEOUT``), the scan loads RECLAIM(b, p) to
-station s + 1 and marks the revoke reclaimed, provided the transmit register
-can be loaded and no message was loaded in the previous cycle. Otherwise the
-scan waits at that pair. The scan is at pair 0 in s + 256 and takes no step
-during the sweep.
+step in each cycle in which the engine is idle. A revoke is overdue once its
+age, the cycles since the decision that sent it, is at least TIMEOUT, and only
+while TIMEOUT is below 65,536. The engine keeps the age in 16 bits
+(``(now - start) mod 2^16``), and for each pair it counts, up to 3, the cycles
+after the decision in which the low 15 bits of ``now`` are 0. A count of 3, or
+a count of 2 with a 16-bit age below 32,768, means that the age has passed
+65,535, so a revoke stays overdue however long the scan takes to come back to
+it. At a pair whose revoke is outstanding, not yet reclaimed and overdue, the
+scan loads RECLAIM(b, p) to station s + 1 and marks the revoke reclaimed,
+provided the transmit register can be loaded and no message was loaded in the
+previous cycle. Otherwise the scan waits at that pair. The scan is at pair 0 in
+s + 256 and takes no step during the sweep. With TIMEOUT at 65,535, for
+example, a revoke is reclaimed at the scan's first visit after its age reaches
+65,535, which is within one round of the scan (80 idle cycles at ``N_POOLS`` =
+20).
 
 The engine uses the table macro of the list head in m + 1 of each REPORT with
 a valid source and pool, the macro of b in m + 1 of each RETURN, and the macro
@@ -591,8 +599,7 @@ return pointer (``3 * N_POOLS`` cycles) once it is within its lowered limit,
 since at a visit the transmit register may hold a REPORT or the RETURN of the
 pool visited before.
 
-With TIMEOUT at 65,536 or more no revoke ever becomes a RECLAIM, because a
-revoke's age is counted in 16 bits. A revoked pool that is kept full by its
+With TIMEOUT at 65,536 or more no revoke ever becomes a RECLAIM. A revoked pool that is kept full by its
 traffic then holds its place for as long as that lasts. In the base revision
 that is until its free space, less its cells in A3 and A4, reaches 64, which
 an incast never lets happen. In stepping B the revoke lowers the pool's limit
@@ -746,7 +753,15 @@ On the response the core side stores the data, sets done and clears busy.
 Done passes a two-flop synchronizer into ``clk_reg``, and the next edge raises
 ``reg_ack`` and loads the data into ``reg_rdata``. Done clears once the synchronized
 request is low. The address and data buses cross without synchronizers
-because the handshake holds them steady.
+because the handshake holds them steady. The core side takes a response only
+while it is busy.
+
+A core reset clears busy but leaves done, the stored data and the request's
+synchronizer as they are, and done still clears when the request falls. The
+``clk_reg`` side may already be acknowledging an access that was answered
+before the reset, so that access keeps its data and is not issued again. An
+access not yet answered is issued again after the reset, and its answer is the
+only one that the host sees. Both sides therefore agree on every access.
 
 A reset of ``clk_reg`` alone must not let a late response answer a new
 request. An access that is in flight while the core side sees that reset runs
@@ -831,7 +846,8 @@ A reset of each domain alone does this.
   clear sweep follows. Cells in flight or buffered are discarded, all blocks
   return to the free list, and the registers return to their defaults,
   ``die_id`` included. The link goes down, and the register port holds a
-  request until the core is out of reset.
+  request until the core is out of reset, or acknowledges it with its data
+  if it was answered before the reset.
 * ``rst_d2d_n`` resets the link side of the gateway and both FIFOs. The link
   goes down and comes back as described above. The core keeps running, the
   lease skips its d2d reports while the gateway holds a flit, and the stored
