@@ -552,11 +552,11 @@ A reclaim scan walks the (slice, pool) pairs (index ``s * N_POOLS + p``), one
 step in each cycle in which the engine is idle. A revoke is overdue once its
 age, the cycles since the decision that sent it, is at least TIMEOUT, and only
 while TIMEOUT is below 65,536. The engine keeps the age in 16 bits
-(``(now - start) mod 2^16``), and for each pair it counts, up to 3, the cycles
-after the decision in which the low 15 bits of ``now`` are 0. A count of 3, or
-a count of 2 with a 16-bit age below 32,768, means that the age has passed
-65,535, so a revoke stays overdue however long the scan takes to come back to
-it. At a pair whose revoke is outstanding, not yet reclaimed and overdue, the
+(``(now - start) mod 2^16``), and it counts for each pair, up to 3, the cycles
+after the decision in which the low 15 bits of ``now`` are 0, in a phase that
+also marks the revoke reclaimed. A count of 3, or a count of 2 with a 16-bit
+age below 32,768, means that the age has passed 65,535, so a revoke stays
+overdue however long the scan takes to come back to it. At a pair whose revoke is outstanding, not yet reclaimed and overdue, the
 scan loads RECLAIM(b, p) to station s + 1 and marks the revoke reclaimed,
 provided the transmit register can be loaded and no message was loaded in the
 previous cycle. Otherwise the scan waits at that pair. The scan is at pair 0 in

@@ -56,6 +56,16 @@ module bpr_lease_engine
   localparam int N_PAIRS = N_SLICES * N_POOLS;
   localparam int REVOKING_LIMIT = 6;
 
+  // Phase of an outstanding revoke. The low 15 bits of now pass 0 once in
+  // every 32,768 cycles, and bit 15 of now flips at each pass. After the second
+  // pass since the revoke, bit 15 of now equals that of the revoke's start
+  // again, so at a pass a young revoke advances when the two differ, and a
+  // revoke in its second phase advances to the third when they are equal.
+  localparam logic [1:0] PHASE_YOUNG = 2'b00;
+  localparam logic [1:0] PHASE_SECOND = 2'b01;
+  localparam logic [1:0] PHASE_THIRD = 2'b11;
+  localparam logic [1:0] PHASE_RECLAIMED = 2'b10;
+
   localparam logic [1:0] ENTRY_LEASED = 2'd1;
   localparam logic [1:0] ENTRY_REVOKING = 2'd2;
 
@@ -93,12 +103,10 @@ module bpr_lease_engine
   logic [N_SLICES-1:0][N_POOLS-1:0][BLOCK_W-1:0]   head_block;
   logic [N_SLICES-1:0][N_POOLS-1:0]                revoke_out;
   logic [N_SLICES-1:0][N_POOLS-1:0][BLOCK_W-1:0]   revoke_block;
-  logic [N_SLICES-1:0][N_POOLS-1:0]                reclaimed;
+  logic [N_SLICES-1:0][N_POOLS-1:0][1:0]           revoke_phase;
   logic [N_SLICES-1:0][N_POOLS-1:0][15:0]          revoke_start;
-  logic [N_SLICES-1:0][N_POOLS-1:0][1:0]           revoke_halves;
 
   logic [15:0] now;
-  logic        half_now;
   logic        half_next;
 
   // message being handled
@@ -176,16 +184,14 @@ module bpr_lease_engine
   logic [POOL_W-1:0]  scan_pool;
   logic [N_PAIRS-1:0] scan_select;
   logic               sel_scan_revoke_out;
-  logic               sel_scan_reclaimed;
+  logic [1:0]         sel_scan_revoke_phase;
   logic [BLOCK_W-1:0] sel_scan_revoke_block;
   logic [15:0]        sel_scan_revoke_start;
-  logic [1:0]         sel_scan_revoke_halves;
   logic               scan_on_update;
   logic               scan_revoke_out;
-  logic               scan_reclaimed;
+  logic [1:0]         scan_revoke_phase;
   logic [BLOCK_W-1:0] scan_revoke_block;
   logic [15:0]        scan_revoke_start;
-  logic [1:0]         scan_revoke_halves;
   logic [15:0]        elapsed;
   logic               wrapped;
   logic               overdue;
@@ -329,7 +335,6 @@ module bpr_lease_engine
     end
   end
 
-  assign half_now = now[14:0] == '0;
   assign half_next = now[14:0] == '1;
 
   // Gather. The pair state, the counts and the lowest free block stay as they
@@ -537,9 +542,8 @@ module bpr_lease_engine
       head_block <= '0;
       revoke_out <= '0;
       revoke_block <= '0;
-      reclaimed <= '0;
+      revoke_phase <= '0;
       revoke_start <= '0;
-      revoke_halves <= '0;
     end else begin
       for (int s = 0; s < N_SLICES; s++) begin
         for (int p = 0; p < N_POOLS; p++) begin
@@ -554,16 +558,13 @@ module bpr_lease_engine
             revoke_start[s][p] <= decide_time_q;
           end
 
-          if (apply_revoke && pair_select[s][p]) begin
-            revoke_halves[s][p] <= {1'b0, half_now | half_next};
-          end else if (half_next && revoke_halves[s][p] != 2'd3) begin
-            revoke_halves[s][p] <= revoke_halves[s][p] + 2'd1;
-          end
-
           if ((apply_revoke || apply_clear) && pair_select[s][p]) begin
-            reclaimed[s][p] <= 1'b0;
+            revoke_phase[s][p] <= PHASE_YOUNG;
           end else if (reclaim_load && scan_select[s * N_POOLS + p]) begin
-            reclaimed[s][p] <= 1'b1;
+            revoke_phase[s][p] <= PHASE_RECLAIMED;
+          end else if (half_next && !revoke_phase[s][p][1] && (revoke_phase[s][p][0] ^ now[15] ^ revoke_start[s][p][15])) begin
+            // young to second, or second to third
+            revoke_phase[s][p] <= {revoke_phase[s][p][0], 1'b1};
           end
 
           if (apply_clear && pair_select[s][p]) begin
@@ -577,17 +578,15 @@ module bpr_lease_engine
   // reclaim scan, with the pointer kept both one-hot and as slice and pool
   always_comb begin
     sel_scan_revoke_out = 1'b0;
-    sel_scan_reclaimed = 1'b0;
+    sel_scan_revoke_phase = '0;
     sel_scan_revoke_block = '0;
     sel_scan_revoke_start = '0;
-    sel_scan_revoke_halves = '0;
     for (int s = 0; s < N_SLICES; s++) begin
       for (int p = 0; p < N_POOLS; p++) begin
         sel_scan_revoke_out |= revoke_out[s][p] & scan_select[s * N_POOLS + p];
-        sel_scan_reclaimed |= reclaimed[s][p] & scan_select[s * N_POOLS + p];
+        sel_scan_revoke_phase |= revoke_phase[s][p] & {2{scan_select[s * N_POOLS + p]}};
         sel_scan_revoke_block |= revoke_block[s][p] & {BLOCK_W{scan_select[s * N_POOLS + p]}};
         sel_scan_revoke_start |= revoke_start[s][p] & {16{scan_select[s * N_POOLS + p]}};
-        sel_scan_revoke_halves |= revoke_halves[s][p] & {2{scan_select[s * N_POOLS + p]}};
       end
     end
   end
@@ -597,30 +596,27 @@ module bpr_lease_engine
 
   always_comb begin
     scan_revoke_out = sel_scan_revoke_out;
-    scan_reclaimed = sel_scan_reclaimed;
+    scan_revoke_phase = sel_scan_revoke_phase;
     scan_revoke_block = sel_scan_revoke_block;
     scan_revoke_start = sel_scan_revoke_start;
-    scan_revoke_halves = sel_scan_revoke_halves;
     if (scan_on_update && apply_revoke) begin
       scan_revoke_out = 1'b1;
-      scan_reclaimed = 1'b0;
+      scan_revoke_phase = PHASE_YOUNG;
       scan_revoke_block = head_block_q;
       scan_revoke_start = decide_time_q;
-      scan_revoke_halves = {1'b0, half_now};
     end else if (scan_on_update && apply_clear) begin
       scan_revoke_out = 1'b0;
-      scan_reclaimed = 1'b0;
+      scan_revoke_phase = PHASE_YOUNG;
     end
   end
 
-  // The age is kept in 16 bits, so each pair also counts, up to 3, the cycles
-  // since its revoke in which the count's low 15 bits are 0. Two of them with
-  // an age below 32,768, or three, mean that the age has wrapped, and then a
-  // revoke is overdue under every TIMEOUT below 65,536, however late the scan
-  // comes back to it.
+  // The age is kept in 16 bits. In the second phase an age below 32,768 has
+  // wrapped, and in the third any age has, so a revoke then stays overdue under
+  // every TIMEOUT below 65,536 however late the scan comes back to it.
   assign elapsed = now - scan_revoke_start;
-  assign wrapped = scan_revoke_halves == 2'd3 || (scan_revoke_halves == 2'd2 && !elapsed[15]);
-  assign overdue = scan_revoke_out & !scan_reclaimed & ((32'(elapsed) >= timeout) | (wrapped & (timeout[31:16] == '0)));
+  assign wrapped = scan_revoke_phase == PHASE_THIRD || (scan_revoke_phase == PHASE_SECOND && !elapsed[15]);
+  assign overdue = scan_revoke_out & (scan_revoke_phase != PHASE_RECLAIMED)
+                   & ((32'(elapsed) >= timeout) | (wrapped & (timeout[31:16] == '0)));
   assign scan_active = state == ENGINE_IDLE && !sweep_active;
   assign reclaim_load = scan_active & overdue & tx_free & !tx_loaded_q;
   assign scan_step = scan_active & (!overdue | reclaim_load);
