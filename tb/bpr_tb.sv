@@ -83,6 +83,7 @@ module bpr_tb;
   logic clk_reg = 1'b0;
   bit clocks_on = 1'b1;
   real test_origin = 0.0;
+  real watchdog_ns = WATCHDOG_NS;
 
   initial forever begin
     real high_ns;
@@ -1351,6 +1352,15 @@ module bpr_tb;
   int req_high_edges;
   int req_low_edges;
 
+  // acknowledges against requests, while the core reset sweep runs
+  bit ack_watch_on;
+  int ack_watch_offset;
+  int requests_seen;
+  int acks_seen;
+  logic request_sampled;
+  logic ack_sampled;
+  real request_fall_time;
+
   function automatic void init_reg_state();
     reg_low_edges = 0;
     reg_high_edges = 0;
@@ -1358,6 +1368,13 @@ module bpr_tb;
     rdata_previous = '0;
     req_high_edges = 0;
     req_low_edges = 0;
+    ack_watch_on = 1'b0;
+    ack_watch_offset = 0;
+    requests_seen = 0;
+    acks_seen = 0;
+    request_sampled = 1'b0;
+    ack_sampled = 1'b0;
+    request_fall_time = -1.0;
   endfunction
 
   always @(posedge clk_reg) begin
@@ -1387,6 +1404,27 @@ module bpr_tb;
     rdata_previous = seen_reg_rdata;
     req_high_edges = (reg_req && rst_reg_n) ? req_high_edges + 1 : 0;
     req_low_edges = (!reg_req && rst_reg_n) ? req_low_edges + 1 : 0;
+  end
+
+  // An acknowledge first seen at one rising edge was raised at the edge
+  // before, which sampled reg_req as request_sampled holds it.
+  always @(posedge clk_reg) begin
+    if (ack_watch_on && rst_reg_n) begin
+      if (seen_reg_ack && !ack_sampled) begin
+        acks_seen++;
+        if (!request_sampled)
+          fail($sformatf("core reset at offset %0d: reg_ack rose while reg_req was low", ack_watch_offset));
+        else if (acks_seen > requests_seen)
+          fail($sformatf("core reset at offset %0d: acknowledge %0d for %0d requests", ack_watch_offset,
+                         acks_seen, requests_seen));
+      end
+      if (reg_req && !request_sampled)
+        requests_seen++;
+      if (!reg_req && request_sampled && request_fall_time < 0.0)
+        request_fall_time = $realtime;
+    end
+    request_sampled = reg_req;
+    ack_sampled = seen_reg_ack;
   end
 
   // The register master works on falling edges. A reset of the register
@@ -2522,6 +2560,67 @@ module bpr_tb;
     check_counters(1);
   endtask
 
+  // A read of HIGH in flight when rst_core_n falls, then a read of RESERVE.
+  // Offset 0 lets the reset reach the port on the core edge that would issue
+  // the read, and each further offset falls one core cycle later, until the
+  // pin falls after the port has sampled the end of the first request.
+  localparam int CORE_RESET_OFFSETS = 120;
+  localparam logic [31:0] SWEEP_HIGH = 32'h1234;
+
+  task automatic sweep_core_reset_read();
+    logic [31:0] first;
+    logic [31:0] second;
+    real reset_time;
+    bit passed_end;
+    requests_seen = 0;
+    acks_seen = 0;
+    ack_watch_on = 1'b1;
+    passed_end = 1'b0;
+    for (int offset = 0; offset < CORE_RESET_OFFSETS && !passed_end; offset++) begin
+      reg_write_word(LEASE_HIGH, SWEEP_HIGH);
+      ack_watch_offset = offset;
+      request_fall_time = -1.0;
+      fork
+        begin
+          reg_read(LEASE_HIGH, first);
+          reg_read(LEASE_RESERVE, second);
+        end
+        begin
+          wait (reg_req);
+          @(posedge clk_reg);
+          if (offset == 0) begin
+            #0.01;
+          end else begin
+            repeat (offset) @(posedge clk_core);
+            #(core_period * 0.3);
+          end
+          reset_time = $realtime;
+          rst_core_n = 1'b0;
+          repeat (6) @(posedge clk_core);
+          #(core_period * 0.3);
+          rst_core_n = 1'b1;
+        end
+      join
+      passed_end = request_fall_time >= 0.0 && reset_time > request_fall_time;
+
+      // before the reset or after it, and the next read its own
+      if (first != SWEEP_HIGH && first != 256)
+        fail($sformatf("core reset at offset %0d: HIGH read 0x%08h, expected 0x%08h or 0x100", offset, first,
+                       SWEEP_HIGH));
+      if (second != 64)
+        fail($sformatf("core reset at offset %0d: RESERVE read 0x%08h after the reset, expected 0x40", offset,
+                       second));
+    end
+    if (!passed_end)
+      fail($sformatf("core reset sweep: the reset never fell after the read in %0d offsets", CORE_RESET_OFFSETS));
+
+    // a late acknowledge
+    reg_wait(8);
+    if (acks_seen != requests_seen)
+      fail($sformatf("core reset sweep: %0d acknowledges for %0d requests", acks_seen, requests_seen));
+    ack_watch_on = 1'b0;
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic [31:0] used_word;
@@ -2584,6 +2683,23 @@ module bpr_tb;
     for (int s = 0; s < SLICES; s++)
       check_counters(s);
     check_busiest(2, 2);
+
+    // Register read across a core reset, in mid-traffic. The peer keeps the
+    // link down meanwhile, because a report loaded just before a reset can
+    // still leave in its first link cycles and would then count as the first
+    // report after it.
+    set_traffic(REQUEST_UNIFORM, 100, RELEASE_OLDEST, 24);
+    peer_ready_en = 1'b0;
+    link_ups_before = link_ups;
+    sweep_core_reset_read();
+    peer_ready_en = 1'b1;
+    wait_sweep();
+    set_die(3);
+    d2d_wait(600);
+    check_link_recovered("the core reset sweep", link_ups_before);
+    quiesce();
+    for (int s = 0; s < SLICES; s++)
+      check_counters(s);
   endtask
 
   task automatic run_reset_d2d();
@@ -2999,6 +3115,8 @@ module bpr_tb;
         reg_read(pool_address(s, p, 1), data);
         if (data[31])
           revokes_open++;
+        if (data[30])
+          fail($sformatf("burst set-up: slice %0d pool %0d reclaimed with TIMEOUT at 0x10000", s, p));
       end
     $display("FIGURE burst_revokes_open %0d", revokes_open);
     if (revokes_open == 0)
@@ -3149,9 +3267,15 @@ module bpr_tb;
   int places_peak;
   int places_low;
 
+  // decision and reclaim cycles of the revoke hold's six, in the lease
+  bit hold_watch_on;
+  longint hold_revoked [3][2];
+  longint hold_reclaimed [3][2];
+
   function automatic void init_watch_state();
     limit_watch_on = 1'b0;
     ring_watch_on = 1'b0;
+    hold_watch_on = 1'b0;
     burst_held_peak = 0;
     returns_sent = 0;
     returns_taken = 0;
@@ -3521,14 +3645,31 @@ module bpr_tb;
   endtask
 
   // Revoke places held. Pools 14 and 15 of slices 0 to 2 are full when they
-  // are revoked with no time-out, so the six take every revoke place. Pool 4
-  // of every slice then reports two blocks and room, and is passed over until
-  // cells leave the six. A RECLAIM alone does not free a place, since the
-  // reclaimed pools stand over their lowered limits.
+  // are revoked, so the six take every revoke place. Pool 4 of every slice
+  // then reports two blocks and room, and is passed over until cells leave
+  // the six. With TIMEOUT at 65,535 each revoke becomes a RECLAIM only once
+  // its 16-bit age reaches the top value. A RECLAIM alone does not free a
+  // place, since the reclaimed pools stand over their lowered limits.
   localparam int HOLD_POOL = 14;
   localparam int WAITING_POOL = 4;
+  localparam int HOLD_TIMEOUT = 65535;
+  // The scan steps only while the engine is idle, and each slice's REPORTs
+  // keep it busy four cycles in 32, so a round of the 80 pairs takes about
+  // 160 cycles here. A RECLAIM may come two rounds after its revoke is due.
+  localparam int RECLAIM_BOUND = 4 * SLICES * N_POOLS;
 
-  task automatic hold_round(input string what, input string figure);
+  always @(negedge clk_core) begin
+    if (judge && hold_watch_on)
+      for (int s = 0; s < 3; s++)
+        for (int k = 0; k < 2; k++) begin
+          if (model.u_lease.revoke_out[s][HOLD_POOL + k] && hold_revoked[s][k] < 0)
+            hold_revoked[s][k] = core_cycle;
+          if (model.u_lease.reclaimed[s][HOLD_POOL + k] && hold_reclaimed[s][k] < 0)
+            hold_reclaimed[s][k] = core_cycle;
+        end
+  end
+
+  task automatic hold_round(input string what, input string figure, input bit reclaimed);
     int revokes_before;
     int reports_before [SLICES];
     logic [31:0] data;
@@ -3556,6 +3697,9 @@ module bpr_tb;
         if (!data[31] || int'(data[15:0]) != 2 * BLOCK_CELLS)
           fail($sformatf("%s: slice %0d pool %0d reads 0x%08h, expected a revoke pending and %0d cells", what, s,
                          p, data, 2 * BLOCK_CELLS));
+        if (data[30] != reclaimed)
+          fail($sformatf("%s: slice %0d pool %0d reads 0x%08h, expected reclaim_p at %0d", what, s, p, data,
+                         reclaimed));
       end
   endtask
 
@@ -3563,10 +3707,13 @@ module bpr_tb;
     int reports;
     int waited;
     longint returned;
+    longint due;
+    longint age;
     bit done;
     ring_watch_on = 1'b1;
+    watchdog_ns = WATCHDOG_NS + HOLD_TIMEOUT * core_period;
     power_up();
-    reg_write_word(LEASE_TIMEOUT, 'h10000);
+    reg_write_word(LEASE_TIMEOUT, HOLD_TIMEOUT);
     reg_write_word(LEASE_FREE_LOW, 1023);
 
     // two blocks for the six and for the waiting pools
@@ -3613,24 +3760,45 @@ module bpr_tb;
       @(negedge clk_core);
       waited++;
     end
+    for (int s = 0; s < 3; s++)
+      for (int k = 0; k < 2; k++) begin
+        hold_revoked[s][k] = -1;
+        hold_reclaimed[s][k] = -1;
+      end
+    hold_watch_on = 1'b1;
     reg_write_word(LEASE_HIGH, 0);
     for (int s = 0; s < SLICES; s++)
       pool_listed[s][WAITING_POOL] = 1'b0;
     wait_all_pending(2, "revoke hold");
 
-    hold_round("six full pools revoked", "revoked");
-    reg_write_word(LEASE_TIMEOUT, BLOCK_CELLS);
-    waited = 0;
+    hold_round("six full pools revoked", "revoked", 1'b0);
+
+    // each revoke times out by itself
+    due = 0;
+    for (int s = 0; s < 3; s++)
+      for (int k = 0; k < 2; k++)
+        due = max_longint(due, hold_revoked[s][k] + HOLD_TIMEOUT + RECLAIM_BOUND);
     do begin
       @(negedge clk_core);
-      waited++;
       done = 1'b1;
       for (int s = 0; s < 3; s++)
-        done = done && pool_reclaimed[s][HOLD_POOL] && pool_reclaimed[s][HOLD_POOL + 1];
-    end while (!done && waited < 400);
+        for (int k = 0; k < 2; k++)
+          done = done && hold_reclaimed[s][k] >= 0 && pool_reclaimed[s][HOLD_POOL + k];
+    end while (!done && core_cycle < due + 100);
+    for (int s = 0; s < 3; s++)
+      for (int k = 0; k < 2; k++) begin
+        age = hold_reclaimed[s][k] - hold_revoked[s][k];
+        if (hold_reclaimed[s][k] < 0)
+          fail($sformatf("revoke hold: slice %0d pool %0d not reclaimed %0d cycles after its revoke", s,
+                         HOLD_POOL + k, core_cycle - hold_revoked[s][k]));
+        else if (age < HOLD_TIMEOUT || age > HOLD_TIMEOUT + RECLAIM_BOUND)
+          fail($sformatf("revoke hold: slice %0d pool %0d reclaimed %0d cycles after its revoke, expected %0d to %0d",
+                         s, HOLD_POOL + k, age, HOLD_TIMEOUT, HOLD_TIMEOUT + RECLAIM_BOUND));
+      end
     if (!done)
       fail("revoke hold: the six were not reclaimed");
-    hold_round("six pools reclaimed over their lowered limits", "reclaimed");
+    hold_watch_on = 1'b0;
+    hold_round("six pools reclaimed over their lowered limits", "reclaimed", 1'b1);
 
     // Cells leave, the six return, and the waiting pools are revoked at their
     // next REPORT and return at once.
@@ -4466,6 +4634,7 @@ module bpr_tb;
     init_watch_state();
 
     test_origin = $realtime;
+    watchdog_ns = WATCHDOG_NS;
     clocks_on = 1'b1;
     $display("TEST %s with seed %0d from %0.3f ns", running_test, seed, $realtime);
   endtask
@@ -4497,9 +4666,9 @@ module bpr_tb;
   initial begin
     real deadline;
     do begin
-      deadline = test_origin + WATCHDOG_NS;
+      deadline = test_origin + watchdog_ns;
       #(deadline - $realtime);
-    end while ($realtime < test_origin + WATCHDOG_NS - 0.001);
+    end while ($realtime < test_origin + watchdog_ns - 0.001);
     fail($sformatf("watchdog: test %s did not finish", running_test));
     end_run();
   end
