@@ -1488,7 +1488,7 @@ own seed (``mixed:23``) where the others take ``+seed``. Between two tests the
 clocks stop, and the next test starts them again with the design in reset and
 the testbench cleared, so it gives the same port traces and figures as in a
 run of its own. A chain stops at its first failing test, and each test has its
-own 60 us watchdog.
+own 60 us watchdog, which ``revoke_hold`` extends by TIMEOUT core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -1513,7 +1513,8 @@ own 60 us watchdog.
      - a revoke open on every pool of every slice while each pool has 63 cells
        free, one short of the block it must return, then one release per pool,
        after which the RETURNs of all four slices reach the lease station
-       within a few tens of cycles
+       within a few tens of cycles. TIMEOUT is 0x10000, and no pool may be
+       reclaimed
    * - ``lease``
      - grant, revoke, return and reclaim churn with TIMEOUT of 2 to 20 cycles,
        and a reclaimed pool over its lowered limit
@@ -1522,7 +1523,10 @@ own 60 us watchdog.
        stored, credit bursts and a peer that drops its ready
    * - ``reset_core``, ``reset_d2d``, ``reset_reg``
      - each reset alone in mid-traffic, with an access in the first cycle after
-       it ends
+       it ends. ``reset_core`` also sweeps a 6-cycle core reset, one core cycle
+       at a time, across a register read from its issue until after its
+       acknowledge, and checks one acknowledge per request, the value from
+       before or after the reset, and the next read's own answer
    * - ``mixed``
      - random phases of all of the above, with seeds 11 and 23
    * - ``boundary``
@@ -1536,8 +1540,9 @@ own 60 us watchdog.
        ``3 * N_POOLS`` cycles of standing within its lowered limit, and pool
        9 must be served while the streams run
    * - ``revoke_hold``
-     - six full pools revoked with TIMEOUT at 0x10000 hold every revoke place,
-       and no REVOKE is sent until their cells leave, also after a RECLAIM
+     - six full pools revoked with TIMEOUT at 65,535 hold every revoke place,
+       each is reclaimed between 65,535 and ``65,535 + 4 * 4 * N_POOLS``
+       cycles after its revoke, and no REVOKE is sent until their cells leave
    * - ``ring_peak``
      - six RETURNs from all four slices within three cycles, at each of the 32
        offsets from the REPORTs that fall due together, with every sender's
