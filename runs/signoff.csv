@@ -8,7 +8,7 @@ bpr_lease,bench_burst_returns_in_24_cycles,6
 bpr_lease,bench_burst_revokes_open,6
 bpr_lease,bench_burst_start_ns,12668
 bpr_lease,bench_cycles,13167
-bpr_lease,bench_hold_resume_cycles,611
+bpr_lease,bench_hold_resume_cycles,70
 bpr_lease,bench_hold_revokes_reclaimed,0
 bpr_lease,bench_hold_revokes_revoked,0
 bpr_lease,bench_incast_places_end,5
@@ -44,18 +44,18 @@ bpr_lease,bench_slice_ledger_peak,3
 bpr_lease,bench_slice_rx_fifo_peak,3
 bpr_lease,bench_window_end_ns,4657
 bpr_lease,bench_window_start_ns,1324
-bpr_lease,cell_area_um2,4253.41
+bpr_lease,cell_area_um2,4306.65
 bpr_lease,core_area_um2,10153.1
 bpr_lease,die_area_um2,10377.3
 bpr_lease,excepted_endpoints,0
 bpr_lease,exceptions,2
-bpr_lease,hold_slack_ns,0.005484
+bpr_lease,hold_slack_ns,0.005311
 bpr_lease,period_ns,1.111
-bpr_lease,power_mw,25.4768
-bpr_lease,setup_slack_ns,0.119807
-bpr_lease,synth_cells,24824
-bpr_lease,timed_endpoints,23974
-bpr_lease,wire_length_um,188546
+bpr_lease,power_mw,25.5064
+bpr_lease,setup_slack_ns,0.113541
+bpr_lease,synth_cells,25191
+bpr_lease,timed_endpoints,24294
+bpr_lease,wire_length_um,179621
 bpr_lease_ghz,bench_admit_latency_cycles,5
 bpr_lease_ghz,bench_admit_rate_pct,100
 bpr_lease_ghz,bench_burst_blocks_lost,0
@@ -65,7 +65,7 @@ bpr_lease_ghz,bench_burst_returns_in_24_cycles,6
 bpr_lease_ghz,bench_burst_revokes_open,6
 bpr_lease_ghz,bench_burst_start_ns,12239
 bpr_lease_ghz,bench_cycles,14205
-bpr_lease_ghz,bench_hold_resume_cycles,486
+bpr_lease_ghz,bench_hold_resume_cycles,606
 bpr_lease_ghz,bench_hold_revokes_reclaimed,0
 bpr_lease_ghz,bench_hold_revokes_revoked,0
 bpr_lease_ghz,bench_incast_places_end,0
@@ -101,18 +101,18 @@ bpr_lease_ghz,bench_slice_ledger_peak,3
 bpr_lease_ghz,bench_slice_rx_fifo_peak,3
 bpr_lease_ghz,bench_window_end_ns,4183
 bpr_lease_ghz,bench_window_start_ns,1195
-bpr_lease_ghz,cell_area_um2,4253.41
+bpr_lease_ghz,cell_area_um2,4306.65
 bpr_lease_ghz,core_area_um2,10153.1
 bpr_lease_ghz,die_area_um2,10377.3
 bpr_lease_ghz,excepted_endpoints,0
 bpr_lease_ghz,exceptions,2
-bpr_lease_ghz,hold_slack_ns,0.005484
+bpr_lease_ghz,hold_slack_ns,0.005311
 bpr_lease_ghz,period_ns,1
-bpr_lease_ghz,power_mw,26.8886
-bpr_lease_ghz,setup_slack_ns,0.0462
-bpr_lease_ghz,synth_cells,24824
-bpr_lease_ghz,timed_endpoints,23974
-bpr_lease_ghz,wire_length_um,188546
+bpr_lease_ghz,power_mw,26.9242
+bpr_lease_ghz,setup_slack_ns,0.037284
+bpr_lease_ghz,synth_cells,25191
+bpr_lease_ghz,timed_endpoints,24294
+bpr_lease_ghz,wire_length_um,179621
 bpr_slice,bench_admit_latency_cycles,5
 bpr_slice,bench_admit_rate_pct,99.98
 bpr_slice,bench_burst_blocks_lost,0
@@ -122,7 +122,7 @@ bpr_slice,bench_burst_returns_in_24_cycles,6
 bpr_slice,bench_burst_revokes_open,6
 bpr_slice,bench_burst_start_ns,12668
 bpr_slice,bench_cycles,13167
-bpr_slice,bench_hold_resume_cycles,611
+bpr_slice,bench_hold_resume_cycles,70
 bpr_slice,bench_hold_revokes_reclaimed,0
 bpr_slice,bench_hold_revokes_revoked,0
 bpr_slice,bench_incast_places_end,5
@@ -180,7 +180,7 @@ bpr_slice_b,bench_burst_returns_in_24_cycles,6
 bpr_slice_b,bench_burst_revokes_open,6
 bpr_slice_b,bench_burst_start_ns,12668
 bpr_slice_b,bench_cycles,13167
-bpr_slice_b,bench_hold_resume_cycles,611
+bpr_slice_b,bench_hold_resume_cycles,70
 bpr_slice_b,bench_hold_revokes_reclaimed,0
 bpr_slice_b,bench_hold_revokes_revoked,0
 bpr_slice_b,bench_incast_places_end,5
@@ -239,7 +239,7 @@ bpr_slice_b_ghz,bench_burst_returns_in_24_cycles,6
 bpr_slice_b_ghz,bench_burst_revokes_open,6
 bpr_slice_b_ghz,bench_burst_start_ns,12239
 bpr_slice_b_ghz,bench_cycles,14205
-bpr_slice_b_ghz,bench_hold_resume_cycles,486
+bpr_slice_b_ghz,bench_hold_resume_cycles,606
 bpr_slice_b_ghz,bench_hold_revokes_reclaimed,0
 bpr_slice_b_ghz,bench_hold_revokes_revoked,0
 bpr_slice_b_ghz,bench_incast_places_end,0
@@ -299,7 +299,7 @@ bpr_slice_ghz,bench_burst_returns_in_24_cycles,6
 bpr_slice_ghz,bench_burst_revokes_open,6
 bpr_slice_ghz,bench_burst_start_ns,12239
 bpr_slice_ghz,bench_cycles,14205
-bpr_slice_ghz,bench_hold_resume_cycles,486
+bpr_slice_ghz,bench_hold_resume_cycles,606
 bpr_slice_ghz,bench_hold_revokes_reclaimed,0
 bpr_slice_ghz,bench_hold_revokes_revoked,0
 bpr_slice_ghz,bench_incast_places_end,0
@@ -358,7 +358,7 @@ bpr_top,bench_burst_returns_in_24_cycles,6
 bpr_top,bench_burst_revokes_open,6
 bpr_top,bench_burst_start_ns,12668
 bpr_top,bench_cycles,13167
-bpr_top,bench_hold_resume_cycles,611
+bpr_top,bench_hold_resume_cycles,70
 bpr_top,bench_hold_revokes_reclaimed,0
 bpr_top,bench_hold_revokes_revoked,0
 bpr_top,bench_incast_places_end,5
@@ -394,19 +394,19 @@ bpr_top,bench_slice_ledger_peak,3
 bpr_top,bench_slice_rx_fifo_peak,3
 bpr_top,bench_window_end_ns,4657
 bpr_top,bench_window_start_ns,1324
-bpr_top,cell_area_um2,1734.67
+bpr_top,cell_area_um2,1709.53
 bpr_top,core_area_um2,56943.1
 bpr_top,die_area_um2,57683.4
 bpr_top,excepted_endpoints,566
 bpr_top,exceptions,20
-bpr_top,hold_slack_ns,0.008628
+bpr_top,hold_slack_ns,0.010233
 bpr_top,max_delays_ns,12.111
 bpr_top,period_ns,1.111
-bpr_top,power_mw,132.051
-bpr_top,setup_slack_ns,0.144331
-bpr_top,synth_cells,8004
+bpr_top,power_mw,132.127
+bpr_top,setup_slack_ns,0.164676
+bpr_top,synth_cells,8038
 bpr_top,timed_endpoints,12317
-bpr_top,wire_length_um,152621
+bpr_top,wire_length_um,153677
 bpr_top_b,bench_admit_latency_cycles,5
 bpr_top_b,bench_admit_rate_pct,99.98
 bpr_top_b,bench_burst_blocks_lost,0
@@ -416,7 +416,7 @@ bpr_top_b,bench_burst_returns_in_24_cycles,6
 bpr_top_b,bench_burst_revokes_open,6
 bpr_top_b,bench_burst_start_ns,12668
 bpr_top_b,bench_cycles,13167
-bpr_top_b,bench_hold_resume_cycles,611
+bpr_top_b,bench_hold_resume_cycles,70
 bpr_top_b,bench_hold_revokes_reclaimed,0
 bpr_top_b,bench_hold_revokes_revoked,0
 bpr_top_b,bench_incast_places_end,5
@@ -452,19 +452,19 @@ bpr_top_b,bench_slice_ledger_peak,3
 bpr_top_b,bench_slice_rx_fifo_peak,3
 bpr_top_b,bench_window_end_ns,4657
 bpr_top_b,bench_window_start_ns,1324
-bpr_top_b,cell_area_um2,1734.67
+bpr_top_b,cell_area_um2,1709.53
 bpr_top_b,core_area_um2,56943.1
 bpr_top_b,die_area_um2,57683.4
 bpr_top_b,excepted_endpoints,566
 bpr_top_b,exceptions,20
-bpr_top_b,hold_slack_ns,0.008586
+bpr_top_b,hold_slack_ns,0.010191
 bpr_top_b,max_delays_ns,12.111
 bpr_top_b,period_ns,1.111
-bpr_top_b,power_mw,132.081
-bpr_top_b,setup_slack_ns,0.144405
-bpr_top_b,synth_cells,8004
+bpr_top_b,power_mw,132.156
+bpr_top_b,setup_slack_ns,0.16475
+bpr_top_b,synth_cells,8038
 bpr_top_b,timed_endpoints,12317
-bpr_top_b,wire_length_um,152621
+bpr_top_b,wire_length_um,153677
 bpr_top_b_ghz,admit_mcells_per_s,1000
 bpr_top_b_ghz,bench_admit_latency_cycles,5
 bpr_top_b_ghz,bench_admit_rate_pct,100
@@ -475,7 +475,7 @@ bpr_top_b_ghz,bench_burst_returns_in_24_cycles,6
 bpr_top_b_ghz,bench_burst_revokes_open,6
 bpr_top_b_ghz,bench_burst_start_ns,12239
 bpr_top_b_ghz,bench_cycles,14205
-bpr_top_b_ghz,bench_hold_resume_cycles,486
+bpr_top_b_ghz,bench_hold_resume_cycles,606
 bpr_top_b_ghz,bench_hold_revokes_reclaimed,0
 bpr_top_b_ghz,bench_hold_revokes_revoked,0
 bpr_top_b_ghz,bench_incast_places_end,0
@@ -511,20 +511,20 @@ bpr_top_b_ghz,bench_slice_ledger_peak,3
 bpr_top_b_ghz,bench_slice_rx_fifo_peak,3
 bpr_top_b_ghz,bench_window_end_ns,4183
 bpr_top_b_ghz,bench_window_start_ns,1195
-bpr_top_b_ghz,cell_area_um2,1734.67
+bpr_top_b_ghz,cell_area_um2,1709.53
 bpr_top_b_ghz,core_area_um2,56943.1
 bpr_top_b_ghz,die_area_um2,57683.4
 bpr_top_b_ghz,excepted_endpoints,566
 bpr_top_b_ghz,exceptions,20
-bpr_top_b_ghz,hold_slack_ns,0.008586
+bpr_top_b_ghz,hold_slack_ns,0.010191
 bpr_top_b_ghz,max_delays_ns,11
 bpr_top_b_ghz,period_ns,1
-bpr_top_b_ghz,power_mw,136.744
+bpr_top_b_ghz,power_mw,136.832
 bpr_top_b_ghz,release_mcells_per_s,1000
-bpr_top_b_ghz,setup_slack_ns,0.036405
-bpr_top_b_ghz,synth_cells,8004
+bpr_top_b_ghz,setup_slack_ns,0.05675
+bpr_top_b_ghz,synth_cells,8038
 bpr_top_b_ghz,timed_endpoints,12317
-bpr_top_b_ghz,wire_length_um,152621
+bpr_top_b_ghz,wire_length_um,153677
 bpr_top_ghz,admit_mcells_per_s,1000
 bpr_top_ghz,bench_admit_latency_cycles,5
 bpr_top_ghz,bench_admit_rate_pct,100
@@ -535,7 +535,7 @@ bpr_top_ghz,bench_burst_returns_in_24_cycles,6
 bpr_top_ghz,bench_burst_revokes_open,6
 bpr_top_ghz,bench_burst_start_ns,12239
 bpr_top_ghz,bench_cycles,14205
-bpr_top_ghz,bench_hold_resume_cycles,486
+bpr_top_ghz,bench_hold_resume_cycles,606
 bpr_top_ghz,bench_hold_revokes_reclaimed,0
 bpr_top_ghz,bench_hold_revokes_revoked,0
 bpr_top_ghz,bench_incast_places_end,0
@@ -571,17 +571,17 @@ bpr_top_ghz,bench_slice_ledger_peak,3
 bpr_top_ghz,bench_slice_rx_fifo_peak,3
 bpr_top_ghz,bench_window_end_ns,4183
 bpr_top_ghz,bench_window_start_ns,1195
-bpr_top_ghz,cell_area_um2,1734.67
+bpr_top_ghz,cell_area_um2,1709.53
 bpr_top_ghz,core_area_um2,56943.1
 bpr_top_ghz,die_area_um2,57683.4
 bpr_top_ghz,excepted_endpoints,566
 bpr_top_ghz,exceptions,20
-bpr_top_ghz,hold_slack_ns,0.008628
+bpr_top_ghz,hold_slack_ns,0.010233
 bpr_top_ghz,max_delays_ns,11
 bpr_top_ghz,period_ns,1
-bpr_top_ghz,power_mw,136.71
+bpr_top_ghz,power_mw,136.798
 bpr_top_ghz,release_mcells_per_s,1000
-bpr_top_ghz,setup_slack_ns,0.036331
-bpr_top_ghz,synth_cells,8004
+bpr_top_ghz,setup_slack_ns,0.056676
+bpr_top_ghz,synth_cells,8038
 bpr_top_ghz,timed_endpoints,12317
-bpr_top_ghz,wire_length_um,152621
+bpr_top_ghz,wire_length_um,153677
