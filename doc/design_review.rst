@@ -41,8 +41,8 @@ out one fix at a time and expects the model to fail. Neither runs in CI.
      - serious
      - Folded bank index ``q[1:0] ^ q[3:2] ^ q[5:4] ^ q[7:6] ^ {0, q[8]}``,
        address ``q[8:2]``.
-     - ``+test=workload``, class-concentrated half (99.98% of the offered
-       cells admitted after warm-up)
+     - ``+test=workload``, class-concentrated half (a request accepted in
+       99.98% of cycles after warm-up)
    * - R3
      - A pool at limit 128 with a revoke pending and a cell in each cycle sends
        RETURN at used 64. The cell already in A3 was precomputed against 128

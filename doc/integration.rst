@@ -50,16 +50,124 @@ mostly from the smaller lease receive FIFO, and the slice's own clock tree
 is about 46 ps shorter at SS, which the die's tree balances.
 
 
+Release 1.4
+===========
+
+Release 1.4 signs off both grades with one layout, as releases 1.2 and 1.3
+did, and its boundary is release 1.1's. The figures in this section come from
+the hand-off build and the sign-off runs of the release run of commit
+96b6635; the complete tables, as the scripts wrote them, are in
+``runs/handoff-1.4/``.
+
+What changed from release 1.3
+-----------------------------
+
+* A register access in flight at a core reset is acknowledged exactly once.
+  An access answered before the reset is acknowledged with that answer, and
+  one not yet answered is carried out again after the reset (Runner-BPR
+  Interface, Core reset alone). Before, a read answered a few cycles ahead of
+  the reset could be acknowledged with 0 and issued again, and every later
+  acknowledge then belonged to the request before it. Software that rewrites
+  its settings after a core reset needs no change.
+* Under every TIMEOUT below 65,536 a revoke is reclaimed once its age reaches
+  TIMEOUT. Before, a TIMEOUT above 65,456, and lower ones under load, could
+  leave revokes unreclaimed for whole wraps of 65,536 cycles or for ever. A TIMEOUT of
+  65,536 or more still never reclaims.
+* The lease partition and the die were laid out again. The lease partition
+  holds 80 more flops; its netlist fills 52.9% of its frozen core at the
+  floorplan (52.2% before). The slice's RTL and flow are release 1.3's.
+
+``make compare-views OLD=...`` against release 1.1's hand-off views found no
+structural difference at any level of either revision (slice 2,496 value
+changes, lease partition 2,799, die 5,557).
+
+Clocks of release 1.4
+---------------------
+
+============  =========  ===================  ================  ================  ===============
+Clock         Pin        Period               Insertion at SS   Insertion at FF   Mean arrival
+                         900 MHz / 1.0 GHz    (ps)              (ps)              SS / FF (ps)
+============  =========  ===================  ================  ================  ===============
+``clk_core``  north, M5  1.111 / 1.000 ns     314.9 to 358.0    196.3 to 227.0    342.5 / 214.3
+``clk_d2d``   west, M4   1.000 ns             92.1 to 103.6     53.3 to 64.6      106.7 / 64.2
+``clk_reg``   east, M4   10.0 ns              67.2 to 73.1      43.0 to 46.7      72.6 / 44.8
+============  =========  ===================  ================  ================  ===============
+
+At a partition's clock pin the insertion is 109.7 to 126.9 ps at SS and 68.0
+to 84.1 ps at FF for a slice, and 171.9 to 195.6 ps at SS and 95.9 to
+116.6 ps at FF for the lease partition.
+
+Port margins of release 1.4
+---------------------------
+
+Setup at SS and hold at FF of the die's ports, in ps, base revision (``make
+port-margins`` and ``make port-margins-ghz``). Hold does not depend on the
+grade.
+
+=================  ============  ===============  ===============  =============
+Interface of the   Outside (ps)  Setup, 900 MHz   Setup, 1.0 GHz   Hold, FF
+die
+=================  ============  ===============  ===============  =============
+admission in       500           +171.2           +63.2            +11.4
+admission out      450           +328.0           +220.0           +45.8
+release in         450           +327.7           +219.7           +18.4
+die-to-die in      500           +311.9           +311.9           +17.1
+die-to-die out     500           +239.0           +239.0           +56.2
+register port in   5,500         +4,059.8         +4,059.8         +16.7
+register port out  5,500         +4,001.2         +4,001.2         +55.8
+scan in, shift     3,000         +5,919.0         +5,919.0         +18.9
+scan out, shift    3,000         +5,732.9         +5,732.9         +83.5
+=================  ============  ===============  ===============  =============
+
+The thinnest reset setup margin at 1.0 GHz is +859.2 ps (``rst_core_n``). The
+partitions' port margins at 1.0 GHz are at least +43.6 ps of setup (the lease
+partition's broadcast input) and +4.7 ps of hold (its gateway input); the
+tables of ``runs/handoff-1.4/`` give each port at both grades.
+
+SRAM headroom of release 1.4
+----------------------------
+
+The least setup slack at SS of the paths that each SRAM type launches and
+captures, in ps (``make sram-headroom`` and ``make sram-headroom-ghz``, base
+revision):
+
+======  ======================  ==========  ==========  ===========  ===========
+Level   SRAM                    Launched,   Launched,   Captured,    Captured,
+                                900 MHz     1.0 GHz     900 MHz      1.0 GHz
+======  ======================  ==========  ==========  ===========  ===========
+slice   ``fakeregfile_128x64``  +268.1      +160.1      +159.4       +95.8
+slice   ``fakeram7_256x32``     +418.6      +310.6      +213.3       +149.7
+lease   ``fakeram7_64x28``      +143.2      +35.2       +184.4       +120.8
+lease   ``fakeram_256x64``      +617.4      +509.4      +172.5       +64.5
+die     ``fakeregfile_64x64``   +633.9      +545.5      +446.2       +355.2
+======  ======================  ==========  ==========  ===========  ===========
+
+Every SRAM path keeps at least 20 ps of setup at SS at 1.0 GHz. The least is
+the lease partition's estimate bank read data (+35.2 ps), whose paths the
+lease flow's ECO stage holds to at least 25 ps.
+
+IR drop and power of release 1.4
+--------------------------------
+
+===============  ======  ===============  ===============  ==================  ==================
+Level            Share   Drop, 900 MHz    Drop, 1.0 GHz    Power, 900 MHz      Power, 1.0 GHz
+===============  ======  ===============  ===============  ==================  ==================
+slice            0.5%    0.21% (1.49 mV)  0.24% (1.67 mV)  23.74 mW            24.43 mW
+lease partition  0.5%    0.31% (2.15 mV)  0.32% (2.22 mV)  25.51 mW            26.92 mW
+top grid         2.5%    2.39% (16.7 mV)  2.39% (16.7 mV)  132.13 mW (die)     136.80 mW (die)
+===============  ======  ===============  ===============  ==================  ==================
+
+The stacked drop (the top's worst drop near a partition plus that
+partition's own) is at worst 14.92 mV at 900 MHz and 15.49 mV at 1.0 GHz,
+both at ``u_slice0`` on ``VSS``, against 18.9 mV (``runs/signoff/checks.txt``).
+The leakage at sign-off's typical corner is 0.70 mW in the slice and 0.79 mW
+in the lease partition.
+
 Release 1.3
 ===========
 
-Release 1.3 signs off both grades with one layout, as release 1.2 did, and
-its boundary is release 1.1's. The figures in this section come from the
-hand-off build and the sign-off runs of the release run of commit 0039830;
-the complete tables, as the scripts wrote them, are in ``runs/handoff-1.3/``.
-
-What changed from release 1.2
------------------------------
+Release 1.3 (commit 0039830) changed from release 1.2 in these points, which
+hold for release 1.4 too:
 
 * The top's flow no longer times the die's admission and release inputs
   15 ps early for hold, so the hold buffers on those inputs are gone. The
@@ -75,92 +183,6 @@ What changed from release 1.2
 * The bench's ``lease`` case follows the core period, so the 1.0 GHz grade's
   bench, coverage, mutants and gate-level checks now pass. The RTL and the
   ports' behaviour are unchanged.
-
-``make compare-views OLD=...`` against release 1.1's hand-off views found no
-structural difference at any level of either revision (slice 2,496 value
-changes, lease partition 2,808, die 5,163). The lease partition's views are
-release 1.2's.
-
-Clocks of release 1.3
----------------------
-
-============  =========  ===================  ================  ================  ===============
-Clock         Pin        Period               Insertion at SS   Insertion at FF   Mean arrival
-                         900 MHz / 1.0 GHz    (ps)              (ps)              SS / FF (ps)
-============  =========  ===================  ================  ================  ===============
-``clk_core``  north, M5  1.111 / 1.000 ns     319.7 to 370.8    196.1 to 241.3    351.2 / 219.1
-``clk_d2d``   west, M4   1.000 ns             94.4 to 103.8     53.8 to 64.8      106.8 / 64.6
-``clk_reg``   east, M4   10.0 ns              67.8 to 73.3      43.1 to 46.7      72.9 / 45.0
-============  =========  ===================  ================  ================  ===============
-
-At a partition's clock pin the insertion is 109.7 to 126.9 ps at SS and 68.0
-to 84.1 ps at FF for a slice, and 167.1 to 205.5 ps at SS and 94.3 to
-126.7 ps at FF for the lease partition.
-
-Port margins of release 1.3
----------------------------
-
-Setup at SS and hold at FF of the die's ports, in ps, base revision (``make
-port-margins`` and ``make port-margins-ghz``). Hold does not depend on the
-grade.
-
-=================  ============  ===============  ===============  =============
-Interface of the   Outside (ps)  Setup, 900 MHz   Setup, 1.0 GHz   Hold, FF
-die
-=================  ============  ===============  ===============  =============
-admission in       500           +148.7           +40.7            +11.1
-admission out      450           +298.5           +190.5           +55.0
-release in         450           +304.0           +196.0           +21.0
-die-to-die in      500           +304.4           +304.4           +17.2
-die-to-die out     500           +223.6           +223.6           +55.5
-register port in   5,500         +4,062.9         +4,062.9         +16.6
-register port out  5,500         +3,989.8         +3,989.8         +58.4
-scan in, shift     3,000         +5,925.0         +5,925.0         +28.3
-scan out, shift    3,000         +5,922.1         +5,922.1         +73.5
-=================  ============  ===============  ===============  =============
-
-The thinnest reset setup margin at 1.0 GHz is +870.9 ps (``rst_core_n``). The
-partitions' port margins at 1.0 GHz are at least +52.5 ps of setup (the lease
-partition's broadcast input) and +8.0 ps of hold (its scan input); the
-tables of ``runs/handoff-1.3/`` give each port at both grades.
-
-SRAM headroom of release 1.3
-----------------------------
-
-The least setup slack at SS of the paths that each SRAM type launches and
-captures, in ps (``make sram-headroom`` and ``make sram-headroom-ghz``, base
-revision):
-
-======  ======================  ==========  ==========  ===========  ===========
-Level   SRAM                    Launched,   Launched,   Captured,    Captured,
-                                900 MHz     1.0 GHz     900 MHz      1.0 GHz
-======  ======================  ==========  ==========  ===========  ===========
-slice   ``fakeregfile_128x64``  +268.1      +160.1      +159.4       +95.8
-slice   ``fakeram7_256x32``     +418.6      +310.6      +213.3       +149.7
-lease   ``fakeram7_64x28``      +146.3      +38.3       +153.3       +89.7
-lease   ``fakeram_256x64``      +612.0      +504.0      +143.1       +35.1
-die     ``fakeregfile_64x64``   +555.4      +447.4      +378.7       +350.4
-======  ======================  ==========  ==========  ===========  ===========
-
-Every SRAM path keeps at least 20 ps of setup at SS at 1.0 GHz. The least are
-the lease partition's, unchanged from release 1.2: the table address
-(+35.1 ps) and the estimate bank's read data (+38.3 ps).
-
-IR drop and power of release 1.3
---------------------------------
-
-===============  ======  ===============  ===============  ==================  ==================
-Level            Share   Drop, 900 MHz    Drop, 1.0 GHz    Power, 900 MHz      Power, 1.0 GHz
-===============  ======  ===============  ===============  ==================  ==================
-slice            0.5%    0.21% (1.50 mV)  0.24% (1.67 mV)  23.74 mW            24.43 mW
-lease partition  0.5%    0.31% (2.15 mV)  0.32% (2.22 mV)  25.48 mW            26.89 mW
-top grid         2.5%    2.38% (16.7 mV)  2.38% (16.7 mV)  132.05 mW (die)     136.67 mW (die)
-===============  ======  ===============  ===============  ==================  ==================
-
-The stacked drop (the top's worst drop near a partition plus that
-partition's own) is at worst 14.92 mV at 900 MHz and 15.49 mV at 1.0 GHz,
-both at ``u_slice0`` on ``VSS``, against 18.9 mV (``runs/signoff/checks.txt``).
-The slice's leakage is 0.70 mW at sign-off's typical corner.
 
 Release 1.2 and the 1.0 GHz grade
 =================================
@@ -962,7 +984,14 @@ Estimates and open points
 Runs behind the figures
 =======================
 
-The figures of section `Release 1.2 and the 1.0 GHz grade`_ come from the
+The figures of section `Release 1.4`_ come from the release run of commit
+96b6635, a clean ``make signoff`` that passed sign-off on all ten
+configurations and every own check at both grades, from its hand-off build
+(``make port-margins``, ``make port-margins-ghz``, ``make sram-headroom`` and
+``make sram-headroom-ghz``; the reports are in ``runs/handoff-1.4/``), and
+from ``make compare-views`` on that build against release 1.1's hand-off
+views, built again from commit c7f2dc8. The figures of section `Release 1.2
+and the 1.0 GHz grade`_ come from the
 release run of release 1.2 (commit f155a6a), a clean ``make signoff`` whose
 900 MHz configurations passed sign-off at every level of both revisions and
 whose 1.0 GHz configurations gave SIGNOFF OPEN on the bench's ``lease`` case

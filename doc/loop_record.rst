@@ -300,3 +300,16 @@ compare at 1.0 GHz, more than the 50 ps that the grade asks for, and stepping
 B, whose ECO adds 233 cells and moves 6 on this base (239 of 300), leaves the
 A3 compare where the base has it at both grades. The stepping-B flow's own
 A3 report gives +102.8 ps.
+
+Release 1.4
+===========
+
+Release 1.4 changes the register port and the lease engine, and keeps the
+slice's RTL and flow. In the release run of commit 96b6635 the slice's figures
+that this record follows are those of release 1.3: the flow's routed loop
+report gives +121.6 ps of setup and +14.6 ps of hold in the base and
++109.0 ps and +14.7 ps in stepping B, and sign-off gives the A3 compare
++69.6 ps and +61.6 ps against its bound at 900 MHz and 1.0 GHz in the base,
+and +219.6 ps and +111.6 ps against the period in stepping B. The slice's
+worst slacks are +69.6 and +55.3 ps of setup and +10.5 ps of hold in the base,
+and +118.5 and +54.9 ps and +10.4 ps in stepping B.

@@ -1591,20 +1591,19 @@ exercised only by the ring's unit bench, and the lease station's by
 
 All runs pass from random starts and from all ones. Only the first test of a
 chained run starts from random data. The later ones start from the data that
-the test before left, under a reset. The workload run admits 99.98% of the
-offered cells after warm-up, with a latency of 5 cycles. Line coverage of the
-die is 99.3% and branch coverage 98.2% (release run of commit c7f2dc8, both
-revisions). The Runner-BPR Design Review lists which run covers which finding.
+the test before left, under a reset. In the workload run each slice accepts a
+request in 99.98% of its cycles after warm-up, with a latency of 5 cycles.
+Line coverage of the die is 99.3% and branch coverage 98.2% (release run of
+commit 96b6635, both revisions). The Runner-BPR Design Review lists which run covers which finding.
 
-Sign-off draws its mutants per level. In the release run of commit c7f2dc8 the
-bench catches 28 of 30 in the slice (18 of 20 in control logic), 27 of 30 in
-the lease partition (20 of 20), 28 of 30 at the top (19 of 20) and 28 of 30 in
-the stepping-B slice (18 of 20). The release run of commit 0039830 gives the
-same counts at 900 MHz except 17 of 20 in the slice's control logic, and at the
-1.0 GHz grade's 0.996 ns 27 of 30 in the slice (18 of 20), with the other
-levels as at 900 MHz. The survivors of these and earlier draws are
-known. No port can show the first ones below, and the others
-need a coincidence in the design that the bench cannot steer:
+Sign-off draws its mutants per level. In the release run of commit 96b6635
+the bench catches 28 of 30 in the slice (18 of 20 in control logic), 27 of 30
+in the lease partition (19 of 20) and 27 of 30 at the top (20 of 20) at
+900 MHz, and at the 1.0 GHz grade's 0.996 ns 27 of 30 in the slice (18 of
+20), with the other levels as at 900 MHz. The survivors of these and earlier
+draws are known. No port can show the first ones below, and the others need a
+coincidence in the design that the bench cannot steer, or a test that the
+bench does not have yet:
 
 * the ledger sweep's reset term, since every reset is followed by a sweep that
   writes the same word before any read reaches the port;
@@ -1624,19 +1623,27 @@ need a coincidence in the design that the bench cannot steer:
   port, so this mutant survives at that grade only;
 * the A1 pool register loaded without an accepted request, since a later valid
   bit gates every use;
-* the lease engine's ``apply_revoke`` term of ``reclaimed``, which is always 0
-  when a revoke is applied, and the one-cycle reset value of ``tx_loaded_q``,
-  which the sweep hides;
+* the lease engine's ``apply_revoke`` term of ``reclaimed`` (before release
+  1.4), which is always 0 when a revoke is applied, and the one-cycle reset
+  value of ``tx_loaded_q``, which the sweep hides;
 * the write enable pin of the gateway's transmit FIFO macro held at 1, because
   the write clock only pulses with the write enable or with ``scan_en``, which
   stays at 0 in operation and shifts the scan chains in the netlist;
 * reclaim-scan terms of one (slice, pool) pair, such as a bit of its revoke
   start time, and the bypass of a revoke's start time in the cycle after its
   decision. They need the scan pointer on that pair in one particular cycle;
-* the scan's view of one pair's ``reclaimed`` bit. Its mutant sends the
-  pair's RECLAIM again one scan round later if the pool is still over its
-  lowered limit, and the slice ignores that RECLAIM without counting it, so
-  only the ring's timing changes;
+* the scan's view of one pair's reclaimed state (the ``reclaimed`` bit before
+  release 1.4, the high bit of the pair's revoke phase since). Its mutant
+  sends the pair's RECLAIM again one scan round later if the pool is still
+  over its lowered limit, and the slice ignores that RECLAIM without counting
+  it, so only the ring's timing changes;
+* the revoke phase of one pair other than the six that ``revoke_hold`` holds
+  (pools 14 and 15 of slices 0 to 2): a phase bit stuck, or bit 15 of the
+  pair's start inverted in the advance. These show only in a revoke of that
+  pair held past 32,768 cycles. The bench has no such test for the other 74
+  pairs, since six revokes at a time would take 13 more holds of 65,536
+  cycles, beyond the bench's time budget. The third phase (three passes
+  without a visit of the scan) is reached by no test at all;
 * the push terms of the lease receive FIFO from its seventh entry up, in the
   16-entry FIFO of release 1.0, which the return burst filled to 6;
 * the top bit of the message kind in entry 3 of a slice receive FIFO as the
@@ -1659,7 +1666,10 @@ The lease engine changed after freeze for design-review finding S7, which
 paces its revokes (section Revoke pacing). For release 1.1 the slice's lease
 agent changed for S10 (a reclaimed pool returns its block once it is within
 its lowered limit) and the ring stations for S11 and S12 (a message for a full
-receive FIFO stays on the ring, and every receive FIFO has 4 entries).
+receive FIFO stays on the ring, and every receive FIFO has 4 entries). For release 1.4 the register port changed so
+that an access in flight at a core reset is acknowledged once, and the lease
+engine so that a revoke is reclaimed under every TIMEOUT below 65,536 (each
+commit names its failing bench case).
 
 At freeze each partition's outline is the one that holds its synthesized
 standard cells and macros at 52% utilization. The core is that area in whole
@@ -1675,6 +1685,10 @@ slice              96.444 x 81.810     7,890.1     7,698.7     4,002.5 um2, 52.0
 lease partition    126.846 x 81.810    10,377.3    10,153.1    5,278.5 um2, 52.0%
 top                588.546 x 98.010    57,683.4    56,943.1    partitions as blocks
 =================  ==================  ==========  ==========  ==================
+
+The outlines stay as frozen. The RTL changes since freeze bring the netlists
+to 52.4% in the slice and 52.9% in the lease partition at the floorplan (the
+own target check's figures in the release run of commit 96b6635).
 
 After the clock tree, the timing repair and the ECO stage, the routed slice
 fills 58.1% of its core and the lease partition 59.1% (sign-off placement

@@ -49,6 +49,8 @@ release-1.2-lease (3)      bpr_lease   89a07a2    final (routed)   +25.6       0
 release-1.2-slice-b (3)    bpr_slice   89a07a2    ECO (routed)     +51.1       0           +11.3   0 (1)     0      4,490
                            (B)
 release-1.2-lease (3)      bpr_lease   f155a6a    final (routed)   +33.2       0           +6.1    0 (1)     0      6,058
+lease-reclaim-count (3)    bpr_lease   dddff26    final (routed)   +17.6       0           \-      0 (1)     0      \- (4)
+release-1.4-lease (3)      bpr_lease   96b6635    final (routed)   +35.2       0           +6.0    0 (1)     0      6,111
 =========================  ==========  =========  ===============  ==========  ==========  ======  ========  =====  ==========
 
 (1) No global route edge is over the real track capacity; counted against the
@@ -62,6 +64,9 @@ the pin move that it showed.
 setup at 1.000 ns with 30 ps of uncertainty; the sign-off figures at both
 grades are in the Release 1.2 record. The top's flow figures were not read
 for this table.
+(4) Setup before the ECO stage that ed39069 added; with it the same layout read
++30.6 ps. The hold at FF and the area were not read before the database was
+rebuilt.
 
 Whole sign-off runs, one at a time, on the routed databases:
 
@@ -171,3 +176,8 @@ The records of the runs that decided something:
   completed rail stacks and their cost in repair.
 * Release 1.3: the clean run of ten configurations, the boundary comparison
   with release 1.1 and the release bars.
+* The register port across a core reset, and the reclaim scan: the failing
+  bench cases on release 1.3's RTL, the area of the first form of the scan's
+  mend (``lease-reclaim-count``) and the trial layout.
+* Release 1.4: the clean run of ten configurations (``release-1.4-lease``),
+  the boundary comparison with release 1.1 and the release bars.
