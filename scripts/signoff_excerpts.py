@@ -19,12 +19,31 @@ def read(path):
     return path.read_text().splitlines()
 
 
+def write_bars(folder, release, commit, out):
+    text = [f"Excerpt of the release bars (signoff run --release) of release {release}, run one at a time "
+            f"after the clean make signoff of commit {commit} in the same checkout: each check and the "
+            f"verdict (notes and the figures line left out)."]
+    tag = release.replace(".", "_")
+    for config in CONFIGS:
+        lines = read(folder / f"release_{tag}_{config}.log")
+        kept = [line for line in lines if line and not line[0].isspace() and not line.startswith("figures:")]
+        if not kept or not kept[-1].startswith("SIGNOFF "):
+            sys.exit(f"signoff_excerpts: release bars of {config}: no verdict in the last line")
+        text += [""] + kept
+    (out / f"release_bars_{release}.txt").write_text("\n".join(text) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--logs", required=True, help="the run's build/signoff_all folder")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", default="runs/signoff")
+    parser.add_argument("--bars", help="folder of the release bars' logs, release_NAME_CONFIG.log")
+    parser.add_argument("--release", help="the release's name, for the bars' excerpt")
     args = parser.parse_args()
+    if args.bars:
+        write_bars(pathlib.Path(args.bars), args.release, args.commit, pathlib.Path(args.out))
+        return
     logs = pathlib.Path(args.logs)
     out = pathlib.Path(args.out)
 
